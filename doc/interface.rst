@@ -1,0 +1,411 @@
+Grafton-TRK interface
+=====================
+
+Grafton-TRK is seen from outside through four lane inputs, an AHB-Lite slave, a
+64-bit processor link in each direction, three resets and the scan pins. This
+note gives every port, register and message format that a testbench needs, and
+the outcome wherever two requests can meet on one address or resource. Times are
+in core cycles (941 ps) unless a unit is given.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - core clock, 1.0625 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, synchronized inside
+   * - ``lane_clk0`` .. ``lane_clk3``
+     - in
+     - 1
+     - 
+     - recovered PHY clock of lane k, 81.84 MHz
+   * - ``lane_rst_n0`` .. ``lane_rst_n3``
+     - in
+     - 1
+     - async
+     - lane reset, active low, synchronized inside
+   * - ``lane_data0`` .. ``lane_data3``
+     - in
+     - 16
+     - ``lane_clk<k>``
+     - sample, I in [15:8] and Q in [7:0], two's complement
+   * - ``lane_epoch0`` .. ``lane_epoch3``
+     - in
+     - 1
+     - ``lane_clk<k>``
+     - the sample on ``lane_data<k>`` is the first of a millisecond
+   * - ``hclk``
+     - in
+     - 1
+     - 
+     - AHB clock, 250 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - AHB reset, active low, synchronized inside
+   * - ``ahb_hsel``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hready``
+     - in
+     - 
+     - ``hclk``
+     - AHB-Lite address phase
+   * - ``ahb_haddr``
+     - in
+     - 16
+     - ``hclk``
+     - byte address inside the block
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - ``hclk``
+     - write data
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - ``hclk``
+     - read data
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - 1
+     - ``hclk``
+     - transfer done, error response
+   * - ``nav_in_valid``, ``nav_in_data[63:0]``
+     - in
+     - 65
+     - ``core_clk``
+     - command words from the navigation processor
+   * - ``nav_in_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - a register output
+   * - ``nav_out_valid``, ``nav_out_data[63:0]``
+     - out
+     - 65
+     - ``core_clk``
+     - measurement record words
+   * - ``nav_out_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - feeds registers only
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1
+     - 
+     - test mode, shift enable; 0 in functional use
+   * - ``scan_in[18:0]``, ``scan_out[18:0]``
+     - in, out
+     - 19
+     - ``core_clk`` in shift
+     - chains 0 to 15 run through the partitions (4k to 4k+3 in ``u_lane<k>``, the last of each being the lane chain), 16 and 17 are the top's core chains, 18 its ``hclk`` chain
+
+Both link directions follow valid/ready rules: a word moves in a cycle in which
+valid and ready are both high, and valid does not fall, nor the data change,
+before that. ``nav_in_ready`` and ``nav_out_valid`` are low while the core is in
+reset and in the first cycle after it.
+
+Partition ports
+---------------
+
+Every ``trk_lane`` port to the top is driven by a register or goes straight into
+one. The top registers each bus once beside the partition and once beside the
+unit that uses it, except ``dsk_pop``, ``dsk_take`` and the ``dsk_`` status,
+which cross in one cycle (see the specification, latency budget).
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     - core clock, core reset already synchronized by the top (active low)
+   * - ``lane_clk``, ``lane_rst_n``, ``lane_data[15:0]``, ``lane_epoch``
+     - in
+     - 
+     - as at the top, for this lane
+   * - ``scan_mode``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 
+     - 
+     - chain 3 is the lane chain
+   * - ``dsk_ready``
+     - out
+     - 1
+     - the FIFO head holds a word that no pop in flight has taken
+   * - ``dsk_epoch``
+     - out
+     - 1
+     - epoch flag of that head word
+   * - ``dsk_level[5:0]``
+     - out
+     - 6
+     - FIFO fill level, 0 to 32, pops in flight deducted
+   * - ``dsk_up``
+     - out
+     - 1
+     - the lane is out of reset on both sides of the FIFO
+   * - ``dsk_pop``
+     - in
+     - 1
+     - common pop: write one sample into the sample buffer and advance the sample position
+   * - ``dsk_take``
+     - in
+     - 1
+     - remove the FIFO head
+   * - ``dsk_join``
+     - in
+     - 1
+     - the lane is joined: a pop writes the head word, otherwise zero and marks the block invalid
+   * - ``dump_valid``, ``dump_beat[1:0]``, ``dump_data[95:0]``
+     - out
+     - 
+     - one dump beat (below)
+   * - ``dump_channel[4:0]``, ``dump_run``, ``dump_invalid``, ``dump_system``
+     - out
+     - 
+     - dump tag, the same on all three beats
+   * - ``dump_credit``
+     - in
+     - 1
+     - returns one dump credit
+   * - ``upd_valid``, ``upd_kind[1:0]``, ``upd_channel[4:0]``, ``upd_word[2:0]``, ``upd_run``, ``upd_data[63:0]``
+     - in
+     - 
+     - context write from the top
+   * - ``code_req_valid``, ``code_req_channel[4:0]``, ``code_req_block[7:0]``, ``code_req_system``, ``code_req_prn[5:0]``, ``code_req_run``
+     - out
+     - 
+     - request for one 16-chip fill block
+   * - ``code_fill_valid``, ``code_fill_channel[4:0]``, ``code_fill_half``, ``code_fill_run``, ``code_fill_data[15:0]``, ``code_fill_pilot[15:0]``
+     - in
+     - 
+     - the requested chips
+   * - ``sts_epoch``
+     - out
+     - 1
+     - pulse: the epoch sample of this lane was written into the sample buffer
+   * - ``sts_block_done``, ``sts_block_cycles[9:0]``
+     - out
+     - 
+     - pulse at the end of each block's engine run, with the cycles it took
+   * - ``sts_overrun``
+     - out
+     - 1
+     - pulse: a block was overwritten before the engines had read it
+
+Deskew status and pops
+~~~~~~~~~~~~~~~~~~~~~~
+
+``dsk_ready`` is high for at most one cycle in two: it is low in the cycle after
+it was high, because the top may have popped in that cycle. ``dsk_take`` and
+``dsk_pop`` are only asserted in a cycle in which the partition's ``dsk_ready``
+was high in the cycle before. A ``dsk_take`` without ``dsk_ready`` is ignored. A
+``dsk_pop`` always writes: the head word if ``dsk_join`` and ``dsk_take`` are
+both high, else zero. While ``dsk_up`` is low the partition ignores
+``dsk_take`` and keeps ``dsk_ready`` low.
+
+Dump beats
+~~~~~~~~~~
+
+A dump is three beats on consecutive cycles, ``dump_beat`` 0, 1, 2. Beat b
+carries accumulators 4b to 4b+3, accumulator 4b in bits [23:0]:
+
+========  ==========================================
+beat      accumulators (bits 95:72, 71:48, 47:24, 23:0)
+========  ==========================================
+0         PdQ, PdI, EdQ, EdI
+1         EpQ, EpI, LdQ, LdI
+2         LpQ, LpI, PpQ, PpI
+========  ==========================================
+
+E, P and L are early, prompt and late, d and p data and pilot. A partition starts
+with one credit after reset, spends it on the first beat of a dump and may send
+the next dump only after a ``dump_credit`` pulse. The top returns the credit when
+the dump has left its buffer for the loop engine.
+
+Context writes
+~~~~~~~~~~~~~~
+
+``upd_kind`` selects the write:
+
+============  =======================================================================
+kind          effect
+============  =======================================================================
+0 frequency   ``upd_data`` into context word 1, dropped if ``upd_run`` differs from the channel's run flag
+1 context     ``upd_data`` into context word ``upd_word``
+2 control     enable flag from ``upd_data[0]``, run flag from ``upd_run``
+============  =======================================================================
+
+A fill writes the 16 chips into half ``code_fill_half`` of the window word,
+``code_fill_data`` into bits [16h+15:16h] and ``code_fill_pilot`` into bits
+[16h+47:16h+32], and is dropped if ``code_fill_run`` differs from the channel's
+run flag. The top never asserts ``upd_valid`` and ``code_fill_valid`` to one
+partition in the same cycle, so the partition has one write per cycle to place.
+
+A start is eight context writes, words 0 to 7 in that order on consecutive
+cycles, followed by one control write with enable set and the new run flag. A
+stop is one control write with enable clear.
+
+Processor link
+--------------
+
+Commands
+~~~~~~~~
+
+Bits [63:60] of a command word hold the opcode. Channel numbers are 0 to 127;
+channel c is local channel c mod 32 of partition c / 32, in engine
+(c mod 32) / 8, slot c mod 8.
+
+======  ========  ===========================================================================
+code    words     fields
+======  ========  ===========================================================================
+1       3         START. Word 0: channel [59:53], system [52] (0 GPS, 1 Galileo), PRN index
+                  [51:46], half spacing [45:38], BOC [37], prompt chip [36:25].
+                  Word 1: code frequency [63:32], carrier frequency [31:0].
+                  Word 2: code phase [63:32], carrier phase [31:0].
+2       1         STOP. Channel [59:53].
+3       1         SECONDARY. Channel [59:53], E1-C secondary index [52:48], 0 to 24.
+other   1         ignored, sets ``STATUS.command_error``
+======  ========  ===========================================================================
+
+Unused bits are ignored. The two continuation words of a START are taken as they
+come, whatever their bits [63:60] hold. A START or STOP for a channel number of
+128 or more, and a SECONDARY for a GPS channel or with an index over 24, are
+ignored and set ``STATUS.command_error``.
+
+Measurement records
+~~~~~~~~~~~~~~~~~~~
+
+Each dump that the loop engine accepts gives one record of two words, word A
+then word B, always adjacent on ``nav_out``.
+
+====  ========  =================================================================
+word  bits      field
+====  ========  =================================================================
+A     [63:56]   channel
+A     [55]      system
+A     [54]      invalid: the integration held samples of a lane that was not joined
+A     [53]      fallback: the carrier error is the pilot discriminator alone
+A     [52]      run flag
+A     [51]      secondary index valid
+A     [47:32]   dump count of the channel since its start, low 16 bits, first dump 1
+A     [31:16]   carrier error, signed, 2^16 per cycle of phase
+A     [15:0]    code error, signed, same unit
+B     [63:32]   carrier frequency word sent to the channel
+B     [31:0]    code frequency word sent to the channel
+====  ========  =================================================================
+
+For an invalid dump both errors are 0 and word B holds the last frequencies.
+Records of different channels come in the order the loop engine takes their
+dumps, which is free between partitions and between engines.
+
+AHB-Lite registers
+------------------
+
+Only 32-bit accesses (``ahb_hsize`` = 2) at word addresses are accepted; any
+other size ends with the ERROR response. Registers at 0x0100 and above live in
+the core domain and are reached through the register bridge, which adds wait
+states (about 12 ``hclk`` cycles for a read). Addresses that are not listed read
+as zero and ignore writes, with an OKAY response.
+
+=======  ======================  ====  =============  ========================================================
+address  name                    acc   reset          fields
+=======  ======================  ====  =============  ========================================================
+0x0000   ``ID``                  R     0x4754_5201    constant
+0x0004   ``BRIDGE``              R     0              [0] core ready, as seen in ``hclk``
+0x0100   ``CTRL``                RW    0              [0] loop open: records are written but no frequency update is sent
+0x0104   ``STATUS``              R     0              [3:0] lanes joined, [7:4] lanes up, [8] alignment open, [9] command error (sticky, write 1 to 0x0104 bit 9 clears)
+0x0108   ``LANE_ERROR``          RW1C  0              [3:0] misplaced epoch, [7:4] overflow, [11:8] dropped for a missing word, [15:12] block overrun, per lane
+0x010C   ``FALLBACK``            RW    0x0000_4000    [15:0] pilot fallback threshold, 2^16 per cycle
+0x0110   ``WEIGHTS``             RW    0x0000_8080    [7:0] gamma, [15:8] kappa, in 1/256
+0x0114   ``PLL_GPS``             RW    0              [15:0] proportional gain, [31:16] integral gain
+0x0118   ``PLL_GAL``             RW    0              as ``PLL_GPS``
+0x011C   ``DLL_GPS``             RW    0              as ``PLL_GPS``
+0x0120   ``DLL_GAL``             RW    0              as ``PLL_GPS``
+0x0124   ``LOST_RECORDS``        R     0              records dropped on a full queue; a write clears it
+0x0128   ``DISCARDED_DUMPS``     R     0              dumps of a stopped or restarted channel; a write clears it
+0x012C   ``BLOCK_CYCLES``        R     0              [9:0] longest engine run of a block, any partition; a write clears it
+0x0130   ``BLOCK_COUNT``         R     0              blocks run by partition 0
+0x0134   ``CYCLE_COUNT``         R     0              free-running core cycle count, low 32 bits
+0x0140   ``EPOCH_TIME0``..3      R     0              ``CYCLE_COUNT`` at the last epoch sample write of lane k (0x0140 + 4k)
+0x0200   ``CODE_SELECT``         RW    0              [1:0] memory (0 GPS, 1 E1-B, 2 E1-C), [15:8] word address
+0x0204   ``CODE_COMMAND``        W     
+                                                      [0] write the staging word to the selected word, [1] read it into the staging word
+0x0220   ``CODE_DATA0``..7       RW    0              staging word, bits [32i+31:32i] at 0x0220 + 4i; GPS uses 0 to 3
+=======  ======================  ====  =============  ========================================================
+
+``EPOCH_TIME<k>`` is taken in the cycle in which the sample buffer write of the
+epoch sample happens, so joined lanes show equal values. A code command waits
+for a cycle in which the code memories are free of refills, which takes at most
+a few cycles; the response is given after the access.
+
+Meetings on one resource
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - a frequency update and the engine's write-back of the same channel
+     - the update is kept: the write-back never writes word 1; the engine uses the new frequency from the channel's next block
+   * - a fill and the engine's write-back
+     - the fill is kept: the write-back never writes word 7
+   * - a context write and the engine's read of the same word in one cycle
+     - the write goes ahead and the read is repeated in the next cycle, so it returns the new word
+   * - a context write and the write-back in one cycle on one engine's memory
+     - the context write goes ahead, the write-back word waits one cycle
+   * - a START or STOP for a channel whose context is in the engine (from the first read of its prefetch to the last word of its write-back)
+     - the command's writes land at once; that slot's write-back and dump are dropped
+   * - a dump, update or fill that carries a run flag other than the channel's current one
+     - dropped (the dump counts in ``DISCARDED_DUMPS``)
+   * - dumps from every engine of every partition in one slot
+     - each engine holds one dump; the loop engine takes a dump every 5 cycles; an engine that reaches its next code epoch while its dump is still held stalls its partition's engines until the dump leaves. A burst of 128 dumps in one block ends within 831 cycles
+   * - refill requests from all partitions in one cycle
+     - the top holds four requests per partition and serves them in turn, one a cycle
+   * - a code command from AHB and a refill on the code memories
+     - the refill goes first; the command takes the next free cycle
+   * - a measurement record with fewer than two free queue words (link stalled)
+     - the whole record is dropped and ``LOST_RECORDS`` counts it; the loop engine never waits for the queue
+   * - an AHB access to a core-side address while the core is in reset
+     - two-cycle ERROR response, also for an access already waiting on the bridge when the reset arrives
+   * - a START for a channel that is running
+     - a restart: the old context is replaced as a unit and the channel gets a new run flag, so its old dumps, updates and fills are dropped
+
+Resets
+------
+
+Each clock domain has its own reset, synchronized to its clock by two flip-flops.
+All functional registers use synchronous reset. Memories keep their contents
+through every reset; the per-channel enable and run flags are registers and are
+cleared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect, also in mid-traffic
+   * - ``core_rst_n``
+     - every channel stops (enable flags cleared), dumps, updates, fills and records in flight are lost, the measurement queue is emptied, the deskew controller forgets the alignment, and all lane FIFOs are emptied on their core side. ``nav_in_ready`` and ``nav_out_valid`` stay low. AHB accesses to core-side registers end with ERROR until the synchronized core-ready bit is set again; the AHB bus state is kept. Code memories keep their contents. After the reset the channels must be started again.
+   * - ``lane_rst_n<k>``
+     - lane k's FIFO is emptied on both sides and ``dsk_up`` falls; the deskew controller takes the lane out of the joined set without an error flag. The other lanes run on. When the reset ends the lane drops words until its epoch word and joins at the next common epoch. Blocks written while the lane is not joined are marked invalid.
+   * - ``hresetn``
+     - the AHB slave and the hclk side of the bridge return to idle; a core-side access in flight completes on the core side but its response is discarded. Core registers keep their values.
