@@ -270,9 +270,10 @@ Processor link
 Commands
 ~~~~~~~~
 
-Bits [63:60] of a command word hold the opcode. Channel numbers are 0 to 127;
-channel c is local channel c mod 32 of partition c / 32, in engine
-(c mod 32) / 8, slot c mod 8.
+Bits [63:60] of a command word hold the opcode. Channel c is local channel
+c mod 32 of partition c / 32, in engine (c mod 32) / 8, slot c mod 8. Only local
+channels below 8 x ``ENGINES`` exist (0 to 23 at the chosen 3 engines), so the 96
+channels are 0 to 23, 32 to 55, 64 to 87 and 96 to 119.
 
 ======  ========  ===========================================================================
 code    words     fields
@@ -287,9 +288,9 @@ other   1         ignored, sets ``STATUS.command_error``
 ======  ========  ===========================================================================
 
 Unused bits are ignored. The two continuation words of a START are taken as they
-come, whatever their bits [63:60] hold. A START or STOP for a channel number of
-128 or more, and a SECONDARY for a GPS channel or with an index over 24, are
-ignored and set ``STATUS.command_error``.
+come, whatever their bits [63:60] hold. A START, STOP or SECONDARY for a channel
+that does not exist, and a SECONDARY for a GPS channel or with an index over 24,
+are ignored and set ``STATUS.command_error``.
 
 Measurement records
 ~~~~~~~~~~~~~~~~~~~
@@ -378,7 +379,7 @@ Meetings on one resource
    * - a dump, update or fill that carries a run flag other than the channel's current one
      - dropped (the dump counts in ``DISCARDED_DUMPS``)
    * - dumps from every engine of every partition in one slot
-     - each engine holds one dump; the loop engine takes a dump every 5 cycles; an engine that reaches its next code epoch while its dump is still held stalls its partition's engines until the dump leaves. A burst of 128 dumps in one block ends within 831 cycles
+     - each engine holds one dump; the loop engine takes a dump every 5 cycles; an engine that reaches its next code epoch while its dump is still held stalls its partition's engines until the dump leaves. A burst of a dump from every channel in one block (96) ends within 831 cycles
    * - refill requests from all partitions in one cycle
      - the top holds four requests per partition and serves them in turn, one a cycle
    * - a code command from AHB and a refill on the code memories

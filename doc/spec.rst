@@ -2,7 +2,7 @@ Grafton-TRK specification
 =========================
 
 Grafton-TRK is the tracking channel bank of a four-antenna GPS L1 C/A and
-Galileo E1 heading receiver. It tracks 128 channels, 32 on each antenna, with a
+Galileo E1 heading receiver. It tracks 96 channels, 24 on each antenna, with a
 1.0625 GHz core clock on ASAP7. It is built as two levels: the partition
 ``trk_lane``, hardened once and placed four times (``u_lane0`` to ``u_lane3``,
 one per antenna), and the top ``grafton_trk``, which holds the partitions, the
@@ -15,9 +15,12 @@ Sizes and memories
 ------------------
 
 ``trk_pkg::ENGINES`` sets the number of channel engines per partition (legal 3
-to 5, planned 4). Each engine serves eight channels, so a partition serves
-32 channels at 4 engines. Channel numbers are 8 bits wide everywhere outside the
-partition.
+to 5, planned 4). Each engine serves eight channels. The first synthesis of the
+partition gave 32,972 cells at 4 engines and 25,965 at 3 (runs/synth-engines.rst),
+against a plan of 24,000, so ``ENGINES`` is 3: a partition serves 24 channels and
+the bank 96. Channel numbers are 8 bits wide everywhere outside the partition;
+channel c is local channel c mod 32 of partition c / 32, and only local channels
+below 8 x ``ENGINES`` exist.
 
 .. list-table::
    :header-rows: 1
@@ -55,10 +58,11 @@ partition.
      - 1
      - 128 words, records of two words
 
-At 4 engines this gives 5 macros a partition and 5 in the top, 25 in all. At 5
+At 3 engines this gives 4 macros a partition and 5 in the top, 21 in all (25
+at 4 engines). At 5
 engines the loop state needs 320 words and a second ``fakeram_256x128`` holds
-channels 128 to 159; at 3 the channel count is 96 and the upper half of the loop
-state is unused. The code memories are written over AHB after power-up and no
+channels 128 to 159; at 3 the loop state uses words 0 to 239, the channel number
+times two. The code memories are written over AHB after power-up and no
 reset clears them.
 
 The 64x64 and 128x64 register files have one read and one write port, each with
@@ -74,7 +78,7 @@ Clocks and schedule
 12.98 core cycles, so a block of 64 samples lasts 830.9 core cycles.
 
 The engines of a partition run in lockstep through eight slots of 68 cycles per
-block, 544 cycles in all, and then stop with their clock gated until the next
+block, 544 cycles in all, whatever ``ENGINES`` is, and then stop with their clock gated until the next
 block is complete. In slot s each engine runs its channel s over the 64 samples
 of the block, one sample per cycle. The 4 cycles left in a slot cover the fill
 and drain of the 4-stage engine pipeline. The spare 287 cycles of a block absorb
@@ -176,10 +180,10 @@ Dumps
 The dump of a slot leaves the engine at the end of the slot, tagged with the
 local channel, the run flag that the channel had when its context was read, the
 system bit and the invalid bit. A block is invalid when any of its samples was
-written while the lane was not joined. The dump's invalid bit is the context's
-invalid bit OR the block's, if any sample of the block before the epoch counted;
-after the dump the context's invalid bit takes the block's own value for the
-samples after the epoch.
+written while the lane was not joined. With the epoch at sample e of an invalid
+block, the dump is invalid if the context's invalid bit was set or e > 0, and the
+context's bit then becomes 1 for the new integration. In a block without an
+epoch the context's bit becomes its old value OR the block's.
 
 Each engine holds one dump. If an engine reaches a code epoch while its held
 dump has not yet left, the partition stalls all its engines until it leaves. A
@@ -215,10 +219,12 @@ Discriminators
   D_pilot = four-quadrant angle of the corrected (PpI, PpQ) (eq. 7); D_data as
   for GPS. Until the secondary index is set, e_c = D_data. After that the
   filtered pilot error is F' = F + ((D_pilot - F) >>> 2), and e_c =
-  (gamma * D_data + kappa * F') >>> 8 when |F'| <= FALLBACK, else e_c = D_pilot
-  with the fallback flag set (eq. 9). E and L come from the pilot correlators.
-  The secondary index then advances by one, modulo 25, for every Galileo dump,
-  invalid ones included.
+  (gamma * D_data + kappa * F') >>> 8, wrapped to 16 bits, when |F'| <=
+  FALLBACK, else e_c = D_pilot with the fallback flag set (eq. 9). F is only
+  updated while the index is valid. E and L come from the pilot correlators.
+  The secondary index advances by one, modulo 25, after every Galileo dump,
+  invalid ones and those before a SECONDARY command included; SECONDARY sets
+  the index and its valid bit and leaves F alone.
 * Code error e_k = four-quadrant angle of ((E + L) >>> 3, (E - L) >>> 3), which
   is atan((E - L)/(E + L)) and so the normalised early-minus-late envelope
   without a divider; it lies within +-8192.
@@ -251,7 +257,10 @@ word    bits        field
 
 A START writes both words: both integrators and last frequencies from the
 command, F = 0, index 0, not valid, count 0. The top keeps the enable and run
-flags of all 128 channels in registers, cleared by the core reset. A dump whose
+flags of every channel in registers, cleared by the core reset; a START
+inverts the channel's run flag, so its first run has the flag set. An invalid
+dump changes neither integrator, F nor the last frequencies, and sends no
+update; its count still advances. A dump whose
 run flag differs, or of a disabled channel, is discarded and counted.
 
 Deskew and alignment

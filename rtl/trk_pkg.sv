@@ -2,7 +2,7 @@
 package trk_pkg;
 
   // SIZING
-  parameter int ENGINES = 4;                       // channel engines per partition, 3 to 5
+  parameter int ENGINES = 3;                       // channel engines per partition, 3 to 5
   parameter int SLOTS = 8;                         // channels per engine
   parameter int LANES = 4;
   parameter int LANE_CHANNELS = ENGINES * SLOTS;   // channels per partition

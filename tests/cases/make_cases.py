@@ -4,6 +4,7 @@
 # Run it from anywhere. It rewrites every case folder.
 
 import math
+import re
 import pathlib
 import random
 import sys
@@ -15,6 +16,10 @@ sys.path.insert(0, str(CASES_DIRECTORY.parent.parent / "model"))
 
 import trk_model as model
 from trk_model import GALILEO, GPS, MASK32
+
+PACKAGE = CASES_DIRECTORY.parent.parent / "rtl" / "trk_pkg.sv"
+ENGINES = int(re.search(r"parameter int ENGINES = (\d+);", PACKAGE.read_text()).group(1))
+LANE_CHANNELS = 8 * ENGINES
 
 SAMPLE_RATE = 81.84e6
 CHIP_RATE = 1.023e6
@@ -176,7 +181,7 @@ def run_case(channels, lanes, length):
             first = EPOCH_LINES[partition] + BLOCK * block
             samples = lanes[partition][first:first + BLOCK]
             for slot in range(8):
-                for engine in range(4):
+                for engine in range(ENGINES):
                     number = 32 * partition + 8 * engine + slot
                     if number not in contexts:
                         continue
@@ -255,7 +260,7 @@ def mixed_case():
     for lane in range(4):
         gps_prns = generator.sample(range(32), 8)
         galileo_prns = generator.sample(range(16), 8)
-        for engine in range(4):
+        for engine in range(ENGINES):
             slots = generator.sample(range(8), 4)
             systems = [GPS, GPS, GALILEO, GALILEO]
             generator.shuffle(systems)
@@ -290,7 +295,7 @@ def burst_case():
         gps_prns = generator.sample(range(32), 16)
         galileo_prns = list(range(16))
         generator.shuffle(galileo_prns)
-        for local in range(32):
+        for local in range(LANE_CHANNELS):
             system = GALILEO if local % 2 else GPS
             if system == GPS:
                 prn = gps_prns.pop()
@@ -308,7 +313,7 @@ def burst_case():
             channels.append(channel)
 
     records, epochs = write_case("burst", channels, 4480, amplitude=6, noise=6, seed=23)
-    assert len(records) == 128, "every burst channel must give one record"
+    assert len(records) == len(channels), "every burst channel must give one record"
     assert {block for _, block, _ in epochs} == {epoch_block}
 
 

@@ -1,0 +1,460 @@
+#!/usr/bin/env python3
+# Writes loop_vectors.hex for the loop unit testbench from the reference model.
+# The file is generated: change this script and run it again instead of editing it.
+
+import math
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
+
+import trk_model as model  # noqa: E402
+from trk_model import GALILEO, GPS, MASK24, MASK32  # noqa: E402
+
+OUTPUT = os.path.join(HERE, "loop_vectors.hex")
+LANES = 4
+LANE_CHANNELS = 32
+COMMAND_DRIVER = LANES
+BURST_SPAN = 127 * 5
+
+# step codes, in bits [63:56] of a step's first word
+CONFIG = 1
+COMMAND = 2
+DUMP = 3
+EXPECT = 4
+SYNC = 5
+DRAIN = 6
+RESET = 7
+WAIT = 8
+
+START = 1
+STOP = 2
+SECONDARY = 3
+
+rng = random.Random(0x100B)
+tally = {}
+
+
+def count(name, condition=True):
+    if condition:
+        tally[name] = tally.get(name, 0) + 1
+
+
+class Channel:
+    def __init__(self):
+        self.words = [0, 0]
+        self.enabled = False
+        self.run = 0
+        self.system = GPS
+
+
+class Script:
+    """Steps for the testbench, with the expected records worked out as they are added."""
+
+    def __init__(self):
+        self.lines = []
+        self.channels = [Channel() for _ in range(LANES * LANE_CHANNELS)]
+        self.config = model.LoopConfig()
+        self.discards = 0
+        self.last_driver = {}
+
+    def step(self, code, fields, *words):
+        self.lines.append([code << 56 | fields] + list(words))
+
+    def order(self, channel, driver):
+        # A channel's next event on another driver waits until its last one has reached the loop.
+        last = self.last_driver.get(channel)
+        if last is not None and last != driver:
+            self.drain(last)
+        self.last_driver[channel] = driver
+
+    def drain(self, driver):
+        self.step(DRAIN, driver)
+        for channel in [c for c, d in self.last_driver.items() if d == driver]:
+            del self.last_driver[channel]
+
+    def sync(self, span=0):
+        self.step(SYNC, span << 16 | self.discards)
+        self.discards = 0
+        self.last_driver.clear()
+
+    def set_config(self, **settings):
+        self.sync()
+        c = self.config
+        pll = dict(zip(("pll_gps", "pll_gal"), c.pll))
+        dll = dict(zip(("dll_gps", "dll_gal"), c.dll))
+        for name, value in settings.items():
+            if name in pll:
+                pll[name] = value
+            elif name in dll:
+                dll[name] = value
+            else:
+                setattr(c, name, value)
+        c.pll = (pll["pll_gps"], pll["pll_gal"])
+        c.dll = (dll["dll_gps"], dll["dll_gal"])
+        self.step(CONFIG,
+                  c.gamma << 40 | c.kappa << 32 | c.fallback_threshold << 16 | int(c.loop_open),
+                  c.pll[1] << 32 | c.pll[0], c.dll[1] << 32 | c.dll[0])
+
+    def command(self, kind, number, system=GPS, run=0, carrier=0, code=0, secondary=0, ordered=True):
+        if ordered:
+            self.order(number, COMMAND_DRIVER)
+        self.step(COMMAND, secondary << 24 | run << 17 | system << 16 | number << 8 | kind,
+                  (code & MASK32) << 32 | (carrier & MASK32))
+        channel = self.channels[number]
+        if kind == START:
+            channel.words = model.start_state(system, carrier, code)
+            channel.enabled = True
+            channel.run = run
+            channel.system = system
+            count("start")
+        elif kind == STOP:
+            channel.enabled = False
+            count("stop")
+        elif kind == SECONDARY:
+            channel.words = model.secondary_state(channel.words, secondary)
+            count("secondary")
+
+    def start(self, number, system, run=None, carrier=None, code=None, ordered=True):
+        channel = self.channels[number]
+        if run is None:
+            run = 1 - channel.run
+        if carrier is None:
+            carrier = rng.getrandbits(32)
+        if code is None:
+            code = 0x0333_3333 + rng.randrange(-5000, 5000)
+        self.command(START, number, system, run, carrier, code, ordered=ordered)
+
+    def dump(self, number, accumulators, invalid=0, system=None, run=None, ordered=True):
+        channel = self.channels[number]
+        partition, local = divmod(number, LANE_CHANNELS)
+        if system is None:
+            system = channel.system
+        if run is None:
+            run = channel.run
+        if ordered:
+            self.order(number, partition)
+        packed = 0
+        for i, value in enumerate(accumulators):
+            packed |= (value & MASK24) << (24 * i)
+        self.step(DUMP, system << 18 | invalid << 17 | run << 16 | local << 8 | partition,
+                  *[(packed >> (64 * w)) & ((1 << 64) - 1) for w in range(5)])
+
+        if not channel.enabled or run != channel.run:
+            self.discards += 1
+            count("discarded")
+            return
+        dump = model.Dump(number, accumulators, invalid=invalid, system=system, run=run)
+        before = model.LoopState(channel.words)
+        channel.words, (record_a, record_b), update = model.loop_dump(channel.words, dump, self.config)
+        self.step(EXPECT, int(update is not None), record_a, record_b, update or 0)
+        count("record")
+        count("gps record", system == GPS)
+        count("galileo record", system == GALILEO)
+        count("invalid", invalid)
+        count("update", update is not None)
+        count("fallback", record_a >> 53 & 1)
+        count("weighted", system == GALILEO and before.secondary_valid and not invalid
+              and not record_a >> 53 & 1)
+        count("pilot wipe", system == GALILEO and before.secondary_valid
+              and model.CS25[before.secondary_index] == "1")
+
+
+# ACCUMULATORS
+
+def pair(magnitude, turns):
+    angle = 2 * math.pi * turns
+    return round(magnitude * math.cos(angle)), round(magnitude * math.sin(angle))
+
+
+def noise(bits):
+    return rng.randrange(-(1 << bits), 1 << bits)
+
+
+def signal_dump(system, phase, code_offset, amplitude, secondary_chip=0, data_bit=1, noise_bits=8):
+    """Correlator sums of a channel with the given carrier phase (turns) and code offset (chips)."""
+    def correlation(offset):
+        return max(0.0, 1.0 - abs(offset))
+
+    spacing = 0.5
+    values = [0] * 12
+    for name, offset in (("E", -spacing), ("P", 0.0), ("L", spacing)):
+        data = amplitude * correlation(code_offset + offset) * data_bit
+        pilot = amplitude * correlation(code_offset + offset) * (-1 if secondary_chip else 1)
+        data_i, data_q = pair(data, phase)
+        pilot_i, pilot_q = pair(pilot, phase)
+        for suffix, value in (("dI", data_i), ("dQ", data_q), ("pI", pilot_i), ("pQ", pilot_q)):
+            values[model.ACCUMULATOR_NAMES.index(name + suffix)] = value + noise(noise_bits)
+    if system == GPS:
+        for name in ("EpI", "EpQ", "PpI", "PpQ", "LpI", "LpQ"):
+            values[model.ACCUMULATOR_NAMES.index(name)] = rng.getrandbits(24)
+    return values
+
+
+def random_dump():
+    return [rng.getrandbits(24) for _ in range(12)]
+
+
+EXTREMES = (0x800000, 0x7FFFFF, 0x000000, 0x000001, 0xFFFFFF, 0x800001, 0x400000)
+
+
+def extreme_dump():
+    return [rng.choice(EXTREMES) for _ in range(12)]
+
+
+def channel_dump(script, number, **options):
+    channel = script.channels[number]
+    state = model.LoopState(channel.words)
+    chip = model.CS25[state.secondary_index] == "1"
+    return signal_dump(channel.system, rng.uniform(-0.1, 0.1), rng.uniform(-0.3, 0.3),
+                       rng.uniform(2e3, 2e6), secondary_chip=chip,
+                       data_bit=rng.choice((1, -1)), **options)
+
+
+# CASES
+
+def gains():
+    return dict(pll_gps=rng.getrandbits(32), pll_gal=rng.getrandbits(32),
+                dll_gps=rng.getrandbits(32), dll_gal=rng.getrandbits(32))
+
+
+def case_basic(script):
+    script.set_config(gamma=0x60, kappa=0xA0, fallback_threshold=0x1000, loop_open=False,
+                      pll_gps=0x0020_0300, pll_gal=0x0018_0280, dll_gps=0x0004_0040, dll_gal=0x0003_0030)
+    numbers = [0, 5, 31, 32, 40, 63, 64, 77, 95, 96, 100, 127]
+    for n, number in enumerate(numbers):
+        script.start(number, GALILEO if n % 2 else GPS)
+    for _ in range(6):
+        for number in numbers:
+            script.dump(number, channel_dump(script, number))
+    for number in numbers:
+        script.dump(number, random_dump())
+        script.dump(number, extreme_dump())
+    script.sync()
+
+
+def case_secondary(script):
+    """Pilot wipe across more than one CS25 period, with the fallback off and then on."""
+    script.set_config(gamma=0x80, kappa=0x80, fallback_threshold=0xFFFF, **gains())
+    numbers = [1, 33, 66, 99]
+    for number in numbers:
+        script.start(number, GALILEO)
+        script.dump(number, channel_dump(script, number))
+        script.command(SECONDARY, number, GALILEO, secondary=rng.randrange(25))
+    for _ in range(30):
+        for number in numbers:
+            script.dump(number, channel_dump(script, number))
+    script.sync()
+
+    # same signals with a narrow threshold: the fallback comes and goes
+    script.set_config(fallback_threshold=0x0180)
+    for _ in range(30):
+        for number in numbers:
+            phase = rng.uniform(-0.02, 0.02) if rng.random() < 0.6 else rng.uniform(-0.5, 0.5)
+            state = model.LoopState(script.channels[number].words)
+            chip = model.CS25[state.secondary_index] == "1"
+            script.dump(number, signal_dump(GALILEO, phase, rng.uniform(-0.2, 0.2), 1e5, secondary_chip=chip))
+    # thresholds equal to |F'| and one below it
+    for offset in (0, 1, 0, 1):
+        for number in numbers:
+            state = model.LoopState(script.channels[number].words)
+            chip = model.CS25[state.secondary_index] == "1"
+            values = signal_dump(GALILEO, rng.uniform(-0.1, 0.1), 0.0, 1e5, secondary_chip=chip)
+            trial = model.Dump(number, values, system=GALILEO, run=script.channels[number].run)
+            words, _, _ = model.loop_dump(script.channels[number].words, trial, script.config)
+            limit = abs(model.LoopState(words).pilot_error)
+            script.set_config(fallback_threshold=max(limit - offset, 0))
+            script.dump(number, values)
+            count("threshold boundary")
+    script.set_config(fallback_threshold=0)
+    for _ in range(5):
+        for number in numbers:
+            script.dump(number, channel_dump(script, number))
+    script.sync()
+
+
+def case_corners(script):
+    """Negation of the most negative pilot value, invalid dumps and gains at both ends."""
+    script.set_config(gamma=0xFF, kappa=0xFF, fallback_threshold=0x7FFF,
+                      pll_gps=0xFFFF_FFFF, pll_gal=0xFFFF_FFFF, dll_gps=0xFFFF_FFFF, dll_gal=0xFFFF_FFFF)
+    numbers = [2, 34, 67, 98]
+    for number in numbers:
+        script.start(number, GALILEO if number % 2 else GPS)
+        if number % 2:
+            script.command(SECONDARY, number, GALILEO, secondary=24)
+    for _ in range(26):
+        for number in numbers:
+            values = extreme_dump()
+            if rng.random() < 0.5:
+                values[model.ACCUMULATOR_NAMES.index("PpI")] = 0x800000
+            if rng.random() < 0.3:
+                values[model.ACCUMULATOR_NAMES.index("PpQ")] = 0x800000
+            script.dump(number, values, invalid=int(rng.random() < 0.25))
+    for number in numbers:
+        script.dump(number, [0] * 12)
+        script.dump(number, random_dump(), invalid=1)
+    script.set_config(gamma=0, kappa=0, pll_gps=0, pll_gal=0, dll_gps=0, dll_gal=0)
+    for number in numbers:
+        script.dump(number, random_dump())
+    script.sync()
+
+
+def case_discard(script):
+    """Dumps of disabled channels, wrong run flags and restarted channels."""
+    script.set_config(loop_open=False, **gains())
+    script.start(10, GPS, run=0)
+    script.start(42, GALILEO, run=1)
+    script.dump(10, random_dump())
+    script.dump(10, random_dump(), run=1)
+    script.dump(42, random_dump(), run=0)
+    script.dump(42, random_dump())
+    script.command(STOP, 10)
+    script.dump(10, random_dump())
+    script.dump(10, random_dump(), run=1)
+    script.start(42, GALILEO)
+    script.dump(42, random_dump(), run=1)
+    script.dump(42, random_dump())
+    script.start(10, GPS, run=1)
+    script.dump(10, random_dump(), run=0)
+    script.dump(10, random_dump())
+    script.sync()
+
+
+def case_loop_open(script):
+    script.set_config(loop_open=True)
+    numbers = [3, 36, 70, 101]
+    for number in numbers:
+        script.start(number, GALILEO if number % 2 else GPS)
+    for _ in range(4):
+        for number in numbers:
+            script.dump(number, channel_dump(script, number))
+    script.set_config(loop_open=False)
+    for number in numbers:
+        script.dump(number, channel_dump(script, number))
+    script.sync()
+
+
+def case_meetings(script):
+    """Commands and dumps of one channel close together."""
+    script.set_config(**gains())
+    numbers = [12, 45, 78, 111]
+    for number in numbers:
+        script.start(number, GALILEO)
+    script.sync()
+
+    # a dump in the pipeline meets a SECONDARY, a STOP and a restart of its channel
+    for kind in (SECONDARY, STOP, START):
+        for number in numbers:
+            script.dump(number, channel_dump(script, number))
+            script.drain(number // LANE_CHANNELS)
+            if kind == START:
+                script.start(number, GALILEO, ordered=False)
+            else:
+                script.command(kind, number, GALILEO, secondary=rng.randrange(25), ordered=False)
+            script.dump(number, channel_dump(script, number), ordered=False)
+            script.sync()
+            if not script.channels[number].enabled:
+                script.start(number, GALILEO)
+            script.sync()
+
+    # a command waiting on the port goes ahead of a dump of its channel that arrives with it
+    for number in numbers:
+        script.command(SECONDARY, number, GALILEO, secondary=rng.randrange(25), ordered=False)
+        script.dump(number, channel_dump(script, number), ordered=False)
+        script.sync()
+        script.start(number, GALILEO, ordered=False)
+        script.dump(number, channel_dump(script, number), ordered=False)
+        script.sync()
+
+    # back-to-back dumps of one channel, and commands among a stream of other dumps
+    for number in numbers:
+        for _ in range(3):
+            script.dump(number, channel_dump(script, number), ordered=False)
+    for number in range(16, 24):
+        script.start(number, GPS, ordered=False)
+    script.sync()
+
+
+def case_burst(script):
+    """Every channel dumps at once; the loop must take one dump every frame."""
+    script.set_config(**gains())
+    for number in range(LANES * LANE_CHANNELS):
+        script.start(number, rng.choice((GPS, GALILEO)))
+    script.sync()
+    for local in range(LANE_CHANNELS):
+        for partition in range(LANES):
+            number = partition * LANE_CHANNELS + local
+            script.dump(number, channel_dump(script, number))
+    script.sync(span=BURST_SPAN)
+
+
+def case_random(script):
+    script.set_config(gamma=rng.getrandbits(8), kappa=rng.getrandbits(8),
+                      fallback_threshold=rng.getrandbits(12), **gains())
+    for _ in range(700):
+        number = rng.randrange(LANES * LANE_CHANNELS)
+        channel = script.channels[number]
+        roll = rng.random()
+        if roll < 0.03:
+            script.start(number, rng.choice((GPS, GALILEO)))
+        elif roll < 0.04:
+            script.command(STOP, number)
+        elif roll < 0.06 and channel.system == GALILEO:
+            script.command(SECONDARY, number, GALILEO, secondary=rng.randrange(25))
+        elif roll < 0.10:
+            script.dump(number, random_dump(), run=rng.getrandbits(1))
+        else:
+            script.dump(number, channel_dump(script, number), invalid=int(rng.random() < 0.05))
+    script.sync()
+
+
+def case_reset(script):
+    """A core reset in mid-traffic, then a command and a dump in the first cycle after it.
+
+    Records that leave before the reset are checked; the testbench forgets the rest.
+    """
+    for number in list(range(48, 56)) + list(range(80, 84)):
+        script.dump(number, channel_dump(script, number))
+    script.command(SECONDARY, 57, GALILEO, secondary=3)
+    script.step(RESET, 60)
+    for channel in script.channels:
+        channel.enabled = False
+    script.discards = 0
+    script.last_driver.clear()
+
+    # the partitions dump only for channels started after the reset
+    script.start(48, GALILEO, ordered=False)
+    script.dump(48, channel_dump(script, 48), ordered=False)
+    script.start(80, GPS)
+    script.dump(80, channel_dump(script, 80))
+    script.sync()
+
+
+def main():
+    script = Script()
+    script.set_config()
+    case_basic(script)
+    case_secondary(script)
+    case_corners(script)
+    case_discard(script)
+    case_loop_open(script)
+    case_meetings(script)
+    case_burst(script)
+    case_random(script)
+    case_reset(script)
+
+    words = sum(len(line) for line in script.lines)
+    with open(OUTPUT, "w") as out:
+        out.write("// Generated by make_vectors.py from the reference model, do not edit.\n")
+        out.write(f"{len(script.lines):016x}\n")
+        for line in script.lines:
+            out.write(" ".join(f"{word:016x}" for word in line) + "\n")
+    print(f"{OUTPUT}: {len(script.lines)} steps, {words + 1} words")
+    for name in sorted(tally):
+        print(f"  {name}: {tally[name]}")
+
+
+if __name__ == "__main__":
+    main()
