@@ -250,13 +250,16 @@ word    bits        field
 2c      [84:80]     secondary index
 2c      [85]        secondary index valid
 2c      [86]        system
+2c      [87]        enabled
+2c      [88]        run flag
 2c+1    [31:0]      dump count
 2c+1    [63:32]     last carrier frequency
 2c+1    [95:64]     last code frequency
 ======  ==========  ===========================================
 
 A START writes both words: both integrators and last frequencies from the
-command, F = 0, index 0, not valid, count 0. The top keeps the enable and run
+command, F = 0, index 0, not valid, count 0, enabled and the new run flag. A STOP
+clears the enabled bit. The top keeps the enable and run
 flags of every channel in registers, cleared by the core reset; a START
 inverts the channel's run flag, so its first run has the flag set. An invalid
 dump changes neither integrator, F nor the last frequencies, and sends no

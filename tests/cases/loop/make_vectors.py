@@ -2,9 +2,11 @@
 # Writes loop_vectors.hex for the loop unit testbench from the reference model.
 # The file is generated: change this script and run it again instead of editing it.
 
+import argparse
 import math
 import os
 import random
+import re
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -13,11 +15,23 @@ sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
 import trk_model as model  # noqa: E402
 from trk_model import GALILEO, GPS, MASK24, MASK32  # noqa: E402
 
-OUTPUT = os.path.join(HERE, "loop_vectors.hex")
+PACKAGE = os.path.join(HERE, "..", "..", "..", "rtl", "trk_pkg.sv")
+with open(PACKAGE) as package:
+    PACKAGE_ENGINES = int(re.search(r"parameter int ENGINES = (\d+);", package.read()).group(1))
+
+arguments = argparse.ArgumentParser()
+arguments.add_argument("--engines", type=int, default=PACKAGE_ENGINES,
+                       help="engines per partition (default: the package's ENGINES)")
+arguments.add_argument("--output", default=os.path.join(HERE, "loop_vectors.hex"))
+options = arguments.parse_args()
+
+OUTPUT = options.output
+ENGINES = options.engines
 LANES = 4
-LANE_CHANNELS = 32
+LANE_CHANNELS = 8 * ENGINES
+CHANNELS = LANES * LANE_CHANNELS
 COMMAND_DRIVER = LANES
-BURST_SPAN = 127 * 5
+BURST_SPAN = (CHANNELS - 1) * 5
 
 # step codes, in bits [63:56] of a step's first word
 CONFIG = 1
@@ -55,7 +69,7 @@ class Script:
 
     def __init__(self):
         self.lines = []
-        self.channels = [Channel() for _ in range(LANES * LANE_CHANNELS)]
+        self.channels = [Channel() for _ in range(CHANNELS)]
         self.config = model.LoopConfig()
         self.discards = 0
         self.last_driver = {}
@@ -70,10 +84,10 @@ class Script:
             self.drain(last)
         self.last_driver[channel] = driver
 
-    def drain(self, driver):
-        self.step(DRAIN, driver)
-        for channel in [c for c, d in self.last_driver.items() if d == driver]:
-            del self.last_driver[channel]
+    def drain(self, driver, granted=False):
+        self.step(DRAIN, int(granted) << 8 | driver)
+        for number in [c for c, d in self.last_driver.items() if d == driver]:
+            del self.last_driver[number]
 
     def sync(self, span=0):
         self.step(SYNC, span << 16 | self.discards)
@@ -205,15 +219,18 @@ def extreme_dump():
 
 
 def channel_dump(script, number, **options):
-    channel = script.channels[number]
-    state = model.LoopState(channel.words)
+    state = model.LoopState(script.channels[number].words)
     chip = model.CS25[state.secondary_index] == "1"
-    return signal_dump(channel.system, rng.uniform(-0.1, 0.1), rng.uniform(-0.3, 0.3),
+    return signal_dump(script.channels[number].system, rng.uniform(-0.1, 0.1), rng.uniform(-0.3, 0.3),
                        rng.uniform(2e3, 2e6), secondary_chip=chip,
                        data_bit=rng.choice((1, -1)), **options)
 
 
 # CASES
+
+def channel(partition, local):
+    return partition * LANE_CHANNELS + local
+
 
 def gains():
     return dict(pll_gps=rng.getrandbits(32), pll_gal=rng.getrandbits(32),
@@ -223,7 +240,7 @@ def gains():
 def case_basic(script):
     script.set_config(gamma=0x60, kappa=0xA0, fallback_threshold=0x1000, loop_open=False,
                       pll_gps=0x0020_0300, pll_gal=0x0018_0280, dll_gps=0x0004_0040, dll_gal=0x0003_0030)
-    numbers = [0, 5, 31, 32, 40, 63, 64, 77, 95, 96, 100, 127]
+    numbers = [channel(p, local) for p in range(LANES) for local in (0, 5, LANE_CHANNELS - 1)]
     for n, number in enumerate(numbers):
         script.start(number, GALILEO if n % 2 else GPS)
     for _ in range(6):
@@ -238,7 +255,7 @@ def case_basic(script):
 def case_secondary(script):
     """Pilot wipe across more than one CS25 period, with the fallback off and then on."""
     script.set_config(gamma=0x80, kappa=0x80, fallback_threshold=0xFFFF, **gains())
-    numbers = [1, 33, 66, 99]
+    numbers = [channel(p, 1 + p) for p in range(LANES)]
     for number in numbers:
         script.start(number, GALILEO)
         script.dump(number, channel_dump(script, number))
@@ -279,7 +296,7 @@ def case_corners(script):
     """Negation of the most negative pilot value, invalid dumps and gains at both ends."""
     script.set_config(gamma=0xFF, kappa=0xFF, fallback_threshold=0x7FFF,
                       pll_gps=0xFFFF_FFFF, pll_gal=0xFFFF_FFFF, dll_gps=0xFFFF_FFFF, dll_gal=0xFFFF_FFFF)
-    numbers = [2, 34, 67, 98]
+    numbers = [channel(p, 6 + p) for p in range(LANES)]
     for number in numbers:
         script.start(number, GALILEO if number % 2 else GPS)
         if number % 2:
@@ -304,27 +321,29 @@ def case_corners(script):
 def case_discard(script):
     """Dumps of disabled channels, wrong run flags and restarted channels."""
     script.set_config(loop_open=False, **gains())
-    script.start(10, GPS, run=0)
-    script.start(42, GALILEO, run=1)
-    script.dump(10, random_dump())
-    script.dump(10, random_dump(), run=1)
-    script.dump(42, random_dump(), run=0)
-    script.dump(42, random_dump())
-    script.command(STOP, 10)
-    script.dump(10, random_dump())
-    script.dump(10, random_dump(), run=1)
-    script.start(42, GALILEO)
-    script.dump(42, random_dump(), run=1)
-    script.dump(42, random_dump())
-    script.start(10, GPS, run=1)
-    script.dump(10, random_dump(), run=0)
-    script.dump(10, random_dump())
+    gps = channel(0, 10)
+    galileo = channel(1, 10)
+    script.start(gps, GPS, run=0)
+    script.start(galileo, GALILEO, run=1)
+    script.dump(gps, random_dump())
+    script.dump(gps, random_dump(), run=1)
+    script.dump(galileo, random_dump(), run=0)
+    script.dump(galileo, random_dump())
+    script.command(STOP, gps)
+    script.dump(gps, random_dump())
+    script.dump(gps, random_dump(), run=1)
+    script.start(galileo, GALILEO)
+    script.dump(galileo, random_dump(), run=1)
+    script.dump(galileo, random_dump())
+    script.start(gps, GPS, run=1)
+    script.dump(gps, random_dump(), run=0)
+    script.dump(gps, random_dump())
     script.sync()
 
 
 def case_loop_open(script):
     script.set_config(loop_open=True)
-    numbers = [3, 36, 70, 101]
+    numbers = [channel(p, 11 + p) for p in range(LANES)]
     for number in numbers:
         script.start(number, GALILEO if number % 2 else GPS)
     for _ in range(4):
@@ -339,16 +358,17 @@ def case_loop_open(script):
 def case_meetings(script):
     """Commands and dumps of one channel close together."""
     script.set_config(**gains())
-    numbers = [12, 45, 78, 111]
+    numbers = [channel(p, 15 + p) for p in range(LANES)]
     for number in numbers:
         script.start(number, GALILEO)
     script.sync()
 
-    # a dump in the pipeline meets a SECONDARY, a STOP and a restart of its channel
-    for kind in (SECONDARY, STOP, START):
+    # a dump in the pipeline meets a SECONDARY, a STOP and a restart of its channel, in the
+    # frame after its own and once it has left the buffer
+    for kind, granted in ((SECONDARY, True), (STOP, True), (START, True), (SECONDARY, False), (STOP, False)):
         for number in numbers:
             script.dump(number, channel_dump(script, number))
-            script.drain(number // LANE_CHANNELS)
+            script.drain(number // LANE_CHANNELS, granted=granted)
             if kind == START:
                 script.start(number, GALILEO, ordered=False)
             else:
@@ -372,20 +392,20 @@ def case_meetings(script):
     for number in numbers:
         for _ in range(3):
             script.dump(number, channel_dump(script, number), ordered=False)
-    for number in range(16, 24):
-        script.start(number, GPS, ordered=False)
+    for local in range(8):
+        script.start(channel(0, local), GPS, ordered=False)
     script.sync()
 
 
 def case_burst(script):
     """Every channel dumps at once; the loop must take one dump every frame."""
     script.set_config(**gains())
-    for number in range(LANES * LANE_CHANNELS):
+    for number in range(CHANNELS):
         script.start(number, rng.choice((GPS, GALILEO)))
     script.sync()
     for local in range(LANE_CHANNELS):
         for partition in range(LANES):
-            number = partition * LANE_CHANNELS + local
+            number = channel(partition, local)
             script.dump(number, channel_dump(script, number))
     script.sync(span=BURST_SPAN)
 
@@ -394,14 +414,13 @@ def case_random(script):
     script.set_config(gamma=rng.getrandbits(8), kappa=rng.getrandbits(8),
                       fallback_threshold=rng.getrandbits(12), **gains())
     for _ in range(700):
-        number = rng.randrange(LANES * LANE_CHANNELS)
-        channel = script.channels[number]
+        number = rng.randrange(CHANNELS)
         roll = rng.random()
         if roll < 0.03:
             script.start(number, rng.choice((GPS, GALILEO)))
         elif roll < 0.04:
             script.command(STOP, number)
-        elif roll < 0.06 and channel.system == GALILEO:
+        elif roll < 0.06 and script.channels[number].system == GALILEO:
             script.command(SECONDARY, number, GALILEO, secondary=rng.randrange(25))
         elif roll < 0.10:
             script.dump(number, random_dump(), run=rng.getrandbits(1))
@@ -415,20 +434,22 @@ def case_reset(script):
 
     Records that leave before the reset are checked; the testbench forgets the rest.
     """
-    for number in list(range(48, 56)) + list(range(80, 84)):
+    for number in [channel(2, local) for local in range(8)] + [channel(3, local) for local in range(4)]:
         script.dump(number, channel_dump(script, number))
-    script.command(SECONDARY, 57, GALILEO, secondary=3)
+    script.command(SECONDARY, channel(2, 9), GALILEO, secondary=3)
     script.step(RESET, 60)
-    for channel in script.channels:
-        channel.enabled = False
+    for state in script.channels:
+        state.enabled = False
     script.discards = 0
     script.last_driver.clear()
 
     # the partitions dump only for channels started after the reset
-    script.start(48, GALILEO, ordered=False)
-    script.dump(48, channel_dump(script, 48), ordered=False)
-    script.start(80, GPS)
-    script.dump(80, channel_dump(script, 80))
+    first = channel(2, 0)
+    second = channel(3, 0)
+    script.start(first, GALILEO, ordered=False)
+    script.dump(first, channel_dump(script, first), ordered=False)
+    script.start(second, GPS)
+    script.dump(second, channel_dump(script, second))
     script.sync()
 
 
