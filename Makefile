@@ -1,0 +1,146 @@
+include tools/tools.mk
+
+BUILD_DIR ?= build
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+THREADS ?= 4
+RTL_DIR ?= rtl
+export BUILD_DIR PLATFORM_DIR THREADS RTL_DIR PNR_HOOKS
+
+RTL_FILES := $(wildcard $(RTL_DIR)/*.sv)
+FLOW_COMMON := flow/common.tcl
+
+.PHONY: all ci ci-place trk_lane grafton_trk clean-trk_lane clean-grafton_trk
+all: grafton_trk
+
+# PARTITION
+LANE := $(BUILD_DIR)/trk_lane
+LANE_SOURCES ?= $(RTL_DIR)/trk_pkg.sv $(RTL_DIR)/trk_lane.sv
+LANE_MACROS := fakeregfile_64x64
+LANE_FLOW := $(FLOW_COMMON) flow/trk_lane/setup.tcl
+LANE_SDC := constraints/trk_lane.func.sdc constraints/trk_lane.shift.sdc
+
+$(LANE)/synth/trk_lane.v: $(RTL_FILES) $(LANE_SOURCES) constraints/trk_lane.func.sdc tools/synth.tcl
+	@mkdir -p $(@D)
+	DESIGN=trk_lane OUT_DIR=$(@D) SOURCES="$(LANE_SOURCES)" SDC_FILE=constraints/trk_lane.func.sdc \
+	MACROS="$(LANE_MACROS)" EXTRA_LIBS= BLACKBOXES= KEEP_MODULES=trk_lane_fifo \
+	$(SYNTH) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	$(call SYNTH_SUMMARY,$(@D))
+
+$(LANE)/floorplan/trk_lane.odb: $(LANE)/synth/trk_lane.v flow/trk_lane/floorplan.tcl $(LANE_FLOW) $(LANE_SDC)
+$(LANE)/pdn/trk_lane.odb: $(LANE)/floorplan/trk_lane.odb flow/trk_lane/pdn.tcl $(LANE_FLOW)
+$(LANE)/place/trk_lane.odb: $(LANE)/pdn/trk_lane.odb flow/trk_lane/place.tcl $(LANE_FLOW) $(LANE_SDC)
+$(LANE)/clock/trk_lane.odb: $(LANE)/place/trk_lane.odb flow/trk_lane/clock.tcl $(LANE_FLOW) $(LANE_SDC)
+$(LANE)/route/trk_lane.odb: $(LANE)/clock/trk_lane.odb flow/trk_lane/route.tcl $(LANE_FLOW) $(LANE_SDC)
+
+LANE_VIEWS := $(LANE)/abstract/trk_lane.lef $(foreach corner,SS TT FF,$(LANE)/abstract/trk_lane_$(corner).lib)
+$(LANE_VIEWS) &: $(LANE)/route/trk_lane.odb flow/trk_lane/abstract.tcl $(LANE_FLOW) $(LANE_SDC)
+	@mkdir -p $(LANE)/abstract
+	for corner in slow typical fast; do \
+	  CORNER=$$corner $(PNR) flow/trk_lane/abstract.tcl > $(LANE)/abstract/$$corner.log 2>&1 \
+	    || { tail -20 $(LANE)/abstract/$$corner.log; exit 1; }; \
+	done
+
+$(LANE)/gds/trk_lane.gds: $(LANE)/route/trk_lane.odb flow/gds.tcl tools/hooks/gds.tcl
+	@mkdir -p $(@D)
+	LEVEL=trk_lane $(PNR) flow/gds.tcl > $(@D)/stage.log 2>&1 || { tail -20 $(@D)/stage.log; exit 1; }
+
+$(LANE)/eco/trk_lane.odb: $(LANE)/route/trk_lane.odb flow/trk_lane/eco.tcl $(LANE_FLOW) $(LANE_SDC)
+
+.PHONY: synth-trk_lane floorplan-trk_lane pdn-trk_lane place-trk_lane clock-trk_lane route-trk_lane abstract-trk_lane
+.PHONY: gds-trk_lane eco-trk_lane
+synth-trk_lane: $(LANE)/synth/trk_lane.v
+floorplan-trk_lane: $(LANE)/floorplan/trk_lane.odb
+pdn-trk_lane: $(LANE)/pdn/trk_lane.odb
+place-trk_lane: $(LANE)/place/trk_lane.odb
+clock-trk_lane: $(LANE)/clock/trk_lane.odb
+route-trk_lane: $(LANE)/route/trk_lane.odb
+abstract-trk_lane: $(LANE_VIEWS)
+gds-trk_lane: $(LANE)/gds/trk_lane.gds
+eco-trk_lane: $(LANE)/eco/trk_lane.odb
+trk_lane: abstract-trk_lane gds-trk_lane
+
+clean-trk_lane:
+	rm -rf $(LANE)
+
+# TOP
+TOP := $(BUILD_DIR)/grafton_trk
+TOP_SOURCES ?= $(RTL_DIR)/trk_pkg.sv $(RTL_DIR)/grafton_trk.sv
+TOP_MACROS := fakeram7_256x256 fakeram_256x128 fakeregfile_128x64
+TOP_FLOW := $(FLOW_COMMON) flow/grafton_trk/setup.tcl
+TOP_SDC := constraints/grafton_trk.func.sdc constraints/grafton_trk.shift.sdc
+
+$(TOP)/synth/grafton_trk.v: $(RTL_FILES) $(TOP_SOURCES) constraints/grafton_trk.func.sdc tools/synth.tcl $(LANE)/abstract/trk_lane_SS.lib
+	@mkdir -p $(@D)
+	DESIGN=grafton_trk OUT_DIR=$(@D) SOURCES="$(TOP_SOURCES)" SDC_FILE=constraints/grafton_trk.func.sdc \
+	MACROS="$(TOP_MACROS)" EXTRA_LIBS=$(LANE)/abstract/trk_lane_SS.lib BLACKBOXES=trk_lane KEEP_MODULES= \
+	$(SYNTH) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	$(call SYNTH_SUMMARY,$(@D))
+
+$(TOP)/floorplan/grafton_trk.odb: $(TOP)/synth/grafton_trk.v flow/grafton_trk/floorplan.tcl $(TOP_FLOW) $(TOP_SDC) $(LANE_VIEWS)
+$(TOP)/pdn/grafton_trk.odb: $(TOP)/floorplan/grafton_trk.odb flow/grafton_trk/pdn.tcl $(TOP_FLOW)
+$(TOP)/place/grafton_trk.odb: $(TOP)/pdn/grafton_trk.odb flow/grafton_trk/place.tcl $(TOP_FLOW) $(TOP_SDC)
+$(TOP)/clock/grafton_trk.odb: $(TOP)/place/grafton_trk.odb flow/grafton_trk/clock.tcl $(TOP_FLOW) $(TOP_SDC)
+$(TOP)/route/grafton_trk.odb: $(TOP)/clock/grafton_trk.odb flow/grafton_trk/route.tcl $(TOP_FLOW) $(TOP_SDC)
+
+$(TOP)/gds/grafton_trk.gds: $(TOP)/route/grafton_trk.odb $(LANE)/gds/trk_lane.gds flow/gds.tcl tools/hooks/gds.tcl
+	@mkdir -p $(@D)
+	LEVEL=grafton_trk $(PNR) flow/gds.tcl > $(@D)/stage.log 2>&1 || { tail -20 $(@D)/stage.log; exit 1; }
+
+$(TOP)/eco/grafton_trk.odb: $(TOP)/route/grafton_trk.odb flow/grafton_trk/eco.tcl $(TOP_FLOW) $(TOP_SDC)
+
+.PHONY: synth-grafton_trk floorplan-grafton_trk pdn-grafton_trk place-grafton_trk clock-grafton_trk route-grafton_trk
+.PHONY: gds-grafton_trk eco-grafton_trk
+synth-grafton_trk: $(TOP)/synth/grafton_trk.v
+floorplan-grafton_trk: $(TOP)/floorplan/grafton_trk.odb
+pdn-grafton_trk: $(TOP)/pdn/grafton_trk.odb
+place-grafton_trk: $(TOP)/place/grafton_trk.odb
+clock-grafton_trk: $(TOP)/clock/grafton_trk.odb
+route-grafton_trk: $(TOP)/route/grafton_trk.odb
+gds-grafton_trk: $(TOP)/gds/grafton_trk.gds
+eco-grafton_trk: $(TOP)/eco/grafton_trk.odb
+grafton_trk: gds-grafton_trk
+
+clean-grafton_trk:
+	rm -rf $(TOP)
+
+# LAYOUT STAGES
+# One session a stage: the stage script reads the previous stage's database
+# and writes its own, with a DEF and a netlist beside it.
+$(BUILD_DIR)/%.odb:
+	@mkdir -p $(@D)
+	$(PNR) flow/$(word 1,$(subst /, ,$*))/$(word 2,$(subst /, ,$*)).tcl > $(@D)/stage.log 2>&1 \
+	  || { tail -30 $(@D)/stage.log; exit 1; }
+	@grep -h -E "^(floorplan|pdn|place|clock|route|check):" $(@D)/stage.log || true
+	@cat $(@D)/reports/summary.rpt 2>/dev/null || true
+
+# PICTURES
+# make picture-LEVEL draws the routed level, at 0.1 um a pixel for the
+# partition and 0.25 for the top.
+picture-trk_lane: $(LANE)/route/trk_lane.odb flow/picture.tcl
+	LEVEL=trk_lane STAGE=route RESOLUTION=0.1 $(PICTURE) flow/picture.tcl > $(LANE)/route/picture.log 2>&1
+picture-grafton_trk: $(TOP)/route/grafton_trk.odb flow/picture.tcl
+	LEVEL=grafton_trk STAGE=route RESOLUTION=0.25 $(PICTURE) flow/picture.tcl > $(TOP)/route/picture.log 2>&1
+.PHONY: picture-trk_lane picture-grafton_trk
+
+# TEST MODE CONSTRAINTS
+# The stages run in the functional mode. These sessions hold the shift
+# constraints to the same checks on the placed levels.
+define check_modes
+	LEVEL=$(1) STAGE=place $(PNR) flow/modes.tcl > $(BUILD_DIR)/$(1)/place/modes.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/$(1)/place/modes.log; exit 1; }
+	@grep -h "^check:" $(BUILD_DIR)/$(1)/place/modes.log
+endef
+
+.PHONY: modes-trk_lane modes-grafton_trk
+modes-trk_lane: $(LANE)/place/trk_lane.odb constraints/trk_lane.shift.sdc flow/modes.tcl
+	$(call check_modes,trk_lane)
+modes-grafton_trk: $(TOP)/place/grafton_trk.odb constraints/grafton_trk.shift.sdc flow/modes.tcl
+	$(call check_modes,grafton_trk)
+
+# CONTINUOUS INTEGRATION
+# The partition through global placement. The place stage fails on an
+# unconstrained endpoint, a constraint that matches nothing, an illegal macro
+# or an unconnected supply, in the functional mode and then in shift.
+ci-place: place-trk_lane modes-trk_lane
+
+ci: ci-place

@@ -1,0 +1,43 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+open_level floorplan slow $func_sdc
+
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# The top's own rows get M1 and M2 rails and M5 straps as in the partitions.
+# Over everything runs the M8 and M9 mesh, fed at the bump sites, and its M9
+# straps are the supply pins. The M8 pitch is also the spacing of the feed
+# points that the partitions' own drop analysis assumes.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch $mesh_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch [expr {2 * $mesh_pitch}] -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8}
+# The default via arrays between M8 and M9 break the cut spacing rule.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITION GRID
+# The partitions' M5 straps are their supply pins. The mesh reaches them with
+# via stacks wherever an M8 strap crosses.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition -grid_over_pg_pins
+add_pdn_connect -grid partitions -layers {M5 M8}
+
+# MEMORY GRID
+# The memories stand in R0 or MY, so their M4 supply pins run across the M5
+# straps and take a via at each crossing.
+define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+
+run_hook pdn
+save_stage $level pdn

@@ -1,0 +1,46 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+open_level pdn slow $func_sdc
+
+# GLOBAL PLACEMENT
+# The top routes signals on M2 to M7, over the partitions too. M8 and M9
+# carry only the supply mesh.
+set_routing_layers -signal M2-M7 -clock M4-M7
+run_hook place
+global_placement -timing_driven -density 0.45
+
+# SCAN CHAINS
+# Chains 0 to 15 run through the partitions. The top's own core registers
+# form chains 16 (west) and 17 (east), and its hclk registers chain 18.
+set hclk_registers [scan_registers_of hclk]
+set core_registers {}
+foreach inst [scan_registers_of core_clk] {
+  if {$inst ni $hclk_registers} {
+    lappend core_registers $inst
+  }
+}
+set chains [concat [plan_chains $core_registers 2 2.16] [plan_chains $hclk_registers 1 2.16]]
+set index 16
+foreach chain $chains {
+  stitch_chain $chain "scan_in\[$index\]" "scan_out\[$index\]"
+  puts "place: chain $index has [llength $chain] registers"
+  incr index
+}
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+buffer_ports
+repair_design {*}[tool_options repair_design]
+repair_timing -setup -setup_margin 10
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_summary [report_path $level place summary.rpt]
+report_paths $level place
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_path $level place electrical.rpt]
+
+save_stage $level place
+set findings [concat [check_constraints $level place func] [check_macros] [check_supplies $level place]]
+finish_checks $findings "$level after place"

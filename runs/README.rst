@@ -1,0 +1,159 @@
+Runs
+====
+
+Every figure below comes from the flow's own reports (``summary.rpt`` of each
+stage under ``build/LEVEL/STAGE/reports``). Timing is at the slow corner (SS,
+0.63 V, 100 C) with the constraints' 5% derates and uncertainties, and hold
+after the clock tree at the fast corner as well. Placement figures rest on
+estimated wires and ideal clocks, route figures on extracted wires. The top is
+timed with the partition's abstract, so its figures are estimates for the
+paths that enter a partition.
+
+Area is that of the cells, taps and macros without fill, and utilization is
+the same over the core. Overflow is the global router's count of tracks over the
+derated capacity, all of which had free tracks left.
+
+The runs in the table built the test clock mux from an inverter and an AO22
+cell instead of the RTL's written mux (see ``clock-mux.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - WNS core_clk (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2, utilization)
+   * - lane-e4
+     - place
+     - -164.8
+     - -1280
+     - 9.0
+     - 
+     - 
+     - 56.2%
+   * - lane-e4-chains
+     - place
+     - +16.1
+     - 0
+     - 9.0
+     - 
+     - 
+     - 56.2%
+   * - lane-e4-route
+     - route
+     - 
+     - 
+     - 
+     - 25
+     - 61
+     - 
+   * - lane-e3
+     - place
+     - -18.1
+     - -18.1
+     - 5.9
+     - 
+     - 
+     - 56.0%
+   * - lane-e3
+     - route
+     - -5.1
+     - -5.1
+     - 6.8
+     - 
+     - 0
+     - 58.1%
+   * - top-e3
+     - place
+     - -131.9
+     - -1757
+     - 27.7
+     - 
+     - 
+     - 52.7%
+   * - top-e3-repair
+     - place
+     - +19.0
+     - 0
+     - 29.9
+     - 
+     - 
+     - 52.7%
+   * - top-e3-repair
+     - route
+     - -3.5
+     - -4.7
+     - 9.7
+     - 
+     - 0
+     - 52.7%
+   * - final, trk_lane
+     - place
+     - +40.8
+     - 0
+     - 19.0
+     - 
+     - 
+     - 5270 (56.2%)
+   * - final, trk_lane
+     - clock
+     - +27.5
+     - 0
+     - 8.6
+     - 
+     - 
+     - 5383 (57.4%)
+   * - final, trk_lane
+     - route
+     - +30.2
+     - 0
+     - 7.9
+     - 7
+     - 0
+     - 5441 (58.0%)
+   * - final, grafton_trk
+     - place
+     - +44.0
+     - 0
+     - 28.5
+     - 
+     - 
+     - 54046 (52.9%)
+   * - final, grafton_trk
+     - clock
+     - +10.3
+     - 0
+     - 8.0
+     - 
+     - 
+     - 54170 (53.0%)
+   * - final, grafton_trk
+     - route
+     - +44.2
+     - 0
+     - 5.9 (hclk)
+     - 67
+     - 0
+     - 54336 (53.2%)
+
+Records
+-------
+
+* ``synth-engines.rst``: the partition's cells at four and three engines, and
+  the choice of three.
+* ``first-synthesis.rst``: cells of both levels at the flow's first synthesis,
+  and the core size that follows.
+* ``clock-mux.rst``: the test clock mux passes core_clk to the lane registers
+  in the timer, and the scan chains that this broke.
+* ``lane-route-edge.rst``: router violations at the partition's north edge and
+  macro pins off the tracks.
+* ``top-placement.rst``: the top's placement before and after timing repair,
+  and the deskew path across the top.
+* ``checks.rst``: the placement checks of continuous integration, each seen to
+  fail on a damaged layout.
+* ``early-signoff.rst``: sign-off's early run on the constraints of both
+  levels.
