@@ -41,8 +41,10 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # HCLK PIN
 # hclk carries no clock in shift and ends at the test clock mux, which
-# scan_mode closes. The delay only keeps the port from counting as open.
-set_input_delay {*}$outside 0 [get_ports hclk]
+# scan_mode closes. It gets the budget of the other data ports, only so
+# that the port does not count as open.
+set_input_delay {*}$outside -max 2000 [get_ports hclk]
+set_input_delay {*}$outside -min 0 [get_ports hclk]
 
 # OTHER PORTS
 # The functional ports keep their paths to the scan flops in shift, so they

@@ -10,6 +10,47 @@ gds = "build/trk_lane/gds/trk_lane.gds"
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
 
+# PORT BUDGETS
+# The top registers every partition bus beside the partition, so 60% of the
+# period is outside; the deskew handshake has its own split (doc/spec.rst,
+# partition boundary budgets).
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "dsk_pop"
+modes = ["func"]
+input_ns = [0.0, 0.613]
+
+[[timing.port]]
+name = "dsk_take"
+modes = ["func"]
+input_ns = [0.0, 0.613]
+
+[[timing.port]]
+name = "dsk_join"
+modes = ["func"]
+input_ns = [0.0, 0.613]
+
+[[timing.port]]
+name = "dsk_*"
+modes = ["func"]
+output_ns = [0.0, 0.663]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.565]
+output_ns = [0.0, 0.565]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/trk_lane.func.sdc"]
