@@ -214,10 +214,13 @@ which cross in one cycle (see the specification, latency budget).
 Deskew status and pops
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``dsk_ready`` is high for at most one cycle in two: it is low in the cycle after
-it was high, because the top may have popped in that cycle. ``dsk_take`` and
-``dsk_pop`` are only asserted in a cycle in which the partition's ``dsk_ready``
-was high in the cycle before. A ``dsk_take`` without ``dsk_ready`` is ignored. A
+``dsk_ready`` is high for at most one cycle in two: it may be high only in every
+second cycle counted from the end of the core reset, the same cycles in every
+partition, because the top may have popped in the cycle after and because the
+partitions must offer their words in the same cycles to be popped together. ``dsk_take`` and
+``dsk_pop`` are only asserted in a cycle after one in which ``dsk_ready`` was high
+(for ``dsk_pop``, that of the joined lanes: a common pop reaches every
+partition, joined or not). A ``dsk_take`` without ``dsk_ready`` is ignored. A
 ``dsk_pop`` always writes: the head word if ``dsk_join`` and ``dsk_take`` are
 both high, else zero. While ``dsk_up`` is low the partition ignores
 ``dsk_take`` and keeps ``dsk_ready`` low.

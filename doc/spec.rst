@@ -308,13 +308,15 @@ step                                      worst case
 PHY launch to FIFO capture                12.218 ns
 synchronizer phase                        0.941 ns
 5 core edges                              4.705 ns
-status held low after a pop (1 cycle)     0.941 ns
+wait for the status phase (1 cycle)       0.941 ns
 total                                     18.8 ns
 limit: 2 lane periods + 6 core cycles     30.09 ns
 ========================================  ==============
 
-A pop can be issued only every second cycle, which still drains a FIFO 6.5
-times faster than it fills.
+The status register offers a word only in every second cycle counted from the
+core reset, the same cycles in every partition, so a word can wait one cycle for
+its phase. A pop can be issued only every second cycle, which still drains a
+FIFO 6.5 times faster than it fills.
 
 FIFO depth
 ----------

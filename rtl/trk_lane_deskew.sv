@@ -59,13 +59,24 @@ module trk_lane_deskew
   assign take = take_q && ready_seen_q;
 
   // STATUS REGISTERS
-  // dsk_ready stays low in the cycle after a high one, because the top may
-  // have popped in it. The epoch flag of an empty FIFO reads 0, since its
-  // storage may never have been written.
+  // dsk_ready may rise only in every second cycle, counted from the end of the
+  // core reset, because the top may have popped in the cycle after. The phase
+  // runs free so that all partitions, released from reset together, offer
+  // their words in the same cycles and can be popped together. The epoch flag
+  // of an empty FIFO reads 0, since its storage may never have been written.
+  logic       phase_q;
   logic       ready_q;
   logic       epoch_q;
   logic [5:0] level_q;
   logic       up_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase_q <= 1'b0;
+    end else begin
+      phase_q <= !phase_q;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || !fifo_up) begin
@@ -74,7 +85,7 @@ module trk_lane_deskew
       level_q <= '0;
       up_q <= 1'b0;
     end else begin
-      ready_q <= !ready_q && next_level != '0;
+      ready_q <= phase_q && next_level != '0;
       epoch_q <= next_head_epoch && next_level != '0;
       level_q <= next_level;
       up_q <= 1'b1;

@@ -289,8 +289,9 @@ module trk_lane_fifo_tb;
 
     $display("received %0d words, worst latency from capture to pop %0.3f ns", received, worst_latency / 1000.0);
     // Two synchronizer stages, the status register and the pop register,
-    // behind a synchronizer phase of up to one cycle
-    if (!fast && (worst_latency > 5 * CORE_PERIOD || worst_latency < 3 * CORE_PERIOD)) begin
+    // behind a synchronizer phase of up to one cycle and a wait of up to one
+    // cycle for the status register's phase
+    if (!fast && (worst_latency > 6 * CORE_PERIOD || worst_latency < 3 * CORE_PERIOD)) begin
       fail($sformatf("latency %0.3f ns outside the expected range", worst_latency / 1000.0));
     end
     if (errors == 0) begin
