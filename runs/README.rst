@@ -139,6 +139,54 @@ cell instead of the RTL's written mux (see ``clock-mux.rst``).
      - 67
      - 0
      - 54336 (53.2%)
+   * - scan, trk_lane
+     - place
+     - +46.3
+     - 0
+     - 20.4
+     - 
+     - 
+     - 5271 (56.2%)
+   * - scan, trk_lane
+     - clock
+     - +33.1
+     - 0
+     - 9.0
+     - 
+     - 
+     - 5386 (57.4%)
+   * - scan, trk_lane
+     - route
+     - +37.5
+     - 0
+     - 5.6
+     - 64
+     - 0
+     - 5434 (57.9%)
+   * - scan, grafton_trk
+     - place
+     - +61.9
+     - 0
+     - 30.6
+     - 
+     - 
+     - 53886 (52.7%)
+   * - scan, grafton_trk
+     - clock
+     - +25.2
+     - 0
+     - 9.1
+     - 
+     - 
+     - 54022 (52.8%)
+   * - scan, grafton_trk
+     - route
+     - +12.2
+     - 0
+     - 7.6 (hclk)
+     - 60
+     - 0
+     - 54123 (52.9%)
 
 Records
 -------
@@ -155,5 +203,10 @@ Records
   and the deskew path across the top.
 * ``checks.rst``: the placement checks of continuous integration, each seen to
   fail on a damaged layout.
+* ``checks-targets.rst``: the floorplan, scan and layer checks of the placed
+  levels and the targets of the routed ones, with the partition's utilization
+  over its tolerance after routing.
 * ``early-signoff.rst``: sign-off's early run on the constraints of both
   levels.
+* ``scan-chains.rst``: the chains stitched by place, their report, the shift
+  simulation of both routed levels and its failure on a cut chain.

@@ -12,20 +12,9 @@ global_placement -timing_driven -density 0.45
 # SCAN CHAINS
 # Chains 0 to 15 run through the partitions. The top's own core registers
 # form chains 16 (west) and 17 (east), and its hclk registers chain 18.
-set hclk_registers [scan_registers_of hclk]
-set core_registers {}
-foreach inst [scan_registers_of core_clk] {
-  if {$inst ni $hclk_registers} {
-    lappend core_registers $inst
-  }
-}
-set chains [concat [plan_chains $core_registers 2 2.16] [plan_chains $hclk_registers 1 2.16]]
-set index 16
-foreach chain $chains {
-  stitch_chain $chain "scan_in\[$index\]" "scan_out\[$index\]"
-  puts "place: chain $index has [llength $chain] registers"
-  incr index
-}
+set scan_chains {core_clk 2 hclk 1}
+set scan_first_port 16
+source $project_dir/flow/scan.tcl
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
@@ -42,5 +31,6 @@ report_paths $level place
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_path $level place electrical.rpt]
 
 save_stage $level place
-set findings [concat [check_constraints $level place func] [check_macros] [check_supplies $level place]]
+set findings [concat [check_constraints $level place func] [check_macros] [check_supplies $level place] \
+  [check_scan_enable [report_path $level place scan_chains.rpt]]]
 finish_checks $findings "$level after place"

@@ -10,21 +10,9 @@ global_placement -timing_driven -density 0.62
 # SCAN CHAINS
 # Three core chains split the partition into west, middle and east, and the
 # lane chain takes every register of the lane clock tree.
-set lane_chain [scan_registers_of lane_clk]
-set core_registers {}
-foreach inst [scan_registers_of core_clk] {
-  if {$inst ni $lane_chain} {
-    lappend core_registers $inst
-  }
-}
-set core_chains [plan_chains $core_registers 3 2.16]
-set chains [concat $core_chains [plan_chains $lane_chain 1 2.16]]
-set index 0
-foreach chain $chains {
-  stitch_chain $chain "scan_in\[$index\]" "scan_out\[$index\]"
-  puts "place: chain $index has [llength $chain] registers"
-  incr index
-}
+set scan_chains {core_clk 3 lane_clk 1}
+set scan_first_port 0
+source $project_dir/flow/scan.tcl
 
 # REPAIR AND LEGALIZATION
 # scan_en is constant under the functional case analysis, but it still needs
@@ -43,5 +31,6 @@ report_paths $level place
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_path $level place electrical.rpt]
 
 save_stage $level place
-set findings [concat [check_constraints $level place func] [check_macros] [check_supplies $level place]]
+set findings [concat [check_constraints $level place func] [check_macros] [check_supplies $level place] \
+  [check_scan_enable [report_path $level place scan_chains.rpt]]]
 finish_checks $findings "$level after place"
