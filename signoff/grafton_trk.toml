@@ -29,6 +29,47 @@ lef = "build/trk_lane/abstract/trk_lane.lef"
 gds = "build/trk_lane/gds/trk_lane.gds"
 lib = { slow = "build/trk_lane/abstract/trk_lane_SS.lib", typical = "build/trk_lane/abstract/trk_lane_TT.lib", fast = "build/trk_lane/abstract/trk_lane_FF.lib" }
 
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after the first placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_ahb.request_q", "u_host.u_bridge.acknowledge_q", "u_host.u_bridge.core_ready_q"]
+reason = "register bridge handshake: request, acknowledge and core-ready levels, each into its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+modes = ["func"]
+reason = "AHB reset from the fabric, synchronized to hclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "core reset from the chip, synchronized to core_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["lane_rst_n*"]
+modes = ["func"]
+reason = "lane resets from the PHYs pass straight to the partitions' lane_rst_n pins; each partition synchronizes its own to both of its clocks, which its own run checks"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_ahb.write_q", "u_host.u_ahb.write_data_q", "u_host.u_ahb.address_q"]
+reason = "the access held by the AHB side while its request is up; the core side takes it behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_registers.read_data_q"]
+reason = "read data held by the core side while its acknowledge is up; the AHB side takes it behind the synchronized acknowledge"
+
 # CLOCKS
 # The partitions' timing views cannot show their internal test clock mux, so
 # in shift each lane_clk port carries a copy of the 10 ns test clock.

@@ -10,6 +10,27 @@ gds = "build/trk_lane/gds/trk_lane.gds"
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
 
+# The partition is tested where it stands, in the top's testbench, so the
+# top's memories need their models here too.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/macros/fakeram7_256x256.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after the first placement"
+
 # PORT BUDGETS
 # The top registers every partition bus beside the partition, so 60% of the
 # period is outside; the deskew handshake has its own split (doc/spec.rst,
@@ -64,6 +85,11 @@ sdc = ["constraints/trk_lane.shift.sdc"]
 scheme = "synchroniser"
 from = ["u_fifo.write_gray_q", "u_fifo.read_gray_q"]
 reason = "Gray-coded FIFO pointers, one bit changes per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_up_q"]
+reason = "the write side's out-of-reset flag, a level into its own synchronizer"
 
 [[crossing]]
 scheme = "reset"
