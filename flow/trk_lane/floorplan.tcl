@@ -3,10 +3,13 @@ source [file join [file dirname [info script]] setup.tcl]
 open_level synth slow $func_sdc
 
 # CORE SIZE
-# The core holds the cells, with every register at its scan size, and the
-# macros at 54% utilization, in the proportions of the first estimate
-# (126 x 68 um).
+# The core holds the routed cells and the macros at 54% utilization, in the
+# proportions of the first estimate (126 x 68 um). Taps, port buffers, the
+# clock tree and timing repair added 9% to the synthesized cells at scan size
+# by the routed layout (57.9% routed from a core sized at 54% for the
+# synthesized cells, runs/checks-targets.rst), so the core is sized for them.
 set utilization 0.54
+set layout_growth 1.09
 set aspect [expr {68.0 / 126.0}]
 set memories [instances_of_master fakeregfile_64x64]
 set cells {}
@@ -18,7 +21,7 @@ foreach inst [[block] getInsts] {
 set cell_area [cell_area $cells]
 set scan_growth [expr {[llength [instances_of_master DFFHQNx*]] * (0.3645 - 0.2916)}]  ;# SDFHx1 over DFFHQNx1, um2
 set macro_area [cell_area $memories]
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
+set core_area [expr {(($cell_area + $scan_growth) * $layout_growth + $macro_area) / $utilization}]
 set core_width [expr {sqrt($core_area / $aspect)}]
 set core_height [expr {$core_area / $core_width}]
 puts [format "floorplan: cells %.0f um2 (+%.0f for scan), macros %.0f um2, core %.1f x %.1f um" \
