@@ -70,7 +70,7 @@ module trk_dump_arbiter
 
     always_ff @(posedge clk) begin
       if (beat0) begin
-        channel_q[p] <= CHANNEL_BITS'(p * LANE_CHANNELS) + CHANNEL_BITS'(dump_channel[p]);
+        channel_q[p] <= CHANNEL_BITS'(p * CHANNEL_STRIDE) + CHANNEL_BITS'(dump_channel[p]);
         run_q[p] <= dump_run[p];
         invalid_q[p] <= dump_invalid[p];
         system_q[p] <= dump_system[p];

@@ -9,6 +9,7 @@ package trk_pkg;
   parameter int CHANNELS = LANES * LANE_CHANNELS;
   parameter int LOCAL_BITS = $clog2(LANE_CHANNELS);
   parameter int CHANNEL_BITS = 8;                  // channel numbers on the processor link and in records
+  parameter int CHANNEL_STRIDE = 32;               // channel numbers per partition: local channel c of partition p is 32p + c
 
   // BLOCK SCHEDULE
   parameter int BLOCK_SAMPLES = 64;

@@ -30,6 +30,7 @@ ENGINES = options.engines
 LANES = 4
 LANE_CHANNELS = 8 * ENGINES
 CHANNELS = LANES * LANE_CHANNELS
+STRIDE = 32                     # channel numbers per partition: local channel c of partition p is 32p + c
 COMMAND_DRIVER = LANES
 BURST_SPAN = (CHANNELS - 1) * 5
 
@@ -69,7 +70,7 @@ class Script:
 
     def __init__(self):
         self.lines = []
-        self.channels = [Channel() for _ in range(CHANNELS)]
+        self.channels = [Channel() for _ in range(LANES * STRIDE)]
         self.config = model.LoopConfig()
         self.discards = 0
         self.last_driver = {}
@@ -143,7 +144,7 @@ class Script:
 
     def dump(self, number, accumulators, invalid=0, system=None, run=None, ordered=True):
         channel = self.channels[number]
-        partition, local = divmod(number, LANE_CHANNELS)
+        partition, local = divmod(number, STRIDE)
         if system is None:
             system = channel.system
         if run is None:
@@ -229,7 +230,7 @@ def channel_dump(script, number, **options):
 # CASES
 
 def channel(partition, local):
-    return partition * LANE_CHANNELS + local
+    return partition * STRIDE + local
 
 
 def gains():
@@ -368,7 +369,7 @@ def case_meetings(script):
     for kind, granted in ((SECONDARY, True), (STOP, True), (START, True), (SECONDARY, False), (STOP, False)):
         for number in numbers:
             script.dump(number, channel_dump(script, number))
-            script.drain(number // LANE_CHANNELS, granted=granted)
+            script.drain(number // STRIDE, granted=granted)
             if kind == START:
                 script.start(number, GALILEO, ordered=False)
             else:
@@ -400,7 +401,7 @@ def case_meetings(script):
 def case_burst(script):
     """Every channel dumps at once; the loop must take one dump every frame."""
     script.set_config(**gains())
-    for number in range(CHANNELS):
+    for number in [channel(p, local) for p in range(LANES) for local in range(LANE_CHANNELS)]:
         script.start(number, rng.choice((GPS, GALILEO)))
     script.sync()
     for local in range(LANE_CHANNELS):
@@ -414,7 +415,7 @@ def case_random(script):
     script.set_config(gamma=rng.getrandbits(8), kappa=rng.getrandbits(8),
                       fallback_threshold=rng.getrandbits(12), **gains())
     for _ in range(700):
-        number = rng.randrange(CHANNELS)
+        number = channel(rng.randrange(LANES), rng.randrange(LANE_CHANNELS))
         roll = rng.random()
         if roll < 0.03:
             script.start(number, rng.choice((GPS, GALILEO)))
