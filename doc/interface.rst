@@ -377,7 +377,9 @@ Meetings on one resource
      - the write goes ahead and the read is repeated in the next cycle, so it returns the new word
    * - a context write and the write-back in one cycle on one engine's memory
      - the context write goes ahead, the write-back word waits one cycle
-   * - a START or STOP for a channel whose context is in the engine (from the first read of its prefetch to the last word of its write-back)
+   * - a START or STOP for a channel whose context has been prefetched but whose slot has not started
+     - the command's writes land at once and the prefetch is read again, so the slot runs the new context
+   * - a START or STOP for a channel whose slot is running or being written back
      - the command's writes land at once; that slot's write-back and dump are dropped
    * - a dump, update or fill that carries a run flag other than the channel's current one
      - dropped (the dump counts in ``DISCARDED_DUMPS``)

@@ -190,6 +190,13 @@ module trk_lane_context
           PORT_FETCH_LAST: begin
             state_q <= PORT_READY;
           end
+          // A context or control write to the prefetched channel before its
+          // slot starts makes the prefetch stale, so it is read again.
+          PORT_READY: begin
+            if (restart_flags[fetch_slot_q]) begin
+              state_q <= PORT_FETCH_START;
+            end
+          end
           PORT_WRITE_BACK: begin
             if (back_abandon || (back_write && word_q == back_last_word)) begin
               state_q <= PORT_FETCH_START;
@@ -212,7 +219,7 @@ module trk_lane_context
     end
   end
 
-  assign ready = state_q == PORT_READY;
+  assign ready = state_q == PORT_READY && !restart_flags[fetch_slot_q];
   assign context_in = buffer_q;
   assign active_in = buffer_active_q;
 
