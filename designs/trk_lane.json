@@ -80,8 +80,8 @@
       "+test=mixed +seed=3",
       "+test=burst +seed=4",
       "+test=core_reset +seed=5",
-      "+test=lane_reset +seed=6",
-      "+test=lane_faults +seed=7",
+      "+test=lanes +seed=6 +lead=16",
+      "+test=lanes +seed=7 +lead=5",
       "+test=link +seed=8",
       "+test=registers +seed=9",
       "+test=ahb_reset +seed=10"

@@ -1,0 +1,2018 @@
+`timescale 1ns/1ps
+
+module grafton_trk_tb;
+  import trk_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [15:0] REG_ID              = 16'h0000;
+  localparam logic [15:0] REG_BRIDGE          = 16'h0004;
+  localparam logic [15:0] REG_CTRL            = 16'h0100;
+  localparam logic [15:0] REG_STATUS          = 16'h0104;
+  localparam logic [15:0] REG_LANE_ERROR      = 16'h0108;
+  localparam logic [15:0] REG_FALLBACK        = 16'h010C;
+  localparam logic [15:0] REG_WEIGHTS         = 16'h0110;
+  localparam logic [15:0] REG_PLL_GPS         = 16'h0114;
+  localparam logic [15:0] REG_PLL_GAL         = 16'h0118;
+  localparam logic [15:0] REG_DLL_GPS         = 16'h011C;
+  localparam logic [15:0] REG_DLL_GAL         = 16'h0120;
+  localparam logic [15:0] REG_LOST_RECORDS    = 16'h0124;
+  localparam logic [15:0] REG_DISCARDED_DUMPS = 16'h0128;
+  localparam logic [15:0] REG_BLOCK_CYCLES    = 16'h012C;
+  localparam logic [15:0] REG_BLOCK_COUNT     = 16'h0130;
+  localparam logic [15:0] REG_CYCLE_COUNT     = 16'h0134;
+  localparam logic [15:0] REG_EPOCH_TIME0     = 16'h0140;
+  localparam logic [15:0] REG_CODE_SELECT     = 16'h0200;
+  localparam logic [15:0] REG_CODE_COMMAND    = 16'h0204;
+  localparam logic [15:0] REG_CODE_DATA0      = 16'h0220;
+  localparam logic [31:0] ID_VALUE            = 32'h4754_5201;
+
+  // TIMING
+  localparam real HCLK_PERIOD  = 4.0;
+  localparam real LANE_PERIOD  = 12.218;
+  localparam real SAMPLE_LEAD  = 0.05;     // outputs are read this long before a rising edge
+  localparam real LAUNCH_DELAY = 1.0;      // PHY output delay after its clock edge
+  localparam int  RESET_SETTLE = 8;       // core cycles for a reset to pass the synchronizer and distribution stages
+
+  // STIMULUS SIZES
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+  localparam int LANE_SPAN = 32768;        // words per lane in the case image
+  localparam int COMMAND_SPAN = 4096;
+  localparam int RECORD_SPAN = 2048;
+  localparam logic [31:0] NOMINAL_CODE_FREQUENCY = 32'd53687091;   // 1.023 Mchip/s at 81.84 MS/s
+  localparam logic [31:0] FAST_CODE_FREQUENCY = 32'd644245094;      // 0.15 chip a sample
+
+  // CLOCKS, RESETS AND PINS
+
+  real  core_period = 0.941;
+  real  core_high = 0.470;
+  logic core_clk = 1'b0;
+  logic hclk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  event core_drive;                        // falling edge of core_clk
+  event core_sample;                       // just before a rising edge of core_clk
+
+  logic        lane_clk [4] = '{4{1'b0}};
+  logic        lane_rst_n [4] = '{4{1'b0}};
+  logic [15:0] lane_data [4] = '{4{16'h0000}};
+  logic        lane_epoch [4] = '{4{1'b0}};
+
+  logic        ahb_hsel = 1'b0;
+  logic [15:0] ahb_haddr = '0;
+  logic [1:0]  ahb_htrans = 2'b00;
+  logic        ahb_hwrite = 1'b0;
+  logic [2:0]  ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  logic        ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+
+  logic        nav_in_valid = 1'b0;
+  logic [63:0] nav_in_data = '0;
+  logic        nav_in_ready;
+  logic        nav_out_valid;
+  logic [63:0] nav_out_data;
+  logic        nav_out_ready = 1'b0;
+
+  logic [18:0] scan_out;
+
+  // A single slave: HREADY is its own HREADYOUT.
+  assign ahb_hready = ahb_hreadyout;
+
+  grafton_trk dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .lane_clk0     (lane_clk[0]),
+    .lane_clk1     (lane_clk[1]),
+    .lane_clk2     (lane_clk[2]),
+    .lane_clk3     (lane_clk[3]),
+    .lane_rst_n0   (lane_rst_n[0]),
+    .lane_rst_n1   (lane_rst_n[1]),
+    .lane_rst_n2   (lane_rst_n[2]),
+    .lane_rst_n3   (lane_rst_n[3]),
+    .lane_data0    (lane_data[0]),
+    .lane_data1    (lane_data[1]),
+    .lane_data2    (lane_data[2]),
+    .lane_data3    (lane_data[3]),
+    .lane_epoch0   (lane_epoch[0]),
+    .lane_epoch1   (lane_epoch[1]),
+    .lane_epoch2   (lane_epoch[2]),
+    .lane_epoch3   (lane_epoch[3]),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .nav_in_valid  (nav_in_valid),
+    .nav_in_data   (nav_in_data),
+    .nav_in_ready  (nav_in_ready),
+    .nav_out_valid (nav_out_valid),
+    .nav_out_data  (nav_out_data),
+    .nav_out_ready (nav_out_ready),
+    .scan_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (19'd0),
+    .scan_out      (scan_out)
+  );
+
+  // RANDOM NUMBERS AND VERDICT
+
+  // Own generator, so that a seed gives the same stimulus in both simulators.
+  logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+  int          failures = 0;
+  bit          keep_going = 1'b0;
+  string       test_name = "workload";
+
+  function automatic logic [31:0] random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    logic [31:0] span;
+    span = 32'(high - low + 1);
+    return low + int'(random32() % span);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_range(0, 99) < percent;
+  endfunction
+
+  function automatic void fail(string message);
+    if (failures > 0 && !keep_going)
+      return;
+    failures++;
+    if (failures <= 20)
+      $display("BENCH FAIL %0.3f ns [%s]: %s", $realtime, test_name, message);
+    if (!keep_going)
+      $finish;
+  endfunction
+
+  function automatic void note(string message);
+    $display("%0.3f ns [%s] %s", $realtime, test_name, message);
+  endfunction
+
+  // CLOCK GENERATORS
+
+  initial begin : core_clock
+    real period;
+    if ($value$plusargs("period_ns=%f", period))
+      core_period = period;
+    core_high = $floor(core_period * 500.0) / 1000.0;
+    forever begin
+      #(core_period - core_high - SAMPLE_LEAD);
+      -> core_sample;
+      #(SAMPLE_LEAD);
+      core_clk = 1'b1;
+      #(core_high);
+      core_clk = 1'b0;
+      -> core_drive;
+    end
+  end
+
+  initial begin : ahb_clock
+    #1.3;
+    forever begin
+      #(HCLK_PERIOD / 2.0);
+      hclk = 1'b1;
+      #(HCLK_PERIOD / 2.0);
+      hclk = 1'b0;
+    end
+  end
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(core_drive);
+  endtask
+
+  // AHB inputs change on the falling edge of hclk and outputs are read just before its rising edge.
+  task automatic ahb_cycles(input int count);
+    repeat (count) @(negedge hclk);
+  endtask
+
+  task automatic ahb_wait_sample();
+    #(HCLK_PERIOD / 2.0 - SAMPLE_LEAD);
+  endtask
+
+  // LANE PHYS
+
+  bit          lane_running [4] = '{4{1'b0}};
+  real         lane_half [4] = '{4{LANE_PERIOD / 2.0}};
+  real         lane_phase [4] = '{4{0.0}};
+  longint      phy_index [4] = '{4{64'd0}};            // words launched so far
+  longint      phy_epoch_first [4] = '{4{NEVER}};      // word index of the first epoch flag
+  longint      phy_drop_index [4] = '{4{NEVER}};       // epoch flag left out here
+  longint      phy_spurious_index [4] = '{4{NEVER}};   // epoch flag added here
+  longint      phy_file_origin [4] = '{4{64'd0}};
+  logic [31:0] phy_noise [4] = '{32'h1234_5678, 32'h2345_6789, 32'h3456_789A, 32'h4567_89AB};
+  bit          phy_file_mode = 1'b0;
+  int          case_samples = 0;
+  logic [16:0] lane_file [0:4*LANE_SPAN-1];
+
+  function automatic logic [15:0] noise_sample(int lane);
+    logic [31:0] state;
+    state = phy_noise[lane];
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    phy_noise[lane] = state;
+    return {{4{state[3]}}, state[3:0], {4{state[11]}}, state[11:8]};
+  endfunction
+
+  function automatic void launch_word(int lane);
+    longint index;
+    longint line;
+    logic [16:0] word;
+    index = phy_index[lane];
+    phy_index[lane] = index + 1;
+    if (phy_file_mode) begin
+      line = index - phy_file_origin[lane];
+      word = '0;
+      if (line >= 0 && line < case_samples)
+        word = lane_file[lane * LANE_SPAN + int'(line)];
+      // The clock stops one edge after the last sample, so that the FIFO still captures it.
+      if (line >= case_samples)
+        lane_running[lane] = 1'b0;
+    end else begin
+      word[15:0] = noise_sample(lane);
+      word[16] = index >= phy_epoch_first[lane] && (index - phy_epoch_first[lane]) % EPOCH_POPS == 0;
+      if (index == phy_drop_index[lane])
+        word[16] = 1'b0;
+      if (index == phy_spurious_index[lane])
+        word[16] = 1'b1;
+    end
+    lane_epoch[lane] = word[16];
+    lane_data[lane] = word[15:0];
+  endfunction
+
+  for (genvar k = 0; k < 4; k++) begin : phy
+    initial begin
+      forever begin
+        if (!lane_running[k]) begin
+          wait (lane_running[k]);
+          #(lane_phase[k]);
+        end
+        lane_clk[k] = 1'b1;
+        #(lane_half[k]);
+        lane_clk[k] = 1'b0;
+        #(lane_half[k]);
+      end
+    end
+
+    always @(posedge lane_clk[k]) begin
+      #(LAUNCH_DELAY);
+      launch_word(k);
+    end
+  end
+
+  function automatic longint latest_phy_index();
+    longint latest;
+    latest = 0;
+    for (int k = 0; k < 4; k++)
+      if (phy_index[k] > latest)
+        latest = phy_index[k];
+    return latest;
+  endfunction
+
+  task automatic start_lane_clock(input int lane);
+    lane_phase[lane] = real'(random_range(0, 12217)) / 1000.0;
+    lane_running[lane] = 1'b1;
+  endtask
+
+  // AHB-LITE MASTER
+
+  typedef struct packed {
+    logic        write;
+    logic [2:0]  size;
+    logic [15:0] address;
+    logic [31:0] data;
+  } ahb_request_t;
+
+  ahb_request_t ahb_queue [$];
+  logic [31:0]  ahb_result_data [$];
+  bit           ahb_result_error [$];
+  bit           ahb_busy = 1'b0;
+  bit           ahb_abort = 1'b0;      // the master returns to idle, as under hresetn
+  bit           ahb_aborted = 1'b0;
+  int           ahb_wait_limit = 400;
+  real          hresetn_rise_time = 0.0;
+
+  function automatic void ahb_drive_address(ahb_request_t request, bit active);
+    ahb_hsel = active;
+    ahb_htrans = active ? 2'b10 : 2'b00;
+    ahb_haddr = active ? request.address : 16'h0000;
+    ahb_hwrite = active ? request.write : 1'b0;
+    ahb_hsize = active ? request.size : 3'd2;
+  endfunction
+
+  // Runs ahb_queue as pipelined transfers: the next address phase overlaps the data phase.
+  task automatic ahb_execute();
+    int next;
+    int data_phase;
+    int waits;
+    bit error_first;
+    bit accepted;
+    logic ready;
+    logic response;
+    logic [31:0] read_data;
+    next = 0;
+    data_phase = -1;
+    waits = 0;
+    error_first = 1'b0;
+    ahb_result_data.delete();
+    ahb_result_error.delete();
+    ahb_aborted = 1'b0;
+    @(negedge hclk);
+    ahb_drive_address(ahb_queue.size() > 0 ? ahb_queue[0] : '0, ahb_queue.size() > 0);
+    while (next < ahb_queue.size() || data_phase >= 0) begin
+      ahb_wait_sample();
+      ready = ahb_hreadyout;
+      response = ahb_hresp;
+      read_data = ahb_hrdata;
+      if (hresetn === 1'b1 && $realtime - hresetn_rise_time > 4.0 * HCLK_PERIOD && ($isunknown(ready) || $isunknown(response)))
+        fail("AHB HREADYOUT or HRESP unknown after reset");
+      if (ahb_abort) begin
+        ahb_aborted = 1'b1;
+        break;
+      end
+      if (data_phase >= 0) begin
+        if (ready === 1'b1) begin
+          if (response === 1'b1 && !error_first)
+            fail($sformatf("AHB ERROR to 0x%04h without its first cycle", ahb_queue[data_phase].address));
+          if (response !== 1'b1 && error_first)
+            fail($sformatf("AHB ERROR to 0x%04h ended as OKAY", ahb_queue[data_phase].address));
+          if (response === 1'bx)
+            fail("AHB HRESP unknown");
+          ahb_result_data.push_back(read_data);
+          ahb_result_error.push_back(response === 1'b1);
+          data_phase = -1;
+          error_first = 1'b0;
+          waits = 0;
+        end else if (ready === 1'b0) begin
+          if (error_first)
+            fail($sformatf("AHB ERROR to 0x%04h longer than two cycles", ahb_queue[data_phase].address));
+          if (response === 1'b1)
+            error_first = 1'b1;
+          waits++;
+          if (waits > ahb_wait_limit)
+            fail($sformatf("AHB transfer to 0x%04h not done after %0d cycles", ahb_queue[data_phase].address, waits));
+        end else begin
+          fail("AHB HREADYOUT unknown in a data phase");
+        end
+      end
+      accepted = next < ahb_queue.size() && ready === 1'b1;
+      if (data_phase < 0 && !accepted) begin
+        waits++;
+        if (waits > ahb_wait_limit)
+          fail($sformatf("AHB address phase to 0x%04h not taken after %0d cycles", ahb_queue[next].address, waits));
+      end
+      @(negedge hclk);
+      if (accepted) begin
+        waits = 0;
+        data_phase = next;
+        ahb_hwdata = ahb_queue[next].data;
+        next++;
+        ahb_drive_address(next < ahb_queue.size() ? ahb_queue[next] : '0, next < ahb_queue.size());
+      end
+    end
+    if (ahb_aborted) begin
+      @(negedge hclk);
+      ahb_drive_address('0, 1'b0);
+    end
+  endtask
+
+  task automatic ahb_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            input logic [2:0] size, output logic [31:0] read_data, output bit error);
+    wait (!ahb_busy);
+    ahb_busy = 1'b1;
+    ahb_queue.delete();
+    ahb_queue.push_back({write, size, address, data});
+    ahb_execute();
+    read_data = ahb_result_data.size() > 0 ? ahb_result_data[0] : 32'hxxxx_xxxx;
+    error = ahb_result_error.size() > 0 ? ahb_result_error[0] : 1'b1;
+    ahb_queue.delete();
+    ahb_busy = 1'b0;
+  endtask
+
+  task automatic ahb_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    ahb_access(1'b1, address, data, 3'd2, unused, error);
+    if (error)
+      fail($sformatf("AHB write to 0x%04h got ERROR", address));
+  endtask
+
+  task automatic ahb_read(input logic [15:0] address, output logic [31:0] data);
+    bit error;
+    ahb_access(1'b0, address, 32'h0, 3'd2, data, error);
+    if (error)
+      fail($sformatf("AHB read of 0x%04h got ERROR", address));
+    if ($isunknown(data))
+      fail($sformatf("AHB read of 0x%04h returned %h", address, data));
+  endtask
+
+  task automatic ahb_expect(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask, input string name);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s (0x%04h) reads 0x%08h, expected 0x%08h under mask 0x%08h", name, address, data, expected, mask));
+  endtask
+
+  task automatic ahb_expect_error(input bit write, input logic [15:0] address, input logic [2:0] size, input string what);
+    logic [31:0] data;
+    bit error;
+    ahb_access(write, address, 32'hA5A5_5A5A, size, data, error);
+    if (!error)
+      fail($sformatf("%s to 0x%04h (size %0d) got OKAY, expected ERROR", what, address, size));
+  endtask
+
+  task automatic ahb_run_batch();
+    wait (!ahb_busy);
+    ahb_busy = 1'b1;
+    ahb_execute();
+    foreach (ahb_result_error[i])
+      if (ahb_result_error[i])
+        fail($sformatf("AHB %s of 0x%04h in a batch got ERROR", ahb_queue[i].write ? "write" : "read", ahb_queue[i].address));
+    ahb_queue.delete();
+    ahb_busy = 1'b0;
+  endtask
+
+  // PROCESSOR LINK
+
+  logic [63:0] command_queue [$];
+  int          nav_in_gap_percent = 0;
+  int          commands_taken = 0;
+  bit          nav_out_hold = 1'b0;            // keep nav_out_ready low
+  int          nav_out_stall_percent = 0;
+  int          words_received = 0;
+  longint      last_word_cycle = 0;
+  longint      core_cycle = 0;
+  bit          have_word_a = 1'b0;
+  logic [63:0] word_a;
+  int          core_low_cycles = 0;
+  int          core_high_cycles = 0;
+  int          last_reset_length = 0;
+
+  // One process serves both link directions and the reset rules, to keep the per-cycle cost low.
+  initial begin : link_agent
+    bit in_taken;
+    bit out_held;
+    logic [63:0] out_held_data;
+    out_held = 1'b0;
+    forever begin
+      @(core_sample);
+      core_cycle++;
+
+      // Reset rules: both directions closed during the core reset and in the cycle after
+      if (core_rst_n === 1'b0) begin
+        core_low_cycles++;
+        core_high_cycles = 0;
+      end else begin
+        if (core_high_cycles == 0)
+          last_reset_length = core_low_cycles;
+        core_low_cycles = 0;
+        core_high_cycles++;
+      end
+      if ((core_low_cycles >= RESET_SETTLE
+           || (core_high_cycles > 0 && core_high_cycles <= 2 && last_reset_length >= RESET_SETTLE))
+          && (nav_in_ready !== 1'b0 || nav_out_valid !== 1'b0))
+        fail($sformatf("nav_in_ready %b or nav_out_valid %b during the core reset", nav_in_ready, nav_out_valid));
+      if (core_high_cycles > RESET_SETTLE && ($isunknown(nav_in_ready) || $isunknown(nav_out_valid)))
+        fail("nav_in_ready or nav_out_valid unknown after the core reset");
+
+      // Commands
+      in_taken = nav_in_valid === 1'b1 && nav_in_ready === 1'b1;
+
+      // Records
+      if (core_rst_n !== 1'b1) begin
+        out_held = 1'b0;
+        have_word_a = 1'b0;
+      end else begin
+        if (out_held && (nav_out_valid !== 1'b1 || nav_out_data !== out_held_data))
+          fail("nav_out word withdrawn or changed before it was taken");
+        if (nav_out_valid === 1'b1 && $isunknown(nav_out_data))
+          fail($sformatf("nav_out_data %h while valid", nav_out_data));
+        out_held = nav_out_valid === 1'b1 && !nav_out_ready;
+        out_held_data = nav_out_data;
+        if (nav_out_valid === 1'b1 && nav_out_ready)
+          receive_word(nav_out_data);
+      end
+
+      @(core_drive);
+      if (in_taken) begin
+        void'(command_queue.pop_front());
+        commands_taken++;
+        nav_in_valid = 1'b0;
+      end
+      if (!nav_in_valid && command_queue.size() > 0 && !(nav_in_gap_percent > 0 && chance(nav_in_gap_percent))) begin
+        nav_in_valid = 1'b1;
+        nav_in_data = command_queue[0];
+      end
+      nav_out_ready = !nav_out_hold && !(nav_out_stall_percent > 0 && chance(nav_out_stall_percent));
+    end
+  end
+
+  task automatic send_commands(input int limit_cycles = 20000);
+    int waited;
+    waited = 0;
+    while ((command_queue.size() > 0 || nav_in_valid) && waited < limit_cycles) begin
+      @(core_drive);
+      waited++;
+    end
+    if (waited >= limit_cycles)
+      fail($sformatf("%0d command words still waiting on nav_in", command_queue.size()));
+  endtask
+
+  // Valid commands only: none of them may set STATUS.command_error.
+  task automatic send_valid_commands(input string what);
+    logic [31:0] status;
+    send_commands();
+    core_cycles(60);
+    ahb_read(REG_STATUS, status);
+    if (status[9] !== 1'b0)
+      fail($sformatf("STATUS.command_error set by %s", what));
+  endtask
+
+  task automatic wait_records_quiet(input int quiet_cycles, input int limit_cycles);
+    longint start;
+    start = core_cycle;
+    while (core_cycle - (last_word_cycle > start ? last_word_cycle : start) < quiet_cycles && core_cycle - start < limit_cycles)
+      @(core_drive);
+  endtask
+
+  // CHANNELS
+
+  typedef struct packed {
+    logic        system;
+    logic        boc;
+    logic [5:0]  prn;
+    logic [7:0]  spacing;
+    logic [11:0] chip;
+    logic [31:0] code_phase;
+    logic [31:0] carrier_phase;
+    logic [31:0] code_frequency;
+    logic [31:0] carrier_frequency;
+  } channel_plan_t;
+
+  channel_plan_t plan [128];
+  bit            channel_started [128];
+  bit            channel_secondary [128];
+  bit            channel_may_be_invalid [128];
+  bit            channel_rejoined [128];        // one invalid record allowed after its lane rejoined
+  real           rejoin_time = 0.0;
+  int            channel_records [128];
+  int            channel_last_count [128];
+  int            channel_starts [128];         // STARTs since the core reset; each one inverts the run flag
+  int            lane_records [4] = '{4{0}};
+  int            records_total = 0;
+  int            records_invalid = 0;
+  bit            records_exact_frequencies = 1'b0;   // loop gains zero: word B holds the START frequencies
+  bit            records_case_mode = 1'b0;
+
+  // Channel c is local channel c mod 32 of partition c / 32; only locals below LANE_CHANNELS exist.
+  function automatic bit channel_exists(int channel);
+    return channel >= 0 && channel < 128 && channel % 32 < LANE_CHANNELS;
+  endfunction
+
+  function automatic int existing_channels();
+    return LANES * LANE_CHANNELS;
+  endfunction
+
+  function automatic logic [63:0] start_word0(int channel);
+    return {4'd1, 7'(channel), plan[channel].system, plan[channel].prn, plan[channel].spacing,
+            plan[channel].boc, plan[channel].chip, 25'd0};
+  endfunction
+
+  function automatic int code_length(int channel);
+    return plan[channel].system ? GAL_CHIPS : GPS_CHIPS;
+  endfunction
+
+  task automatic queue_start(input int channel);
+    command_queue.push_back(start_word0(channel));
+    command_queue.push_back({plan[channel].code_frequency, plan[channel].carrier_frequency});
+    command_queue.push_back({plan[channel].code_phase, plan[channel].carrier_phase});
+    channel_started[channel] = 1'b1;
+    channel_starts[channel]++;
+    channel_secondary[channel] = 1'b0;
+    channel_records[channel] = 0;
+    channel_last_count[channel] = 0;
+  endtask
+
+  task automatic start_all_channels();
+    for (int c = 0; c < 128; c++)
+      if (channel_exists(c))
+        queue_start(c);
+  endtask
+
+  task automatic queue_secondary(input int channel, input int index);
+    command_queue.push_back({4'd3, 7'(channel), 5'(index), 48'd0});
+    channel_secondary[channel] = 1'b1;
+  endtask
+
+  function automatic void forget_channels();
+    for (int c = 0; c < 128; c++) begin
+      channel_started[c] = 1'b0;
+      channel_secondary[c] = 1'b0;
+      channel_may_be_invalid[c] = 1'b0;
+      channel_rejoined[c] = 1'b0;
+      channel_records[c] = 0;
+      channel_last_count[c] = 0;
+      channel_starts[c] = 0;
+    end
+  endfunction
+
+  // Sample index of epoch m (m >= 1 counts code wraps) from the channel's first sample, with its START frequency.
+  function automatic longint epoch_sample(int channel, longint m);
+    longint position;
+    longint step;
+    position = (longint'(plan[channel].chip) << 32) + longint'(plan[channel].code_phase);
+    step = longint'(plan[channel].code_frequency);
+    return ((m * longint'(code_length(channel)) << 32) - position + step - 1) / step;
+  endfunction
+
+  function automatic int epochs_before(int channel, longint samples);
+    int count;
+    count = 0;
+    if (samples <= 0 || plan[channel].code_frequency == 0)
+      return 0;
+    if (plan[channel].chip == 0 && plan[channel].code_phase < plan[channel].code_frequency)
+      count = 1;
+    for (longint m = 1; m < 64; m++) begin
+      if (epoch_sample(channel, m) >= samples)
+        break;
+      count++;
+    end
+    return count;
+  endfunction
+
+  // GPS channels with fast codes; the prompt chips are spread so that every lane dumps every few blocks.
+  function automatic void plan_fast_channels();
+    for (int c = 0; c < 128; c++) begin
+      plan[c].system = 1'b0;
+      plan[c].boc = 1'b0;
+      plan[c].prn = 6'(c % 2);
+      plan[c].spacing = 8'(random_range(32, 128));
+      plan[c].code_frequency = FAST_CODE_FREQUENCY + 32'(c * 97);
+      plan[c].carrier_frequency = random32() & 32'h000F_FFFF;
+      plan[c].carrier_phase = random32();
+      plan[c].code_phase = random32();
+      plan[c].chip = 12'(GPS_CHIPS - 1 - (c % 32) * (GPS_CHIPS / LANE_CHANNELS) - (c / 32) * 8);
+    end
+  endfunction
+
+  // CODE MEMORIES
+
+  logic [127:0] code_gps_image [0:255];
+  logic [255:0] code_e1b_image [0:255];
+  logic [255:0] code_e1c_image [0:255];
+  bit           code_needed [3][256];
+  int           code_words_loaded = 0;
+
+  function automatic void fill_code_images();
+    logic [63:0] state;
+    state = 64'hC0DE_0000_0000_0001 ^ random_state;
+    for (int w = 0; w < 256; w++) begin
+      for (int part = 0; part < 4; part++) begin
+        state = state ^ (state << 13);
+        state = state ^ (state >> 7);
+        state = state ^ (state << 17);
+        code_e1b_image[w][64*part +: 64] = state;
+        state = state ^ (state << 13);
+        state = state ^ (state >> 7);
+        state = state ^ (state << 17);
+        code_e1c_image[w][64*part +: 64] = state;
+      end
+      code_gps_image[w] = {code_e1b_image[w][127:64] ^ code_e1c_image[w][63:0], code_e1c_image[w][191:128]};
+    end
+  endfunction
+
+  function automatic void clear_code_needs();
+    for (int m = 0; m < 3; m++)
+      for (int w = 0; w < 256; w++)
+        code_needed[m][w] = 1'b0;
+  endfunction
+
+  // Marks the code words that a channel can touch within the given samples, with margin on both sides.
+  function automatic void mark_channel_codes(int channel, longint samples);
+    longint advance;
+    int length;
+    int chip;
+    length = code_length(channel);
+    advance = (samples * longint'(plan[channel].code_frequency) >> 32) + 80;
+    if (advance > length)
+      advance = length;
+    for (longint offset = -48; offset <= advance; offset += 8) begin
+      chip = int'((longint'(plan[channel].chip) + offset + 4 * longint'(length)) % longint'(length));
+      if (plan[channel].system == 1'b0) begin
+        code_needed[0][8 * plan[channel].prn + chip / 128] = 1'b1;
+      end else begin
+        code_needed[1][16 * plan[channel].prn + chip / 256] = 1'b1;
+        code_needed[2][16 * plan[channel].prn + chip / 256] = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic logic [255:0] code_image(int memory, int address);
+    case (memory)
+      0: return {128'd0, code_gps_image[address]};
+      1: return code_e1b_image[address];
+      default: return code_e1c_image[address];
+    endcase
+  endfunction
+
+  task automatic load_codes();
+    int parts;
+    logic [255:0] word;
+    code_words_loaded = 0;
+    for (int m = 0; m < 3; m++) begin
+      parts = m == 0 ? 4 : 8;
+      for (int w = 0; w < 256; w++) begin
+        if (!code_needed[m][w])
+          continue;
+        word = code_image(m, w);
+        for (int i = 0; i < parts; i++)
+          ahb_queue.push_back({1'b1, 3'd2, 16'(REG_CODE_DATA0 + 4 * i), word[32*i +: 32]});
+        ahb_queue.push_back({1'b1, 3'd2, REG_CODE_SELECT, 32'(w << 8 | m)});
+        ahb_queue.push_back({1'b1, 3'd2, REG_CODE_COMMAND, 32'd1});
+        code_words_loaded++;
+        if (ahb_queue.size() > 200)
+          ahb_run_batch();
+      end
+    end
+    ahb_run_batch();
+    check_code_readback();
+  endtask
+
+  // Reads back one loaded word of each memory through the staging registers.
+  task automatic check_code_readback();
+    logic [255:0] word;
+    logic [31:0] data;
+    for (int m = 0; m < 3; m++) begin
+      for (int w = 255; w >= 0; w--) begin
+        if (!code_needed[m][w])
+          continue;
+        ahb_write(REG_CODE_SELECT, 32'(w << 8 | m));
+        ahb_write(REG_CODE_COMMAND, 32'd2);
+        word = code_image(m, w);
+        for (int i = 0; i < (m == 0 ? 4 : 8); i++) begin
+          ahb_read(16'(REG_CODE_DATA0 + 4 * i), data);
+          if (data !== word[32*i +: 32])
+            fail($sformatf("code memory %0d word %0d part %0d reads back 0x%08h, written 0x%08h", m, w, i, data, word[32*i +: 32]));
+        end
+        break;
+      end
+    end
+  endtask
+
+  // RECORDS
+
+  logic [127:0] expected_records [int];
+  bit           expected_seen [int];
+  int           expected_last_count [128];
+  int           case_tail_records = 0;
+
+  function automatic void receive_word(logic [63:0] word);
+    words_received++;
+    last_word_cycle = core_cycle;
+    if (!have_word_a) begin
+      word_a = word;
+      have_word_a = 1'b1;
+    end else begin
+      have_word_a = 1'b0;
+      if (records_case_mode)
+        compare_case_record(word_a, word);
+      else
+        check_record(word_a, word);
+    end
+  endfunction
+
+  function automatic void check_record(logic [63:0] a, logic [63:0] b);
+    int channel;
+    int count;
+    int expected_count;
+    channel = int'(a[63:56]);
+    count = int'(a[47:32]);
+    records_total++;
+    if (channel > 127 || !channel_started[channel]) begin
+      fail($sformatf("record %h %h for channel %0d, which was not started", a, b, channel));
+      return;
+    end
+    lane_records[channel / 32]++;
+    channel_records[channel]++;
+    if (a[55] !== plan[channel].system)
+      fail($sformatf("record of channel %0d has system %b", channel, a[55]));
+    expected_count = (channel_last_count[channel] + 1) % 65536;
+    if (count != expected_count)
+      fail($sformatf("record of channel %0d has dump count %0d, expected %0d", channel, count, expected_count));
+    channel_last_count[channel] = count;
+    if (a[52] !== 1'(channel_starts[channel] % 2))
+      fail($sformatf("record of channel %0d has run flag %b after %0d STARTs", channel, a[52], channel_starts[channel]));
+    if (a[51] !== channel_secondary[channel])
+      fail($sformatf("record of channel %0d has secondary valid %b, expected %b", channel, a[51], channel_secondary[channel]));
+    if (plan[channel].system == 1'b0 && a[53])
+      fail($sformatf("GPS channel %0d reports the pilot fallback", channel));
+    if (a[54]) begin
+      records_invalid++;
+      if (a[31:0] != 32'd0)
+        fail($sformatf("invalid record of channel %0d carries errors %h", channel, a[31:0]));
+    end
+
+    // The common epoch falls inside a block, so the first dump after a rejoin still holds samples from before it.
+    if (channel_rejoined[channel] && $realtime > rejoin_time + 3.0 * real'(BLOCK_SAMPLES) * LANE_PERIOD)
+      channel_rejoined[channel] = 1'b0;
+    else if (a[54] && !channel_may_be_invalid[channel] && !channel_rejoined[channel])
+      fail($sformatf("record of channel %0d is marked invalid", channel));
+    if (records_exact_frequencies && b !== {plan[channel].carrier_frequency, plan[channel].code_frequency})
+      fail($sformatf("record of channel %0d has word B %h, expected %h", channel, b,
+                     {plan[channel].carrier_frequency, plan[channel].code_frequency}));
+  endfunction
+
+  function automatic void compare_case_record(logic [63:0] a, logic [63:0] b);
+    int channel;
+    int count;
+    int key;
+    channel = int'(a[63:56]);
+    count = int'(a[47:32]);
+    key = channel * 65536 + count;
+    records_total++;
+    if (expected_records.exists(key)) begin
+      if (expected_seen[key])
+        fail($sformatf("record of channel %0d dump %0d arrived twice", channel, count));
+      expected_seen[key] = 1'b1;
+      if ({a, b} !== expected_records[key])
+        fail($sformatf("record of channel %0d dump %0d is %h %h, expected %h %h", channel, count, a, b,
+                       expected_records[key][127:64], expected_records[key][63:0]));
+    end else if (channel < 128 && channel_started[channel] && count == expected_last_count[channel] + 1) begin
+      // a dump from the last samples of the files, which the expected list leaves out
+      case_tail_records++;
+      expected_last_count[channel] = count;
+    end else begin
+      fail($sformatf("unexpected record %h %h (channel %0d dump %0d)", a, b, channel, count));
+    end
+  endfunction
+
+  // Every started channel has exactly the records of its epochs in the blocks that ran.
+  function automatic void check_record_counts(longint blocks, bit [3:0] lanes);
+    int expected;
+    for (int c = 0; c < 128; c++) begin
+      if (!channel_started[c] || !lanes[c / 32])
+        continue;
+      expected = epochs_before(c, blocks * BLOCK_SAMPLES);
+      if (channel_records[c] != expected)
+        fail($sformatf("channel %0d gave %0d records in %0d blocks, expected %0d (chip %0d)", c,
+                       channel_records[c], blocks, expected, plan[c].chip));
+    end
+  endfunction
+
+  // COMMON SEQUENCES
+
+  task automatic wait_core_ready(input int limit = 200);
+    logic [31:0] data;
+    int polls;
+    polls = 0;
+    do begin
+      ahb_read(REG_BRIDGE, data);
+      polls++;
+    end while (data[0] !== 1'b1 && polls < limit);
+    if (data[0] !== 1'b1)
+      fail("BRIDGE never showed the core ready");
+  endtask
+
+  task automatic power_up();
+    for (int k = 0; k < 4; k++)
+      start_lane_clock(k);
+    ahb_cycles(random_range(3, 6));
+    #(real'(random_range(100, 1900)) / 1000.0);
+    hresetn = 1'b1;
+    hresetn_rise_time = $realtime;
+    core_cycles(random_range(10, 30));
+    #(real'(random_range(50, 400)) / 1000.0);
+    core_rst_n = 1'b1;
+
+    // The lane side resets synchronously, so its clock must run for a few edges first.
+    #(LANE_PERIOD * 8.0);
+    for (int k = 0; k < 4; k++) begin
+      #(real'(random_range(1000, 30000)) / 1000.0);
+      lane_rst_n[k] = 1'b1;
+    end
+    wait_core_ready();
+  endtask
+
+  task automatic configure_loop(input bit loop_open, input bit zero_gains);
+    ahb_write(REG_CTRL, {31'd0, loop_open});
+    if (zero_gains) begin
+      ahb_write(REG_PLL_GPS, 32'd0);
+      ahb_write(REG_PLL_GAL, 32'd0);
+      ahb_write(REG_DLL_GPS, 32'd0);
+      ahb_write(REG_DLL_GAL, 32'd0);
+    end else begin
+      ahb_write(REG_PLL_GPS, {16'(random_range(8, 64)), 16'(random_range(256, 1024))});
+      ahb_write(REG_PLL_GAL, {16'(random_range(8, 64)), 16'(random_range(256, 1024))});
+      ahb_write(REG_DLL_GPS, {16'(random_range(1, 8)), 16'(random_range(16, 128))});
+      ahb_write(REG_DLL_GAL, {16'(random_range(1, 8)), 16'(random_range(16, 128))});
+    end
+    records_exact_frequencies = zero_gains;
+  endtask
+
+  task automatic read_epoch_times(output logic [31:0] times [4]);
+    for (int k = 0; k < 4; k++)
+      ahb_read(16'(REG_EPOCH_TIME0 + 4 * k), times[k]);
+  endtask
+
+  // The epoch samples of the given lanes reach their buffers in one core cycle.
+  task automatic check_epoch_times(input bit [3:0] lanes, input logic [31:0] after, output logic [31:0] time_seen);
+    logic [31:0] times [4];
+    int first;
+    read_epoch_times(times);
+    first = -1;
+    time_seen = 0;
+    for (int k = 0; k < 4; k++) begin
+      if (!lanes[k])
+        continue;
+      if (first < 0) begin
+        first = k;
+        time_seen = times[k];
+      end else if (times[k] !== times[first]) begin
+        fail($sformatf("EPOCH_TIME%0d = %0d but EPOCH_TIME%0d = %0d", k, times[k], first, times[first]));
+      end
+    end
+    if (first >= 0 && (time_seen == 0 || time_seen <= after))
+      fail($sformatf("EPOCH_TIME%0d = %0d shows no new epoch (after %0d)", first, time_seen, after));
+  endtask
+
+  task automatic wait_joined(input bit [3:0] lanes, input int limit_polls);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      core_cycles(20);
+      ahb_read(REG_STATUS, status);
+      polls++;
+    end while (status[3:0] !== lanes && polls < limit_polls);
+    if (status[3:0] !== lanes)
+      fail($sformatf("STATUS shows lanes joined %b, expected %b", status[3:0], lanes));
+  endtask
+
+  // Puts the next epoch flag of every lane a little ahead, at the given word offsets.
+  task automatic schedule_epochs(input int offsets [4]);
+    longint base;
+    base = latest_phy_index() + 8;
+    for (int k = 0; k < 4; k++)
+      phy_epoch_first[k] = base + offsets[k];
+  endtask
+
+  task automatic align_lanes(input int offsets [4], output logic [31:0] epoch_time);
+    int latest;
+    latest = 0;
+    foreach (offsets[k])
+      if (offsets[k] > latest)
+        latest = offsets[k];
+    schedule_epochs(offsets);
+    #(LANE_PERIOD * real'(latest + 12));
+    wait_joined(4'b1111, 50);
+    check_epoch_times(4'b1111, 0, epoch_time);
+  endtask
+
+  function automatic void random_offsets(output int offsets [4], input bit widest);
+    int low;
+    int high;
+    foreach (offsets[k])
+      offsets[k] = random_range(0, 16);
+    if (widest) begin
+      low = random_range(0, 3);
+      high = (low + random_range(1, 3)) % 4;
+      offsets[low] = 0;
+      offsets[high] = 16;
+    end
+  endfunction
+
+  // Waits until every PHY has sent its epoch word number m and a few words more.
+  task automatic wait_common_epoch(input longint m, input int margin);
+    longint words;
+    longint longest;
+    longest = 0;
+    for (int k = 0; k < 4; k++) begin
+      words = phy_epoch_first[k] + m * EPOCH_POPS - phy_index[k];
+      if (words > longest)
+        longest = words;
+    end
+    #(LANE_PERIOD * real'(longest + margin));
+  endtask
+
+  task automatic wait_blocks(input real blocks);
+    #(blocks * real'(BLOCK_SAMPLES) * LANE_PERIOD);
+  endtask
+
+  task automatic stop_lanes();
+    for (int k = 0; k < 4; k++)
+      lane_running[k] = 1'b0;
+  endtask
+
+  task automatic expect_register_zero(input logic [15:0] address, input string name);
+    ahb_expect(address, 32'd0, 32'hFFFF_FFFF, name);
+  endtask
+
+  function automatic int lane_record_total(bit [3:0] lanes);
+    int total;
+    total = 0;
+    for (int k = 0; k < 4; k++)
+      if (lanes[k])
+        total += lane_records[k];
+    return total;
+  endfunction
+
+  // Every lane in the set gives new records within the given blocks.
+  task automatic expect_lane_progress(input bit [3:0] lanes, input real blocks, input string when);
+    int previous [4];
+    for (int k = 0; k < 4; k++)
+      previous[k] = lane_records[k];
+    wait_blocks(blocks);
+    for (int k = 0; k < 4; k++)
+      if (lanes[k] && lane_records[k] == previous[k])
+        fail($sformatf("no records from lane %0d %s", k, when));
+  endtask
+
+  // TEST: WORKLOAD
+
+  task automatic test_workload();
+    int blocks;
+    int offsets [4];
+    int satellite_chip [32];
+    logic [31:0] satellite_code [32];
+    logic [31:0] satellite_carrier [32];
+    logic [31:0] epoch_time;
+    logic [31:0] data;
+    logic [31:0] block_count;
+    logic [31:0] block_cycles;
+    int c;
+
+    blocks = 300;
+    void'($value$plusargs("blocks=%d", blocks));
+    power_up();
+    configure_loop(1'b0, 1'b0);
+
+    // Satellites seen by all four antennas, three of every eight Galileo
+    for (int s = 0; s < LANE_CHANNELS; s++) begin
+      satellite_chip[s] = random_range(0, (s % 8 >= 5 ? GAL_CHIPS : GPS_CHIPS) - 1);
+      satellite_code[s] = NOMINAL_CODE_FREQUENCY + 32'(random_range(-170, 170));
+      satellite_carrier[s] = 32'(random_range(-262000, 262000));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int s = 0; s < LANE_CHANNELS; s++) begin
+        c = 32 * lane + s;
+        plan[c].system = s % 8 >= 5;
+        plan[c].boc = plan[c].system;
+        plan[c].prn = plan[c].system ? 6'(s % 16) : 6'(s);
+        plan[c].spacing = plan[c].system ? 8'd38 : 8'd128;
+        plan[c].chip = 12'(satellite_chip[s]);
+        plan[c].code_phase = random32();
+        plan[c].carrier_phase = random32();
+        plan[c].code_frequency = satellite_code[s];
+        plan[c].carrier_frequency = satellite_carrier[s] + 32'(random_range(-50, 50));
+      end
+    end
+
+    fill_code_images();
+    clear_code_needs();
+    for (int ch = 0; ch < 128; ch++)
+      if (channel_exists(ch))
+        mark_channel_codes(ch, longint'(blocks + 4) * BLOCK_SAMPLES);
+    load_codes();
+    note($sformatf("%0d code words loaded", code_words_loaded));
+
+    start_all_channels();
+    for (int ch = 0; ch < 128; ch++)
+      if (channel_exists(ch) && plan[ch].system && chance(50))
+        queue_secondary(ch, random_range(0, 24));
+    nav_in_gap_percent = 10;
+    send_valid_commands("the workload's STARTs and SECONDARYs");
+    nav_out_stall_percent = 5;
+
+    random_offsets(offsets, 1'b0);
+    align_lanes(offsets, epoch_time);
+    wait_blocks(real'(blocks));
+    ahb_read(REG_STATUS, data);
+    if (data[9:0] !== 10'h0FF)
+      fail($sformatf("STATUS 0x%08h during the workload, expected all lanes up and joined, no error", data));
+    stop_lanes();
+    core_cycles(3000);
+    wait_records_quiet(1500, 20000);
+
+    ahb_read(REG_BLOCK_COUNT, block_count);
+    ahb_read(REG_BLOCK_CYCLES, block_cycles);
+    $display("FIGURE block_cycles %0d", block_cycles[9:0]);
+    note($sformatf("%0d blocks, %0d records, block cycles %0d", block_count, records_total, block_cycles[9:0]));
+    if (block_cycles[9:0] == 0 || block_cycles[9:0] > BLOCK_CYCLES)
+      fail($sformatf("BLOCK_CYCLES %0d, expected 1 to %0d", block_cycles[9:0], BLOCK_CYCLES));
+    if (block_count < blocks - 2 || block_count > blocks + 2)
+      fail($sformatf("BLOCK_COUNT %0d after about %0d blocks", block_count, blocks));
+    expect_register_zero(REG_LANE_ERROR, "LANE_ERROR");
+    expect_register_zero(REG_LOST_RECORDS, "LOST_RECORDS");
+    expect_register_zero(REG_DISCARDED_DUMPS, "DISCARDED_DUMPS");
+    check_record_counts(longint'(block_count), 4'b1111);
+    if (records_total == 0)
+      fail("no records in the workload");
+  endtask
+
+  // TEST: ALIGN
+
+  task automatic test_align();
+    int offsets [4];
+    logic [31:0] epoch_time;
+    logic [31:0] block_count;
+    int trials;
+
+    trials = 4;
+    void'($value$plusargs("trials=%d", trials));
+    power_up();
+    for (int trial = 0; trial < trials; trial++) begin
+      random_offsets(offsets, trial % 2 == 0);
+      if (trial == trials - 1)
+        foreach (offsets[k])
+          offsets[k] = 0;
+      note($sformatf("trial %0d, offsets %0d %0d %0d %0d", trial, offsets[0], offsets[1], offsets[2], offsets[3]));
+      align_lanes(offsets, epoch_time);
+      wait_blocks(2.0);
+      ahb_read(REG_BLOCK_COUNT, block_count);
+      if (block_count == 0)
+        fail("no block ran after the alignment");
+      expect_register_zero(REG_LANE_ERROR, "LANE_ERROR");
+
+      // Whole restart: the PHYs come back at new phases and word offsets.
+      if (trial < trials - 1) begin
+        core_rst_n = 1'b0;
+        for (int k = 0; k < 4; k++) begin
+          lane_rst_n[k] = 1'b0;
+          phy_epoch_first[k] = NEVER;
+        end
+        stop_lanes();
+        core_cycles(40);
+        for (int k = 0; k < 4; k++)
+          start_lane_clock(k);
+        core_cycles(random_range(20, 60));
+        #(real'(random_range(50, 400)) / 1000.0);
+        core_rst_n = 1'b1;
+        #(LANE_PERIOD * 8.0);
+        for (int k = 0; k < 4; k++) begin
+          #(real'(random_range(1000, 20000)) / 1000.0);
+          lane_rst_n[k] = 1'b1;
+        end
+        wait_core_ready();
+        check_epoch_reset();
+      end
+    end
+  endtask
+
+  task automatic check_epoch_reset();
+    logic [31:0] times [4];
+    read_epoch_times(times);
+    for (int k = 0; k < 4; k++)
+      if (times[k] !== 32'd0)
+        fail($sformatf("EPOCH_TIME%0d = %0d after the core reset", k, times[k]));
+  endtask
+
+  // TEST: BIT-EXACT CASES
+
+  logic [31:0]  case_counts [0:7];
+  logic [63:0]  case_commands [0:COMMAND_SPAN-1];
+  logic [31:0]  case_config [0:255];
+  logic [63:0]  case_records [0:RECORD_SPAN-1];
+
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name, output bit loaded);
+    string folder;
+    string files [10];
+    folder = {"tests/cases/", name, "/"};
+    files = '{"counts.hex", "commands.hex", "config.hex", "records.hex", "code_gps.hex", "code_e1b.hex",
+              "code_e1c.hex", "lane0.hex", "lane1.hex", "lane2.hex"};
+    loaded = 1'b0;
+    foreach (files[i])
+      if (!file_exists({folder, files[i]})) begin
+        fail($sformatf("case file %s%s is missing", folder, files[i]));
+        return;
+      end
+    if (!file_exists({folder, "lane3.hex"})) begin
+      fail($sformatf("case file %slane3.hex is missing", folder));
+      return;
+    end
+    $readmemh({folder, "counts.hex"}, case_counts);
+    case_samples = int'(case_counts[0]);
+    if (case_samples <= 0 || case_samples > LANE_SPAN || case_counts[1] > COMMAND_SPAN || case_counts[2] > 128
+        || 2 * case_counts[3] > RECORD_SPAN) begin
+      fail($sformatf("case %s has sizes beyond the bench: %0d samples, %0d commands, %0d records", name,
+                     case_counts[0], case_counts[1], case_counts[3]));
+      return;
+    end
+    $readmemh({folder, "commands.hex"}, case_commands);
+    $readmemh({folder, "config.hex"}, case_config);
+    $readmemh({folder, "records.hex"}, case_records);
+    $readmemh({folder, "code_gps.hex"}, code_gps_image);
+    $readmemh({folder, "code_e1b.hex"}, code_e1b_image);
+    $readmemh({folder, "code_e1c.hex"}, code_e1c_image);
+    for (int k = 0; k < 4; k++)
+      $readmemh($sformatf("%slane%0d.hex", folder, k), lane_file, k * LANE_SPAN, k * LANE_SPAN + case_samples - 1);
+    loaded = 1'b1;
+  endtask
+
+  task automatic test_case(input string name);
+    bit loaded;
+    int word;
+    int channel;
+    int key;
+    int missing;
+    int records_expected;
+    logic [63:0] command;
+    logic [31:0] epoch_time;
+    logic [31:0] data;
+    longint origin;
+    logic [31:0] latest_epoch;
+
+    load_case(name, loaded);
+    if (!loaded)
+      return;
+    records_expected = int'(case_counts[3]);
+    note($sformatf("case %s: %0d samples a lane, %0d command words, %0d records expected, epochs at %0d %0d %0d %0d",
+                   name, case_samples, case_counts[1], records_expected, case_counts[4], case_counts[5],
+                   case_counts[6], case_counts[7]));
+
+    // Channels of the case, from its START commands
+    forget_channels();
+    word = 0;
+    while (word < int'(case_counts[1])) begin
+      command = case_commands[word];
+      if (command[63:60] == 4'd1) begin
+        channel = int'(command[59:53]);
+        plan[channel].system = command[52];
+        plan[channel].prn = command[51:46];
+        plan[channel].spacing = command[45:38];
+        plan[channel].boc = command[37];
+        plan[channel].chip = command[36:25];
+        {plan[channel].code_frequency, plan[channel].carrier_frequency} = case_commands[word + 1];
+        {plan[channel].code_phase, plan[channel].carrier_phase} = case_commands[word + 2];
+        channel_started[channel] = 1'b1;
+        word += 3;
+      end else begin
+        word += 1;
+      end
+    end
+    for (int c = 0; c < 128; c++) begin
+      expected_last_count[c] = 0;
+    end
+    expected_records.delete();
+    expected_seen.delete();
+    for (int r = 0; r < records_expected; r++) begin
+      channel = int'(case_records[2 * r][63:56]);
+      key = channel * 65536 + int'(case_records[2 * r][47:32]);
+      if (expected_records.exists(key))
+        fail($sformatf("records.hex lists channel %0d dump %0d twice", channel, case_records[2 * r][47:32]));
+      expected_records[key] = {case_records[2 * r], case_records[2 * r + 1]};
+      expected_seen[key] = 1'b0;
+      if (int'(case_records[2 * r][47:32]) > expected_last_count[channel])
+        expected_last_count[channel] = int'(case_records[2 * r][47:32]);
+    end
+
+    power_up();
+    clear_code_needs();
+    for (int c = 0; c < 128; c++)
+      if (channel_started[c])
+        mark_channel_codes(c, longint'(case_samples));
+    load_codes();
+    for (int i = 0; i < int'(case_counts[2]); i++)
+      ahb_write(16'(case_config[2 * i]), case_config[2 * i + 1]);
+
+    records_case_mode = 1'b1;
+    nav_in_gap_percent = 20;
+    for (int i = 0; i < int'(case_counts[1]); i++)
+      command_queue.push_back(case_commands[i]);
+    send_valid_commands("the case's commands");
+    nav_out_stall_percent = 25;
+
+    // Every lane plays its file from line 0 at the same moment.
+    origin = latest_phy_index() + 4;
+    for (int k = 0; k < 4; k++)
+      phy_file_origin[k] = origin;
+    phy_file_mode = 1'b1;
+    latest_epoch = 0;
+    for (int k = 0; k < 4; k++)
+      if (case_counts[4 + k] > latest_epoch)
+        latest_epoch = case_counts[4 + k];
+    #(LANE_PERIOD * real'(latest_epoch + 40));
+    wait_joined(4'b1111, 50);
+    check_epoch_times(4'b1111, 0, epoch_time);
+    wait (!lane_running[0] && !lane_running[1] && !lane_running[2] && !lane_running[3]);
+    core_cycles(2000);
+    wait_records_quiet(2000, 20000);
+
+    missing = 0;
+    foreach (expected_seen[key])
+      if (!expected_seen[key]) begin
+        missing++;
+        if (missing <= 5)
+          fail($sformatf("expected record of channel %0d dump %0d never arrived", key / 65536, key % 65536));
+      end
+    if (missing > 0)
+      fail($sformatf("%0d of %0d expected records missing", missing, records_expected));
+    note($sformatf("%0d records compared, %0d from the last samples", records_total - case_tail_records, case_tail_records));
+    if (records_expected == 0)
+      fail("the case expects no records");
+    expect_register_zero(REG_LOST_RECORDS, "LOST_RECORDS");
+    expect_register_zero(REG_DISCARDED_DUMPS, "DISCARDED_DUMPS");
+    expect_register_zero(REG_LANE_ERROR, "LANE_ERROR");
+  endtask
+
+  // TEST: CORE RESET
+
+  task automatic test_core_reset();
+    int offsets [4];
+    logic [31:0] epoch_time;
+    logic [31:0] data;
+    logic [31:0] block_count;
+    bit error;
+    bit [127:0] restarted;
+    int reset_cycles;
+
+    power_up();
+    configure_loop(1'b0, 1'b1);
+    ahb_write(REG_WEIGHTS, 32'h0000_3355);
+    ahb_write(REG_FALLBACK, 32'h0000_1234);
+    plan_fast_channels();
+    fill_code_images();
+    clear_code_needs();
+    for (int c = 0; c < 128; c++)
+      if (channel_exists(c))
+        mark_channel_codes(c, 200 * BLOCK_SAMPLES);
+    load_codes();
+    start_all_channels();
+    nav_in_gap_percent = 20;
+    send_valid_commands("a START for every channel");
+    nav_out_stall_percent = 10;
+    random_offsets(offsets, 1'b0);
+    align_lanes(offsets, epoch_time);
+    expect_lane_progress(4'b1111, 8.0, "before the core reset");
+
+    // Reset in mid-traffic: a read is waiting on the bridge when it arrives.
+    fork
+      begin
+        ahb_access(1'b0, REG_WEIGHTS, 32'h0, 3'd2, data, error);
+        if (!error)
+          fail($sformatf("read waiting on the bridge at the core reset ended OKAY with 0x%08h", data));
+      end
+      begin
+        @(posedge hclk);
+        @(posedge hclk);
+        #(real'(random_range(200, 3500)) / 1000.0);
+        core_rst_n = 1'b0;
+      end
+    join
+    note("core reset asserted");
+
+    // Commands offered during the reset must wait for it.
+    restarted = '0;
+    for (int c = 0; c < 128; c += 3) begin
+      plan[c].chip = 12'(GPS_CHIPS - 1 - random_range(0, 80));
+      restarted[c] = channel_exists(c);
+    end
+    forget_channels();
+    for (int c = 0; c < 128; c++)
+      if (restarted[c])
+        queue_start(c);
+    nav_in_gap_percent = 0;
+
+    ahb_expect_error(1'b0, REG_CTRL, 3'd2, "read during the core reset");
+    ahb_expect_error(1'b1, REG_FALLBACK, 3'd2, "write during the core reset");
+    ahb_expect_error(1'b1, REG_CODE_COMMAND, 3'd2, "code write during the core reset");
+    ahb_expect(REG_BRIDGE, 32'd0, 32'd1, "BRIDGE during the core reset");
+    ahb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID during the core reset");
+    reset_cycles = random_range(60, 200);
+    core_cycles(reset_cycles);
+
+    // Release between edges; a register access in the first hclk cycle after.
+    @(core_drive);
+    #(real'(random_range(20, 300)) / 1000.0);
+    core_rst_n = 1'b1;
+    @(posedge hclk);
+    ahb_access(1'b0, REG_CTRL, 32'h0, 3'd2, data, error);
+    if (!error && data !== 32'd0)
+      fail($sformatf("CTRL reads 0x%08h in the first cycle after the core reset", data));
+    wait_core_ready();
+    ahb_expect(REG_CTRL, 32'h0, 32'h1, "CTRL after the core reset");
+    ahb_expect(REG_WEIGHTS, 32'h0000_8080, 32'h0000_FFFF, "WEIGHTS after the core reset");
+    ahb_expect(REG_FALLBACK, 32'h0000_4000, 32'h0000_FFFF, "FALLBACK after the core reset");
+    ahb_expect(REG_BLOCK_COUNT, 32'h0, 32'hFFFF_FFFF, "BLOCK_COUNT after the core reset");
+    check_epoch_reset();
+    send_valid_commands("STARTs offered across the core reset");
+    if (words_received % 2 != 0)
+      note("a half record was cut by the core reset");
+    records_total = 0;
+
+    // The controller forgets the alignment, so the lanes come back at the next PHY epoch.
+    for (int k = 0; k < 4; k++)
+      lane_records[k] = 0;
+    wait_common_epoch(1, 30);
+    wait_joined(4'b1111, 100);
+    check_epoch_times(4'b1111, 0, epoch_time);
+    expect_lane_progress(4'b1111, 16.0, "after the core reset");
+    stop_lanes();
+    core_cycles(3000);
+    wait_records_quiet(1500, 20000);
+    ahb_read(REG_BLOCK_COUNT, block_count);
+    check_record_counts(longint'(block_count), 4'b1111);
+    expect_register_zero(REG_LANE_ERROR, "LANE_ERROR");
+    expect_register_zero(REG_LOST_RECORDS, "LOST_RECORDS");
+    note($sformatf("%0d records from %0d restarted channels after the reset", records_total, $countones(restarted)));
+  endtask
+
+  // TEST: LANE RESET AND LANE FAULTS
+
+  // Moves a lane's epoch flags so that its next one comes the given words after the reference lane's next one.
+  // A lane reset or a stopped clock stands for a PHY relock, which may shift the lane against the others.
+  function automatic void slip_epoch(int lane, int reference, int words);
+    longint reference_next;
+    reference_next = phy_epoch_first[reference] + EPOCH_POPS;
+    while (reference_next <= phy_index[reference])
+      reference_next += EPOCH_POPS;
+    phy_epoch_first[lane] = phy_index[lane] + (reference_next - phy_index[reference]) + longint'(words) - EPOCH_POPS;
+  endfunction
+
+  function automatic void shuffle_lanes(output int order [4]);
+    int pick;
+    int swap;
+    for (int k = 0; k < 4; k++)
+      order[k] = k;
+    for (int k = 3; k > 0; k--) begin
+      pick = random_range(0, k);
+      swap = order[k];
+      order[k] = order[pick];
+      order[pick] = swap;
+    end
+  endfunction
+
+  task automatic expect_joined(input bit [3:0] lanes, input string when);
+    logic [31:0] status;
+    ahb_read(REG_STATUS, status);
+    if (status[3:0] !== lanes)
+      fail($sformatf("lanes joined %b %s, expected %b", status[3:0], when, lanes));
+  endtask
+
+  // One millisecond: every rejoin happens at the next common epoch.
+  //   stopped: its clock stops while all four are joined; it comes back lagging.
+  //   reset:   lane_rst_n while joined; it comes back leading.
+  //   spurious: an extra epoch flag; it comes back at its own offset, 5 words ahead.
+  //   steady:  the last joined lane; its epoch flag is missing at the common epoch.
+  task automatic test_lanes();
+    int order [4];
+    int offsets [4];
+    int stopped;
+    int reset;
+    int spurious;
+    int steady;
+    int lead;
+    int lag;
+    bit [3:0] joined;
+    logic [31:0] epoch_time;
+    logic [31:0] new_time;
+    logic [31:0] times [4];
+    logic [31:0] data;
+    logic [15:0] errors;
+
+    power_up();
+    configure_loop(1'b0, 1'b1);
+    plan_fast_channels();
+    fill_code_images();
+    clear_code_needs();
+    for (int c = 0; c < 128; c++)
+      if (channel_exists(c))
+        mark_channel_codes(c, 1400 * BLOCK_SAMPLES);
+    load_codes();
+    start_all_channels();
+    send_valid_commands("a START for every channel");
+    nav_out_stall_percent = 10;
+
+    shuffle_lanes(order);
+    stopped = order[0];
+    reset = order[1];
+    spurious = order[2];
+    steady = order[3];
+    // The leading lane's FIFO holds its lead plus the hold for the lagging one, so the two share 21 words.
+    if (!$value$plusargs("lead=%d", lead))
+      lead = random_range(0, 1) ? 16 : 5;
+    lag = 21 - lead;
+    offsets[steady] = 16;
+    offsets[spurious] = 11;
+    offsets[stopped] = random_range(0, 16);
+    offsets[reset] = random_range(0, 16);
+    note($sformatf("clock stop on lane %0d (back %0d words behind), reset of lane %0d (back %0d words ahead), spurious epoch on lane %0d, missing epoch on lane %0d",
+                   stopped, lag, reset, lead, spurious, steady));
+    align_lanes(offsets, epoch_time);
+    expect_lane_progress(4'b1111, 6.0, "before the faults");
+
+    // Stopped PHY clock: dropped once another joined lane holds 24 words
+    joined = 4'b1111 & ~(4'b1 << stopped);
+    for (int c = 0; c < 128; c++)
+      channel_may_be_invalid[c] = c / 32 == stopped;
+    lane_running[stopped] = 1'b0;
+    expect_lane_progress(joined, 8.0, "after a lane clock stopped");
+    expect_joined(joined, "after a lane clock stopped");
+    errors = 16'(1 << (8 + stopped));
+    ahb_expect(REG_LANE_ERROR, 32'(errors), 32'h0000_FFFF, "LANE_ERROR after a clock stop");
+    slip_epoch(stopped, steady, lag);
+    start_lane_clock(stopped);
+
+    // Lane reset: out of the joined set without a flag
+    joined = joined & ~(4'b1 << reset);
+    for (int c = 0; c < 128; c++)
+      channel_may_be_invalid[c] = channel_may_be_invalid[c] || c / 32 == reset;
+    #(real'(random_range(0, 12000)) / 1000.0);
+    lane_rst_n[reset] = 1'b0;
+    #(LANE_PERIOD * real'(random_range(6, 20)));
+    slip_epoch(reset, steady, -lead);
+    #(real'(random_range(0, 12000)) / 1000.0);
+    lane_rst_n[reset] = 1'b1;
+    expect_lane_progress(joined, 8.0, "while a lane comes back from reset");
+    expect_joined(joined, "after a lane reset");
+    ahb_expect(REG_LANE_ERROR, 32'(errors), 32'h0000_FFFF, "LANE_ERROR after a lane reset");
+
+    // Spurious epoch flag
+    joined = joined & ~(4'b1 << spurious);
+    for (int c = 0; c < 128; c++)
+      channel_may_be_invalid[c] = channel_may_be_invalid[c] || c / 32 == spurious;
+    phy_spurious_index[spurious] = phy_index[spurious] + 20;
+    expect_lane_progress(joined, 8.0, "after a spurious epoch flag");
+    expect_joined(joined, "after a spurious epoch flag");
+    errors = errors | 16'(1 << spurious);
+    ahb_expect(REG_LANE_ERROR, 32'(errors), 32'h0000_FFFF, "LANE_ERROR after a spurious epoch flag");
+
+    // Common epoch: the steady lane misses its flag while the other three rejoin.
+    phy_drop_index[steady] = phy_epoch_first[steady] + EPOCH_POPS;
+    for (int c = 0; c < 128; c++)
+      channel_may_be_invalid[c] = 1'b1;
+    wait_common_epoch(1, 30);
+    joined = 4'b1111 & ~(4'b1 << steady);
+    wait_joined(joined, 50);
+    check_epoch_times(joined, epoch_time, new_time);
+    read_epoch_times(times);
+    if (times[steady] !== epoch_time)
+      fail($sformatf("EPOCH_TIME%0d = %0d moved although its epoch flag was missing", steady, times[steady]));
+    errors = errors | 16'(1 << steady);
+    ahb_expect(REG_LANE_ERROR, 32'(errors), 32'h0000_FFFF, "LANE_ERROR after the missing epoch flag");
+    rejoin_time = $realtime;
+    for (int c = 0; c < 128; c++) begin
+      channel_rejoined[c] = joined[c / 32];
+      channel_may_be_invalid[c] = c / 32 == steady;
+    end
+    expect_lane_progress(joined, 8.0, "after the rejoin");
+    ahb_read(REG_BLOCK_COUNT, data);
+    note($sformatf("%0d blocks, %0d records, %0d invalid", data, records_total, records_invalid));
+
+    // PHY clocks beyond their rate: blocks come faster than the engines run them.
+    ahb_write(REG_LANE_ERROR, 32'h0000_FFFF);
+    expect_register_zero(REG_LANE_ERROR, "LANE_ERROR after clearing");
+    for (int c = 0; c < 128; c++)
+      channel_may_be_invalid[c] = 1'b1;
+    for (int k = 0; k < 4; k++)
+      lane_half[k] = 3.0;
+    #(6.0 * 64.0 * 24.0);
+    ahb_read(REG_LANE_ERROR, data);
+    if (data[15:12] !== 4'b1111)
+      fail($sformatf("LANE_ERROR 0x%04h with blocks faster than the engines, expected every overrun bit", data[15:0]));
+  endtask
+
+  // TEST: LINK
+
+  task automatic test_link();
+    int offsets [4];
+    logic [31:0] epoch_time;
+    logic [31:0] lost;
+    logic [31:0] data;
+    int delivered;
+
+    power_up();
+    configure_loop(1'b0, 1'b1);
+    for (int c = 0; c < 128; c++) begin
+      plan[c].system = 1'b0;
+      plan[c].boc = 1'b0;
+      plan[c].prn = 6'(c % 2);
+      plan[c].spacing = 8'd128;
+      plan[c].chip = 12'd0;
+      plan[c].code_phase = 32'(c);
+      plan[c].code_frequency = FAST_CODE_FREQUENCY + 32'(c * 1031);
+      plan[c].carrier_frequency = 32'(c * 70001) ^ random32() & 32'h00FF_0000;
+      plan[c].carrier_phase = random32();
+    end
+    fill_code_images();
+    clear_code_needs();
+    for (int c = 0; c < 128; c++)
+      if (channel_exists(c))
+        mark_channel_codes(c, 20 * BLOCK_SAMPLES);
+    load_codes();
+
+    // Commands with stalls and back-to-back runs
+    start_all_channels();
+    nav_in_gap_percent = 40;
+    send_valid_commands("STARTs with stalls");
+
+    // Every channel dumps in block 0 while the link is held off, so the queue overflows.
+    nav_out_hold = 1'b1;
+    random_offsets(offsets, 1'b0);
+    align_lanes(offsets, epoch_time);
+    wait_blocks(4.0);
+    if (words_received != 0)
+      fail($sformatf("%0d words taken while nav_out_ready was low", words_received));
+    nav_out_hold = 1'b0;
+    nav_out_stall_percent = 30;
+    wait_records_quiet(500, 20000);
+    ahb_read(REG_LOST_RECORDS, lost);
+    delivered = records_total;
+    note($sformatf("%0d records delivered, %0d lost", delivered, lost));
+    if (delivered + int'(lost) != existing_channels())
+      fail($sformatf("%0d records delivered and %0d lost of %0d dumps", delivered, lost, existing_channels()));
+    if (lost == 0)
+      fail("the held link lost no records");
+    if (delivered < 64)
+      fail($sformatf("only %0d records delivered from a 64-record queue", delivered));
+    for (int c = 0; c < 128; c++)
+      if (channel_records[c] > 1)
+        fail($sformatf("channel %0d gave %0d records from one dump", c, channel_records[c]));
+    if (words_received % 2 != 0)
+      fail("a half record came out of the link");
+    ahb_write(REG_LOST_RECORDS, 32'h1);
+    expect_register_zero(REG_LOST_RECORDS, "LOST_RECORDS after a write");
+
+    // Back-to-back command words that set the command error, then a clean burst of STOPs
+    nav_in_gap_percent = 0;
+    command_queue.push_back(64'hF000_0000_0000_0000);
+    for (int c = 0; c < 128; c++)
+      if (channel_exists(c))
+        command_queue.push_back({4'd2, 7'(c), 53'd0});
+    send_commands();
+    ahb_read(REG_STATUS, data);
+    if (data[9] !== 1'b1)
+      fail("an unknown opcode left STATUS.command_error clear");
+    stop_lanes();
+  endtask
+
+  // TEST: REGISTERS
+
+  task automatic check_read_write(input logic [15:0] address, input logic [31:0] mask, input string name);
+    logic [31:0] value;
+    value = random32();
+    ahb_write(address, value);
+    ahb_expect(address, value, mask, name);
+    ahb_write(address, ~value);
+    ahb_expect(address, ~value, mask, name);
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [15:0] unmapped [14];
+    logic [31:0] epoch_time;
+    int offsets [4];
+    longint cycles_before;
+    longint cycles_between;
+    longint cycles_after;
+
+    // AHB alone first: the core stays in reset.
+    for (int k = 0; k < 4; k++)
+      start_lane_clock(k);
+    ahb_cycles(4);
+    #0.7;
+    hresetn = 1'b1;
+    hresetn_rise_time = $realtime;
+    ahb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    ahb_expect(REG_BRIDGE, 32'd0, 32'd1, "BRIDGE with the core in reset");
+    ahb_expect_error(1'b0, REG_STATUS, 3'd2, "read with the core in reset");
+    ahb_expect_error(1'b1, REG_CTRL, 3'd2, "write with the core in reset");
+
+    core_cycles(5);
+    #0.2;
+    core_rst_n = 1'b1;
+    wait_core_ready();
+
+    // Reset values, lanes still in reset
+    ahb_expect(REG_CTRL, 32'h0, 32'h0000_0001, "CTRL reset value");
+    ahb_expect(REG_STATUS, 32'h0, 32'h0000_03FF, "STATUS reset value");
+    ahb_expect(REG_LANE_ERROR, 32'h0, 32'h0000_FFFF, "LANE_ERROR reset value");
+    ahb_expect(REG_FALLBACK, 32'h0000_4000, 32'h0000_FFFF, "FALLBACK reset value");
+    ahb_expect(REG_WEIGHTS, 32'h0000_8080, 32'h0000_FFFF, "WEIGHTS reset value");
+    ahb_expect(REG_PLL_GPS, 32'h0, 32'hFFFF_FFFF, "PLL_GPS reset value");
+    ahb_expect(REG_PLL_GAL, 32'h0, 32'hFFFF_FFFF, "PLL_GAL reset value");
+    ahb_expect(REG_DLL_GPS, 32'h0, 32'hFFFF_FFFF, "DLL_GPS reset value");
+    ahb_expect(REG_DLL_GAL, 32'h0, 32'hFFFF_FFFF, "DLL_GAL reset value");
+    ahb_expect(REG_LOST_RECORDS, 32'h0, 32'hFFFF_FFFF, "LOST_RECORDS reset value");
+    ahb_expect(REG_DISCARDED_DUMPS, 32'h0, 32'hFFFF_FFFF, "DISCARDED_DUMPS reset value");
+    ahb_expect(REG_BLOCK_CYCLES, 32'h0, 32'h0000_03FF, "BLOCK_CYCLES reset value");
+    ahb_expect(REG_BLOCK_COUNT, 32'h0, 32'hFFFF_FFFF, "BLOCK_COUNT reset value");
+    for (int k = 0; k < 4; k++)
+      ahb_expect(16'(REG_EPOCH_TIME0 + 4 * k), 32'h0, 32'hFFFF_FFFF, $sformatf("EPOCH_TIME%0d reset value", k));
+    ahb_expect(REG_CODE_SELECT, 32'h0, 32'h0000_FF03, "CODE_SELECT reset value");
+    for (int i = 0; i < 8; i++)
+      ahb_expect(16'(REG_CODE_DATA0 + 4 * i), 32'h0, 32'hFFFF_FFFF, $sformatf("CODE_DATA%0d reset value", i));
+
+    // Free-running cycle count
+    cycles_before = core_cycle;
+    ahb_read(REG_CYCLE_COUNT, first);
+    cycles_between = core_cycle;
+    core_cycles(500);
+    cycles_after = core_cycle;
+    ahb_read(REG_CYCLE_COUNT, second);
+    if (second - first < 32'(cycles_after - cycles_between) || second - first > 32'(core_cycle - cycles_before))
+      fail($sformatf("CYCLE_COUNT went from %0d to %0d over %0d to %0d cycles", first, second,
+                     cycles_after - cycles_between, core_cycle - cycles_before));
+
+    // Read and write
+    check_read_write(REG_CTRL, 32'h0000_0001, "CTRL");
+    check_read_write(REG_FALLBACK, 32'h0000_FFFF, "FALLBACK");
+    check_read_write(REG_WEIGHTS, 32'h0000_FFFF, "WEIGHTS");
+    check_read_write(REG_PLL_GPS, 32'hFFFF_FFFF, "PLL_GPS");
+    check_read_write(REG_PLL_GAL, 32'hFFFF_FFFF, "PLL_GAL");
+    check_read_write(REG_DLL_GPS, 32'hFFFF_FFFF, "DLL_GPS");
+    check_read_write(REG_DLL_GAL, 32'hFFFF_FFFF, "DLL_GAL");
+    check_read_write(REG_CODE_SELECT, 32'h0000_FF03, "CODE_SELECT");
+    for (int i = 0; i < 8; i++)
+      check_read_write(16'(REG_CODE_DATA0 + 4 * i), 32'hFFFF_FFFF, $sformatf("CODE_DATA%0d", i));
+    configure_loop(1'b0, 1'b1);
+
+    // Pipelined transfers: a write then reads of it back to back
+    wait (!ahb_busy);
+    ahb_busy = 1'b1;
+    ahb_queue.push_back({1'b1, 3'd2, REG_PLL_GAL, 32'h1357_9BDF});
+    ahb_queue.push_back({1'b0, 3'd2, REG_PLL_GAL, 32'h0});
+    ahb_queue.push_back({1'b1, 3'd2, REG_DLL_GAL, 32'h2468_ACE0});
+    ahb_queue.push_back({1'b0, 3'd2, REG_ID, 32'h0});
+    ahb_queue.push_back({1'b0, 3'd2, REG_DLL_GAL, 32'h0});
+    ahb_execute();
+    if (ahb_result_data.size() != 5 || ahb_result_data[1] !== 32'h1357_9BDF || ahb_result_data[3] !== ID_VALUE
+        || ahb_result_data[4] !== 32'h2468_ACE0)
+      fail($sformatf("pipelined AHB transfers returned %0d words: %h %h %h", ahb_result_data.size(),
+                     ahb_result_data[1], ahb_result_data[3], ahb_result_data[4]));
+    ahb_queue.delete();
+    ahb_busy = 1'b0;
+
+    // Sizes other than a word end with ERROR and write nothing.
+    ahb_write(REG_FALLBACK, 32'h0000_2222);
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2)
+        continue;
+      ahb_expect_error(1'b1, REG_FALLBACK, 3'(size), "write of a wrong size");
+      ahb_expect_error(1'b0, REG_FALLBACK, 3'(size), "read of a wrong size");
+      ahb_expect_error(1'b0, REG_ID, 3'(size), "read of a wrong size");
+    end
+    ahb_expect(REG_FALLBACK, 32'h0000_2222, 32'h0000_FFFF, "FALLBACK after writes of wrong sizes");
+
+    // Unmapped addresses
+    unmapped = '{16'h0008, 16'h00FC, 16'h0138, 16'h013C, 16'h0150, 16'h01FC, 16'h0208, 16'h021C,
+                 16'h0240, 16'h0300, 16'h1000, 16'h4104, 16'h8000, 16'hFFFC};
+    foreach (unmapped[i]) begin
+      ahb_write(unmapped[i], 32'hFFFF_FFFF);
+      ahb_expect(unmapped[i], 32'h0, 32'hFFFF_FFFF, $sformatf("unmapped address 0x%04h", unmapped[i]));
+    end
+
+    // Command error: sticky, write 1 clears
+    command_queue.push_back(64'h0123_4567_89AB_CDEF);
+    send_commands();
+    core_cycles(50);
+    ahb_expect(REG_STATUS, 32'h0000_0200, 32'h0000_0200, "STATUS.command_error after an unknown opcode");
+    ahb_write(REG_STATUS, 32'h0);
+    ahb_expect(REG_STATUS, 32'h0000_0200, 32'h0000_0200, "STATUS.command_error after writing 0");
+    ahb_write(REG_STATUS, 32'h0000_0200);
+    ahb_expect(REG_STATUS, 32'h0, 32'h0000_0200, "STATUS.command_error after writing 1");
+    plan[5].system = 1'b0;
+    command_queue.push_back({4'd1, 7'd5, 1'b0, 6'd3, 8'd128, 1'b0, 12'd100, 25'd0});
+    command_queue.push_back({NOMINAL_CODE_FREQUENCY, 32'd0});
+    command_queue.push_back(64'd0);
+    command_queue.push_back({4'd3, 7'd5, 5'd7, 48'd0});
+    send_commands();
+    core_cycles(50);
+    ahb_expect(REG_STATUS, 32'h0000_0200, 32'h0000_0200, "STATUS.command_error after SECONDARY to a GPS channel");
+    ahb_write(REG_STATUS, 32'h0000_0200);
+    command_queue.push_back({4'd1, 7'd6, 1'b1, 6'd3, 8'd38, 1'b1, 12'd100, 25'd0});
+    command_queue.push_back({NOMINAL_CODE_FREQUENCY, 32'd0});
+    command_queue.push_back(64'd0);
+    command_queue.push_back({4'd3, 7'd6, 5'd25, 48'd0});
+    send_commands();
+    core_cycles(50);
+    ahb_expect(REG_STATUS, 32'h0000_0200, 32'h0000_0200, "STATUS.command_error after SECONDARY index 25");
+    ahb_write(REG_STATUS, 32'h0000_0200);
+    if (LANE_CHANNELS < 32) begin
+      command_queue.push_back({4'd2, 7'(32 + LANE_CHANNELS), 53'd0});
+      send_commands();
+      core_cycles(50);
+      ahb_expect(REG_STATUS, 32'h0000_0200, 32'h0000_0200, "STATUS.command_error after a STOP for a channel that does not exist");
+      ahb_write(REG_STATUS, 32'h0000_0200);
+      command_queue.push_back({4'd1, 7'(LANE_CHANNELS), 1'b0, 6'd3, 8'd128, 1'b0, 12'd100, 25'd0});
+      command_queue.push_back({NOMINAL_CODE_FREQUENCY, 32'd0});
+      command_queue.push_back(64'd0);
+      send_commands();
+      core_cycles(50);
+      ahb_expect(REG_STATUS, 32'h0000_0200, 32'h0000_0200, "STATUS.command_error after a START for a channel that does not exist");
+      ahb_write(REG_STATUS, 32'h0000_0200);
+    end
+    command_queue.push_back({4'd3, 7'd6, 5'd24, 48'd0});
+    command_queue.push_back({4'd2, 7'd5, 53'd0});
+    command_queue.push_back({4'd2, 7'd6, 53'd0});
+    send_commands();
+    core_cycles(50);
+    ahb_expect(REG_STATUS, 32'h0, 32'h0000_0200, "STATUS.command_error after good commands");
+
+    // One channel a lane, so that the engines run
+    plan_fast_channels();
+    fill_code_images();
+    clear_code_needs();
+    for (int c = 0; c < 128; c += 32) begin
+      mark_channel_codes(c, 40 * BLOCK_SAMPLES);
+      queue_start(c);
+      channel_may_be_invalid[c] = c == 32 || c == 64;
+    end
+    load_codes();
+    send_valid_commands("four STARTs");
+
+    // Lanes up, then joined, then faults for the W1C bits
+    for (int k = 0; k < 4; k++)
+      lane_rst_n[k] = 1'b1;
+    core_cycles(100);
+    ahb_expect(REG_STATUS, 32'h0000_00F0, 32'h0000_03FF, "STATUS with the lanes up");
+    random_offsets(offsets, 1'b1);
+    align_lanes(offsets, epoch_time);
+    ahb_expect(REG_STATUS, 32'h0000_00FF, 32'h0000_03FF, "STATUS with the lanes joined");
+    phy_spurious_index[1] = phy_index[1] + 10;
+    lane_running[2] = 1'b0;
+    wait_blocks(2.0);
+    ahb_expect(REG_LANE_ERROR, 32'h0000_0402, 32'h0000_FFFF, "LANE_ERROR after two faults");
+    ahb_write(REG_LANE_ERROR, 32'h0000_0000);
+    ahb_expect(REG_LANE_ERROR, 32'h0000_0402, 32'h0000_FFFF, "LANE_ERROR after writing 0");
+    ahb_write(REG_LANE_ERROR, 32'h0000_0002);
+    ahb_expect(REG_LANE_ERROR, 32'h0000_0400, 32'h0000_FFFF, "LANE_ERROR after clearing bit 1");
+    ahb_write(REG_LANE_ERROR, 32'h0000_0400);
+    ahb_expect(REG_LANE_ERROR, 32'h0000_0000, 32'h0000_FFFF, "LANE_ERROR after clearing bit 10");
+
+    // Counters that a write clears, with the blocks stopped
+    stop_lanes();
+    core_cycles(1500);
+    ahb_read(REG_BLOCK_CYCLES, data);
+    if (data[9:0] == 0)
+      fail("BLOCK_CYCLES still 0 after blocks ran");
+    ahb_read(REG_BLOCK_COUNT, data);
+    if (data == 0)
+      fail("BLOCK_COUNT still 0 after blocks ran");
+    ahb_write(REG_BLOCK_CYCLES, 32'h0);
+    ahb_expect(REG_BLOCK_CYCLES, 32'h0, 32'h0000_03FF, "BLOCK_CYCLES after a write");
+    ahb_write(REG_DISCARDED_DUMPS, 32'h0);
+    ahb_expect(REG_DISCARDED_DUMPS, 32'h0, 32'hFFFF_FFFF, "DISCARDED_DUMPS after a write");
+  endtask
+
+  // TEST: AHB RESET
+
+  // Drops hresetn while the given access waits; the master goes idle with it.
+  task automatic interrupt_access(input bit write, input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    fork
+      begin
+        ahb_access(write, address, data, 3'd2, unused, error);
+      end
+      begin
+        @(posedge hclk);
+        @(posedge hclk);
+        @(posedge hclk);
+        #(real'(random_range(200, 3500)) / 1000.0);
+        hresetn = 1'b0;
+        ahb_abort = 1'b1;
+      end
+    join
+    if (!ahb_aborted)
+      fail($sformatf("access to 0x%04h finished before hresetn fell", address));
+    ahb_cycles(random_range(3, 8));
+    ahb_abort = 1'b0;
+    #(real'(random_range(200, 1800)) / 1000.0);
+    hresetn = 1'b1;
+    hresetn_rise_time = $realtime;
+    @(posedge hclk);
+  endtask
+
+  task automatic test_ahb_reset();
+    int offsets [4];
+    logic [31:0] epoch_time;
+    logic [31:0] data;
+    logic [31:0] block_count;
+
+    power_up();
+    configure_loop(1'b0, 1'b1);
+    ahb_write(REG_FALLBACK, 32'h0000_2468);
+    ahb_write(REG_PLL_GAL, 32'h0102_0304);
+    plan_fast_channels();
+    fill_code_images();
+    clear_code_needs();
+    for (int c = 0; c < 128; c++)
+      if (channel_exists(c))
+        mark_channel_codes(c, 100 * BLOCK_SAMPLES);
+    load_codes();
+    start_all_channels();
+    send_valid_commands("a START for every channel");
+    nav_out_stall_percent = 10;
+    random_offsets(offsets, 1'b0);
+    align_lanes(offsets, epoch_time);
+    expect_lane_progress(4'b1111, 4.0, "before the AHB reset");
+
+    // A core-side write in flight completes on the core side.
+    interrupt_access(1'b1, REG_WEIGHTS, 32'h0000_5A3C);
+    ahb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID in the first cycle after hresetn");
+    ahb_expect(REG_WEIGHTS, 32'h0000_5A3C, 32'h0000_FFFF, "WEIGHTS written across hresetn");
+    ahb_expect(REG_FALLBACK, 32'h0000_2468, 32'h0000_FFFF, "FALLBACK across hresetn");
+
+    // A read in flight: its response is dropped, so the next read gets its own data.
+    interrupt_access(1'b0, REG_WEIGHTS, 32'h0);
+    ahb_expect(REG_PLL_GAL, 32'h0102_0304, 32'hFFFF_FFFF, "PLL_GAL in the first cycle after hresetn");
+    ahb_expect(REG_BRIDGE, 32'd1, 32'd1, "BRIDGE after hresetn");
+
+    // A write in the first cycle after
+    interrupt_access(1'b0, REG_CYCLE_COUNT, 32'h0);
+    ahb_write(REG_DLL_GAL, 32'hCAFE_0123);
+    ahb_expect(REG_DLL_GAL, 32'hCAFE_0123, 32'hFFFF_FFFF, "DLL_GAL written in the first cycle after hresetn");
+
+    expect_lane_progress(4'b1111, 4.0, "after the AHB resets");
+    stop_lanes();
+    core_cycles(3000);
+    wait_records_quiet(1500, 20000);
+    ahb_read(REG_BLOCK_COUNT, block_count);
+    check_record_counts(longint'(block_count), 4'b1111);
+    expect_register_zero(REG_LOST_RECORDS, "LOST_RECORDS");
+    expect_register_zero(REG_LANE_ERROR, "LANE_ERROR");
+  endtask
+
+  // MAIN
+
+  initial begin : main
+    int seed;
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    keep_going = $test$plusargs("keep_going");
+    random_state = random_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+    repeat (8)
+      void'(random32());
+    for (int k = 0; k < 4; k++)
+      phy_noise[k] = phy_noise[k] ^ random32();
+    forget_channels();
+    note($sformatf("seed %0d", seed));
+
+    case (test_name)
+      "workload":    test_workload();
+      "align":       test_align();
+      "mixed":       test_case("mixed");
+      "burst":       test_case("burst");
+      "core_reset":  test_core_reset();
+      "lanes":       test_lanes();
+      "link":        test_link();
+      "registers":   test_registers();
+      "ahb_reset":   test_ahb_reset();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (have_word_a)
+      fail("a half record is left on the link");
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d failures", failures);
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin : watchdog
+    real limit_us;
+    int blocks;
+    blocks = 300;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("blocks=%d", blocks));
+    case (test_name)
+      "workload":   limit_us = 300.0 + real'(blocks) * 0.8;
+      "core_reset": limit_us = 1300.0;
+      "lanes":      limit_us = 1400.0;
+      default:      limit_us = 600.0;
+    endcase
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL watchdog: no verdict after %0.0f us of simulated time", limit_us);
+    $finish;
+  end
+
+endmodule
