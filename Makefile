@@ -12,6 +12,21 @@ FLOW_COMMON := flow/common.tcl
 .PHONY: all ci ci-place trk_lane grafton_trk clean-trk_lane clean-grafton_trk
 all: grafton_trk
 
+# CONTENT STAMPS
+# Each stage depends on the stamp in its own folder, which holds the sha256
+# sums of the stage's inputs and is rewritten only when a sum changes. A file
+# that is touched but not changed therefore redoes nothing. A new stamp takes
+# the date of its newest input, so that a build folder from before the stamps
+# keeps its stages. The stamps are written under make -n too, so that a dry
+# run lists only the stages that would run. An input that a dry run has not
+# built is left out of the sum, which counts as a change. An include that adds
+# an input to a stage adds it to the stamp, not to the stage's output.
+%/inputs.sha256:
+	+@mkdir -p $(@D)
+	+@sha256sum $^ > $@.new 2> /dev/null || true
+	+@if [ ! -f $@ ]; then mv $@.new $@; touch -r "$$(ls -t $^ 2> /dev/null | head -n 1)" $@; \
+	elif cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # PARTITION
 LANE := $(BUILD_DIR)/trk_lane
 LANE_SOURCES ?= $(RTL_DIR)/trk_pkg.sv $(RTL_DIR)/trk_lane.sv
@@ -19,32 +34,35 @@ LANE_MACROS := fakeregfile_64x64
 LANE_FLOW := $(FLOW_COMMON) flow/trk_lane/setup.tcl
 LANE_SDC := constraints/trk_lane.func.sdc constraints/trk_lane.shift.sdc
 
-$(LANE)/synth/trk_lane.v: $(RTL_FILES) $(LANE_SOURCES) constraints/trk_lane.func.sdc tools/synth.tcl
+$(LANE)/synth/inputs.sha256: $(RTL_FILES) $(LANE_SOURCES) constraints/trk_lane.func.sdc tools/synth.tcl
+$(LANE)/synth/trk_lane.v: $(LANE)/synth/inputs.sha256
 	@mkdir -p $(@D)
 	DESIGN=trk_lane OUT_DIR=$(@D) SOURCES="$(LANE_SOURCES)" SDC_FILE=constraints/trk_lane.func.sdc \
 	MACROS="$(LANE_MACROS)" EXTRA_LIBS= BLACKBOXES= KEEP_MODULES=trk_lane_fifo \
 	$(SYNTH) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	$(call SYNTH_SUMMARY,$(@D))
 
-$(LANE)/floorplan/trk_lane.odb: $(LANE)/synth/trk_lane.v flow/trk_lane/floorplan.tcl $(LANE_FLOW) $(LANE_SDC)
-$(LANE)/pdn/trk_lane.odb: $(LANE)/floorplan/trk_lane.odb flow/trk_lane/pdn.tcl $(LANE_FLOW)
-$(LANE)/place/trk_lane.odb: $(LANE)/pdn/trk_lane.odb flow/trk_lane/place.tcl $(LANE_FLOW) $(LANE_SDC)
-$(LANE)/clock/trk_lane.odb: $(LANE)/place/trk_lane.odb flow/trk_lane/clock.tcl $(LANE_FLOW) $(LANE_SDC)
-$(LANE)/route/trk_lane.odb: $(LANE)/clock/trk_lane.odb flow/trk_lane/route.tcl $(LANE_FLOW) $(LANE_SDC)
+$(LANE)/floorplan/inputs.sha256: $(LANE)/synth/trk_lane.v flow/trk_lane/floorplan.tcl $(LANE_FLOW) $(LANE_SDC)
+$(LANE)/pdn/inputs.sha256: $(LANE)/floorplan/trk_lane.odb flow/trk_lane/pdn.tcl $(LANE_FLOW)
+$(LANE)/place/inputs.sha256: $(LANE)/pdn/trk_lane.odb flow/trk_lane/place.tcl $(LANE_FLOW) $(LANE_SDC)
+$(LANE)/clock/inputs.sha256: $(LANE)/place/trk_lane.odb flow/trk_lane/clock.tcl $(LANE_FLOW) $(LANE_SDC)
+$(LANE)/route/inputs.sha256: $(LANE)/clock/trk_lane.odb flow/trk_lane/route.tcl $(LANE_FLOW) $(LANE_SDC)
 
 LANE_VIEWS := $(LANE)/abstract/trk_lane.lef $(foreach corner,SS TT FF,$(LANE)/abstract/trk_lane_$(corner).lib)
-$(LANE_VIEWS) &: $(LANE)/route/trk_lane.odb flow/trk_lane/abstract.tcl $(LANE_FLOW) $(LANE_SDC)
+$(LANE)/abstract/inputs.sha256: $(LANE)/route/trk_lane.odb flow/trk_lane/abstract.tcl $(LANE_FLOW) $(LANE_SDC)
+$(LANE_VIEWS) &: $(LANE)/abstract/inputs.sha256
 	@mkdir -p $(LANE)/abstract
 	for corner in slow typical fast; do \
 	  CORNER=$$corner $(PNR) flow/trk_lane/abstract.tcl > $(LANE)/abstract/$$corner.log 2>&1 \
 	    || { tail -20 $(LANE)/abstract/$$corner.log; exit 1; }; \
 	done
 
-$(LANE)/gds/trk_lane.gds: $(LANE)/route/trk_lane.odb flow/gds.tcl tools/hooks/gds.tcl
+$(LANE)/gds/inputs.sha256: $(LANE)/route/trk_lane.odb flow/gds.tcl tools/hooks/gds.tcl
+$(LANE)/gds/trk_lane.gds: $(LANE)/gds/inputs.sha256
 	@mkdir -p $(@D)
 	LEVEL=trk_lane $(PNR) flow/gds.tcl > $(@D)/stage.log 2>&1 || { tail -20 $(@D)/stage.log; exit 1; }
 
-$(LANE)/eco/trk_lane.odb: $(LANE)/route/trk_lane.odb flow/trk_lane/eco.tcl $(LANE_FLOW) $(LANE_SDC)
+$(LANE)/eco/inputs.sha256: $(LANE)/route/trk_lane.odb flow/trk_lane/eco.tcl $(LANE_FLOW) $(LANE_SDC)
 
 .PHONY: synth-trk_lane floorplan-trk_lane pdn-trk_lane place-trk_lane clock-trk_lane route-trk_lane abstract-trk_lane
 .PHONY: gds-trk_lane eco-trk_lane
@@ -69,24 +87,27 @@ TOP_MACROS := fakeram7_256x256 fakeram_256x128 fakeregfile_128x64
 TOP_FLOW := $(FLOW_COMMON) flow/grafton_trk/setup.tcl
 TOP_SDC := constraints/grafton_trk.func.sdc constraints/grafton_trk.shift.sdc
 
-$(TOP)/synth/grafton_trk.v: $(RTL_FILES) $(TOP_SOURCES) constraints/grafton_trk.func.sdc tools/synth.tcl $(LANE)/abstract/trk_lane_SS.lib
+$(TOP)/synth/inputs.sha256: $(RTL_FILES) $(TOP_SOURCES) constraints/grafton_trk.func.sdc tools/synth.tcl \
+  $(LANE)/abstract/trk_lane_SS.lib
+$(TOP)/synth/grafton_trk.v: $(TOP)/synth/inputs.sha256
 	@mkdir -p $(@D)
 	DESIGN=grafton_trk OUT_DIR=$(@D) SOURCES="$(TOP_SOURCES)" SDC_FILE=constraints/grafton_trk.func.sdc \
 	MACROS="$(TOP_MACROS)" EXTRA_LIBS=$(LANE)/abstract/trk_lane_SS.lib BLACKBOXES=trk_lane KEEP_MODULES= \
 	$(SYNTH) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	$(call SYNTH_SUMMARY,$(@D))
 
-$(TOP)/floorplan/grafton_trk.odb: $(TOP)/synth/grafton_trk.v flow/grafton_trk/floorplan.tcl $(TOP_FLOW) $(TOP_SDC) $(LANE_VIEWS)
-$(TOP)/pdn/grafton_trk.odb: $(TOP)/floorplan/grafton_trk.odb flow/grafton_trk/pdn.tcl $(TOP_FLOW)
-$(TOP)/place/grafton_trk.odb: $(TOP)/pdn/grafton_trk.odb flow/grafton_trk/place.tcl $(TOP_FLOW) $(TOP_SDC)
-$(TOP)/clock/grafton_trk.odb: $(TOP)/place/grafton_trk.odb flow/grafton_trk/clock.tcl $(TOP_FLOW) $(TOP_SDC)
-$(TOP)/route/grafton_trk.odb: $(TOP)/clock/grafton_trk.odb flow/grafton_trk/route.tcl $(TOP_FLOW) $(TOP_SDC)
+$(TOP)/floorplan/inputs.sha256: $(TOP)/synth/grafton_trk.v flow/grafton_trk/floorplan.tcl $(TOP_FLOW) $(TOP_SDC) $(LANE_VIEWS)
+$(TOP)/pdn/inputs.sha256: $(TOP)/floorplan/grafton_trk.odb flow/grafton_trk/pdn.tcl $(TOP_FLOW)
+$(TOP)/place/inputs.sha256: $(TOP)/pdn/grafton_trk.odb flow/grafton_trk/place.tcl $(TOP_FLOW) $(TOP_SDC)
+$(TOP)/clock/inputs.sha256: $(TOP)/place/grafton_trk.odb flow/grafton_trk/clock.tcl $(TOP_FLOW) $(TOP_SDC)
+$(TOP)/route/inputs.sha256: $(TOP)/clock/grafton_trk.odb flow/grafton_trk/route.tcl $(TOP_FLOW) $(TOP_SDC)
 
-$(TOP)/gds/grafton_trk.gds: $(TOP)/route/grafton_trk.odb $(LANE)/gds/trk_lane.gds flow/gds.tcl tools/hooks/gds.tcl
+$(TOP)/gds/inputs.sha256: $(TOP)/route/grafton_trk.odb $(LANE)/gds/trk_lane.gds flow/gds.tcl tools/hooks/gds.tcl
+$(TOP)/gds/grafton_trk.gds: $(TOP)/gds/inputs.sha256
 	@mkdir -p $(@D)
 	LEVEL=grafton_trk $(PNR) flow/gds.tcl > $(@D)/stage.log 2>&1 || { tail -20 $(@D)/stage.log; exit 1; }
 
-$(TOP)/eco/grafton_trk.odb: $(TOP)/route/grafton_trk.odb flow/grafton_trk/eco.tcl $(TOP_FLOW) $(TOP_SDC)
+$(TOP)/eco/inputs.sha256: $(TOP)/route/grafton_trk.odb flow/grafton_trk/eco.tcl $(TOP_FLOW) $(TOP_SDC)
 
 .PHONY: synth-grafton_trk floorplan-grafton_trk pdn-grafton_trk place-grafton_trk clock-grafton_trk route-grafton_trk
 .PHONY: gds-grafton_trk eco-grafton_trk
@@ -106,6 +127,10 @@ clean-grafton_trk:
 # LAYOUT STAGES
 # One session a stage: the stage script reads the previous stage's database
 # and writes its own, with a DEF and a netlist beside it.
+LAYOUT_DATABASES := $(foreach stage,floorplan pdn place clock route eco,\
+  $(LANE)/$(stage)/trk_lane.odb $(TOP)/$(stage)/grafton_trk.odb)
+$(foreach database,$(LAYOUT_DATABASES),$(eval $(database): $(dir $(database))inputs.sha256))
+
 $(BUILD_DIR)/%.odb:
 	@mkdir -p $(@D)
 	$(PNR) flow/$(word 1,$(subst /, ,$*))/$(word 2,$(subst /, ,$*)).tcl > $(@D)/stage.log 2>&1 \
@@ -144,3 +169,10 @@ modes-grafton_trk: $(TOP)/place/grafton_trk.odb constraints/grafton_trk.shift.sd
 ci-place: place-trk_lane modes-trk_lane
 
 ci: ci-place
+
+# OWN CHECKS AND TESTS
+# Each group of the project's own checks keeps its targets in its own include.
+-include flow/scan.mk
+-include scripts/checks.mk
+-include scripts/flat.mk
+-include scripts/tests.mk

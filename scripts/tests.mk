@@ -1,0 +1,205 @@
+TEST_DIR := $(BUILD_DIR)/tests
+TEST_SEEDS ?= 1 2 3
+CELL_MODELS := $(wildcard tb/cells/*.v)
+MACRO_MODELS := $(wildcard tb/macros/*.v)
+PACKAGE := $(RTL_DIR)/trk_pkg.sv
+
+# A test writes pass or fail into results/NAME and never stops make, so that
+# every test runs and the summary counts them. A simulation passes on exit 0
+# together with the testbench's own pass line.
+PASS_LINE := (PASS|[1-9][0-9]* passed, 0 failed)
+
+define record_result
+status=$$?; mkdir -p $(TEST_DIR)/results; \
+if [ $$status -eq 0 ] && grep -q -E '$(PASS_LINE)' $(2); then \
+  echo pass > $(TEST_DIR)/results/$(1); echo "pass  $(1)"; \
+else \
+  echo fail > $(TEST_DIR)/results/$(1); echo "FAIL  $(1)  (exit $$status, $(2))"; \
+fi
+endef
+
+define summarize
+@failed=0; passed=0; \
+for name in $(2); do \
+  if [ "$$(cat $(TEST_DIR)/results/$$name 2>/dev/null)" = pass ]; then passed=$$((passed + 1)); \
+  else failed=$$((failed + 1)); fi; \
+done; \
+echo "$(1): $$passed passed, $$failed failed"; \
+[ $$failed -eq 0 ]
+endef
+
+# UNIT TESTBENCHES
+# The RTL lists follow each testbench's instances, and every testbench gets the
+# cell and memory models. The partition testbench takes the stub engine in
+# place of the real one.
+UNIT_BENCHES := trk_engine trk_lane_fifo trk_lane trk_mem trk_loop trk_host_ahb trk_host_link \
+                trk_deskew trk_code_fetch trk_command
+
+SYNC_RTL := trk_sync.sv trk_reset_sync.sv
+HOST_RTL := trk_host.sv trk_host_ahb.sv trk_host_bridge.sv trk_host_queue.sv trk_host_registers.sv \
+            trk_host_skid.sv trk_clock_mux.sv trk_mem_rf128.sv $(SYNC_RTL)
+
+UNIT_RTL_trk_engine := trk_engine.sv
+UNIT_RTL_trk_lane_fifo := trk_lane_fifo.sv trk_lane_deskew.sv $(SYNC_RTL)
+UNIT_RTL_trk_lane := trk_lane.sv trk_lane_context.sv trk_lane_control.sv trk_lane_deskew.sv trk_lane_dump.sv \
+                     trk_lane_fifo.sv trk_lane_refill.sv trk_lane_sequencer.sv trk_lane_writer.sv \
+                     trk_clock_gate.sv trk_clock_mux.sv trk_mem_rf64.sv $(SYNC_RTL)
+UNIT_RTL_trk_mem := trk_mem_rf64.sv trk_mem_rf128.sv trk_mem_sp128.sv trk_mem_sp256.sv
+UNIT_RTL_trk_loop := trk_loop.sv trk_loop_engine.sv trk_loop_weight.sv trk_dump_arbiter.sv trk_cordic.sv \
+                     trk_multiplier.sv trk_mem_sp128.sv
+UNIT_RTL_trk_host_ahb := $(HOST_RTL)
+UNIT_RTL_trk_host_link := $(HOST_RTL)
+UNIT_RTL_trk_deskew := trk_deskew.sv
+UNIT_RTL_trk_code_fetch := trk_code_fetch.sv trk_mem_sp128.sv trk_mem_sp256.sv trk_top_fifo.sv
+UNIT_RTL_trk_command := trk_command.sv trk_top_merge.sv trk_top_fifo.sv
+
+UNIT_STUB_trk_lane := tb/unit/stub/trk_engine.sv
+UNIT_ARGS_trk_engine := +vectors=tests/cases/engine/engine_slots.hex
+UNIT_ARGS_trk_loop := +vectors=tests/cases/loop/loop_vectors.hex
+
+unit_files = $(PACKAGE) $(addprefix $(RTL_DIR)/,$(UNIT_RTL_$(1))) $(UNIT_STUB_$(1)) $(CELL_MODELS) $(MACRO_MODELS) \
+             tb/unit/$(1)_tb.sv
+
+# Runs are named unit-BENCH-SEED. The seed goes to the simulator and to the
+# testbenches that read +seed.
+UNIT_RUNS := $(foreach bench,$(UNIT_BENCHES),$(foreach seed,$(TEST_SEEDS),unit-$(bench)-$(seed)))
+unit_bench = $(firstword $(subst -, ,$(1)))
+unit_seed = $(lastword $(subst -, ,$(1)))
+
+.PHONY: $(UNIT_RUNS)
+$(UNIT_RUNS): unit-%:
+	@mkdir -p $(TEST_DIR)/unit
+	@$(call SIMULATE,$(call unit_bench,$*)_tb,$(call unit_seed,$*)) $(call unit_files,$(call unit_bench,$*)) \
+	  +seed=$(call unit_seed,$*) $(UNIT_ARGS_$(call unit_bench,$*)) > $(TEST_DIR)/unit/$*.log 2>&1; \
+	$(call record_result,unit-$*,$(TEST_DIR)/unit/$*.log)
+
+# REFERENCE MODEL
+.PHONY: test-model
+test-model:
+	@mkdir -p $(TEST_DIR)
+	@{ PYTHONDONTWRITEBYTECODE=1 python3 model/test_model.py && echo "PASS model"; } > $(TEST_DIR)/model.log 2>&1; \
+	$(call record_result,model,$(TEST_DIR)/model.log)
+
+# VECTORS
+# The generators must reproduce the vectors that the testbenches read. The
+# engine generator writes beside itself, so a copy of it runs in the build
+# folder.
+.PHONY: test-vectors
+test-vectors:
+	@mkdir -p $(TEST_DIR)/vectors/engine
+	@cp tests/cases/engine/make_vectors.py $(TEST_DIR)/vectors/engine/
+	@{ PYTHONDONTWRITEBYTECODE=1 PYTHONPATH=$(CURDIR)/model python3 $(TEST_DIR)/vectors/engine/make_vectors.py \
+	  && cmp $(TEST_DIR)/vectors/engine/engine_slots.hex tests/cases/engine/engine_slots.hex \
+	  && echo "PASS engine vectors"; } > $(TEST_DIR)/vectors/engine.log 2>&1; \
+	$(call record_result,vectors-engine,$(TEST_DIR)/vectors/engine.log)
+	@{ PYTHONDONTWRITEBYTECODE=1 python3 tests/cases/loop/make_vectors.py --output $(TEST_DIR)/vectors/loop_vectors.hex \
+	  && cmp $(TEST_DIR)/vectors/loop_vectors.hex tests/cases/loop/loop_vectors.hex \
+	  && echo "PASS loop vectors"; } > $(TEST_DIR)/vectors/loop.log 2>&1; \
+	$(call record_result,vectors-loop,$(TEST_DIR)/vectors/loop.log)
+
+.PHONY: test-units
+test-units: $(UNIT_RUNS) test-model test-vectors
+	$(call summarize,test-units,$(UNIT_RUNS) model vectors-engine vectors-loop)
+
+# EQUIVALENCE
+# The placed netlist of continuous integration against the partition's RTL.
+# Scan is held off, and the chain outputs are left out on both sides because
+# the RTL ties them while the netlist has them stitched.
+EQUIV_NETLIST ?= $(LANE)/place/trk_lane.v
+
+.PHONY: equiv-trk_lane
+equiv-trk_lane: $(LANE)/place/trk_lane.odb
+	@echo "equivalence: $(EQUIV_NETLIST) against the RTL of trk_lane"
+	@DESIGN=trk_lane SOURCES="$(PACKAGE) $(filter-out $(PACKAGE),$(RTL_FILES))" NETLIST=$(EQUIV_NETLIST) \
+	HINTS=$(LANE)/synth/stages WORK_DIR=$(LANE)/equiv CLOCKS="core_clk lane_clk" \
+	CONSTANTS="scan_en=0 scan_mode=0" REMOVE_PORTS=scan_out MACROS="$(LANE_MACROS)" \
+	$(EQUIVALENCE_CHECK)
+
+# FOUR-STATE RESET CHECK
+# Every register starts unknown. The testbench applies each reset and fails if
+# a control output of the top or of a partition port is unknown after it. It
+# runs on the RTL as written, on the RTL in a form that hands unknowns on as
+# gates do, and on the synthesized netlists where they exist. XCHECK_PATCH
+# names a patch that is applied to a copy of the RTL first.
+XCHECK_DIR := $(TEST_DIR)/xcheck
+XCHECK_BENCH := tb/xcheck/grafton_trk_xcheck_tb.sv
+XCHECK_SEED ?= 1
+XCHECK_PATCH ?=
+XCHECK_LANE_NETLIST ?= $(LANE)/synth/trk_lane.v
+XCHECK_TOP_NETLIST ?= $(TOP)/synth/grafton_trk.v
+XCHECK_BOXES := $(basename $(notdir $(CELL_MODELS) $(MACRO_MODELS)))
+
+ifneq ($(XCHECK_PATCH),)
+XCHECK_RTL_DIR := $(XCHECK_DIR)/patched/rtl
+else
+XCHECK_RTL_DIR := $(RTL_DIR)
+endif
+XCHECK_RTL = $(XCHECK_RTL_DIR)/trk_pkg.sv $(filter-out %/trk_pkg.sv,$(sort $(wildcard $(XCHECK_RTL_DIR)/*.sv)))
+
+# Continuous integration synthesizes the partition anyway, so there the check
+# waits for its netlist. Elsewhere it takes the netlists that are there.
+XCHECK_RUNS := xcheck-rtl xcheck-gates
+ifneq ($(wildcard $(XCHECK_LANE_NETLIST))$(filter ci,$(MAKECMDGOALS)),)
+XCHECK_RUNS += xcheck-lane
+endif
+ifneq ($(wildcard $(XCHECK_LANE_NETLIST) $(XCHECK_TOP_NETLIST)),)
+ifneq ($(words $(wildcard $(XCHECK_LANE_NETLIST) $(XCHECK_TOP_NETLIST))),1)
+XCHECK_RUNS += xcheck-netlist
+endif
+endif
+
+.PHONY: xcheck xcheck-rtl-copy xcheck-rtl xcheck-gates xcheck-lane xcheck-netlist
+xcheck-rtl-copy:
+ifneq ($(XCHECK_PATCH),)
+	@rm -rf $(XCHECK_DIR)/patched
+	@mkdir -p $(XCHECK_DIR)/patched/rtl
+	@cp $(RTL_DIR)/*.sv $(XCHECK_DIR)/patched/rtl/
+	patch -s -d $(XCHECK_DIR)/patched -p1 < $(XCHECK_PATCH)
+endif
+
+xcheck-rtl: xcheck-rtl-copy
+	@mkdir -p $(XCHECK_DIR)
+	@$(call SIMULATE,grafton_trk_xcheck_tb,$(XCHECK_SEED)) $(XCHECK_RTL) $(CELL_MODELS) $(MACRO_MODELS) \
+	  $(XCHECK_BENCH) > $(XCHECK_DIR)/rtl.log 2>&1; \
+	$(call record_result,xcheck-rtl,$(XCHECK_DIR)/rtl.log)
+
+xcheck-gates: xcheck-rtl-copy
+	@mkdir -p $(XCHECK_DIR)
+	@$(call ELABORATE_GATE_X,grafton_trk,$(XCHECK_BOXES)) -o $(XCHECK_DIR)/grafton_trk_gates.sv \
+	  $(XCHECK_RTL) $(CELL_MODELS) $(MACRO_MODELS) > $(XCHECK_DIR)/gates.log 2>&1 \
+	  && $(call SIMULATE,grafton_trk_xcheck_tb,$(XCHECK_SEED)) $(XCHECK_DIR)/grafton_trk_gates.sv \
+	  $(CELL_MODELS) $(MACRO_MODELS) $(XCHECK_BENCH) >> $(XCHECK_DIR)/gates.log 2>&1; \
+	$(call record_result,xcheck-gates,$(XCHECK_DIR)/gates.log)
+
+# Cell models of the kit for the netlists. The kit has them for the regular
+# threshold only, so the low and super-low threshold cells are copies under
+# their own names, without the shared primitives.
+KIT_CELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+
+$(XCHECK_DIR)/asap7_cells.v: $(KIT_CELL_MODELS)
+	@mkdir -p $(@D)
+	@cat $^ > $@.new
+	@for threshold in L SL; do \
+	  sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$threshold/g" $^ >> $@.new; \
+	done
+	@mv $@.new $@
+
+# The top's RTL around the synthesized partition
+xcheck-lane: xcheck-rtl-copy $(XCHECK_DIR)/asap7_cells.v $(XCHECK_LANE_NETLIST)
+	@$(call SIMULATE_NETLIST,grafton_trk_xcheck_tb,$(XCHECK_SEED)) $(filter-out %/trk_lane.sv,$(XCHECK_RTL)) \
+	  $(XCHECK_LANE_NETLIST) $(XCHECK_DIR)/asap7_cells.v $(MACRO_MODELS) \
+	  $(XCHECK_BENCH) > $(XCHECK_DIR)/lane.log 2>&1; \
+	$(call record_result,xcheck-lane,$(XCHECK_DIR)/lane.log)
+
+xcheck-netlist: $(XCHECK_DIR)/asap7_cells.v
+	@$(call SIMULATE_NETLIST,grafton_trk_xcheck_tb,$(XCHECK_SEED)) $(XCHECK_TOP_NETLIST) $(XCHECK_LANE_NETLIST) \
+	  $(XCHECK_DIR)/asap7_cells.v $(MACRO_MODELS) $(XCHECK_BENCH) > $(XCHECK_DIR)/netlist.log 2>&1; \
+	$(call record_result,xcheck-netlist,$(XCHECK_DIR)/netlist.log)
+
+xcheck: $(XCHECK_RUNS)
+	@$(if $(filter xcheck-lane,$(XCHECK_RUNS)),,echo "no partition netlist: $(XCHECK_LANE_NETLIST)")
+	@$(if $(filter xcheck-netlist,$(XCHECK_RUNS)),,echo "no netlist of both levels: $(XCHECK_TOP_NETLIST)")
+	$(call summarize,xcheck,$(XCHECK_RUNS))
+
+# CONTINUOUS INTEGRATION
+ci: test-units equiv-trk_lane xcheck
