@@ -212,10 +212,12 @@ module trk_lane_context
   end
 
   always_ff @(posedge clk) begin
-    if (slot_done) begin
-      buffer_q <= context_out;
-    end else if (capture_q) begin
-      buffer_q[64*capture_word_q +: 64] <= memory_read_data;
+    for (int word = 0; word < 8; word++) begin
+      if (slot_done) begin
+        buffer_q[64*word +: 64] <= context_out[64*word +: 64];
+      end else if (capture_q && capture_word_q == 3'(word)) begin
+        buffer_q[64*word +: 64] <= memory_read_data;
+      end
     end
   end
 
