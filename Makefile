@@ -170,6 +170,29 @@ ci-place: place-trk_lane modes-trk_lane
 
 ci: ci-place
 
+# SIGN-OFF CHECKS IN CI
+# The sign-off command's checks that need no routed layout: the lock, the
+# design description, the testbench and its mutants at both levels, and the
+# early run on the placed partition and on the top's synthesized netlist.
+# Each run gets its own folder, because a run empties its folder first.
+SIGNOFF := signoff
+SIGNOFF_CORES ?= 8
+
+.PHONY: ci-signoff-trk_lane ci-signoff-grafton_trk ci-early-trk_lane ci-early-grafton_trk
+ci-signoff-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	  --out $(BUILD_DIR)/signoff/$*.ci
+
+ci-early-trk_lane: place-trk_lane
+	$(SIGNOFF) run signoff/trk_lane.toml --early $(LANE)/place/trk_lane.def -j $(SIGNOFF_CORES) \
+	  --out $(BUILD_DIR)/signoff/trk_lane.early
+
+ci-early-grafton_trk: synth-grafton_trk
+	$(SIGNOFF) run signoff/grafton_trk.toml --early $(TOP)/synth/grafton_trk.v -j $(SIGNOFF_CORES) \
+	  --out $(BUILD_DIR)/signoff/grafton_trk.early
+
+ci: ci-signoff-trk_lane ci-signoff-grafton_trk ci-early-trk_lane ci-early-grafton_trk
+
 # OWN CHECKS AND TESTS
 # Each group of the project's own checks keeps its targets in its own include.
 -include flow/scan.mk
