@@ -46,7 +46,8 @@ $(LANE)/floorplan/inputs.sha256: $(LANE)/synth/trk_lane.v flow/trk_lane/floorpla
 $(LANE)/pdn/inputs.sha256: $(LANE)/floorplan/trk_lane.odb flow/trk_lane/pdn.tcl $(LANE_FLOW)
 $(LANE)/place/inputs.sha256: $(LANE)/pdn/trk_lane.odb flow/trk_lane/place.tcl $(LANE_FLOW) $(LANE_SDC)
 $(LANE)/clock/inputs.sha256: $(LANE)/place/trk_lane.odb flow/trk_lane/clock.tcl $(LANE_FLOW) $(LANE_SDC)
-$(LANE)/route/inputs.sha256: $(LANE)/clock/trk_lane.odb flow/trk_lane/route.tcl $(LANE_FLOW) $(LANE_SDC)
+$(LANE)/hold/inputs.sha256: $(LANE)/clock/trk_lane.odb flow/trk_lane/hold.tcl $(LANE_FLOW) $(LANE_SDC)
+$(LANE)/route/inputs.sha256: $(LANE)/hold/trk_lane.odb flow/trk_lane/route.tcl $(LANE_FLOW) $(LANE_SDC)
 
 LANE_VIEWS := $(LANE)/abstract/trk_lane.lef $(foreach corner,SS TT FF,$(LANE)/abstract/trk_lane_$(corner).lib)
 $(LANE)/abstract/inputs.sha256: $(LANE)/route/trk_lane.odb flow/trk_lane/abstract.tcl $(LANE_FLOW) $(LANE_SDC)
@@ -71,6 +72,7 @@ floorplan-trk_lane: $(LANE)/floorplan/trk_lane.odb
 pdn-trk_lane: $(LANE)/pdn/trk_lane.odb
 place-trk_lane: $(LANE)/place/trk_lane.odb
 clock-trk_lane: $(LANE)/clock/trk_lane.odb
+hold-trk_lane: $(LANE)/hold/trk_lane.odb
 route-trk_lane: $(LANE)/route/trk_lane.odb
 abstract-trk_lane: $(LANE_VIEWS)
 gds-trk_lane: $(LANE)/gds/trk_lane.gds
@@ -100,7 +102,8 @@ $(TOP)/floorplan/inputs.sha256: $(TOP)/synth/grafton_trk.v flow/grafton_trk/floo
 $(TOP)/pdn/inputs.sha256: $(TOP)/floorplan/grafton_trk.odb flow/grafton_trk/pdn.tcl $(TOP_FLOW)
 $(TOP)/place/inputs.sha256: $(TOP)/pdn/grafton_trk.odb flow/grafton_trk/place.tcl $(TOP_FLOW) $(TOP_SDC)
 $(TOP)/clock/inputs.sha256: $(TOP)/place/grafton_trk.odb flow/grafton_trk/clock.tcl $(TOP_FLOW) $(TOP_SDC)
-$(TOP)/route/inputs.sha256: $(TOP)/clock/grafton_trk.odb flow/grafton_trk/route.tcl $(TOP_FLOW) $(TOP_SDC)
+$(TOP)/hold/inputs.sha256: $(TOP)/clock/grafton_trk.odb flow/grafton_trk/hold.tcl $(TOP_FLOW) $(TOP_SDC)
+$(TOP)/route/inputs.sha256: $(TOP)/hold/grafton_trk.odb flow/grafton_trk/route.tcl $(TOP_FLOW) $(TOP_SDC)
 
 $(TOP)/gds/inputs.sha256: $(TOP)/route/grafton_trk.odb $(LANE)/gds/trk_lane.gds flow/gds.tcl tools/hooks/gds.tcl
 $(TOP)/gds/grafton_trk.gds: $(TOP)/gds/inputs.sha256
@@ -116,6 +119,7 @@ floorplan-grafton_trk: $(TOP)/floorplan/grafton_trk.odb
 pdn-grafton_trk: $(TOP)/pdn/grafton_trk.odb
 place-grafton_trk: $(TOP)/place/grafton_trk.odb
 clock-grafton_trk: $(TOP)/clock/grafton_trk.odb
+hold-grafton_trk: $(TOP)/hold/grafton_trk.odb
 route-grafton_trk: $(TOP)/route/grafton_trk.odb
 gds-grafton_trk: $(TOP)/gds/grafton_trk.gds
 eco-grafton_trk: $(TOP)/eco/grafton_trk.odb
@@ -127,7 +131,7 @@ clean-grafton_trk:
 # LAYOUT STAGES
 # One session a stage: the stage script reads the previous stage's database
 # and writes its own, with a DEF and a netlist beside it.
-LAYOUT_DATABASES := $(foreach stage,floorplan pdn place clock route eco,\
+LAYOUT_DATABASES := $(foreach stage,floorplan pdn place clock hold route eco,\
   $(LANE)/$(stage)/trk_lane.odb $(TOP)/$(stage)/grafton_trk.odb)
 $(foreach database,$(LAYOUT_DATABASES),$(eval $(database): $(dir $(database))inputs.sha256))
 
@@ -135,7 +139,7 @@ $(BUILD_DIR)/%.odb:
 	@mkdir -p $(@D)
 	$(PNR) flow/$(word 1,$(subst /, ,$*))/$(word 2,$(subst /, ,$*)).tcl > $(@D)/stage.log 2>&1 \
 	  || { tail -30 $(@D)/stage.log; exit 1; }
-	@grep -h -E "^(floorplan|pdn|place|clock|route|check):" $(@D)/stage.log || true
+	@grep -h -E "^(floorplan|pdn|place|clock|hold|route|check):" $(@D)/stage.log || true
 	@cat $(@D)/reports/summary.rpt 2>/dev/null || true
 
 # PICTURES

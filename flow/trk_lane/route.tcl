@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-open_level clock {slow fast} $func_sdc
+open_level hold {slow fast} $func_sdc
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
