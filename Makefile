@@ -151,6 +151,10 @@ picture-grafton_trk: $(TOP)/route/grafton_trk.odb flow/picture.tcl
 	LEVEL=grafton_trk STAGE=route RESOLUTION=0.25 $(PICTURE) flow/picture.tcl > $(TOP)/route/picture.log 2>&1
 .PHONY: picture-trk_lane picture-grafton_trk
 
+# The README's picture is the routed top, reduced.
+doc/grafton_trk_layout.png: picture-grafton_trk
+	convert $(TOP)/route/grafton_trk.png -resize 760x -colors 64 $@
+
 # TEST MODE CONSTRAINTS
 # The stages run in the functional mode. These sessions hold the shift
 # constraints to the same checks on the placed levels.
