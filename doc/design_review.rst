@@ -5,8 +5,8 @@ The plan was reviewed against the requirements alone before design work began,
 in three passes: ordinary operation, limits with errors and mode changes, and the
 budgets. A second reading of the plan added cases C1 to C5. Each row gives the
 failing case as found, its severity, what the design does about it and the test
-or run that covers it. The status column says whether that test has run and
-passed on the current design.
+or run that covers it. The status column gives the result of that test on the
+design at the commit that last changed this table.
 
 .. list-table::
    :header-rows: 1
@@ -23,106 +23,106 @@ passed on the current design.
      - high
      - Each popped sample is written at once into its 16-bit field through the write mask; a block is ready at its 64th sample.
      - latency testbench (tb/latency), every sample position at random lane phases
-     - open
+     - passes: worst 17.86 ns against 30.09 ns
    * - R2
      - Capture register, separate FIFO write and two top register stages on the deskew path give about 34 ns.
      - high
      - Capture straight into the FIFO; status register, four-input AND across the top and pop register in one cycle; five core edges after the synchronizer phase (18.8 ns worst case).
      - latency testbench; flat timing of the ``dsk_`` paths at SS
-     - open
+     - passes: 17.86 ns; flat dsk_ path +175 ps at SS
    * - R3
      - A 32-chip window replaced whole correlates up to 80 samples against wrong chips at every window edge.
      - high
      - Ring of two 16-chip halves per code, chip number modulo 32, the vacated half refilled with 15 chips to spare; chip numbers wrap at 1023 and 4092.
      - engine unit testbench against the model (window crossings and code wrap, both systems, several spacings); bench case ``mixed``
-     - open
+     - passes: 246 engine slots and the mixed case bit for bit
    * - R4
      - Without the CS25 wipe the pilot prompt flips on 12 of 25 dumps and the fallback selects the corrupted pilot.
      - high
      - CS25 constant in the loop engine, 5-bit secondary index per channel, pilot sign corrected before the arctangent, data discriminator alone until the index is set.
      - loop unit testbench against the model over more than 25 dumps
-     - open
+     - unit testbench passes over 26 CS25 chips; a sustained Galileo run in lock was not run (4 ms a dump is beyond the simulation budget)
    * - R5
      - One gamma and kappa pair with the pilot fallback on every channel hands GPS channels to pilot noise.
      - medium
      - Per-channel system bit; GPS uses the data arctangent alone; gamma and kappa apply to Galileo.
      - loop unit testbench; bench case ``mixed`` (GPS and Galileo records checked bit for bit)
-     - open
+     - passes
    * - R6
      - ``ENGINES`` = 5 gives 320 loop-state words against 256 and five context memories that do not fit.
      - medium
      - 8-bit channel numbers; loop-state map, partition width and macro count follow ``ENGINES``.
      - lint and elaboration at ``ENGINES`` = 3, 4 and 5; first synthesis record
-     - open
+     - open: lint and elaboration pass at 3 and 4; at 5 the partition's 5-bit local channel ports cannot address 40 channels
    * - R7
      - A lane that joins alone after a reset blocks every pop for 1 ms or deadlocks, and every FIFO overflows.
      - high
      - Common pop count since the last epoch; a joining lane is admitted only at the common epoch, where the joined lanes hold for it.
-     - bench run ``lane_reset`` (leading and lagging by 5 and 16 words); deskew unit testbench
-     - open
+     - bench runs ``lanes`` (rejoin leading and lagging by 5 and 16 words); deskew unit testbench
+     - passes (runs lanes, lead 16 and 5)
    * - R8
      - One stopped PHY clock or a missing or spurious epoch flag blocks every pop and loses all 128 channels.
      - high
      - Epoch flags count only where expected; drop at level 24; sticky errors and forced rejoin; discarded dumps of the dropped lane's blocks.
-     - bench run ``lane_faults``; deskew unit testbench
-     - open
+     - bench runs ``lanes`` (stopped lane, missing and spurious epoch flags); deskew unit testbench
+     - passes (runs lanes)
    * - R9
      - Engines gated off until the first block never see the synchronous reset, so control outputs are X for up to 1 ms.
      - high
      - Gate enable is block active or reset; per-channel enable flags in registers, cleared by reset.
      - four-state simulation after reset; bench run ``core_reset``
-     - open
+     - passes; the four-state check shows no unknown control output, but a gate held closed in reset does not reach the ports in any run, so that hazard itself is not observed
    * - R10
      - A core reset also resets the AHB side of the bridge, so a waiting read completes OKAY with zero data.
      - medium
      - Only ``hresetn`` resets the AHB bus state; core-ready bit; ERROR for core-side accesses during core reset, in flight included.
      - bench runs ``core_reset`` and ``ahb_reset``
-     - open
+     - passes
    * - R11
      - The loop-state memory between the code memories and the partitions needs a die 245 um tall (aspect 2.2).
      - high
      - All five top memories in one row across the strip; loop engine at the loop-state memory's pin edge; queue at the end by the link.
      - floorplan check script; the top's placement run
-     - open
+     - passes: outline 3.46, five memories in one row
    * - R12
      - Context memories turned to R90 lose the M5 crossings of their M4 supply pins.
      - medium
      - Every memory in R0 or MY, each context memory at the side of its engine column.
      - floorplan check script; sign-off macros and grid at the partition
-     - open
+     - passes: floorplan check, and sign-off macros and grid at the partition
    * - R13
      - One source per 50 um bump site puts the partition's memories alone over its 0.75% share.
      - medium
      - Partition IR sources at the top's M8 strap crossings (at most about 11 um apart); the top uses the bump sites.
      - sign-off IR at both levels and the sum of the two drops
-     - open
+     - open: IR drop not yet measured at either level
    * - C1
      - Coinciding code epochs: four dumps at once and four more one slot later exceed an iterative CORDIC, with no dump storage.
      - high
      - One pipelined CORDIC taking a vector a cycle, a dump every 5 cycles; one held dump per engine, one credit per partition; engines stall only when a held dump has not left by the next epoch. A burst of 128 dumps in one block ends within 831 cycles.
      - bench case ``burst`` (all 128 epochs in one block, every record checked)
-     - open
+     - passes: 96 dumps of one block, every record bit for bit
    * - C2
      - After a short lane dropout a discarded Galileo dump leaves the secondary index behind, and a dump with invalid samples is accepted.
      - high
      - Invalid bit in the context, set by any marked block and cleared after the dump; invalid dumps reach the loop engine, which only advances the secondary index and the count.
-     - loop unit testbench (invalid dumps); bench run ``lane_reset``
-     - open
+     - loop unit testbench (invalid dumps)
+     - passes in the loop unit testbench; a dropout across a Galileo dump is not in the top-level bench
    * - C3
      - An update or refill writes a context word in the cycle the engine reads it, and the register file's read data is undefined.
      - high
      - The read is repeated in the next cycle when the addresses meet; the memory models return X on such a collision.
      - lane unit testbench of the context port; the macro models' X on collision in every bench run
-     - open
+     - passes: the partition's unit testbench meets 2 to 13 collisions a run
    * - C4
      - A start for a running channel is partly overwritten by the old context at write-back.
      - high
      - Start and stop writes land at once and drop the slot's write-back and dump when the channel is in the engine; a per-channel run flag tags dumps, updates and fills, and stale ones are dropped.
-     - lane unit testbench; bench restart of running channels
-     - open
+     - partition unit testbench
+     - passes in the partition's unit testbench (44 restarts a run); not in the top-level bench
    * - C5
      - The plan does not say what happens when the measurement queue is full.
      - medium
      - The loop engine never waits; a record that does not fit whole is dropped and ``LOST_RECORDS`` counts it.
      - bench run ``link`` (``nav_out_ready`` held low)
-     - open
+     - passes (run link)
