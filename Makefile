@@ -187,9 +187,13 @@ SIGNOFF := signoff
 SIGNOFF_CORES ?= 8
 
 .PHONY: ci-signoff-trk_lane ci-signoff-grafton_trk ci-early-trk_lane ci-early-grafton_trk
-ci-signoff-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
-	  --out $(BUILD_DIR)/signoff/$*.ci
+ci-signoff-trk_lane:
+	$(SIGNOFF) run signoff/trk_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	  --out $(BUILD_DIR)/signoff/trk_lane.ci
+
+ci-signoff-grafton_trk:
+	$(SIGNOFF) run signoff/grafton_trk.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	  --out $(BUILD_DIR)/signoff/grafton_trk.ci
 
 ci-early-trk_lane: place-trk_lane
 	$(SIGNOFF) run signoff/trk_lane.toml --early $(LANE)/place/trk_lane.def -j $(SIGNOFF_CORES) \

@@ -187,6 +187,38 @@ cell instead of the RTL's written mux (see ``clock-mux.rst``).
      - 60
      - 0
      - 54123 (52.9%)
+   * - hold-stage, trk_lane
+     - place
+     - +29.2
+     - 0
+     - 8.6
+     - 
+     - 
+     - 52.2%
+   * - hold-stage, trk_lane
+     - route
+     - +30.7
+     - 0
+     - 9.0
+     - 
+     - 0
+     - 5443 (53.8%)
+   * - hold-stage, grafton_trk
+     - place
+     - +30.9
+     - 0
+     - 28.1
+     - 
+     - 
+     - 56791 (52.9%)
+   * - hold-stage, grafton_trk
+     - route
+     - +30.6
+     - 0
+     - 9.3
+     - 
+     - 0
+     - 56833 (52.9%)
 
 Records
 -------
@@ -210,3 +242,11 @@ Records
   levels.
 * ``scan-chains.rst``: the chains stitched by place, their report, the shift
   simulation of both routed levels and its failure on a cut chain.
+* ``tests.rst``: unit testbenches, equivalence of the CI netlist, the four-state
+  reset check and the checksum-based rebuilds.
+* ``flat-timing.rst``: flat timing of both levels, the eight Gray buses and the
+  clock trees across levels.
+* ``signoff-lane-1.rst``: the first whole sign-off of the partition and the
+  fixes that followed.
+* ``signoff-2.rst``: the whole sign-off of both levels on the layouts with the
+  shift-mode hold stage.
