@@ -180,7 +180,8 @@ ci: ci-place
 
 # SIGN-OFF CHECKS IN CI
 # The sign-off command's checks that need no routed layout: the lock, the
-# design description, the testbench and its mutants at both levels, and the
+# design description, the testbench, its coverage and its mutants at both
+# levels, and the
 # early run on the placed partition and on the top's synthesized netlist.
 # Each run gets its own folder, because a run empties its folder first.
 SIGNOFF := signoff
@@ -188,11 +189,11 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: ci-signoff-trk_lane ci-signoff-grafton_trk ci-early-trk_lane ci-early-grafton_trk
 ci-signoff-trk_lane:
-	$(SIGNOFF) run signoff/trk_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	$(SIGNOFF) run signoff/trk_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out $(BUILD_DIR)/signoff/trk_lane.ci
 
 ci-signoff-grafton_trk:
-	$(SIGNOFF) run signoff/grafton_trk.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	$(SIGNOFF) run signoff/grafton_trk.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out $(BUILD_DIR)/signoff/grafton_trk.ci
 
 ci-early-trk_lane: place-trk_lane
@@ -211,3 +212,26 @@ ci: ci-signoff-trk_lane ci-signoff-grafton_trk ci-early-trk_lane ci-early-grafto
 -include scripts/checks.mk
 -include scripts/flat.mk
 -include scripts/tests.mk
+
+# SIGN-OFF
+# Every level from its sources to GDS, then the sign-off command at each
+# level, partition first, and the project's own checks on the same layouts.
+# Outside CI; its failures are the next work.
+.PHONY: signoff handoff
+signoff: gds-trk_lane abstract-trk_lane gds-grafton_trk
+	$(SIGNOFF) run signoff/trk_lane.toml -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/trk_lane
+	$(SIGNOFF) run signoff/grafton_trk.toml -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/grafton_trk
+	$(MAKE) flat-all scan-sim-trk_lane scan-sim-grafton_trk xcheck \
+	  check-targets-trk_lane check-targets-grafton_trk TARGET_STAGE=route
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty, netlists, parasitics and constraints for chip
+# integration, gathered in one folder.
+HANDOFF := $(BUILD_DIR)/handoff
+handoff: gds-grafton_trk abstract-trk_lane flat-timing
+	@mkdir -p $(HANDOFF)
+	cp $(TOP)/gds/grafton_trk.gds $(LANE)/gds/trk_lane.gds $(HANDOFF)/
+	cp $(LANE_VIEWS) $(HANDOFF)/
+	cp $(LANE)/route/trk_lane.v $(TOP)/route/grafton_trk.v $(HANDOFF)/
+	cp $(BUILD_DIR)/flat/trk_lane.spef $(BUILD_DIR)/flat/grafton_trk.spef $(HANDOFF)/
+	cp constraints/grafton_trk.func.sdc constraints/grafton_trk.shift.sdc $(HANDOFF)/
