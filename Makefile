@@ -181,8 +181,8 @@ ci: ci-place
 # SIGN-OFF CHECKS IN CI
 # The sign-off command's checks that need no routed layout: the lock, the
 # design description, the testbench, its coverage and its mutants at both
-# levels, and the
-# early run on the placed partition and on the top's synthesized netlist.
+# levels, and the early run on the placed partition and on the top's
+# synthesized netlist.
 # Each run gets its own folder, because a run empties its folder first.
 SIGNOFF := signoff
 SIGNOFF_CORES ?= 8
