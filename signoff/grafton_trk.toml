@@ -29,6 +29,12 @@ lef = "build/trk_lane/abstract/trk_lane.lef"
 gds = "build/trk_lane/gds/trk_lane.gds"
 lib = { slow = "build/trk_lane/abstract/trk_lane_SS.lib", typical = "build/trk_lane/abstract/trk_lane_TT.lib", fast = "build/trk_lane/abstract/trk_lane_FF.lib" }
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite: only htrans[1] tells a transfer (NONSEQ, SEQ) from IDLE and BUSY, which both get the zero-wait OKAY"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
