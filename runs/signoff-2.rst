@@ -1,0 +1,57 @@
+Whole sign-off of both levels
+=============================
+
+After the shift-mode hold stage, the prefetch fixes and the capture rewrite,
+both levels were rebuilt from a clean build folder and the sign-off command
+run whole on each: the partition with 6 cores, the top with 4 while the
+partition's run and a CI run shared the machine. The top's run also records
+its figures in runs/signoff.csv.
+
+Partition (``trk_lane``), run 2
+-------------------------------
+
+Every check but the IR drop passed: placement, grid, macros, routing (0 router
+violations), DRC and LVS, equivalence and the RTL comparison (60 of 17,794
+points rest on 20,000 random cycles), crossings, structure, timing in both
+modes at SS, TT and FF (slack, clocks, electrical, sdc, constrained,
+exceptions), power, the bench, coverage and the netlist simulations
+(``gatesim``, 20 of 20).
+
+::
+
+    FAIL  ir           0 of 2 items passed, 1880 s
+            fail drop/VDD: 0.9881 % (at most 0.75), 6.23 mV at g_engine[0].u_context.u_memory.u_macro (5.854, 38.016)
+            fail drop/VSS: 0.8554 % (at most 0.75), 5.39 mV at g_engine[0].u_context.u_memory.u_macro (5.854, 38.016)
+
+Against run 1, the hold miss in shift (-3.0 ps at FF) is gone, the crossing
+of the FIFO's out-of-reset flag is listed, equivalence with the scan declared
+as inserted passes, and utilization is 53.8%.
+
+The drop peaks at the westmost context memory, next to the core's edge. Its
+cause is not traced yet; the M5 straps and their feed points at that memory
+are the first thing to look at.
+
+Top (``grafton_trk``), run 1
+----------------------------
+
+Passed: size, placement, grid, design, crossings (after the bridge, reset and
+FIFO entries), LVS, power, slack in both modes at every corner, corners,
+equivalence. Failed so far:
+
+::
+
+    FAIL  structure    5 of 6 items passed, 41 s
+            fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": ahb_htrans[0]
+    FAIL  electrical   7 of 13 items passed, 969 s
+            fail slew/func/SS: 5 pins over; worst _35312_/A 0.672 ns (at most 0.32), _31050_/A 0.6141 ns (at most 0.32)
+            fail slew/func/TT: 5 pins over; worst u_lane0/scan_mode 0.4364 ns (at most 0.2802), _35312_/A 0.4711 ns (at most 0.32)
+
+``ahb_htrans[0]`` is unread by design (AHB-Lite needs only bit 1 to tell a
+transfer from IDLE and BUSY) and is now listed with that reason. The slew
+misses are open: the partition's ``scan_mode`` pin has a tighter limit in its
+timing view than the top's repair allowed for, and two of the top's own nets
+were left long. The top cannot pass ``levels`` until the partition's run
+passes.
+
+Not seen before landing: the rest of the top's run (DRC of the top, IR drop,
+the netlist simulations and the record) was still going.
