@@ -95,7 +95,7 @@ design at the commit that last changed this table.
      - medium
      - Partition IR sources at the top's M8 strap crossings (at most about 11 um apart); the top uses the bump sites.
      - sign-off IR at both levels and the sum of the two drops
-     - open: IR drop not yet measured at either level
+     - open: partition 0.99% against 0.75%, top 1.27% against 2.25%, both fed over their pins and not yet at the bump sites and strap crossings
    * - C1
      - Coinciding code epochs: four dumps at once and four more one slot later exceed an iterative CORDIC, with no dump storage.
      - high
