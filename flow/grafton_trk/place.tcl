@@ -17,9 +17,15 @@ set scan_first_port 16
 source $project_dir/flow/scan.tcl
 
 # REPAIR AND LEGALIZATION
+# The test controls are constants under the functional case analysis, which
+# keeps port buffering and repair off their nets, and their fanout to every
+# partition and scan multiplexer then broke the slew limits. They are repaired
+# with the case analysis lifted, and it is set again before timing repair.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_mode scan_en}]
 buffer_ports
 repair_design {*}[tool_options repair_design]
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 repair_timing -setup -setup_margin 10
 detailed_placement
 check_placement
