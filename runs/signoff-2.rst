@@ -10,20 +10,26 @@ its figures in runs/signoff.csv.
 Partition (``trk_lane``), run 2
 -------------------------------
 
-Every check but the IR drop passed: placement, grid, macros, routing (0 router
-violations), DRC and LVS, equivalence and the RTL comparison (60 of 17,794
-points rest on 20,000 random cycles), crossings, structure, timing in both
-modes at SS, TT and FF (slack, clocks, electrical, sdc, constrained,
-exceptions), power, the bench, coverage and the netlist simulations
-(``gatesim``, 20 of 20).
+Every check but the IR drop and the record passed: placement, grid, macros,
+routing (0 router violations), DRC and LVS, equivalence and the RTL comparison
+(60 of 17,794 points rest on 20,000 random cycles), crossings, structure,
+timing in both modes at SS, TT and FF (slack, clocks, electrical, sdc,
+constrained, exceptions), power (33.4 mW), the bench, coverage, mutants, the
+netlist simulations (``gatesim``, 20 of 20) and the goal (544 engine cycles a
+block). The run took 47 minutes.
 
 ::
+
+    SIGNOFF FAIL trk_lane (not signed off): 27 passed; failed: ir, record; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: bench_block_cycles=544 synth_cells=25946 die_area_um2=10571 core_area_um2=10119 cell_area_um2=4460.3 power_mw=33.363 period_ns=0.941 setup_slack_ns=0.040996 hold_slack_ns=0.009013
 
     FAIL  ir           0 of 2 items passed, 1880 s
             fail drop/VDD: 0.9881 % (at most 0.75), 6.23 mV at g_engine[0].u_context.u_memory.u_macro (5.854, 38.016)
             fail drop/VSS: 0.8554 % (at most 0.75), 5.39 mV at g_engine[0].u_context.u_memory.u_macro (5.854, 38.016)
 
-Against run 1, the hold miss in shift (-3.0 ps at FF) is gone, the crossing
+The record failed because runs/signoff.csv has no partition row; both misses
+are in signoff/pending, which makes the next run's verdict OPEN rather than
+FAIL. Against run 1, the hold miss in shift (-3.0 ps at FF) is gone, the crossing
 of the FIFO's out-of-reset flag is listed, equivalence with the scan declared
 as inserted passes, and utilization is 53.8%.
 
