@@ -28,7 +28,7 @@ block). The run took 47 minutes.
             fail drop/VSS: 0.8554 % (at most 0.75), 5.39 mV at g_engine[0].u_context.u_memory.u_macro (5.854, 38.016)
 
 The record failed because runs/signoff.csv has no partition row; both misses
-are in signoff/pending, which makes the next run's verdict OPEN rather than
+are now in signoff/pending, so the next run should end OPEN rather than
 FAIL. Against run 1, the hold miss in shift (-3.0 ps at FF) is gone, the crossing
 of the FIFO's out-of-reset flag is listed, equivalence with the scan declared
 as inserted passes, and utilization is 53.8%.
