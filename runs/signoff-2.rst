@@ -42,7 +42,9 @@ Top (``grafton_trk``), run 1
 
 Passed: size, placement, grid, design, crossings (after the bridge, reset and
 FIFO entries), LVS, power, slack in both modes at every corner, corners,
-equivalence. Failed so far:
+equivalence, IR (1.02% on VDD and 1.27% on VSS against 2.25%, fed over the
+M9 pins), clocks, sdc, constrained, exceptions, coverage, the bench, macros and
+the netlist simulations (20 of 20). Failed:
 
 ::
 
@@ -52,6 +54,19 @@ equivalence. Failed so far:
             fail slew/func/SS: 5 pins over; worst _35312_/A 0.672 ns (at most 0.32), _31050_/A 0.6141 ns (at most 0.32)
             fail slew/func/TT: 5 pins over; worst u_lane0/scan_mode 0.4364 ns (at most 0.2802), _35312_/A 0.4711 ns (at most 0.32)
 
+The router's own checker found nothing, but sign-off's found spacing markers
+on M4, all at one place:
+
+::
+
+    FAIL  routing      5 of 9 items passed, 2321 s
+            fail rules/Metal_Spacing/M4: 262 in .../routing/violations.txt: VDD and _08774_ at 295.708 140.196 um, ...
+            fail rules/Lef58SpacingEndOfLine/M4: 105 ...
+            fail rules/Corner_Spacing/M4: 53 ...
+            fail rules/Lef58EolKeepOut/M4: 51 ...
+
+The VDD shape at x = 295.7 um is not traced yet.
+
 ``ahb_htrans[0]`` is unread by design (AHB-Lite needs only bit 1 to tell a
 transfer from IDLE and BUSY) and is now listed with that reason. The slew
 misses are open: the partition's ``scan_mode`` pin has a tighter limit in its
@@ -59,5 +74,5 @@ timing view than the top's repair allowed for, and two of the top's own nets
 were left long. The top cannot pass ``levels`` until the partition's run
 passes.
 
-Not seen before landing: the rest of the top's run (DRC of the top, IR drop,
-the netlist simulations and the record) was still going.
+Not seen before landing: the rest of the top's run (DRC, mutants and the
+record) was still going.
