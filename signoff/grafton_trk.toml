@@ -1,4 +1,4 @@
-include = "signoff/grafton_trk.limits.toml"
+include = ["signoff/grafton_trk.limits.toml", "signoff/grafton_trk.sources.toml"]
 design = "designs/grafton_trk.json"
 patience = 3
 

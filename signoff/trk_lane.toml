@@ -1,4 +1,4 @@
-include = "signoff/trk_lane.limits.toml"
+include = ["signoff/trk_lane.limits.toml", "signoff/trk_lane.sources.toml"]
 design = "designs/trk_lane.json"
 
 [files]
