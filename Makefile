@@ -215,14 +215,40 @@ ci: ci-signoff-trk_lane ci-signoff-grafton_trk ci-early-trk_lane ci-early-grafto
 
 # SIGN-OFF
 # Every level from its sources to GDS, then the sign-off command at each
-# level, partition first, and the project's own checks on the same layouts.
+# level, partition first (the top's 'levels' check reads its run), and the
+# project's own checks on the same layouts. Both runs write their figures to
+# runs/signoff.csv. Every step runs even when one before it failed, and the
+# target fails at the end if any did; the log of each is in build/signoff.
 # Outside CI; its failures are the next work.
-.PHONY: signoff handoff
-signoff: gds-trk_lane abstract-trk_lane gds-grafton_trk
-	$(SIGNOFF) run signoff/trk_lane.toml -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/trk_lane
-	$(SIGNOFF) run signoff/grafton_trk.toml -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/grafton_trk
-	$(MAKE) flat-all scan-sim-trk_lane scan-sim-grafton_trk xcheck \
+.PHONY: signoff signoff-trk_lane signoff-grafton_trk signoff-own handoff
+signoff-trk_lane: gds-trk_lane abstract-trk_lane
+	$(SIGNOFF) run signoff/trk_lane.toml --record -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/trk_lane \
+	  > $(BUILD_DIR)/signoff/trk_lane.log 2>&1; status=$$?; tail -40 $(BUILD_DIR)/signoff/trk_lane.log; exit $$status
+signoff-grafton_trk: gds-grafton_trk
+	$(SIGNOFF) run signoff/grafton_trk.toml --record -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/grafton_trk \
+	  > $(BUILD_DIR)/signoff/grafton_trk.log 2>&1; status=$$?; tail -40 $(BUILD_DIR)/signoff/grafton_trk.log; exit $$status
+signoff-own: gds-trk_lane gds-grafton_trk
+	$(MAKE) -k flat-all scan-sim-trk_lane scan-sim-grafton_trk xcheck check-ir-sum \
 	  check-targets-trk_lane check-targets-grafton_trk TARGET_STAGE=route
+signoff:
+	@mkdir -p $(BUILD_DIR)/signoff
+	status=0; \
+	$(MAKE) signoff-trk_lane || status=1; \
+	$(MAKE) signoff-grafton_trk || status=1; \
+	$(MAKE) signoff-own || status=1; \
+	echo "make signoff: $$( [ $$status = 0 ] && echo all steps passed || echo some step failed, see above)"; \
+	exit $$status
+
+# IR DROP ACROSS LEVELS
+# The feed points of both levels' drop analysis come from the partition's
+# abstract and the top's grid (scripts/ir_sources.py); the files are
+# committed, and this target writes them again after a grid change. The sum
+# of the two levels' drops is held to 3% from their sign-off reports.
+.PHONY: ir-sources check-ir-sum
+ir-sources: $(LANE)/abstract/trk_lane.lef $(TOP)/route/grafton_trk.def
+	python3 scripts/ir_sources.py $^ signoff/trk_lane.sources.toml signoff/grafton_trk.sources.toml
+check-ir-sum:
+	python3 scripts/ir_sum.py $(BUILD_DIR)/signoff/trk_lane/report.json $(BUILD_DIR)/signoff/grafton_trk/report.json
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty, netlists, parasitics and constraints for chip

@@ -34,3 +34,4 @@ ci: check-floorplan-trk_lane
 check-bad-inputs: $(LANE)/place/trk_lane.odb $(LANE)/route/trk_lane.odb $(TOP)/place/grafton_trk.odb \
   $(TOP)/route/grafton_trk.odb $(LAYOUT_CHECK_SCRIPTS) tests/cases/checks/damage.tcl tests/cases/checks/cases.tcl
 	LAYOUT_CHECKER="$(LAYOUT_CHECKER)" tclsh scripts/check_bad_inputs.tcl
+	python3 scripts/ir_sum.py --self-test
