@@ -345,6 +345,66 @@ proc swap_scan_flops {scan_enable} {
 # What continuous integration holds every placed level to. Each check gives
 # a list of findings, and finish_checks prints them and fails the session if
 # there is any.
+# The nets that a test control port drives through buffers and inverters
+# alone: they carry a constant under the functional case analysis, so no
+# repair sees their slew while it is set.
+proc test_control_nets {ports} {
+  set found {}
+  set queue {}
+  foreach port $ports {
+    lappend queue [[[block] findBTerm $port] getNet]
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $found [$net getName]]} {
+      continue
+    }
+    dict set found [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set inputs 0
+      set output NULL
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal]} {
+          incr inputs
+        } elseif {[$pin isOutputSignal]} {
+          set output [$pin getNet]
+        }
+      }
+      if {$inputs == 1 && $output ne "NULL"} {
+        lappend queue $output
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Repairs slew and load on the test controls' nets alone, with their case
+# analysis lifted and every other net held by dont_touch, then sets the case
+# analysis again. A margin covers the step from the estimate to extraction.
+proc repair_test_controls {ports margin} {
+  set keep {}
+  foreach net [test_control_nets $ports] {
+    dict set keep [$net getName] 1
+  }
+  set others {}
+  foreach net [[block] getNets] {
+    if {![dict exists $keep [$net getName]] && ![$net isSpecial]} {
+      lappend others [sta::db_net_to_sta $net]
+    }
+  }
+  set_dont_touch $others
+  unset_case_analysis [get_ports $ports]
+  repair_design {*}[tool_options repair_design] -slew_margin $margin -cap_margin $margin
+  set_case_analysis 0 [get_ports $ports]
+  unset_dont_touch $others
+  puts [format "repair: %d test control nets repaired alone" [dict size $keep]]
+}
+
 proc check_constraints {level stage mode} {
   set findings {}
   foreach query $::unmatched_queries {

@@ -12,6 +12,12 @@ set_global_routing_layer_adjustment M2-M7 0.25
 run_hook route
 global_route -congestion_report_file [report_path $level route congestion.rpt]
 estimate_parasitics -global_routing
+# The test controls reach every partition and the top's test multiplexers,
+# and the placement's repair of their nets, made with the case analysis
+# lifted, did not hold to extraction (sign-off read 454 ps at SS into
+# u_lane0/scan_mode against 281, and 573 ps behind an inverter of it against
+# 320). Their nets alone are repaired again on the routed estimate.
+repair_test_controls {scan_mode scan_en} 20
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 8
 detailed_placement
