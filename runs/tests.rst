@@ -217,3 +217,78 @@ Not checked
   gains, so Galileo channels, the pilot fallback and large loop updates are
   not covered by it.
 * Equivalence covers ``trk_lane``. The top was not proved.
+
+Mutant survivors
+----------------
+
+Sixteen mutants of the RTL survived the top testbench in sign-off. A survivor
+gets a better test and the RTL stays as it is. We added the run
+``+test=channels +seed=11`` to the bench of both designs. It feeds the four
+lanes the same samples and starts the same channels in every partition, at
+about 0.75 chip a sample so that each channel dumps every 21 blocks. It then
+checks the following:
+
+* Records of a local channel agree across the joined lanes, on the first run
+  of the channel.
+* ``BLOCK_CYCLES`` is exactly 544 while no stall can occur.
+* After a STOP of every local channel 0, 3, 6 and so on, and a restart of
+  channels 1, 4, 7 and so on, a stopped channel gives no record and the
+  others give new ones. ``DISCARDED_DUMPS`` stays unchanged once the commands
+  have landed, and a write clears it.
+* While lane 0 is held in reset, every record from its partition is invalid,
+  and each of its engines gives at least one.
+
+Every mutant was applied by hand to a copy of the RTL and the new run was
+started on that copy. Patches that mutate a single instance in sign-off
+mutate the module here, except for the refill queue, which was mutated in
+partition 2 only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - result of the new run
+   * - 106
+     - dump port: the invalid flag of the beat is never selected
+     - fail, valid record from lane 0 while it is down
+   * - 8
+     - dump port: engine 2's held invalid flag read as 0
+     - fail, the same
+   * - 93
+     - dump register: engine 0's held invalid flag stuck at 0
+     - fail, the same
+   * - 98, 107
+     - dump register: invalid flag loaded on the inverse of the capture (engines 0 and 2)
+     - fail, the same
+   * - 94
+     - dump register: engine 1's run flag never loaded
+     - fail, no record from channel 8
+   * - 93
+     - control: channel 9's enable written by control writes to every other channel
+     - fail, ``DISCARDED_DUMPS`` 9 after the commands had landed, expected 3
+   * - 4
+     - registers: a write never clears ``DISCARDED_DUMPS``
+     - fail, 1 after the write
+   * - 103
+     - refill queue of partition 2: write index in the wrong order
+     - pass, not caught
+
+The run took under 1.2 s in the simulator with every register started at
+zero. In four-state simulation from unknown registers the existing
+``registers`` run fails (``nav_out_data`` unknown in its low 16 bits while
+valid). We traced it to the run itself: it starts a channel whose code memory
+was never loaded, so the chip window of the START (context word 7) is unknown
+and so is the code error of its record. The design has no fault there, and
+the sign-off bench, which starts registers at zero, passes; the run should
+load the channel's codes first, which it does not yet. The remaining mutants are not caught by any test yet.
+Mutants 14 and 95 change the block-cycle counter only above 1023 cycles or
+at odd counts, and a block without stalls takes 544 cycles, which both
+mutants still give. Mutant 9 removes partition 1 from ``BLOCK_CYCLES``, which
+shows only when partition 1 has the longest run. Mutant 21 keeps one
+accumulator of engine 1 across epochs, which only a bit-exact comparison
+with the model from the second dump on can show. The two reset mutants in
+mutant 13 change a synchronizer stage and the deskew epoch register only in
+the first cycle of a reset, while the logic that reads them is held by the
+same reset. Mutant 107 (``active_q`` stuck at 1) and mutant 90 (the context
+collision) change only the timing of stalls and repeated reads.

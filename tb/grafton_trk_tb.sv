@@ -577,6 +577,17 @@ module grafton_trk_tb;
   int            records_invalid = 0;
   bit            records_exact_frequencies = 1'b0;   // loop gains zero: word B holds the START frequencies
   bit            records_case_mode = 1'b0;
+  bit            channel_switching [128];      // restarted: records of the old run may still come
+  bit            channel_stopped [128];
+  bit            stops_settled = 1'b0;          // no record of a stopped channel may come now
+  bit            invalid_required [4] = '{4{1'b0}};   // the lane is down, so its dumps are invalid
+  int            invalid_by_engine [4][ENGINES];
+
+  // Identical lanes: a record must equal the one of the same local channel in another lane.
+  bit            lanes_identical = 1'b0;
+  bit [3:0]      compare_lanes = 4'b1111;
+  logic [127:0]  lane_reference [int];
+  int            lane_comparisons = 0;
 
   // Channel c is local channel c mod 32 of partition c / 32; only locals below LANE_CHANNELS exist.
   function automatic bit channel_exists(int channel);
@@ -624,6 +635,8 @@ module grafton_trk_tb;
       channel_secondary[c] = 1'b0;
       channel_may_be_invalid[c] = 1'b0;
       channel_rejoined[c] = 1'b0;
+      channel_switching[c] = 1'b0;
+      channel_stopped[c] = 1'b0;
       channel_records[c] = 0;
       channel_last_count[c] = 0;
       channel_starts[c] = 0;
@@ -806,6 +819,22 @@ module grafton_trk_tb;
       fail($sformatf("record %h %h for channel %0d, which was not started", a, b, channel));
       return;
     end
+    if (channel_stopped[channel] && stops_settled)
+      fail($sformatf("record of channel %0d after its STOP", channel));
+    if (channel_switching[channel]) begin
+      if (a[52] !== 1'(channel_starts[channel] % 2))
+        return;
+      channel_switching[channel] = 1'b0;
+    end
+    if (invalid_required[channel / 32]) begin
+      if (a[54] !== 1'b1)
+        fail($sformatf("record of channel %0d is valid although its lane is down", channel));
+      else
+        invalid_by_engine[channel / 32][(channel % 32) / SLOTS]++;
+    end
+    // A restart lands at a different sample in each lane, so only the first run is compared.
+    if (lanes_identical && compare_lanes[channel / 32] && channel_starts[channel] == 1)
+      compare_lane_record(channel, a, b);
     lane_records[channel / 32]++;
     channel_records[channel]++;
     if (a[55] !== plan[channel].system)
@@ -834,6 +863,21 @@ module grafton_trk_tb;
     if (records_exact_frequencies && b !== {plan[channel].carrier_frequency, plan[channel].code_frequency})
       fail($sformatf("record of channel %0d has word B %h, expected %h", channel, b,
                      {plan[channel].carrier_frequency, plan[channel].code_frequency}));
+  endfunction
+
+  function automatic void compare_lane_record(int channel, logic [63:0] a, logic [63:0] b);
+    int key;
+    logic [127:0] record;
+    key = {a[52], 8'(channel % 32), a[47:32]};
+    record = {8'd0, a[55:0], b};
+    if (!lane_reference.exists(key)) begin
+      lane_reference[key] = record;
+    end else begin
+      lane_comparisons++;
+      if (record !== lane_reference[key])
+        fail($sformatf("record of channel %0d dump %0d is %h %h, another lane gave %h %h", channel, a[47:32],
+                       a, b, lane_reference[key][127:64], lane_reference[key][63:0]));
+    end
   endfunction
 
   function automatic void compare_case_record(logic [63:0] a, logic [63:0] b);
@@ -1594,6 +1638,126 @@ module grafton_trk_tb;
       fail($sformatf("LANE_ERROR 0x%04h with blocks faster than the engines, expected every overrun bit", data[15:0]));
   endtask
 
+  // TEST: CHANNELS
+
+  // Local channel s runs at about 0.75 chip a sample, with its first epoch in block first_block + s.
+  function automatic void plan_identical_lanes(int first_block);
+    longint step;
+    longint position;
+    for (int s = 0; s < LANE_CHANNELS; s++) begin
+      step = 64'd3221225472 + longint'(s * 97);
+      position = (longint'(GPS_CHIPS) << 32) - longint'((first_block + s) * BLOCK_SAMPLES + 20) * step;
+      for (int lane = 0; lane < 4; lane++) begin
+        plan[32 * lane + s].system = 1'b0;
+        plan[32 * lane + s].boc = 1'b0;
+        plan[32 * lane + s].prn = 6'(s % 4);
+        plan[32 * lane + s].spacing = 8'(64 + 3 * s);
+        plan[32 * lane + s].chip = 12'(position >> 32);
+        plan[32 * lane + s].code_phase = position[31:0];
+        plan[32 * lane + s].code_frequency = step[31:0];
+        plan[32 * lane + s].carrier_frequency = 32'(s * 40009);
+        plan[32 * lane + s].carrier_phase = 32'(s) << 26;
+      end
+    end
+  endfunction
+
+  // Every lane gets the same samples and every partition the same channels, so the records of a local
+  // channel must agree across the joined lanes. Then a third of the channels stop, a third restart and
+  // lane 0 goes down, after which all of its dumps must carry the invalid flag.
+  task automatic test_channels();
+    int offsets [4];
+    logic [31:0] epoch_time;
+    logic [31:0] data;
+    int previous [128];
+    logic [31:0] discarded;
+
+    for (int k = 1; k < 4; k++)
+      phy_noise[k] = phy_noise[0];
+    power_up();
+    configure_loop(1'b0, 1'b1);
+    plan_identical_lanes(3);
+    fill_code_images();
+    clear_code_needs();
+    for (int c = 0; c < 128; c++)
+      if (channel_exists(c))
+        mark_channel_codes(c, 80 * BLOCK_SAMPLES);
+    load_codes();
+    start_all_channels();
+    send_valid_commands("a START for every channel");
+    nav_out_stall_percent = 10;
+    lanes_identical = 1'b1;
+    foreach (offsets[k])
+      offsets[k] = 4;
+    align_lanes(offsets, epoch_time);
+
+    // Identical lanes
+    ahb_write(REG_BLOCK_CYCLES, 32'h0);
+    wait_blocks(real'(LANE_CHANNELS + 4));
+    ahb_expect(REG_BLOCK_CYCLES, BLOCK_CYCLES, 32'h0000_03FF, "BLOCK_CYCLES without stalls");
+    for (int c = 0; c < 128; c++)
+      if (channel_exists(c) && channel_records[c] == 0)
+        fail($sformatf("no record of channel %0d from the identical lanes", c));
+    note($sformatf("%0d records compared across lanes", lane_comparisons));
+    if (lane_comparisons < 3 * LANE_CHANNELS)
+      fail($sformatf("only %0d records compared across lanes", lane_comparisons));
+
+    // Stops and restarts, the same local channels in every lane
+    for (int c = 0; c < 128; c++) begin
+      if (!channel_exists(c))
+        continue;
+      if (c % 32 % 3 == 0) begin
+        command_queue.push_back({4'd2, 7'(c), 53'd0});
+        channel_stopped[c] = 1'b1;
+      end else if (c % 32 % 3 == 1) begin
+        plan[c].chip = 12'(plan[c].chip + 12'd100);
+        queue_start(c);
+        channel_switching[c] = 1'b1;
+      end
+    end
+    send_valid_commands("STOPs and restarts");
+    wait_blocks(3.0);
+    stops_settled = 1'b1;
+    for (int c = 0; c < 128; c++)
+      channel_switching[c] = 1'b0;
+    for (int c = 0; c < 128; c++)
+      previous[c] = channel_records[c];
+    ahb_read(REG_DISCARDED_DUMPS, discarded);
+    wait_blocks(real'(LANE_CHANNELS));
+    ahb_expect(REG_DISCARDED_DUMPS, discarded, 32'hFFFF_FFFF, "DISCARDED_DUMPS once the STOPs and restarts had landed");
+    for (int c = 0; c < 128; c++)
+      if (channel_exists(c) && !channel_stopped[c] && channel_records[c] == previous[c])
+        fail($sformatf("no record of %s channel %0d after the STOPs", c % 32 % 3 == 1 ? "restarted" : "running", c));
+    // Only a dump in flight when its channel's command landed may be discarded, and a write clears the count.
+    ahb_read(REG_DISCARDED_DUMPS, data);
+    note($sformatf("%0d dumps discarded around the STOPs and restarts", data));
+    if (data > 32'(2 * existing_channels() / 3 + 4))
+      fail($sformatf("DISCARDED_DUMPS %0d after the STOPs and restarts", data));
+    if (data != 0) begin
+      ahb_write(REG_DISCARDED_DUMPS, 32'h0);
+      expect_register_zero(REG_DISCARDED_DUMPS, "DISCARDED_DUMPS after a write");
+    end
+
+    // Lane 0 down: its partition writes zeros and marks every block invalid.
+    compare_lanes = 4'b1110;
+    for (int c = 0; c < 32; c++)
+      channel_may_be_invalid[c] = 1'b1;
+    lane_rst_n[0] = 1'b0;
+    wait_blocks(2.0);
+    invalid_required[0] = 1'b1;
+    wait_blocks(real'(LANE_CHANNELS + 2));
+    for (int e = 0; e < ENGINES; e++)
+      if (invalid_by_engine[0][e] == 0)
+        fail($sformatf("no invalid record from engine %0d of lane 0 while it was down", e));
+    ahb_read(REG_STATUS, data);
+    if (data[3:0] !== 4'b1110)
+      fail($sformatf("STATUS shows lanes joined %b with lane 0 in reset", data[3:0]));
+    stop_lanes();
+    core_cycles(3000);
+    wait_records_quiet(1500, 20000);
+    note($sformatf("%0d records, %0d invalid, %0d compared across lanes", records_total, records_invalid, lane_comparisons));
+    expect_register_zero(REG_LOST_RECORDS, "LOST_RECORDS");
+  endtask
+
   // TEST: LINK
 
   task automatic test_link();
@@ -1984,6 +2148,7 @@ module grafton_trk_tb;
       "link":        test_link();
       "registers":   test_registers();
       "ahb_reset":   test_ahb_reset();
+      "channels":    test_channels();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
