@@ -356,3 +356,12 @@ partition. The partition's run takes its sources at the crossings of the top's
 M8 straps, at most about 11 um apart; the top's run takes one source per supply
 every 50 um. SRAM powers for the analysis: 0.4 mW per 64x64, 1.5 mW per 256x256,
 1.0 mW per 256x128, 0.5 mW per 128x64.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7f9f7a7 (the prefetch buffer written word by word).
+The whole sign-off of both levels, the flat timing, the scan shift and the
+four-state reset check ran on it with no call for an RTL change. From here an
+RTL change needs a reason from a report, a review case or a failing test, and
+its commit message gives that reason.
