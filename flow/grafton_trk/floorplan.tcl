@@ -72,11 +72,19 @@ set narrow [to_micron [[$gps_codes getMaster] getWidth]]
 set queue_width [to_micron [[$queue getMaster] getWidth]]
 set queue_height [to_micron [[$queue getMaster] getHeight]]
 
-set queue_x [expr {$middle_x - $queue_width - $pin_keepout}]
-set loop_state_x [expr {$middle_x - 90.0}]
-set gps_x [expr {$loop_state_x - $pin_keepout - $narrow - 2.0}]
-set pilot_x [expr {$gps_x - $pin_keepout - $wide - 2.0}]
-set data_x [expr {$pilot_x - 2 * $pin_keepout - 20.0 - $wide}]
+# Each x is moved by whole sites until no M5 strap runs along the memory's
+# edges, where a strap's via on its supply pins would crowd its signal pins.
+set strap_origin [expr {$core_x0 + $strap_offset}]
+set strap_pair [expr {$strap_width + $strap_spacing}]
+proc memory_x {x width} {
+  global strap_origin strap_pitch strap_pair core_x0 core_x1
+  return [clear_of_straps $x $width $strap_origin $strap_pitch $strap_pair $core_x0 $core_x1]
+}
+set queue_x [memory_x [expr {$middle_x - $queue_width - $pin_keepout}] $queue_width]
+set loop_state_x [memory_x [expr {$middle_x - 90.0}] $narrow]
+set gps_x [memory_x [expr {$loop_state_x - $pin_keepout - $narrow - 2.0}] $narrow]
+set pilot_x [memory_x [expr {$gps_x - $pin_keepout - $wide - 2.0}] $wide]
+set data_x [memory_x [expr {$pilot_x - 2 * $pin_keepout - 20.0 - $wide}] $wide]
 
 place_macro_at $queue $queue_x [expr {$core_y1 - $queue_height - 4.0}] MY
 place_macro_at $loop_state $loop_state_x $row_y MY

@@ -16,8 +16,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch $mesh_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] -pitch $mesh_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch [expr {2 * $mesh_pitch}] -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -32,10 +32,16 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition 
 add_pdn_connect -grid partitions -layers {M5 M8}
 
 # MEMORY GRID
-# The memories stand in R0 or MY, so their M4 supply pins run across the M5
-# straps and take a via at each crossing.
+# The memories stand in R0 or MY, so their M4 supply pins run across M5 straps
+# and take a via at each crossing. With the core's straps alone (one pair every
+# 5.4 um) the link queue's memory drew its current through one strap of each
+# net, 18.5 mV of drop fed at the bump sites, so every memory gets its own
+# pair every 1.08 um, joined to the M8 straps above. Denser core straps
+# instead crowded the partitions' pin edges (10 router violations).
 define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid memories -layer M5 -width $strap_width -spacing $strap_spacing -pitch 1.08 -offset 0.54
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M8}
 
 pdngen
 

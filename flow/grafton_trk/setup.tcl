@@ -19,5 +19,14 @@ proc open_level {stage corners sdc} {
   open_design $level $stage $corners $macros $sdc $partition_lefs $partition_views
 }
 
-# M8 and M9 mesh, shared by the floorplan and the grid
-set mesh_pitch 10.8
+# M5 supply straps of the top's own rows, shared by the floorplan and the grid
+set strap_pitch 5.4
+set strap_offset 0.3
+set strap_width 0.12
+set strap_spacing 0.072
+
+# M8 and M9 mesh, shared by the floorplan and the grid. The M8 pitch is also
+# the spacing of the partitions' feed points, whose M5 straps carry each
+# memory's current to the nearest crossing: at 10.8 um the west context memory
+# still read 0.80% against the partition's 0.75% share, so 7.2 um.
+set mesh_pitch 7.2

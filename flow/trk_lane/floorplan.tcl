@@ -121,8 +121,12 @@ foreach port [[block] getBTerms] {
     lappend top_pins $name
   }
 }
+# The pin placer keeps its spacing only among its own pins: left free, it put
+# dsk_take two tracks from core_clk, whose wide clock wire then broke spacing
+# at the top.
 set_io_pin_constraint -pin_names $top_pins -region top:*
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
+set clock_keepout [format "top:%.3f-%.3f" [expr {$middle_x - 0.6}] [expr {$middle_x + 0.6}]]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks -exclude $clock_keepout
 
 # TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

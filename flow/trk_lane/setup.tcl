@@ -5,8 +5,12 @@ set macros {fakeregfile_64x64}
 set func_sdc $project_dir/constraints/trk_lane.func.sdc
 set shift_sdc $project_dir/constraints/trk_lane.shift.sdc
 
-# M5 supply straps, shared by the floorplan and the grid
-set strap_pitch 5.4
+# M5 supply straps, shared by the floorplan and the grid. Fed only where the
+# top's M8 straps cross them, one pair every 5.4 um left a memory (several mW
+# each) on one strap of each net: 13.6 mV of drop there against the 4.7 mV
+# share, while no other cell passed 4.4 mV. A pair every 1.8 um puts four or
+# five of each net across every memory.
+set strap_pitch 1.8
 set strap_offset 0.3
 set strap_width 0.12
 set strap_spacing 0.072
