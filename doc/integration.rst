@@ -79,7 +79,8 @@ Other pins
 Power
 -----
 
-The top's grid is an M8 and M9 mesh over the whole block, joined to its own
-rails and to the partitions' M5 straps. The chip's bumps are expected one for
+The top's grid is an M8 and M9 mesh over the whole block (1.6 um straps, M8
+every 7.2 um and M9 every 14.4 um for each net, M9 being the block's supply
+pins), joined to its own rails and to the partitions' M5 straps. The chip's bumps are expected one for
 each supply every 50 um in both directions. The block's static drop budget is
 2.25% in the top's grid and 0.75% inside a partition.

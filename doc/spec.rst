@@ -357,6 +357,22 @@ M8 straps, at most about 11 um apart; the top's run takes one source per supply
 every 50 um. SRAM powers for the analysis: 0.4 mW per 64x64, 1.5 mW per 256x256,
 1.0 mW per 256x128, 0.5 mW per 128x64.
 
+The grids are sized for those shares:
+
+* The partition has M1 and M2 rails and a VDD and VSS pair of 0.12 um M5 straps
+  every 1.8 um, which are its supply pins. Each memory is crossed by four or
+  five straps of each net.
+* The top's M8 straps (1.6 um) repeat every 7.2 um for each net, so a
+  partition is fed every 7.2 um along each of its straps. The M9 straps repeat
+  every 14.4 um.
+* The top's own rows have rails and an M5 pair every 5.4 um. Each top memory
+  has its own M5 pair every 1.08 um, joined to its M4 pins and to the M8
+  straps.
+
+The sign-off command adds the SRAM powers above to the memories' Liberty
+power, so its analysis carries several mW for each memory; the grids meet the
+shares with that load.
+
 RTL freeze
 ----------
 
