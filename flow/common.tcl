@@ -393,7 +393,7 @@ proc repair_test_controls {ports margin} {
   }
   set others {}
   foreach net [[block] getNets] {
-    if {![dict exists $keep [$net getName]] && ![$net isSpecial]} {
+    if {![dict exists $keep [$net getName]] && ![$net isSpecial] && ![$net isDoNotTouch]} {
       lappend others [sta::db_net_to_sta $net]
     }
   }

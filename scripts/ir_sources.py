@@ -3,7 +3,8 @@
 
 The top is fed at the chip's bump sites: one site for each supply every 50 um
 in both directions, VDD sites at (25 + 50 i, 25 + 50 j) um and VSS sites half a
-pitch away at (50 + 50 i, 50 + 50 j) um, each moved in x onto the nearest M9
+pitch away along the rows at (50 + 50 i, 25 + 50 j) um, so that both nets get
+as many rows, each moved in x onto the nearest M9
 strap of its net (the straps run north to south, so y stays). A partition is
 fed where the top's M8 straps cross its M5 supply pins, since the top's via
 stacks stand there (doc/spec.rst, power grid).
@@ -21,7 +22,7 @@ import sys
 
 BUMP_PITCH = 50.0
 SUPPLIES = ("VDD", "VSS")
-BUMP_ORIGIN = {"VDD": 25.0, "VSS": 50.0}
+BUMP_ORIGIN = {"VDD": (25.0, 25.0), "VSS": (50.0, 25.0)}
 
 
 def lef_pins(path):
@@ -118,9 +119,9 @@ def top_sources(straps, die_box):
     for net in SUPPLIES:
         m9 = straps[net][1]
         points[net] = []
-        y = BUMP_ORIGIN[net]
+        y = BUMP_ORIGIN[net][1]
         while y <= y_high:
-            x = BUMP_ORIGIN[net]
+            x = BUMP_ORIGIN[net][0]
             while x <= x_high:
                 nearest = min(m9, key=lambda strap: abs(strap - x))
                 points[net].append((round(nearest, 4), round(y, 4)))

@@ -12,7 +12,10 @@ read_sdc $shift_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing -hold -hold_margin 8
+# Shift-mode hold is repaired on placement estimates only, which the routed
+# paths missed by up to 13 ps (ahb_hwdata into the AHB write register, -4.9 ps
+# at FF in sign-off with a margin of 8), so the margin is 20 ps.
+repair_timing -hold -hold_margin 20
 detailed_placement
 check_placement
 

@@ -17,11 +17,13 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] -pitch $mesh_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch [expr {2 * $mesh_pitch}] -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_m8_width -spacing [expr {$mesh_pitch / 2 - $mesh_m8_width}] -pitch $mesh_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width $mesh_m9_width -spacing [expr {$mesh_pitch - $mesh_m9_width}] -pitch [expr {2 * $mesh_pitch}] -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+# The default via arrays up from M5 set their V6 cuts 34 nm apart, and the
+# rules want 45 (115,458 V6.S.1-2-3 markers in sign-off's DRC).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 # The default via arrays between M8 and M9 break the cut spacing rule.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -29,7 +31,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The partitions' M5 straps are their supply pins. The mesh reaches them with
 # via stacks wherever an M8 strap crosses.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition -grid_over_pg_pins
-add_pdn_connect -grid partitions -layers {M5 M8}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078
 
 # MEMORY GRID
 # The memories stand in R0 or MY, so their M4 supply pins run across M5 straps
@@ -41,7 +43,7 @@ add_pdn_connect -grid partitions -layers {M5 M8}
 define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid memories -layer M5 -width $strap_width -spacing $strap_spacing -pitch 1.08 -offset 0.54
 add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M8}
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078
 
 pdngen
 

@@ -27,6 +27,18 @@ source $project_dir/flow/scan.tcl
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_mode scan_en}]
 buffer_ports
+# Timing repair may take a port buffer out again, as it did on core_rst_n
+# (its synchronizer then sat on the pin), so the port nets are kept as built.
+set port_nets {}
+foreach port [[block] getBTerms] {
+  set net [$port getNet]
+  if {[$port getSigType] eq "SIGNAL" && [$port getIoType] eq "INPUT" && [llength [$net getITerms]] == 1
+      && ![string match {*clk*} [$port getName]]} {
+    $net setDoNotTouch 1
+    lappend port_nets [$net getName]
+  }
+}
+puts "place: [llength $port_nets] input port nets kept"
 repair_design {*}[tool_options repair_design] -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 repair_timing -setup -setup_margin 10

@@ -19,7 +19,9 @@ estimate_parasitics -global_routing
 # 320). Their nets alone are repaired again on the routed estimate.
 repair_test_controls {scan_mode scan_en} 20
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 8
+# The routed estimate read an input port's hold to a partition pin 8 ps
+# better than sign-off's extraction (lane_data1[8], -0.16 ps at FF), so 12 ps.
+repair_timing -hold -hold_margin 12
 detailed_placement
 
 # The nets of the cells that the repair added or moved are routed again.

@@ -30,3 +30,9 @@ set strap_spacing 0.072
 # memory's current to the nearest crossing: at 10.8 um the west context memory
 # still read 0.80% against the partition's 0.75% share, so 7.2 um.
 set mesh_pitch 7.2
+
+# Fed at single points at the bump sites, 1.6 um straps on both layers read
+# 2.84% on VDD and 4.50% on VSS with the partitions' own power, against 2.25%,
+# in the thin top metals, so the straps are 2.0 um on M8 and 4.0 um on M9.
+set mesh_m8_width 2.0
+set mesh_m9_width 4.0
