@@ -219,6 +219,38 @@ cell instead of the RTL's written mux (see ``clock-mux.rst``).
      - 
      - 0
      - 56833 (52.9%)
+   * - grids, trk_lane
+     - place
+     - +48.4
+     - 0
+     - 7.1
+     - 
+     - 
+     - 5293 (52.3%)
+   * - grids, trk_lane
+     - route
+     - +15.8
+     - 0
+     - 8.3
+     - 
+     - 0
+     - 5433 (53.7%)
+   * - grids, grafton_trk
+     - place
+     - +45.6
+     - 0
+     - 27.7
+     - 
+     - 
+     - 56780 (52.9%)
+   * - grids, grafton_trk
+     - route
+     - +29.8
+     - 0
+     - 9.5
+     - 
+     - 0
+     - 56968 (53.0%)
 
 Records
 -------
@@ -250,3 +282,5 @@ Records
   fixes that followed.
 * ``signoff-2.rst``: the whole sign-off of both levels on the layouts with the
   shift-mode hold stage.
+* ``signoff-3.rst``: the supply grids and feed points for the IR shares, the
+  test controls' slew, and ``make signoff`` from a clean checkout.
