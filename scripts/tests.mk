@@ -136,16 +136,16 @@ XCHECK_RTL_DIR := $(RTL_DIR)
 endif
 XCHECK_RTL = $(XCHECK_RTL_DIR)/trk_pkg.sv $(filter-out %/trk_pkg.sv,$(sort $(wildcard $(XCHECK_RTL_DIR)/*.sv)))
 
-# Continuous integration synthesizes the partition anyway, so there the check
-# waits for its netlist. Elsewhere it takes the netlists that are there.
+# Continuous integration synthesizes both levels anyway, so there the check
+# waits for their netlists. Elsewhere it takes the netlists that are there.
 XCHECK_RUNS := xcheck-rtl xcheck-gates
 ifneq ($(wildcard $(XCHECK_LANE_NETLIST))$(filter ci,$(MAKECMDGOALS)),)
 XCHECK_RUNS += xcheck-lane
 endif
-ifneq ($(wildcard $(XCHECK_LANE_NETLIST) $(XCHECK_TOP_NETLIST)),)
-ifneq ($(words $(wildcard $(XCHECK_LANE_NETLIST) $(XCHECK_TOP_NETLIST))),1)
+ifneq ($(filter ci,$(MAKECMDGOALS)),)
 XCHECK_RUNS += xcheck-netlist
-endif
+else ifeq ($(words $(wildcard $(XCHECK_LANE_NETLIST) $(XCHECK_TOP_NETLIST))),2)
+XCHECK_RUNS += xcheck-netlist
 endif
 
 .PHONY: xcheck xcheck-rtl-copy xcheck-rtl xcheck-gates xcheck-lane xcheck-netlist
@@ -191,7 +191,7 @@ xcheck-lane: xcheck-rtl-copy $(XCHECK_DIR)/asap7_cells.v $(XCHECK_LANE_NETLIST)
 	  $(XCHECK_BENCH) > $(XCHECK_DIR)/lane.log 2>&1; \
 	$(call record_result,xcheck-lane,$(XCHECK_DIR)/lane.log)
 
-xcheck-netlist: $(XCHECK_DIR)/asap7_cells.v
+xcheck-netlist: $(XCHECK_DIR)/asap7_cells.v $(XCHECK_LANE_NETLIST) $(XCHECK_TOP_NETLIST)
 	@$(call SIMULATE_NETLIST,grafton_trk_xcheck_tb,$(XCHECK_SEED)) $(XCHECK_TOP_NETLIST) $(XCHECK_LANE_NETLIST) \
 	  $(XCHECK_DIR)/asap7_cells.v $(MACRO_MODELS) $(XCHECK_BENCH) > $(XCHECK_DIR)/netlist.log 2>&1; \
 	$(call record_result,xcheck-netlist,$(XCHECK_DIR)/netlist.log)

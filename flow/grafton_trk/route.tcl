@@ -19,9 +19,10 @@ estimate_parasitics -global_routing
 # 320). Their nets alone are repaired again on the routed estimate.
 repair_test_controls {scan_mode scan_en} 20
 repair_timing -setup -setup_margin 5
-# The routed estimate read an input port's hold to a partition pin 8 ps
-# better than sign-off's extraction (lane_data1[8], -0.16 ps at FF), so 12 ps.
-repair_timing -hold -hold_margin 12
+# The global-route estimate reads the lane pins' hold into the partitions
+# 10 to 14 ps better than extraction (lane_data0[8]: 12.2 ps in the repair,
+# 1.7 ps extracted, -1.9 ps at FF in sign-off), so the margin is 25 ps.
+repair_timing -hold -hold_margin 25
 detailed_placement
 
 # The nets of the cells that the repair added or moved are routed again.
