@@ -95,7 +95,7 @@ design at the commit that last changed this table.
      - medium
      - Partition IR sources at the top's M8 strap crossings (at most about 11 um apart); the top uses the bump sites.
      - sign-off IR at both levels and the sum of the two drops
-     - open: partition 0.99% against 0.75%, top 1.27% against 2.25%, both fed over their pins and not yet at the bump sites and strap crossings
+     - passes: fed at the strap crossings and the bump sites, partition 0.593% (VDD) and 0.580% (VSS) against 0.75%, top 1.551% and 1.232% against 2.25%, summed 2.14% and 1.81% against 3% (runs/signoff-3.rst)
    * - C1
      - Coinciding code epochs: four dumps at once and four more one slot later exceed an iterative CORDIC, with no dump storage.
      - high

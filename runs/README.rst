@@ -237,20 +237,20 @@ cell instead of the RTL's written mux (see ``clock-mux.rst``).
      - 5433 (53.7%)
    * - grids, grafton_trk
      - place
-     - +45.6
+     - +66.1
      - 0
-     - 27.7
+     - 25.6
      - 
      - 
-     - 56780 (52.9%)
+     - 56993 (53.1%)
    * - grids, grafton_trk
      - route
-     - +29.8
+     - +9.9
      - 0
-     - 9.5
+     - 18.1
      - 
      - 0
-     - 56968 (53.0%)
+     - 57095 (53.1%)
 
 Records
 -------

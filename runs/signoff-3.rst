@@ -67,11 +67,75 @@ Other fixes on the way
 * Timing repair took the port buffer off ``core_rst_n`` (sign-off's
   ``port_buffers`` item). The input port nets are kept as built after port
   buffering.
-* Hold missed by 0.16 ps at FF in func (``lane_data1[8]`` into ``u_lane1``) and
-  by 4.9 ps at FF in shift (``ahb_hwdata[14]`` into the AHB write register).
-  The route stage's hold margin went from 8 to 12 ps and the shift-mode hold
-  stage's from 8 to 20 ps, and slack then passed at every corner in both
-  modes.
+* Hold missed by 4.9 ps at FF in shift (``ahb_hwdata[14]`` into the AHB write
+  register), and in func by 0.16 ps, then 1.9 ps after the mesh change
+  (``lane_data0[8]`` into ``u_lane0``). The global-route estimate reads those
+  lane pins' hold 10 to 14 ps better than extraction (12.2 ps in the repair,
+  1.7 ps extracted). The shift-mode hold stage's margin went from 8 to 20 ps
+  and the route stage's from 8 to 25 ps (2,600 hold buffers). Slack then
+  passed in both modes at every corner, with little to spare: setup +8.9 ps
+  and hold +1.5 ps.
 * The M5 to M8 via stacks put their V6 cuts 34 nm apart (115,458
   V6.S.1-2-3 markers on the sampled windows of the top's DRC). Their via
   arrays now take a cut pitch of 78 nm.
+
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff THREADS=8 SIGNOFF_CORES=8`` ran in a fresh clone of commit
+288205c with an empty build folder. Both levels were rebuilt from their
+sources; the partition's GDS came out bit for bit equal to the one in the
+working build folder, and so did the top's.
+
+Partition (``trk_lane``): **SIGNOFF PASS**, 28 checks passed (lock, placement,
+grid, macros, size, structure, design, LVS, electrical, parasitics, slack,
+corners, crossings, routing, equivalence, bench, exceptions, constrained,
+clocks, sdc, rtl, power, IR, DRC, coverage, netlist simulations, mutants and
+the goal). Not applicable: frozen, antenna, rebuilt, levels, faults and
+record (its figures were written to runs/signoff.csv, not compared).
+
+::
+
+    SIGNOFF PASS trk_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    slack setup/func/SS 0.023872 ns (at least 0), core_rst_n to u_control.fill_valid_q$_SDFF_PP0_/D
+    slack hold/shift/FF 0.000647 ns (at least 0), lane_data[1] to u_fifo.storage_q[12][1]$_DFFE_PP_/D
+    ir drop/VDD 0.59286 % (at most 0.75), 3.74 mV at g_engine[0].u_context.u_memory.u_macro (5.854, 38.016)
+    mutants all 90 % (at least 85), 27 of 30 caught
+    coverage lines 99.8 %, branches 98.3 %
+
+Top (``grafton_trk``): **SIGNOFF OPEN**, 28 checks passed and DRC open, which
+``signoff/pending`` lists. The ``levels`` check passed on the partition's run
+above, and the lock was compared (the clone stood beside the project's shared
+folder, as the working tree does).
+
+::
+
+    SIGNOFF OPEN grafton_trk (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+    slack setup/func/SS 0.008878 ns (at least 0), nav_in_data[59] to u_host.u_nav_in_skid.out_data_q[59]$_DFFE_PP_/D
+    slack hold/func/FF 0.001463 ns (at least 0), lane_data0[8] to u_lane0/lane_data[8]
+    slack hold/shift/FF 0.015109 ns (at least 0), ahb_hwdata[6] to u_host.u_ahb.write_data_q[6]$_DFFE_PP_/D
+    ir drop/VDD 1.5511 % (at most 2.25), 9.77 mV at u_lane1 (230.97, 39.15)
+    ir drop/VSS 1.2322 % (at most 2.25), 7.76 mV at u_lane1 (230.778, 39.15)
+    mutants all 90 % (at least 85), 27 of 30 caught; control 95 %, 19 of 20
+    OPEN  drc          3 of 5 items passed, 2601 s
+        fail rule/M6.W.2: 1873 of 'Max. vertical width of M6 : 640nm' at (120.18, 110.08) ...
+        fail rule/V7.M7.EN.1: 501 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (125.77, 100.25) ...
+
+Power is 170.6 mW at SS with the partitions' 33.3 mW each, of which about
+25 mW is memory power: sign-off adds the specification's SRAM powers to the
+kit views' own Liberty power. Both levels meet their IR shares with that
+load.
+
+Top DRC
+-------
+
+Both open rules sit in the M5 to M8 via stacks of the top's grid, which
+join its own M5 straps, the memories' straps and the partitions' pins to M8.
+Each stack's M6 pad is as tall as the 2.0 um M8 strap, against 640 nm
+(M6.W.2), and with V6 cuts at a 78 nm pitch in both directions two columns of
+V7 cuts no longer keep 11 nm of M7 around them (V7.M7.EN.1). In a scratch
+layout outside the project (not committed), stacks of one column and at most
+six rows of cuts (``-cut_pitch {0.2 0.078} -max_rows 6``) showed neither rule
+in the sampled windows that finished, and IR rose to 1.82% on VDD and 1.58% on
+VSS, still within the share. That change is the next step; it has not been
+through a whole run.
