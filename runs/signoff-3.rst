@@ -78,6 +78,11 @@ Other fixes on the way
 * The M5 to M8 via stacks put their V6 cuts 34 nm apart (115,458
   V6.S.1-2-3 markers on the sampled windows of the top's DRC). Their via
   arrays now take a cut pitch of 78 nm.
+* In continuous integration the four-state reset check left out the netlist of
+  both levels when the top had not been synthesized yet, with only a line in
+  its log. There it now waits for both netlists. A clean clone ran ``.ci/run``
+  with an empty HOME, on 3 cores of a machine busy with other runs, in 42
+  minutes (exit 0, the reset check 4 of 4).
 
 make signoff from a clean checkout
 ----------------------------------
@@ -135,7 +140,35 @@ Each stack's M6 pad is as tall as the 2.0 um M8 strap, against 640 nm
 (M6.W.2), and with V6 cuts at a 78 nm pitch in both directions two columns of
 V7 cuts no longer keep 11 nm of M7 around them (V7.M7.EN.1). In a scratch
 layout outside the project (not committed), stacks of one column and at most
-six rows of cuts (``-cut_pitch {0.2 0.078} -max_rows 6``) showed neither rule
-in the sampled windows that finished, and IR rose to 1.82% on VDD and 1.58% on
-VSS, still within the share. That change is the next step; it has not been
-through a whole run.
+six rows of cuts (``-cut_pitch {0.2 0.078} -max_rows 6``) left DRC with no
+judged marker on all 224 sampled windows (only the 12 rules that stock blocks
+break too), and IR rose to 1.82% on VDD and 1.58% on VSS, still within the
+share. Its flow reported setup +26.8 ps and hold down to +2.3 ps on
+lane_clk2, less than the 3.6 ps by which sign-off read the lane pins' hold
+worse than the flow, so a hold miss there is possible. That change is the next
+step; it has not been through a whole run.
+
+Own checks
+----------
+
+The own checks of ``make signoff`` ran on the same layouts, and all passed:
+
+=========================  ====================================================
+check                      result
+=========================  ====================================================
+flat timing                func SS setup +3.1 ps, FF hold +8.4 ps; shift FF
+                           hold +5.6 ps; no unconstrained endpoint
+Gray buses (8)             worst 136.5 ps, spread 8.4 ps (SS), against 850
+                           and 120 ps
+core_clk across levels     insertion 457.3 ps, skew 29.4 ps (SS)
+lane clocks                207 ps from the partition pin, skew 7.2 ps (SS)
+scan shift                 19 chains, 0 wrong outputs at both levels
+four-state reset check     RTL, gate-level RTL, partition netlist, netlist of
+                           both levels: 4 of 4
+IR sum                     VDD 2.144%, VSS 1.812%, against 3%
+targets                    partition 5 of 5, top 7 of 7
+=========================  ====================================================
+
+The whole ``make signoff`` took 104.5 minutes on 8 cores, with a scratch run
+and a CI run beside it. It ended ``make signoff: all steps passed`` (the top's
+OPEN verdict exits 0).
