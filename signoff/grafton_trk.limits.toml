@@ -65,3 +65,7 @@ against = "mean"
 [[goal]]
 figure = "bench_block_cycles"
 max = 544
+
+[[goal]]
+figure = "die_area_um2"
+max = 110000

@@ -37,3 +37,7 @@ uncertainty_ns = [0.008, 0.3]
 [[goal]]
 figure = "bench_block_cycles"
 max = 544
+
+[[goal]]
+figure = "die_area_um2"
+max = 10600
