@@ -22,8 +22,11 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_m9_width -spacing [expr {$mesh_
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The default via arrays up from M5 set their V6 cuts 34 nm apart, and the
-# rules want 45 (115,458 V6.S.1-2-3 markers in sign-off's DRC).
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# rules want 45 (115,458 V6.S.1-2-3 markers in sign-off's DRC). Stacks as wide
+# as the 2.0 um M8 strap left M6 pads 2.0 um tall against 640 nm at most
+# (M6.W.2) and V7 cuts outside their M7 enclosure (V7.M7.EN.1), so each stack
+# is one column of at most six cuts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.2 0.078} -max_rows 6
 # The default via arrays between M8 and M9 break the cut spacing rule.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -31,7 +34,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The partitions' M5 straps are their supply pins. The mesh reaches them with
 # via stacks wherever an M8 strap crosses.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition -grid_over_pg_pins
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.2 0.078} -max_rows 6
 
 # MEMORY GRID
 # The memories stand in R0 or MY, so their M4 supply pins run across M5 straps
@@ -43,7 +46,7 @@ add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078
 define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid memories -layer M5 -width $strap_width -spacing $strap_spacing -pitch 1.08 -offset 0.54
 add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch {0.2 0.078} -max_rows 6
 
 pdngen
 
