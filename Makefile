@@ -7,6 +7,10 @@ RTL_DIR ?= rtl
 export BUILD_DIR PLATFORM_DIR THREADS RTL_DIR PNR_HOOKS
 
 RTL_FILES := $(wildcard $(RTL_DIR)/*.sv)
+
+# The routed database after the ECO on extracted wires is the one that the
+# views, the stream and sign-off take.
+FINAL_STAGE := eco
 FLOW_COMMON := flow/common.tcl
 
 .PHONY: all ci ci-place trk_lane grafton_trk clean-trk_lane clean-grafton_trk
@@ -50,7 +54,7 @@ $(LANE)/hold/inputs.sha256: $(LANE)/clock/trk_lane.odb flow/trk_lane/hold.tcl $(
 $(LANE)/route/inputs.sha256: $(LANE)/hold/trk_lane.odb flow/trk_lane/route.tcl $(LANE_FLOW) $(LANE_SDC)
 
 LANE_VIEWS := $(LANE)/abstract/trk_lane.lef $(foreach corner,SS TT FF,$(LANE)/abstract/trk_lane_$(corner).lib)
-$(LANE)/abstract/inputs.sha256: $(LANE)/route/trk_lane.odb flow/trk_lane/abstract.tcl $(LANE_FLOW) $(LANE_SDC)
+$(LANE)/abstract/inputs.sha256: $(LANE)/$(FINAL_STAGE)/trk_lane.odb flow/trk_lane/abstract.tcl $(LANE_FLOW) $(LANE_SDC)
 $(LANE_VIEWS) &: $(LANE)/abstract/inputs.sha256
 	@mkdir -p $(LANE)/abstract
 	for corner in slow typical fast; do \
@@ -58,7 +62,7 @@ $(LANE_VIEWS) &: $(LANE)/abstract/inputs.sha256
 	    || { tail -20 $(LANE)/abstract/$$corner.log; exit 1; }; \
 	done
 
-$(LANE)/gds/inputs.sha256: $(LANE)/route/trk_lane.odb flow/gds.tcl tools/hooks/gds.tcl
+$(LANE)/gds/inputs.sha256: $(LANE)/$(FINAL_STAGE)/trk_lane.odb flow/gds.tcl tools/hooks/gds.tcl
 $(LANE)/gds/trk_lane.gds: $(LANE)/gds/inputs.sha256
 	@mkdir -p $(@D)
 	LEVEL=trk_lane $(PNR) flow/gds.tcl > $(@D)/stage.log 2>&1 || { tail -20 $(@D)/stage.log; exit 1; }
@@ -105,7 +109,7 @@ $(TOP)/clock/inputs.sha256: $(TOP)/place/grafton_trk.odb flow/grafton_trk/clock.
 $(TOP)/hold/inputs.sha256: $(TOP)/clock/grafton_trk.odb flow/grafton_trk/hold.tcl $(TOP_FLOW) $(TOP_SDC)
 $(TOP)/route/inputs.sha256: $(TOP)/hold/grafton_trk.odb flow/grafton_trk/route.tcl $(TOP_FLOW) $(TOP_SDC)
 
-$(TOP)/gds/inputs.sha256: $(TOP)/route/grafton_trk.odb $(LANE)/gds/trk_lane.gds flow/gds.tcl tools/hooks/gds.tcl
+$(TOP)/gds/inputs.sha256: $(TOP)/$(FINAL_STAGE)/grafton_trk.odb $(LANE)/gds/trk_lane.gds flow/gds.tcl tools/hooks/gds.tcl
 $(TOP)/gds/grafton_trk.gds: $(TOP)/gds/inputs.sha256
 	@mkdir -p $(@D)
 	LEVEL=grafton_trk $(PNR) flow/gds.tcl > $(@D)/stage.log 2>&1 || { tail -20 $(@D)/stage.log; exit 1; }
@@ -145,15 +149,15 @@ $(BUILD_DIR)/%.odb:
 # PICTURES
 # make picture-LEVEL draws the routed level, at 0.1 um a pixel for the
 # partition and 0.25 for the top.
-picture-trk_lane: $(LANE)/route/trk_lane.odb flow/picture.tcl
-	LEVEL=trk_lane STAGE=route RESOLUTION=0.1 $(PICTURE) flow/picture.tcl > $(LANE)/route/picture.log 2>&1
-picture-grafton_trk: $(TOP)/route/grafton_trk.odb flow/picture.tcl
-	LEVEL=grafton_trk STAGE=route RESOLUTION=0.25 $(PICTURE) flow/picture.tcl > $(TOP)/route/picture.log 2>&1
+picture-trk_lane: $(LANE)/$(FINAL_STAGE)/trk_lane.odb flow/picture.tcl
+	LEVEL=trk_lane STAGE=$(FINAL_STAGE) RESOLUTION=0.1 $(PICTURE) flow/picture.tcl > $(LANE)/$(FINAL_STAGE)/picture.log 2>&1
+picture-grafton_trk: $(TOP)/$(FINAL_STAGE)/grafton_trk.odb flow/picture.tcl
+	LEVEL=grafton_trk STAGE=$(FINAL_STAGE) RESOLUTION=0.25 $(PICTURE) flow/picture.tcl > $(TOP)/$(FINAL_STAGE)/picture.log 2>&1
 .PHONY: picture-trk_lane picture-grafton_trk
 
 # The README's picture is the routed top, reduced.
 doc/grafton_trk_layout.png: picture-grafton_trk
-	convert $(TOP)/route/grafton_trk.png -resize 760x -colors 64 $@
+	convert $(TOP)/$(FINAL_STAGE)/grafton_trk.png -resize 760x -colors 64 $@
 
 # TEST MODE CONSTRAINTS
 # The stages run in the functional mode. These sessions hold the shift
@@ -229,7 +233,7 @@ signoff-grafton_trk: gds-grafton_trk
 	  > $(BUILD_DIR)/signoff/grafton_trk.log 2>&1; status=$$?; tail -40 $(BUILD_DIR)/signoff/grafton_trk.log; exit $$status
 signoff-own: gds-trk_lane gds-grafton_trk
 	$(MAKE) -k flat-all scan-sim-trk_lane scan-sim-grafton_trk xcheck check-ir-sum \
-	  check-targets-trk_lane check-targets-grafton_trk TARGET_STAGE=route
+	  check-targets-trk_lane check-targets-grafton_trk TARGET_STAGE=$(FINAL_STAGE)
 signoff:
 	@mkdir -p $(BUILD_DIR)/signoff
 	status=0; \
@@ -245,7 +249,7 @@ signoff:
 # committed, and this target writes them again after a grid change. The sum
 # of the two levels' drops is held to 3% from their sign-off reports.
 .PHONY: ir-sources check-ir-sum
-ir-sources: $(LANE)/abstract/trk_lane.lef $(TOP)/route/grafton_trk.def
+ir-sources: $(LANE)/abstract/trk_lane.lef $(TOP)/$(FINAL_STAGE)/grafton_trk.def
 	python3 scripts/ir_sources.py $^ signoff/trk_lane.sources.toml signoff/grafton_trk.sources.toml
 check-ir-sum:
 	python3 scripts/ir_sum.py $(BUILD_DIR)/signoff/trk_lane/report.json $(BUILD_DIR)/signoff/grafton_trk/report.json
@@ -258,6 +262,6 @@ handoff: gds-grafton_trk abstract-trk_lane flat-timing
 	@mkdir -p $(HANDOFF)
 	cp $(TOP)/gds/grafton_trk.gds $(LANE)/gds/trk_lane.gds $(HANDOFF)/
 	cp $(LANE_VIEWS) $(HANDOFF)/
-	cp $(LANE)/route/trk_lane.v $(TOP)/route/grafton_trk.v $(HANDOFF)/
+	cp $(LANE)/$(FINAL_STAGE)/trk_lane.v $(TOP)/$(FINAL_STAGE)/grafton_trk.v $(HANDOFF)/
 	cp $(BUILD_DIR)/flat/trk_lane.spef $(BUILD_DIR)/flat/grafton_trk.spef $(HANDOFF)/
 	cp constraints/grafton_trk.func.sdc constraints/grafton_trk.shift.sdc $(HANDOFF)/

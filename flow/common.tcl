@@ -32,6 +32,7 @@ proc read_cell_libraries {corners macros {extra_views {}}} {
     if {[dict exists $extra_views $corner]} {
       lappend files {*}[dict get $extra_views $corner]
     }
+    dict set ::corner_library_files $corner $files
     foreach file $files {
       if {[llength $corners] > 1} {
         read_liberty -corner $corner $file
@@ -484,30 +485,70 @@ proc finish_checks {findings what} {
   puts "check: $what is clean"
 }
 
-# ECO
-# One round of timing repair on a routed database with the parasitics of
-# sign-off: only new, moved and resized cells change, and only their nets are
-# routed again.
-proc timing_eco_round {level spef_dir fillers} {
-  foreach {corner tag} {slow SS fast FF} {
-    read_spef -corner $corner $spef_dir/$tag.spef
+# ECO ON EXTRACTED WIRES
+# The stages before routing repair on estimated wires, which read the long
+# wires into the partitions' pins slower than extraction does (slew 86 ps
+# against 29 ps into u_lane0/lane_data[8]), so hold there came out up to 14 ps
+# worse once extracted. The ECO stage repairs on the level's own extraction,
+# read for the slow and the fast corner.
+proc read_extraction {level name} {
+  global platform_dir
+  set spef [report_path $level eco $name.spef]
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
   }
-  remove_fillers
-  set before {}
-  foreach inst [[block] getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
+  read_spef -name $name $spef
+}
 
-  global_route -start_incremental
-  repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin 5
-  detailed_placement
+# The first mode that is named takes over the session's corners. A mode named
+# later gets its own scenes, one a corner, with the same libraries and the
+# named extraction.
+proc time_mode {mode sdc {extraction {}}} {
+  set ::clock_tree_built 1
+  read_sdc -mode $mode $sdc
+  if {$extraction ne ""} {
+    dict for {corner files} $::corner_library_files {
+      define_scene ${mode}_$corner -mode $mode -liberty $files -spef $extraction
+    }
+  }
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+
+proc report_stage_mode {level name {mode {}}} {
+  set file [report_path $level eco $name.rpt]
+  set scenes {}
+  if {$mode ne ""} {
+    set scenes [get_scenes -modes $mode]
+  }
+  report_summary $file $scenes
+  puts "$name:"
+  set channel [open $file]
+  puts -nonewline [read $channel]
+  close $channel
+}
+
+# Cells that a repair added, moved or resized lose the wires of all their
+# nets, which the router then lays again.
+proc instance_states {} {
+  set states {}
+  foreach inst [[block] getInsts] {
+    dict set states [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $states
+}
+
+proc unroute_changed {before} {
+  set count 0
   foreach inst [[block] getInsts] {
     set name [$inst getName]
     set now [list [$inst getLocation] [[$inst getMaster] getName]]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} {
       continue
     }
+    incr count
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -515,10 +556,7 @@ proc timing_eco_round {level spef_dir fillers} {
       }
     }
   }
-  global_route -end_incremental
-  detailed_route
-  filler_placement $fillers
-  global_connect
+  return $count
 }
 
 # TIMING REPORTS
@@ -536,17 +574,21 @@ proc report_paths {level stage} {
 
 # Setup and hold slack by path group, which is the capturing clock, and
 # utilization, as one table for the run records.
-proc report_summary {file} {
+proc report_summary {file {scenes {}}} {
+  set where {}
+  if {[llength $scenes]} {
+    set where [list -scenes $scenes]
+  }
   set out [open $file w]
   set groups [lmap clock [all_clocks] { get_name $clock }]
   foreach group [concat $groups {{path delay}}] {
     foreach {side label} {max setup min hold} {
-      set paths [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+      set paths [find_timing_paths {*}$where -path_group [list $group] -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
       set total 0.0
       foreach path $paths {
         set total [expr {$total + [$path slack]}]
       }
-      set worst [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 1]
+      set worst [find_timing_paths {*}$where -path_group [list $group] -path_delay $side -group_path_count 1]
       set wns [expr {[llength $worst] ? [sta::format_time [[lindex $worst 0] slack] 1] : "-"}]
       puts $out [format "%-12s %-5s WNS %8s ps  TNS %10s ps  failing %d" $group $label $wns \
         [sta::format_time $total 1] [llength $paths]]

@@ -3,7 +3,7 @@
 set level $::env(LEVEL)
 source [file join [file dirname [info script]] $level setup.tcl]
 
-load_stage $level route
+load_stage $level eco
 set gds_file $build_dir/$level/gds/$level.gds
 file mkdir [file dirname $gds_file]
 file delete $gds_file

@@ -27,8 +27,8 @@ $(SCAN_SIM_DIR)/cells.f: $(SCAN_CELL_MODELS) flow/scan.mk
 # routed netlist and checks each output against the chain report. Another
 # netlist can be given as SCAN_NETLIST_LEVEL (at the top, followed by the
 # partition's).
-SCAN_NETLIST_trk_lane ?= $(LANE)/route/trk_lane.v
-SCAN_NETLIST_grafton_trk ?= $(TOP)/route/grafton_trk.v $(LANE)/route/trk_lane.v
+SCAN_NETLIST_trk_lane ?= $(LANE)/$(FINAL_STAGE)/trk_lane.v
+SCAN_NETLIST_grafton_trk ?= $(TOP)/$(FINAL_STAGE)/grafton_trk.v $(LANE)/$(FINAL_STAGE)/trk_lane.v
 
 define scan_sim
 	@mkdir -p $(SCAN_SIM_DIR)/$(1)
@@ -43,7 +43,7 @@ define scan_sim
 endef
 
 .PHONY: scan-sim-trk_lane scan-sim-grafton_trk
-scan-sim-trk_lane: $(LANE)/route/trk_lane.odb $(SCAN_SIM_DIR)/cells.f tb/scan/scan_tb.sv
+scan-sim-trk_lane: $(LANE)/$(FINAL_STAGE)/trk_lane.odb $(SCAN_SIM_DIR)/cells.f tb/scan/scan_tb.sv
 	$(call scan_sim,trk_lane,4,$(abspath tb/macros/fakeregfile_64x64.v))
-scan-sim-grafton_trk: $(TOP)/route/grafton_trk.odb $(LANE)/route/trk_lane.odb $(SCAN_SIM_DIR)/cells.f tb/scan/scan_tb.sv
+scan-sim-grafton_trk: $(TOP)/$(FINAL_STAGE)/grafton_trk.odb $(LANE)/$(FINAL_STAGE)/trk_lane.odb $(SCAN_SIM_DIR)/cells.f tb/scan/scan_tb.sv
 	$(call scan_sim,grafton_trk,19,$(abspath $(wildcard tb/macros/*.v)))

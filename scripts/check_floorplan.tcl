@@ -457,7 +457,7 @@ attempt "layer settings" {
     set routes 0
     set sets 0
     foreach line $lines {
-      if {[regexp {^\s*(global_placement|clock_tree_synthesis|global_route|detailed_route|timing_eco_round)\M} $line]} {
+      if {[regexp {^\s*(global_placement|clock_tree_synthesis|global_route|detailed_route)\M} $line]} {
         set routes 1
       }
       if {[regexp {^\s*set_routing_layers\M} $line]} {

@@ -1,9 +1,9 @@
 # LAYOUT CHECKS
 # The floorplan and scan checks read the DEF of a placed level, the target
-# checks that of the routed one (TARGET_STAGE=eco for the ECO's). Each check
-# prints one line and any miss fails the target.
+# checks that of the final one (TARGET_STAGE=route for the routed database
+# before the ECO). Each check prints one line and any miss fails the target.
 LAYOUT_CHECKER ?= openroad -exit -no_init
-TARGET_STAGE ?= route
+TARGET_STAGE ?= $(FINAL_STAGE)
 
 define layout_check
 	@mkdir -p $(BUILD_DIR)/$(1)/$(2)/reports
@@ -31,7 +31,7 @@ ci: check-floorplan-trk_lane
 # cases are damaged copies of the good layouts, made afresh in
 # BUILD_DIR/checks. CASES="name ..." runs some of them.
 .PHONY: check-bad-inputs
-check-bad-inputs: $(LANE)/place/trk_lane.odb $(LANE)/route/trk_lane.odb $(TOP)/place/grafton_trk.odb \
-  $(TOP)/route/grafton_trk.odb $(LAYOUT_CHECK_SCRIPTS) tests/cases/checks/damage.tcl tests/cases/checks/cases.tcl
+check-bad-inputs: $(LANE)/place/trk_lane.odb $(LANE)/$(FINAL_STAGE)/trk_lane.odb $(TOP)/place/grafton_trk.odb \
+  $(TOP)/$(FINAL_STAGE)/grafton_trk.odb $(LAYOUT_CHECK_SCRIPTS) tests/cases/checks/damage.tcl tests/cases/checks/cases.tcl
 	LAYOUT_CHECKER="$(LAYOUT_CHECKER)" tclsh scripts/check_bad_inputs.tcl
 	python3 scripts/ir_sum.py --self-test

@@ -13,10 +13,10 @@ FLAT_SDC_shift := constraints/grafton_trk.shift.sdc
 
 # LAYOUT COPY
 FLAT_LAYOUT := $(foreach level,trk_lane grafton_trk,$(FLAT_DIR)/layout/$(level).def $(FLAT_DIR)/layout/$(level).v)
-$(FLAT_LAYOUT) &: $(LANE)/route/trk_lane.def $(LANE)/route/trk_lane.v $(TOP)/route/grafton_trk.def $(TOP)/route/grafton_trk.v
+$(FLAT_LAYOUT) &: $(LANE)/$(FINAL_STAGE)/trk_lane.def $(LANE)/$(FINAL_STAGE)/trk_lane.v $(TOP)/$(FINAL_STAGE)/grafton_trk.def $(TOP)/$(FINAL_STAGE)/grafton_trk.v
 	@mkdir -p $(FLAT_DIR)/layout
 	cp $(LANE)/abstract/trk_lane.lef $(FLAT_DIR)/layout/trk_lane.lef
-	cp $(LANE)/route/trk_lane.def $(LANE)/route/trk_lane.v $(TOP)/route/grafton_trk.def $(TOP)/route/grafton_trk.v $(FLAT_DIR)/layout/
+	cp $(LANE)/$(FINAL_STAGE)/trk_lane.def $(LANE)/$(FINAL_STAGE)/trk_lane.v $(TOP)/$(FINAL_STAGE)/grafton_trk.def $(TOP)/$(FINAL_STAGE)/grafton_trk.v $(FLAT_DIR)/layout/
 
 # PARASITICS
 $(FLAT_DIR)/trk_lane.spef: $(FLAT_DIR)/layout/trk_lane.def scripts/flat/extract.tcl

@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/grafton_trk/synth/grafton_trk.v"
-def = "build/grafton_trk/route/grafton_trk.def"
+def = "build/grafton_trk/eco/grafton_trk.def"
 gds = "build/grafton_trk/gds/grafton_trk.gds"
 
 [[macro]]

@@ -3,7 +3,7 @@ design = "designs/trk_lane.json"
 
 [files]
 synth = "build/trk_lane/synth/trk_lane.v"
-def = "build/trk_lane/route/trk_lane.def"
+def = "build/trk_lane/eco/trk_lane.def"
 gds = "build/trk_lane/gds/trk_lane.gds"
 
 [[macro]]

@@ -19,10 +19,9 @@ estimate_parasitics -global_routing
 # 320). Their nets alone are repaired again on the routed estimate.
 repair_test_controls {scan_mode scan_en} 20
 repair_timing -setup -setup_margin 5
-# The global-route estimate reads the lane pins' hold into the partitions
-# 10 to 14 ps better than extraction (lane_data0[8]: 12.2 ps in the repair,
-# 1.7 ps extracted, -1.9 ps at FF in sign-off), so the margin is 25 ps.
-repair_timing -hold -hold_margin 25
+# Hold at the partitions' lane pins reads up to 19 ps worse once extracted,
+# which the ECO stage repairs on the extracted wires.
+repair_timing -hold -hold_margin 10
 detailed_placement
 
 # The nets of the cells that the repair added or moved are routed again.

@@ -8,7 +8,7 @@ set out_dir $build_dir/$level/abstract
 file mkdir $out_dir
 
 read_cell_libraries $corner $macros
-load_stage $level route
+load_stage $level eco
 
 # CONSTRAINTS
 # The views are written without the input driving cells, whose delay would

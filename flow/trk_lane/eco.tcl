@@ -1,16 +1,48 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-# A timing round on the routed partition, with the parasitics that sign-off
-# extracted for the slow and the fast corner.
-open_level route {slow fast} $func_sdc
+# Shift is read first and the functional mode second, since only the first
+# mode that is named takes over the session's corners.
 set ::clock_tree_built 1
-read_sdc $func_sdc
+open_level route {slow fast} $shift_sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M5 -clock M4-M5
 
-set spef_dir $build_dir/signoff/$level/parasitics
-timing_eco_round $level $spef_dir [filler_cells]
+# BEFORE
+read_extraction $level before
+report_stage_mode $level before.shift
+
+# REPAIR
+# Hold in shift, then setup, slew and hold in the functional mode, all on the
+# extracted wires. Extraction here read hold up to 3.2 ps better than
+# sign-off's (lane_data0[8] into u_lane0 at FF), and the margin covers that.
+set before [instance_states]
+remove_fillers
+set_global_routing_layer_adjustment M2-M5 0.25
+global_route -start_incremental
+repair_timing -hold -hold_margin 5
+time_mode func $func_sdc
+report_stage_mode $level before.func
+repair_design {*}[tool_options repair_design]
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+puts [format "eco: %d cells added, moved or resized" [unroute_changed $before]]
+
+# ROUTE
+global_route -end_incremental
+detailed_route -output_drc [report_path $level eco drc.rpt] -bottom_routing_layer M2 -top_routing_layer M5
+filler_placement [filler_cells]
+global_connect
 check_placement
 
 save_stage $level eco
+
+# AFTER
+read_extraction $level after
+report_stage_mode $level after.func
 report_summary [report_path $level eco summary.rpt]
+report_paths $level eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_path $level eco electrical.rpt]
+time_mode shift $shift_sdc after
+report_stage_mode $level after.shift shift
