@@ -101,6 +101,32 @@ test-vectors:
 test-units: $(UNIT_RUNS) test-model test-vectors
 	$(call summarize,test-units,$(UNIT_RUNS) model vectors-engine vectors-loop)
 
+# GALILEO CHANNELS IN LOCK
+# A long run outside continuous integration. The generator closes four
+# Galileo channels through the model's engine and loop engine over 61 dumps
+# and fails if a channel leaves lock; the loop testbench then replays the
+# dumps and checks every record and update bit for bit and the lock figures of
+# each record in the window. GALILEO_CS25 gives the generator's loop another
+# secondary code, to see the run fail.
+GALILEO_DIR := $(TEST_DIR)/galileo
+GALILEO_CS25 ?=
+
+.PHONY: test-galileo-lock
+test-galileo-lock:
+	@mkdir -p $(GALILEO_DIR)
+	@rm -f $(GALILEO_DIR)/lock_vectors.hex
+	@{ PYTHONDONTWRITEBYTECODE=1 python3 tests/cases/galileo/make_lock.py --jobs $(THREADS) \
+	  --output $(GALILEO_DIR)/lock_vectors.hex --table $(GALILEO_DIR)/lock_table.txt \
+	  $(if $(GALILEO_CS25),--cs25 $(GALILEO_CS25)) \
+	  && cmp $(GALILEO_DIR)/lock_vectors.hex tests/cases/galileo/lock_vectors.hex \
+	  && echo "PASS galileo lock vectors"; } > $(GALILEO_DIR)/vectors.log 2>&1; \
+	$(call record_result,galileo-lock-vectors,$(GALILEO_DIR)/vectors.log)
+	@$(call SIMULATE,trk_loop_tb,1) $(call unit_files,trk_loop) +vectors=$(GALILEO_DIR)/lock_vectors.hex \
+	  > $(GALILEO_DIR)/loop.log 2>&1; \
+	$(call record_result,galileo-lock,$(GALILEO_DIR)/loop.log)
+	@grep -h -E "^channel|out of lock|passed, " $(GALILEO_DIR)/vectors.log $(GALILEO_DIR)/loop.log || true
+	$(call summarize,test-galileo-lock,galileo-lock-vectors galileo-lock)
+
 # EQUIVALENCE
 # The placed netlist of continuous integration against the partition's RTL.
 # Scan is held off, and the chain outputs are left out on both sides because

@@ -115,6 +115,9 @@ module trk_loop_tb;
 
   typedef struct packed {
     logic        has_update;
+    logic        in_lock;                    // the record must show a channel in lock
+    logic [15:0] carrier_limit;
+    logic [15:0] code_limit;
     logic [63:0] a;
     logic [63:0] b;
     logic [63:0] update;
@@ -133,6 +136,10 @@ module trk_loop_tb;
   int          credits;
   int          first_credit;
   int          last_credit;
+  int          lock_records;
+  int          lock_misses;
+  int          lock_carrier_worst;
+  int          lock_code_worst;
 
   task automatic fail(input string message);
     errors++;
@@ -241,6 +248,34 @@ module trk_loop_tb;
     end
   end
 
+  // LOCK CHECK
+  // Read from the record alone, so that it holds even where the expected record is wrong.
+  function automatic int magnitude(input logic [15:0] value);
+    return $signed(value) < 0 ? -int'($signed(value)) : int'($signed(value));
+  endfunction
+
+  task automatic check_lock(input logic [63:0] record, input logic [15:0] carrier_limit, input logic [15:0] code_limit);
+    int carrier;
+    int code;
+    carrier = magnitude(record[31:16]);
+    code = magnitude(record[15:0]);
+    lock_records++;
+    if (record[53] !== 1'b0 || record[51] !== 1'b1 || record[54] !== 1'b0
+        || carrier > int'(carrier_limit) || code > int'(code_limit)) begin
+      lock_misses++;
+    end
+    lock_carrier_worst = carrier > lock_carrier_worst ? carrier : lock_carrier_worst;
+    lock_code_worst = code > lock_code_worst ? code : lock_code_worst;
+    if (record[53] !== 1'b0 || record[51] !== 1'b1 || record[54] !== 1'b0) begin
+      fail($sformatf("channel %0d out of lock: fallback %b, secondary index valid %b, invalid %b",
+                     record[63:56], record[53], record[51], record[54]));
+    end
+    if (carrier > int'(carrier_limit) || code > int'(code_limit)) begin
+      fail($sformatf("channel %0d out of lock: carrier error %0d, code error %0d",
+                     record[63:56], $signed(record[31:16]), $signed(record[15:0])));
+    end
+  endtask
+
   // RESULT CHECKS
   always @(negedge clk) begin
     if (rst_n) begin
@@ -261,6 +296,9 @@ module trk_loop_tb;
           want = expected[channel].pop_front();
           if (record_a !== want.a || record_b !== want.b) begin
             fail($sformatf("channel %0d record %h %h, expected %h %h", channel, record_a, record_b, want.a, want.b));
+          end
+          if (want.in_lock) begin
+            check_lock(record_a, want.carrier_limit, want.code_limit);
           end
           if (upd_valid !== want.has_update) begin
             fail($sformatf("channel %0d upd_valid %b, expected %b", channel, upd_valid, want.has_update));
@@ -396,6 +434,10 @@ module trk_loop_tb;
     cycle = 0;
     discards = 0;
     credits = 0;
+    lock_records = 0;
+    lock_misses = 0;
+    lock_carrier_worst = 0;
+    lock_code_worst = 0;
     clear_drivers();
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
@@ -448,6 +490,9 @@ module trk_loop_tb;
         STEP_EXPECT: begin
           expect_t want;
           want.has_update = step[0];
+          want.in_lock = step[1];
+          want.carrier_limit = step[31:16];
+          want.code_limit = step[47:32];
           want.a = vectors[index+1];
           want.b = vectors[index+2];
           want.update = vectors[index+3];
@@ -478,6 +523,10 @@ module trk_loop_tb;
 
     if (errors != 0 && failed == 0) begin
       failed++;
+    end
+    if (lock_records != 0) begin
+      $display("trk_loop_tb: %0d records checked for lock, %0d out of lock, carrier error within %0d, code error within %0d",
+               lock_records, lock_misses, lock_carrier_worst, lock_code_worst);
     end
     $display("trk_loop_tb: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
