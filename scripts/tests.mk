@@ -33,7 +33,7 @@ endef
 # cell and memory models. The partition testbench takes the stub engine in
 # place of the real one.
 UNIT_BENCHES := trk_engine trk_lane_fifo trk_lane trk_mem trk_loop trk_host_ahb trk_host_link \
-                trk_deskew trk_code_fetch trk_command
+                trk_deskew trk_code_fetch trk_command trk_lane_gate
 
 SYNC_RTL := trk_sync.sv trk_reset_sync.sv
 HOST_RTL := trk_host.sv trk_host_ahb.sv trk_host_bridge.sv trk_host_queue.sv trk_host_registers.sv \
@@ -44,6 +44,7 @@ UNIT_RTL_trk_lane_fifo := trk_lane_fifo.sv trk_lane_deskew.sv $(SYNC_RTL)
 UNIT_RTL_trk_lane := trk_lane.sv trk_lane_context.sv trk_lane_control.sv trk_lane_deskew.sv trk_lane_dump.sv \
                      trk_lane_fifo.sv trk_lane_refill.sv trk_lane_sequencer.sv trk_lane_writer.sv \
                      trk_clock_gate.sv trk_clock_mux.sv trk_mem_rf64.sv $(SYNC_RTL)
+UNIT_RTL_trk_lane_gate := $(UNIT_RTL_trk_lane) trk_engine.sv
 UNIT_RTL_trk_mem := trk_mem_rf64.sv trk_mem_rf128.sv trk_mem_sp128.sv trk_mem_sp256.sv
 UNIT_RTL_trk_loop := trk_loop.sv trk_loop_engine.sv trk_loop_weight.sv trk_dump_arbiter.sv trk_cordic.sv \
                      trk_multiplier.sv trk_mem_sp128.sv
