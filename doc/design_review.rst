@@ -40,8 +40,8 @@ design at the commit that last changed this table.
      - Without the CS25 wipe the pilot prompt flips on 12 of 25 dumps and the fallback selects the corrupted pilot.
      - high
      - CS25 constant in the loop engine, 5-bit secondary index per channel, pilot sign corrected before the arctangent, data discriminator alone until the index is set.
-     - loop unit testbench against the model over more than 25 dumps
-     - unit testbench passes over 26 CS25 chips; a sustained Galileo run in lock was not run (4 ms a dump is beyond the simulation budget)
+     - loop unit testbench against the model over more than 25 dumps; ``make test-galileo-lock`` (outside continuous integration): four Galileo channels closed through the model's engine and loop engine over 61 dumps of 4 ms, replayed on the loop unit (runs/galileo-lock.rst)
+     - passes: unit testbench over 26 CS25 chips; the Galileo run matches the model on all 245 records and holds every channel in lock over a 49-dump window (79 wiped dumps), phase error within 8.0 degrees, code error within 0.021 chip, no fallback. Without the wipe the RTL fails 214 records and 91 of 196 leave lock, and the model's own loops lose lock on 188 of 196 dumps. The channel engine's RTL and the top's paths are not in this run
    * - R5
      - One gamma and kappa pair with the pilot fallback on every channel hands GPS channels to pilot noise.
      - medium
@@ -70,8 +70,8 @@ design at the commit that last changed this table.
      - Engines gated off until the first block never see the synchronous reset, so control outputs are X for up to 1 ms.
      - high
      - Gate enable is block active or reset; per-channel enable flags in registers, cleared by reset.
-     - four-state simulation after reset; bench run ``core_reset``
-     - passes; the four-state check shows no unknown control output, but a gate held closed in reset does not reach the ports in any run, so that hazard itself is not observed
+     - four-state simulation after reset; bench run ``core_reset``; partition unit testbench with its real engines (``trk_lane_gate_tb``): engine state after each core reset while gated, and writes while gated
+     - passes: no unknown control output after reset; ``trk_lane_gate_tb`` finds every engine known and idle over 2870 gated cycles after three resets (one with the engines stalled at an epoch), and the writes that land in 68 gated cycles take effect or are refused as specified. With the reset term taken out of the gate enable it fails (engine 0 left running at its epoch), while the four-state check and the partition testbench still pass (runs/galileo-lock.rst)
    * - R10
      - A core reset also resets the AHB side of the bridge, so a waiting read completes OKAY with zero data.
      - medium
