@@ -33,7 +33,7 @@ endef
 # cell and memory models. The partition testbench takes the stub engine in
 # place of the real one.
 UNIT_BENCHES := trk_engine trk_lane_fifo trk_lane trk_mem trk_loop trk_host_ahb trk_host_link \
-                trk_deskew trk_code_fetch trk_command
+                trk_deskew trk_code_fetch trk_command trk_lane_gate
 
 SYNC_RTL := trk_sync.sv trk_reset_sync.sv
 HOST_RTL := trk_host.sv trk_host_ahb.sv trk_host_bridge.sv trk_host_queue.sv trk_host_registers.sv \
@@ -44,6 +44,7 @@ UNIT_RTL_trk_lane_fifo := trk_lane_fifo.sv trk_lane_deskew.sv $(SYNC_RTL)
 UNIT_RTL_trk_lane := trk_lane.sv trk_lane_context.sv trk_lane_control.sv trk_lane_deskew.sv trk_lane_dump.sv \
                      trk_lane_fifo.sv trk_lane_refill.sv trk_lane_sequencer.sv trk_lane_writer.sv \
                      trk_clock_gate.sv trk_clock_mux.sv trk_mem_rf64.sv $(SYNC_RTL)
+UNIT_RTL_trk_lane_gate := $(UNIT_RTL_trk_lane) trk_engine.sv
 UNIT_RTL_trk_mem := trk_mem_rf64.sv trk_mem_rf128.sv trk_mem_sp128.sv trk_mem_sp256.sv
 UNIT_RTL_trk_loop := trk_loop.sv trk_loop_engine.sv trk_loop_weight.sv trk_dump_arbiter.sv trk_cordic.sv \
                      trk_multiplier.sv trk_mem_sp128.sv
@@ -100,6 +101,32 @@ test-vectors:
 .PHONY: test-units
 test-units: $(UNIT_RUNS) test-model test-vectors
 	$(call summarize,test-units,$(UNIT_RUNS) model vectors-engine vectors-loop)
+
+# GALILEO CHANNELS IN LOCK
+# A long run outside continuous integration. The generator closes four
+# Galileo channels through the model's engine and loop engine over 61 dumps
+# and fails if a channel leaves lock; the loop testbench then replays the
+# dumps and checks every record and update bit for bit and the lock figures of
+# each record in the window. GALILEO_CS25 gives the generator's loop another
+# secondary code, to see the run fail.
+GALILEO_DIR := $(TEST_DIR)/galileo
+GALILEO_CS25 ?=
+
+.PHONY: test-galileo-lock
+test-galileo-lock:
+	@mkdir -p $(GALILEO_DIR)
+	@rm -f $(GALILEO_DIR)/lock_vectors.hex
+	@{ PYTHONDONTWRITEBYTECODE=1 python3 tests/cases/galileo/make_lock.py --jobs $(THREADS) \
+	  --output $(GALILEO_DIR)/lock_vectors.hex --table $(GALILEO_DIR)/lock_table.txt \
+	  $(if $(GALILEO_CS25),--cs25 $(GALILEO_CS25)) \
+	  && cmp $(GALILEO_DIR)/lock_vectors.hex tests/cases/galileo/lock_vectors.hex \
+	  && echo "PASS galileo lock vectors"; } > $(GALILEO_DIR)/vectors.log 2>&1; \
+	$(call record_result,galileo-lock-vectors,$(GALILEO_DIR)/vectors.log)
+	@$(call SIMULATE,trk_loop_tb,1) $(call unit_files,trk_loop) +vectors=$(GALILEO_DIR)/lock_vectors.hex \
+	  > $(GALILEO_DIR)/loop.log 2>&1; \
+	$(call record_result,galileo-lock,$(GALILEO_DIR)/loop.log)
+	@grep -h -E "^channel|out of lock|passed, " $(GALILEO_DIR)/vectors.log $(GALILEO_DIR)/loop.log || true
+	$(call summarize,test-galileo-lock,galileo-lock-vectors galileo-lock)
 
 # EQUIVALENCE
 # The placed netlist of continuous integration against the partition's RTL.
