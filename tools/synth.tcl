@@ -1,6 +1,6 @@
 # Settings come from the Makefile through the environment:
 # DESIGN, SOURCES, RTL_DIR, SDC_FILE, OUT_DIR, MACROS, BLACKBOXES, EXTRA_LIBS,
-# KEEP_MODULES, PLATFORM_DIR, THREADS.
+# KEEP_MODULES, PLATFORM_DIR, THREADS and, if set, DEFINES.
 set design $::env(DESIGN)
 set out_dir $::env(OUT_DIR)
 set platform $::env(PLATFORM_DIR)
@@ -51,7 +51,13 @@ set blackboxes {}
 foreach box $::env(BLACKBOXES) {
   lappend blackboxes -blackbox $box
 }
-read_rtl -top $design -library_dir $::env(RTL_DIR) {*}$blackboxes {*}$::env(SOURCES)
+set defines {}
+if {[info exists ::env(DEFINES)]} {
+  foreach define $::env(DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top $design -library_dir $::env(RTL_DIR) {*}$blackboxes {*}$defines {*}$::env(SOURCES)
 
 # Modules that the floorplan finds by name keep their border, so that their
 # gates carry the instance path too. The netlist is still written flat.
