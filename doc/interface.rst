@@ -125,7 +125,9 @@ Partition ports
 Every ``trk_lane`` port to the top is driven by a register or goes straight into
 one. The top registers each bus once beside the partition and once beside the
 unit that uses it, except ``dsk_pop``, ``dsk_take`` and the ``dsk_`` status,
-which cross in one cycle (see the specification, latency budget).
+which cross in one cycle (see the specification, latency budget). The channel
+ports carry the local channel number of L bits, 5 at 3 and 4 engines and 6 at
+5 (see the specification, sizes and memories).
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +180,7 @@ which cross in one cycle (see the specification, latency budget).
      - out
      - 
      - one dump beat (below)
-   * - ``dump_channel[4:0]``, ``dump_run``, ``dump_invalid``, ``dump_system``
+   * - ``dump_channel[L-1:0]``, ``dump_run``, ``dump_invalid``, ``dump_system``
      - out
      - 
      - dump tag, the same on all three beats
@@ -186,15 +188,15 @@ which cross in one cycle (see the specification, latency budget).
      - in
      - 1
      - returns one dump credit
-   * - ``upd_valid``, ``upd_kind[1:0]``, ``upd_channel[4:0]``, ``upd_word[2:0]``, ``upd_run``, ``upd_data[63:0]``
+   * - ``upd_valid``, ``upd_kind[1:0]``, ``upd_channel[L-1:0]``, ``upd_word[2:0]``, ``upd_run``, ``upd_data[63:0]``
      - in
      - 
      - context write from the top
-   * - ``code_req_valid``, ``code_req_channel[4:0]``, ``code_req_block[7:0]``, ``code_req_system``, ``code_req_prn[5:0]``, ``code_req_run``
+   * - ``code_req_valid``, ``code_req_channel[L-1:0]``, ``code_req_block[7:0]``, ``code_req_system``, ``code_req_prn[5:0]``, ``code_req_run``
      - out
      - 
      - request for one 16-chip fill block
-   * - ``code_fill_valid``, ``code_fill_channel[4:0]``, ``code_fill_half``, ``code_fill_run``, ``code_fill_data[15:0]``, ``code_fill_pilot[15:0]``
+   * - ``code_fill_valid``, ``code_fill_channel[L-1:0]``, ``code_fill_half``, ``code_fill_run``, ``code_fill_data[15:0]``, ``code_fill_pilot[15:0]``
      - in
      - 
      - the requested chips
@@ -276,7 +278,11 @@ Commands
 Bits [63:60] of a command word hold the opcode. Channel c is local channel
 c mod 32 of partition c / 32, in engine (c mod 32) / 8, slot c mod 8. Only local
 channels below 8 x ``ENGINES`` exist (0 to 23 at the chosen 3 engines), so the 96
-channels are 0 to 23, 32 to 55, 64 to 87 and 96 to 119.
+channels are 0 to 23, 32 to 55, 64 to 87 and 96 to 119. The numbering at 4 and
+5 engines is given in the specification (sizes and memories). At 5 engines a
+channel number takes 8 bits. The channel field [59:53] then holds its bits 6 to
+0, and bit [24] of the first word holds bit 7. Below 5 engines bit 24 is
+ignored.
 
 ======  ========  ===========================================================================
 code    words     fields

@@ -18,9 +18,44 @@ Sizes and memories
 to 5, planned 4). Each engine serves eight channels. The first synthesis of the
 partition gave 32,972 cells at 4 engines and 25,965 at 3 (runs/synth-engines.rst),
 against a plan of 24,000, so ``ENGINES`` is 3: a partition serves 24 channels and
-the bank 96. Channel numbers are 8 bits wide everywhere outside the partition;
-channel c is local channel c mod 32 of partition c / 32, and only local channels
-below 8 x ``ENGINES`` exist.
+the bank 96. The layout is built at 3 alone. The RTL also elaborates and
+synthesizes at 4 and 5 engines, with the channel numbering and the loop-state
+memories below.
+
+A channel number is the partition number above the local channel number. The
+local number has L bits, the fewest that hold 8 x ``ENGINES`` channels, so the
+stride per partition is 2^L and channel c is local channel c mod 2^L of
+partition c / 2^L. Local channel l is slot l mod 8 of engine l / 8, and only
+local channels below 8 x ``ENGINES`` exist. The channel fields of the records
+and of the loop engine are 8 bits wide at every engine count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ENGINES``
+     - channels
+     - L, stride
+     - channel numbers
+     - loop-state memories
+     - macros (partition, top, all)
+   * - 3 (built)
+     - 96
+     - 5, 32
+     - 0 to 23, 32 to 55, 64 to 87, 96 to 119
+     - 1
+     - 4, 5, 21
+   * - 4
+     - 128
+     - 5, 32
+     - 0 to 127
+     - 1
+     - 5, 5, 25
+   * - 5
+     - 160
+     - 6, 64
+     - 0 to 39, 64 to 103, 128 to 167, 192 to 231
+     - 2
+     - 6, 6, 30
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +74,8 @@ below 8 x ``ENGINES`` exist.
      - 8 words of 64 bits a channel, channel s at words 8s to 8s+7
    * - loop state
      - ``fakeram_256x128``
-     - 1
-     - 2 words a channel, channel c at words 2c and 2c+1
+     - 1, 2 at 5 engines
+     - 2 words a channel, channel c at words 2c and 2c+1, word w at row w mod 256 of memory w / 256
    * - GPS codes
      - ``fakeram_256x128``
      - 1
@@ -58,12 +93,11 @@ below 8 x ``ENGINES`` exist.
      - 1
      - 128 words, records of two words
 
-At 3 engines this gives 4 macros a partition and 5 in the top, 21 in all (25
-at 4 engines). At 5
-engines the loop state needs 320 words and a second ``fakeram_256x128`` holds
-channels 128 to 159; at 3 the loop state uses words 0 to 239, the channel number
-times two. The code memories are written over AHB after power-up and no
-reset clears them.
+Because the loop state is addressed by channel number, its words span twice
+the channel number range. At 3 engines words 0 to 239 are in use and at 4 all
+256. At 5 engines the range is 512 words, and a second ``fakeram_256x128``
+holds partitions 2 and 3 (channels 128 and up). The code memories are written
+over AHB after power-up and no reset clears them.
 
 The 64x64 and 128x64 register files have one read and one write port, each with
 its own clock pin, both on ``core_clk``. Read data appear after the clock edge

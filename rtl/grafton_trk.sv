@@ -55,10 +55,15 @@ module grafton_trk
   output logic [18:0] scan_out
 );
 
-  localparam int DUMP_BITS   = 106;              // beat, data, channel, run, invalid, system
-  localparam int REQUEST_BITS = 21;              // channel, block, system, PRN, run
-  localparam int UPDATE_BITS = 75;               // kind, channel, word, run, data
-  localparam int FILL_BITS   = 39;               // channel, half, run, data, pilot
+  // SIZE
+  if (ENGINES < 3 || ENGINES > 5) begin : g_engines_checked
+    $error("ENGINES is %0d; 3 to 5 are supported", ENGINES);
+  end
+
+  localparam int DUMP_BITS    = LOCAL_BITS + 101; // beat, data, channel, run, invalid, system
+  localparam int REQUEST_BITS = LOCAL_BITS + 16;  // channel, block, system, PRN, run
+  localparam int UPDATE_BITS  = LOCAL_BITS + 70;  // kind, channel, word, run, data
+  localparam int FILL_BITS    = LOCAL_BITS + 34;  // channel, half, run, data, pilot
 
   // CORE RESET
   // One register stage toward each partition and one for the top, so that
@@ -88,34 +93,34 @@ module grafton_trk
   logic [LANES-1:0]        dsk_take;
   logic [LANES-1:0]        dsk_join;
 
-  logic [LANES-1:0]        dump_valid;
-  logic [LANES-1:0][1:0]   dump_beat;
-  logic [LANES-1:0][95:0]  dump_data;
-  logic [LANES-1:0][4:0]   dump_channel;
-  logic [LANES-1:0]        dump_run;
-  logic [LANES-1:0]        dump_invalid;
-  logic [LANES-1:0]        dump_system;
-  logic [LANES-1:0]        dump_credit;
+  logic [LANES-1:0]                 dump_valid;
+  logic [LANES-1:0][1:0]            dump_beat;
+  logic [LANES-1:0][95:0]           dump_data;
+  logic [LANES-1:0][LOCAL_BITS-1:0] dump_channel;
+  logic [LANES-1:0]                 dump_run;
+  logic [LANES-1:0]                 dump_invalid;
+  logic [LANES-1:0]                 dump_system;
+  logic [LANES-1:0]                 dump_credit;
 
-  logic [LANES-1:0]        upd_valid;
-  logic [LANES-1:0][1:0]   upd_kind;
-  logic [LANES-1:0][4:0]   upd_channel;
-  logic [LANES-1:0][2:0]   upd_word;
-  logic [LANES-1:0]        upd_run;
-  logic [LANES-1:0][63:0]  upd_data;
+  logic [LANES-1:0]                 upd_valid;
+  logic [LANES-1:0][1:0]            upd_kind;
+  logic [LANES-1:0][LOCAL_BITS-1:0] upd_channel;
+  logic [LANES-1:0][2:0]            upd_word;
+  logic [LANES-1:0]                 upd_run;
+  logic [LANES-1:0][63:0]           upd_data;
 
-  logic [LANES-1:0]        code_req_valid;
-  logic [LANES-1:0][4:0]   code_req_channel;
-  logic [LANES-1:0][7:0]   code_req_block;
-  logic [LANES-1:0]        code_req_system;
-  logic [LANES-1:0][5:0]   code_req_prn;
-  logic [LANES-1:0]        code_req_run;
-  logic [LANES-1:0]        code_fill_valid;
-  logic [LANES-1:0][4:0]   code_fill_channel;
-  logic [LANES-1:0]        code_fill_half;
-  logic [LANES-1:0]        code_fill_run;
-  logic [LANES-1:0][15:0]  code_fill_data;
-  logic [LANES-1:0][15:0]  code_fill_pilot;
+  logic [LANES-1:0]                 code_req_valid;
+  logic [LANES-1:0][LOCAL_BITS-1:0] code_req_channel;
+  logic [LANES-1:0][7:0]            code_req_block;
+  logic [LANES-1:0]                 code_req_system;
+  logic [LANES-1:0][5:0]            code_req_prn;
+  logic [LANES-1:0]                 code_req_run;
+  logic [LANES-1:0]                 code_fill_valid;
+  logic [LANES-1:0][LOCAL_BITS-1:0] code_fill_channel;
+  logic [LANES-1:0]                 code_fill_half;
+  logic [LANES-1:0]                 code_fill_run;
+  logic [LANES-1:0][15:0]           code_fill_data;
+  logic [LANES-1:0][15:0]           code_fill_pilot;
 
   logic [LANES-1:0]        sts_epoch;
   logic [LANES-1:0]        sts_block_done;
@@ -357,39 +362,39 @@ module grafton_trk
   // Each bus has one stage beside the partition (near) and one beside the
   // unit that uses it (far). The dump buses have only the near stage here,
   // because the dump arbiter's buffers take them straight into registers.
-  logic [LANES-1:0]       loop_dump_valid;
-  logic [LANES-1:0][1:0]  loop_dump_beat;
-  logic [LANES-1:0][95:0] loop_dump_data;
+  logic [LANES-1:0]                 loop_dump_valid;
+  logic [LANES-1:0][1:0]            loop_dump_beat;
+  logic [LANES-1:0][95:0]           loop_dump_data;
   logic [LANES-1:0][LOCAL_BITS-1:0] loop_dump_channel;
-  logic [LANES-1:0]       loop_dump_run;
-  logic [LANES-1:0]       loop_dump_invalid;
-  logic [LANES-1:0]       loop_dump_system;
-  logic [LANES-1:0]       loop_dump_credit;
+  logic [LANES-1:0]                 loop_dump_run;
+  logic [LANES-1:0]                 loop_dump_invalid;
+  logic [LANES-1:0]                 loop_dump_system;
+  logic [LANES-1:0]                 loop_dump_credit;
 
-  logic [LANES-1:0]       fetch_request_valid;
-  logic [LANES-1:0][4:0]  fetch_request_channel;
-  logic [LANES-1:0][7:0]  fetch_request_block;
-  logic [LANES-1:0]       fetch_request_system;
-  logic [LANES-1:0][5:0]  fetch_request_prn;
-  logic [LANES-1:0]       fetch_request_run;
+  logic [LANES-1:0]                 fetch_request_valid;
+  logic [LANES-1:0][LOCAL_BITS-1:0] fetch_request_channel;
+  logic [LANES-1:0][7:0]            fetch_request_block;
+  logic [LANES-1:0]                 fetch_request_system;
+  logic [LANES-1:0][5:0]            fetch_request_prn;
+  logic [LANES-1:0]                 fetch_request_run;
 
   logic [LANES-1:0]       status_epoch;
   logic [LANES-1:0]       status_block_done;
   logic [LANES-1:0][9:0]  status_block_cycles;
   logic [LANES-1:0]       status_overrun;
 
-  logic [LANES-1:0]       merge_upd_valid;
-  logic [LANES-1:0][1:0]  merge_upd_kind;
-  logic [LANES-1:0][4:0]  merge_upd_channel;
-  logic [LANES-1:0][2:0]  merge_upd_word;
-  logic [LANES-1:0]       merge_upd_run;
-  logic [LANES-1:0][63:0] merge_upd_data;
-  logic [LANES-1:0]       merge_fill_valid;
-  logic [LANES-1:0][4:0]  merge_fill_channel;
-  logic [LANES-1:0]       merge_fill_half;
-  logic [LANES-1:0]       merge_fill_run;
-  logic [LANES-1:0][15:0] merge_fill_data;
-  logic [LANES-1:0][15:0] merge_fill_pilot;
+  logic [LANES-1:0]                 merge_upd_valid;
+  logic [LANES-1:0][1:0]            merge_upd_kind;
+  logic [LANES-1:0][LOCAL_BITS-1:0] merge_upd_channel;
+  logic [LANES-1:0][2:0]            merge_upd_word;
+  logic [LANES-1:0]                 merge_upd_run;
+  logic [LANES-1:0][63:0]           merge_upd_data;
+  logic [LANES-1:0]                 merge_fill_valid;
+  logic [LANES-1:0][LOCAL_BITS-1:0] merge_fill_channel;
+  logic [LANES-1:0]                 merge_fill_half;
+  logic [LANES-1:0]                 merge_fill_run;
+  logic [LANES-1:0][15:0]           merge_fill_data;
+  logic [LANES-1:0][15:0]           merge_fill_pilot;
 
   logic [LANES-1:0]       credit_far_q;
   logic [LANES-1:0]       credit_near_q;
@@ -397,10 +402,6 @@ module grafton_trk
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_stage
 
     // dumps
-    logic [4:0] dump_near_channel;
-
-    assign loop_dump_channel[lane] = LOCAL_BITS'(dump_near_channel);
-
     trk_top_stage #(.CONTROL_WIDTH(1), .DATA_WIDTH(DUMP_BITS)) u_dump_near (
       .clk       (core_clk),
       .rst_n     (top_rst_n_q),
@@ -408,7 +409,7 @@ module grafton_trk
       .data_d    ({dump_beat[lane], dump_data[lane], dump_channel[lane],
                    dump_run[lane], dump_invalid[lane], dump_system[lane]}),
       .control_q (loop_dump_valid[lane]),
-      .data_q    ({loop_dump_beat[lane], loop_dump_data[lane], dump_near_channel,
+      .data_q    ({loop_dump_beat[lane], loop_dump_data[lane], loop_dump_channel[lane],
                    loop_dump_run[lane], loop_dump_invalid[lane], loop_dump_system[lane]})
     );
 
@@ -602,31 +603,31 @@ module grafton_trk
   );
 
   // COMMAND UNIT
-  logic             cmd_valid;
-  logic             cmd_ready;
-  logic [1:0]       cmd_kind;
-  logic [7:0]       cmd_channel;
-  logic             cmd_system;
-  logic             cmd_run;
-  logic [31:0]      cmd_carrier_freq;
-  logic [31:0]      cmd_code_freq;
-  logic [4:0]       cmd_secondary;
-  logic             window_valid;
-  logic             window_ready;
-  logic             window_system;
-  logic [5:0]       window_prn;
-  logic [7:0]       window_block;
-  logic             window_done;
-  logic [63:0]      window_data;
-  logic             write_valid;
-  logic [1:0]       write_lane;
-  logic             write_last;
-  logic [1:0]       write_kind;
-  logic [4:0]       write_channel;
-  logic [2:0]       write_word;
-  logic             write_run;
-  logic [63:0]      write_data;
-  logic [LANES-1:0] write_ready;
+  logic                    cmd_valid;
+  logic                    cmd_ready;
+  logic [1:0]              cmd_kind;
+  logic [CHANNEL_BITS-1:0] cmd_channel;
+  logic                    cmd_system;
+  logic                    cmd_run;
+  logic [31:0]             cmd_carrier_freq;
+  logic [31:0]             cmd_code_freq;
+  logic [4:0]              cmd_secondary;
+  logic                    window_valid;
+  logic                    window_ready;
+  logic                    window_system;
+  logic [5:0]              window_prn;
+  logic [7:0]              window_block;
+  logic                    window_done;
+  logic [63:0]             window_data;
+  logic                    write_valid;
+  logic [LANE_BITS-1:0]    write_lane;
+  logic                    write_last;
+  logic [1:0]              write_kind;
+  logic [LOCAL_BITS-1:0]   write_channel;
+  logic [2:0]              write_word;
+  logic                    write_run;
+  logic [63:0]             write_data;
+  logic [LANES-1:0]        write_ready;
 
   trk_command u_command (
     .clk              (core_clk),
@@ -663,12 +664,12 @@ module grafton_trk
   );
 
   // LOOP ENGINE
-  logic        loop_upd_valid;
+  logic                    loop_upd_valid;
   // verilator lint_off UNUSEDSIGNAL
-  logic [7:0]  loop_upd_channel;                 // channels below 128
+  logic [CHANNEL_BITS-1:0] loop_upd_channel;     // bit 7 is unused below five engines
   // verilator lint_on UNUSEDSIGNAL
-  logic        loop_upd_run;
-  logic [63:0] loop_upd_data;
+  logic                    loop_upd_run;
+  logic [63:0]             loop_upd_data;
 
   trk_loop u_loop (
     .clk                (core_clk),
@@ -709,13 +710,13 @@ module grafton_trk
   );
 
   // CODE FETCH
-  logic [LANES-1:0] fetch_fill_valid;
-  logic [4:0]       fetch_fill_channel;
-  logic             fetch_fill_half;
-  logic             fetch_fill_run;
-  logic [15:0]      fetch_fill_data;
-  logic [15:0]      fetch_fill_pilot;
-  logic [LANES-1:0] fetch_fill_credit;
+  logic [LANES-1:0]      fetch_fill_valid;
+  logic [LOCAL_BITS-1:0] fetch_fill_channel;
+  logic                  fetch_fill_half;
+  logic                  fetch_fill_run;
+  logic [15:0]           fetch_fill_data;
+  logic [15:0]           fetch_fill_pilot;
+  logic [LANES-1:0]      fetch_fill_credit;
 
   trk_code_fetch u_code_fetch (
     .clk                   (core_clk),
@@ -750,16 +751,16 @@ module grafton_trk
   );
 
   // OUTPUT MERGE PER PARTITION
-  // Channel c is local channel c mod 32 of partition c / 32.
+  // Channel c is local channel c mod CHANNEL_STRIDE of partition c / CHANNEL_STRIDE.
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_merge
     trk_top_merge u_merge (
       .clk               (core_clk),
       .rst_n             (top_rst_n_q),
-      .update_valid      (loop_upd_valid && loop_upd_channel[6:5] == 2'(lane)),
-      .update_channel    (loop_upd_channel[4:0]),
+      .update_valid      (loop_upd_valid && loop_upd_channel[NUMBER_BITS-1:LOCAL_BITS] == LANE_BITS'(lane)),
+      .update_channel    (loop_upd_channel[LOCAL_BITS-1:0]),
       .update_run        (loop_upd_run),
       .update_data       (loop_upd_data),
-      .command_valid     (write_valid && write_lane == 2'(lane)),
+      .command_valid     (write_valid && write_lane == LANE_BITS'(lane)),
       .command_last      (write_last),
       .command_kind      (write_kind),
       .command_channel   (write_channel),

@@ -5,46 +5,46 @@ module trk_code_fetch
   parameter int QUEUE_DEPTH = 4,                   // refill requests held per partition
   parameter int FILL_CREDITS = 2                   // fill buffer entries in each partition port
 ) (
-  input  logic                  clk,
-  input  logic                  rst_n,
+  input  logic                             clk,
+  input  logic                             rst_n,
 
   // REFILL REQUESTS, one bus per partition
-  input  logic [LANES-1:0]      request_valid,
-  input  logic [LANES-1:0][4:0] request_channel,
-  input  logic [LANES-1:0][7:0] request_block,
-  input  logic [LANES-1:0]      request_system,
-  input  logic [LANES-1:0][5:0] request_prn,
-  input  logic [LANES-1:0]      request_run,
+  input  logic [LANES-1:0]                 request_valid,
+  input  logic [LANES-1:0][LOCAL_BITS-1:0] request_channel,
+  input  logic [LANES-1:0][7:0]            request_block,
+  input  logic [LANES-1:0]                 request_system,
+  input  logic [LANES-1:0][5:0]            request_prn,
+  input  logic [LANES-1:0]                 request_run,
 
   // FILLS, at most one a cycle
-  output logic [LANES-1:0]      fill_valid,
-  output logic [4:0]            fill_channel,
-  output logic                  fill_half,
-  output logic                  fill_run,
-  output logic [15:0]           fill_data,
-  output logic [15:0]           fill_pilot,
-  input  logic [LANES-1:0]      fill_credit,       // a fill left that partition's port
+  output logic [LANES-1:0]                 fill_valid,
+  output logic [LOCAL_BITS-1:0]            fill_channel,
+  output logic                             fill_half,
+  output logic                             fill_run,
+  output logic [15:0]                      fill_data,
+  output logic [15:0]                      fill_pilot,
+  input  logic [LANES-1:0]                 fill_credit,       // a fill left that partition's port
 
   // START WINDOWS
-  input  logic                  window_valid,
-  output logic                  window_ready,
-  input  logic                  window_system,
-  input  logic [5:0]            window_prn,
-  input  logic [7:0]            window_block,      // block of the prompt chip
-  output logic                  window_done,
-  output logic [63:0]           window_data,
+  input  logic                             window_valid,
+  output logic                             window_ready,
+  input  logic                             window_system,
+  input  logic [5:0]                       window_prn,
+  input  logic [7:0]                       window_block,      // block of the prompt chip
+  output logic                             window_done,
+  output logic [63:0]                      window_data,
 
   // HOST ACCESS, held until done
-  input  logic                  code_access_valid,
-  input  logic                  code_access_write,
-  input  logic [1:0]            code_access_memory, // 0 GPS, 1 E1-B, 2 E1-C
-  input  logic [7:0]            code_access_address,
-  input  logic [255:0]          code_access_data,
-  output logic                  code_access_done,
-  output logic [255:0]          code_access_read_data
+  input  logic                             code_access_valid,
+  input  logic                             code_access_write,
+  input  logic [1:0]                       code_access_memory, // 0 GPS, 1 E1-B, 2 E1-C
+  input  logic [7:0]                       code_access_address,
+  input  logic [255:0]                     code_access_data,
+  output logic                             code_access_done,
+  output logic [255:0]                     code_access_read_data
 );
 
-  localparam int REQUEST_BITS = 21;
+  localparam int REQUEST_BITS = LOCAL_BITS + 16;   // channel, block, system, PRN, run
 
   // ADDRESS MAP
   // GPS: chips 16b to 16b+15 of PRN index p are field b mod 8 of word 8p + b/8.
@@ -177,28 +177,28 @@ module trk_code_fetch
     end
   end
 
-  logic [4:0] granted_channel;
-  logic [7:0] granted_block;
-  logic       granted_system;
-  logic [5:0] granted_prn;
-  logic       granted_run;
+  logic [LOCAL_BITS-1:0] granted_channel;
+  logic [7:0]            granted_block;
+  logic                  granted_system;
+  logic [5:0]            granted_prn;
+  logic                  granted_run;
 
   assign {granted_run, granted_prn, granted_system, granted_block, granted_channel} = granted_request;
 
-  logic             issue_gps_q;
-  logic             issue_data_q;                  // E1-B
-  logic             issue_pilot_q;                 // E1-C
-  logic             issue_write_q;
-  logic [7:0]       issue_address_q;
-  logic [LANES-1:0] issue_lane_q;                  // refill of that partition
-  logic             issue_window_q;
-  logic             issue_host_q;
-  logic [4:0]       issue_channel_q;
-  logic             issue_half_q;
-  logic             issue_run_q;
-  logic             issue_system_q;
-  logic [3:0]       issue_field_q;
-  logic             issue_second_q;                // second read of a window
+  logic                  issue_gps_q;
+  logic                  issue_data_q;             // E1-B
+  logic                  issue_pilot_q;            // E1-C
+  logic                  issue_write_q;
+  logic [7:0]            issue_address_q;
+  logic [LANES-1:0]      issue_lane_q;             // refill of that partition
+  logic                  issue_window_q;
+  logic                  issue_host_q;
+  logic [LOCAL_BITS-1:0] issue_channel_q;
+  logic                  issue_half_q;
+  logic                  issue_run_q;
+  logic                  issue_system_q;
+  logic [3:0]            issue_field_q;
+  logic                  issue_second_q;           // second read of a window
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -306,17 +306,17 @@ module trk_code_fetch
   );
 
   // READ, the cycle in which the memory outputs are valid
-  logic             read_refill_q;
-  logic             read_window_q;
-  logic             read_host_q;
-  logic [LANES-1:0] read_lane_q;
-  logic [4:0]       read_channel_q;
-  logic             read_half_q;
-  logic             read_run_q;
-  logic             read_system_q;
-  logic [3:0]       read_field_q;
-  logic             read_second_q;
-  logic [1:0]       read_memory_q;
+  logic                  read_refill_q;
+  logic                  read_window_q;
+  logic                  read_host_q;
+  logic [LANES-1:0]      read_lane_q;
+  logic [LOCAL_BITS-1:0] read_channel_q;
+  logic                  read_half_q;
+  logic                  read_run_q;
+  logic                  read_system_q;
+  logic [3:0]            read_field_q;
+  logic                  read_second_q;
+  logic [1:0]            read_memory_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -2,49 +2,53 @@
 module trk_command
   import trk_pkg::*;
 (
-  input  logic             clk,
-  input  logic             rst_n,
+  input  logic                    clk,
+  input  logic                    rst_n,
 
   // COMMAND WORDS
-  input  logic             cmd_word_valid,
-  input  logic [63:0]      cmd_word,
-  output logic             cmd_word_ready,
+  input  logic                    cmd_word_valid,
+  input  logic [63:0]             cmd_word,
+  output logic                    cmd_word_ready,
 
   // LOOP ENGINE
-  output logic             cmd_valid,
-  input  logic             cmd_ready,
-  output logic [1:0]       cmd_kind,
-  output logic [7:0]       cmd_channel,
-  output logic             cmd_system,
-  output logic             cmd_run,
-  output logic [31:0]      cmd_carrier_freq,
-  output logic [31:0]      cmd_code_freq,
-  output logic [4:0]       cmd_secondary,
+  output logic                    cmd_valid,
+  input  logic                    cmd_ready,
+  output logic [1:0]              cmd_kind,
+  output logic [CHANNEL_BITS-1:0] cmd_channel,
+  output logic                    cmd_system,
+  output logic                    cmd_run,
+  output logic [31:0]             cmd_carrier_freq,
+  output logic [31:0]             cmd_code_freq,
+  output logic [4:0]              cmd_secondary,
 
   // START WINDOW from the code fetch
-  output logic             window_valid,
-  input  logic             window_ready,
-  output logic             window_system,
-  output logic [5:0]       window_prn,
-  output logic [7:0]       window_block,
-  input  logic             window_done,
-  input  logic [63:0]      window_data,
+  output logic                    window_valid,
+  input  logic                    window_ready,
+  output logic                    window_system,
+  output logic [5:0]              window_prn,
+  output logic [7:0]              window_block,
+  input  logic                    window_done,
+  input  logic [63:0]             window_data,
 
   // CONTEXT WRITES to the partition ports
-  output logic             write_valid,
-  output logic [1:0]       write_lane,
-  output logic             write_last,
-  output logic [1:0]       write_kind,
-  output logic [4:0]       write_channel,
-  output logic [2:0]       write_word,
-  output logic             write_run,
-  output logic [63:0]      write_data,
-  input  logic [LANES-1:0] write_ready,
+  output logic                    write_valid,
+  output logic [LANE_BITS-1:0]    write_lane,
+  output logic                    write_last,
+  output logic [1:0]              write_kind,
+  output logic [LOCAL_BITS-1:0]   write_channel,
+  output logic [2:0]              write_word,
+  output logic                    write_run,
+  output logic [63:0]             write_data,
+  input  logic [LANES-1:0]        write_ready,
 
-  output logic             command_error       // pulse
+  output logic                    command_error       // pulse
 );
 
   localparam logic [3:0] CONTROL_WRITE = 4'd8;  // write index after words 0 to 7
+
+  // A channel number of 8 bits takes its top bit from bit 24 of the first
+  // word, below the fields of every command.
+  localparam int WORD_LSB = (NUMBER_BITS > 7) ? 24 : 25;
 
   typedef enum logic [2:0] {
     PARSE_OPCODE    = 3'd0,
@@ -61,24 +65,29 @@ module trk_command
   logic [LANES-1:0][LANE_CHANNELS-1:0] galileo_q;
 
   // COMMAND FIELDS
-  parse_state_t parse_state_q;
-  logic [3:0]   opcode_q;
-  logic [59:25] word_q;                         // fields of the first word
-  logic [63:0]  frequency_q;                    // code frequency [63:32], carrier frequency [31:0]
-  logic [63:0]  phase_q;                        // code phase [63:32], carrier phase [31:0]
-  logic [63:0]  window_q;
+  parse_state_t       parse_state_q;
+  logic [3:0]         opcode_q;
+  logic [59:WORD_LSB] word_q;                   // fields of the first word
+  logic [63:0]        frequency_q;              // code frequency [63:32], carrier frequency [31:0]
+  logic [63:0]        phase_q;                  // code phase [63:32], carrier phase [31:0]
+  logic [63:0]        window_q;
 
-  logic [6:0]  channel;                        // channel c is local channel c mod 32 of partition c / 32
-  logic        channel_valid;
-  logic [4:0]  secondary;
-  logic        start_system;
-  logic [5:0]  start_prn;
-  logic [7:0]  start_spacing;
-  logic        start_boc;
-  logic [11:0] start_chip;
+  logic [NUMBER_BITS-1:0] channel;              // {partition, local channel}
+  logic                   channel_valid;
+  logic [4:0]             secondary;
+  logic                   start_system;
+  logic [5:0]             start_prn;
+  logic [7:0]             start_spacing;
+  logic                   start_boc;
+  logic [11:0]            start_chip;
 
-  assign channel       = word_q[59:53];
-  assign channel_valid = 32'(channel[4:0]) < LANE_CHANNELS;
+  if (NUMBER_BITS > 7) begin : g_wide_channel
+    assign channel = {word_q[24], word_q[59:53]};
+  end else begin : g_channel
+    assign channel = word_q[59:53];
+  end
+
+  assign channel_valid = 32'(channel[LOCAL_BITS-1:0]) < LANE_CHANNELS;
   assign secondary     = word_q[52:48];
   assign start_system  = word_q[52];
   assign start_prn     = word_q[51:46];
@@ -108,7 +117,8 @@ module trk_command
   logic enable_lookup_q;
   logic galileo_lookup_q;
 
-  function automatic logic flag_of(logic [LANES-1:0][LANE_CHANNELS-1:0] flags, logic [1:0] lane, logic [4:0] index);
+  function automatic logic flag_of(logic [LANES-1:0][LANE_CHANNELS-1:0] flags, logic [LANE_BITS-1:0] lane,
+                                   logic [LOCAL_BITS-1:0] index);
     logic value;
     value = 1'b0;
     for (int slot = 0; slot < LANE_CHANNELS; slot++) begin
@@ -118,9 +128,9 @@ module trk_command
   endfunction
 
   always_ff @(posedge clk) begin
-    run_lookup_q     <= flag_of(run_q, channel[6:5], channel[4:0]);
-    enable_lookup_q  <= flag_of(enable_q, channel[6:5], channel[4:0]);
-    galileo_lookup_q <= flag_of(galileo_q, channel[6:5], channel[4:0]);
+    run_lookup_q     <= flag_of(run_q, channel[NUMBER_BITS-1:LOCAL_BITS], channel[LOCAL_BITS-1:0]);
+    enable_lookup_q  <= flag_of(enable_q, channel[NUMBER_BITS-1:LOCAL_BITS], channel[LOCAL_BITS-1:0]);
+    galileo_lookup_q <= flag_of(galileo_q, channel[NUMBER_BITS-1:LOCAL_BITS], channel[LOCAL_BITS-1:0]);
   end
 
   // PARSER
@@ -196,7 +206,7 @@ module trk_command
       case (parse_state_q)
         PARSE_OPCODE: begin
           opcode_q <= cmd_word[63:60];
-          word_q   <= cmd_word[59:25];
+          word_q   <= cmd_word[59:WORD_LSB];
         end
         PARSE_FREQUENCY: frequency_q <= cmd_word;
         PARSE_PHASE:     phase_q <= cmd_word;
@@ -206,11 +216,11 @@ module trk_command
   end
 
   // COMMAND IN HAND
-  logic [1:0] kind_q;
-  logic [6:0] channel_q;
-  logic       new_run_q;
-  logic       system_q;
-  logic [4:0] secondary_q;
+  logic [1:0]             kind_q;
+  logic [NUMBER_BITS-1:0] channel_q;
+  logic                   new_run_q;
+  logic                   system_q;
+  logic [4:0]             secondary_q;
 
   always_ff @(posedge clk) begin
     if (start_taken) begin
@@ -255,11 +265,11 @@ module trk_command
       run_q     <= '0;
       galileo_q <= '0;
     end else if (flags_start_q) begin
-      enable_q[channel_q[6:5]][LOCAL_BITS'(channel_q[4:0])]  <= 1'b1;
-      run_q[channel_q[6:5]][LOCAL_BITS'(channel_q[4:0])]     <= new_run_q;
-      galileo_q[channel_q[6:5]][LOCAL_BITS'(channel_q[4:0])] <= system_q;
+      enable_q[write_lane][write_channel]  <= 1'b1;
+      run_q[write_lane][write_channel]     <= new_run_q;
+      galileo_q[write_lane][write_channel] <= system_q;
     end else if (flags_stop_q) begin
-      enable_q[channel_q[6:5]][LOCAL_BITS'(channel_q[4:0])] <= 1'b0;
+      enable_q[write_lane][write_channel] <= 1'b0;
     end
   end
 
@@ -276,7 +286,7 @@ module trk_command
 
   assign cmd_valid        = loop_pending_q;
   assign cmd_kind         = kind_q;
-  assign cmd_channel      = {1'b0, channel_q};
+  assign cmd_channel      = CHANNEL_BITS'(channel_q);
   assign cmd_system       = system_q;
   assign cmd_run          = new_run_q;
   assign cmd_carrier_freq = frequency_q[31:0];
@@ -338,10 +348,10 @@ module trk_command
   end
 
   assign write_valid   = write_pending_q & (kind_q != 2'd1 | ~window_pending_q);
-  assign write_lane    = channel_q[6:5];
+  assign write_lane    = channel_q[NUMBER_BITS-1:LOCAL_BITS];
   assign write_last    = write_index_q == CONTROL_WRITE;
   assign write_kind    = write_last ? UPD_CONTROL : UPD_CONTEXT;
-  assign write_channel = channel_q[4:0];
+  assign write_channel = channel_q[LOCAL_BITS-1:0];
   assign write_word    = write_index_q[2:0];
   assign write_run     = new_run_q;
 

@@ -8,14 +8,14 @@ module trk_lane_control
   // UPDATES AND COMMANDS
   input  logic                     upd_valid,
   input  logic [1:0]               upd_kind,
-  input  logic [4:0]               upd_channel,
+  input  logic [LOCAL_BITS-1:0]    upd_channel,
   input  logic [2:0]               upd_word,
   input  logic                     upd_run,
   input  logic [63:0]              upd_data,
 
   // CODE FILLS
   input  logic                     code_fill_valid,
-  input  logic [4:0]               code_fill_channel,
+  input  logic [LOCAL_BITS-1:0]    code_fill_channel,
   input  logic                     code_fill_half,
   input  logic                     code_fill_run,
   input  logic [15:0]              code_fill_data,
@@ -36,18 +36,18 @@ module trk_lane_control
 );
 
   // INPUT REGISTERS
-  logic        upd_valid_q;
-  logic [1:0]  upd_kind_q;
-  logic [4:0]  upd_channel_q;
-  logic [2:0]  upd_word_q;
-  logic        upd_run_q;
-  logic [63:0] upd_data_q;
-  logic        fill_valid_q;
-  logic [4:0]  fill_channel_q;
-  logic        fill_half_q;
-  logic        fill_run_q;
-  logic [15:0] fill_data_q;
-  logic [15:0] fill_pilot_q;
+  logic                  upd_valid_q;
+  logic [1:0]            upd_kind_q;
+  logic [LOCAL_BITS-1:0] upd_channel_q;
+  logic [2:0]            upd_word_q;
+  logic                  upd_run_q;
+  logic [63:0]           upd_data_q;
+  logic                  fill_valid_q;
+  logic [LOCAL_BITS-1:0] fill_channel_q;
+  logic                  fill_half_q;
+  logic                  fill_run_q;
+  logic [15:0]           fill_data_q;
+  logic [15:0]           fill_pilot_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -73,25 +73,25 @@ module trk_lane_control
   end
 
   // FLAG STATE
-  logic [LANE_CHANNELS-1:0] enable_q;
-  logic [LANE_CHANNELS-1:0] run_q;
-  logic [LANE_CHANNELS-1:0] restart_q;
-  logic [31:0]              run_by_channel;    // padded to every channel number
+  logic [LANE_CHANNELS-1:0]  enable_q;
+  logic [LANE_CHANNELS-1:0]  run_q;
+  logic [LANE_CHANNELS-1:0]  restart_q;
+  logic [CHANNEL_STRIDE-1:0] run_by_channel;   // padded to every local channel number
 
-  assign run_by_channel = 32'(run_q);
+  assign run_by_channel = CHANNEL_STRIDE'(run_q);
 
   // DECODE
   // The top never sends an update and a fill in one cycle; should both come,
   // the update is taken and the fill is lost.
-  logic       upd_here;
-  logic       fill_here;
-  logic       upd_run_match;
-  logic       fill_run_match;
-  logic       freq_write;
-  logic       context_write;
-  logic       control_write;
-  logic       fill_write;
-  logic [1:0] engine_select;
+  logic                   upd_here;
+  logic                   fill_here;
+  logic                   upd_run_match;
+  logic                   fill_run_match;
+  logic                   freq_write;
+  logic                   context_write;
+  logic                   control_write;
+  logic                   fill_write;
+  logic [ENGINE_BITS-1:0] engine_select;
 
   assign upd_here = upd_valid_q && 32'(upd_channel_q) < LANE_CHANNELS;
   assign fill_here = fill_valid_q && !upd_valid_q && 32'(fill_channel_q) < LANE_CHANNELS;
@@ -102,7 +102,7 @@ module trk_lane_control
   assign context_write = upd_here && upd_kind_q == UPD_CONTEXT;
   assign control_write = upd_here && upd_kind_q == UPD_CONTROL;
   assign fill_write = fill_here && fill_run_match;
-  assign engine_select = upd_valid_q ? upd_channel_q[4:3] : fill_channel_q[4:3];
+  assign engine_select = upd_valid_q ? upd_channel_q[LOCAL_BITS-1:SLOT_BITS] : fill_channel_q[LOCAL_BITS-1:SLOT_BITS];
 
   // FLAGS
   // Any context or control write marks the channel restarted. The mark

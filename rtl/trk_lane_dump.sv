@@ -2,44 +2,42 @@
 module trk_lane_dump
   import trk_pkg::*;
 (
-  input  logic                          clk,
-  input  logic                          rst_n,
+  input  logic                      clk,
+  input  logic                      rst_n,
 
   // ENGINES
-  input  logic                          step,
-  input  logic [ENGINES-1:0]            engine_dump_valid,
-  input  logic [ENGINES-1:0][287:0]     engine_dump_data,
-  input  logic [ENGINES-1:0]            engine_dump_invalid,
-  input  logic [ENGINES-1:0][2:0]       slot,
-  input  logic [ENGINES-1:0]            slot_keep,
-  input  logic [ENGINES-1:0]            slot_run,
-  input  logic [ENGINES-1:0]            slot_system,
-  output logic [ENGINES-1:0]            dump_full,
+  input  logic                      step,
+  input  logic [ENGINES-1:0]        engine_dump_valid,
+  input  logic [ENGINES-1:0][287:0] engine_dump_data,
+  input  logic [ENGINES-1:0]        engine_dump_invalid,
+  input  logic [ENGINES-1:0][2:0]   slot,
+  input  logic [ENGINES-1:0]        slot_keep,
+  input  logic [ENGINES-1:0]        slot_run,
+  input  logic [ENGINES-1:0]        slot_system,
+  output logic [ENGINES-1:0]        dump_full,
 
   // DUMP PORT
-  output logic                          dump_valid,
-  output logic [1:0]                    dump_beat,
-  output logic [95:0]                   dump_data,
-  output logic [4:0]                    dump_channel,
-  output logic                          dump_run,
-  output logic                          dump_invalid,
-  output logic                          dump_system,
-  input  logic                          dump_credit
+  output logic                      dump_valid,
+  output logic [1:0]                dump_beat,
+  output logic [95:0]               dump_data,
+  output logic [LOCAL_BITS-1:0]     dump_channel,
+  output logic                      dump_run,
+  output logic                      dump_invalid,
+  output logic                      dump_system,
+  input  logic                      dump_credit
 );
-
-  localparam int ENGINE_BITS = (ENGINES > 1) ? $clog2(ENGINES) : 1;
 
   // DUMP REGISTERS
   // On the ungated clock, loaded on an edge that the engine clock passes.
   // The sequencer stalls an engine at its epoch while its register is full.
-  logic [ENGINES-1:0]        full_q;
-  logic [ENGINES-1:0][287:0] held_data_q;
-  logic [ENGINES-1:0][4:0]   held_channel_q;
-  logic [ENGINES-1:0]        held_run_q;
-  logic [ENGINES-1:0]        held_invalid_q;
-  logic [ENGINES-1:0]        held_system_q;
-  logic [ENGINES-1:0]        capture;
-  logic [ENGINES-1:0]        sent;
+  logic [ENGINES-1:0]                 full_q;
+  logic [ENGINES-1:0][287:0]          held_data_q;
+  logic [ENGINES-1:0][LOCAL_BITS-1:0] held_channel_q;
+  logic [ENGINES-1:0]                 held_run_q;
+  logic [ENGINES-1:0]                 held_invalid_q;
+  logic [ENGINES-1:0]                 held_system_q;
+  logic [ENGINES-1:0]                 capture;
+  logic [ENGINES-1:0]                 sent;
 
   assign capture = {ENGINES{step}} & engine_dump_valid & slot_keep & ~full_q;
 
@@ -55,7 +53,7 @@ module trk_lane_dump
     always_ff @(posedge clk) begin
       if (capture[e]) begin
         held_data_q[e] <= engine_dump_data[e];
-        held_channel_q[e] <= {2'(e), slot[e]};
+        held_channel_q[e] <= {ENGINE_BITS'(e), slot[e]};
         held_run_q[e] <= slot_run[e];
         held_invalid_q[e] <= engine_dump_invalid[e];
         held_system_q[e] <= slot_system[e];
@@ -126,13 +124,13 @@ module trk_lane_dump
     assign sent[e] = beat_valid && beat == 2'(DUMP_BEATS - 1) && 32'(beat_engine) == e;
   end
 
-  logic        valid_q;
-  logic [1:0]  beat_out_q;
-  logic [95:0] data_q;
-  logic [4:0]  channel_q;
-  logic        run_q;
-  logic        invalid_q;
-  logic        system_q;
+  logic                  valid_q;
+  logic [1:0]            beat_out_q;
+  logic [95:0]           data_q;
+  logic [LOCAL_BITS-1:0] channel_q;
+  logic                  run_q;
+  logic                  invalid_q;
+  logic                  system_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -157,12 +155,12 @@ module trk_lane_dump
     end
   end
 
-  logic [287:0] beat_source;
-  logic [95:0]  beat_data;
-  logic [4:0]   beat_channel;
-  logic         beat_run;
-  logic         beat_invalid;
-  logic         beat_system;
+  logic [287:0]          beat_source;
+  logic [95:0]           beat_data;
+  logic [LOCAL_BITS-1:0] beat_channel;
+  logic                  beat_run;
+  logic                  beat_invalid;
+  logic                  beat_system;
 
   always_comb begin
     beat_source = '0;

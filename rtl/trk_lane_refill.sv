@@ -17,7 +17,7 @@ module trk_lane_refill
 
   // CODE REQUEST PORT
   output logic                      code_req_valid,
-  output logic [4:0]                code_req_channel,
+  output logic [LOCAL_BITS-1:0]     code_req_channel,
   output logic [7:0]                code_req_block,
   output logic                      code_req_system,
   output logic [5:0]                code_req_prn,
@@ -26,14 +26,14 @@ module trk_lane_refill
 
   // HELD REQUESTS
   // At most one per engine and slot, so each engine holds one.
-  logic [ENGINES-1:0]      pending_q;
-  logic [ENGINES-1:0][4:0] channel_q;
-  logic [ENGINES-1:0][7:0] block_q;
-  logic [ENGINES-1:0]      system_q;
-  logic [ENGINES-1:0][5:0] prn_q;
-  logic [ENGINES-1:0]      run_q;
-  logic [ENGINES-1:0]      request;
-  logic [ENGINES-1:0]      sent;
+  logic [ENGINES-1:0]                 pending_q;
+  logic [ENGINES-1:0][LOCAL_BITS-1:0] channel_q;
+  logic [ENGINES-1:0][7:0]            block_q;
+  logic [ENGINES-1:0]                 system_q;
+  logic [ENGINES-1:0][5:0]            prn_q;
+  logic [ENGINES-1:0]                 run_q;
+  logic [ENGINES-1:0]                 request;
+  logic [ENGINES-1:0]                 sent;
 
   assign request = {ENGINES{slot_done}} & refill_valid & slot_keep;
 
@@ -48,7 +48,7 @@ module trk_lane_refill
   for (genvar e = 0; e < ENGINES; e++) begin : g_request
     always_ff @(posedge clk) begin
       if (request[e]) begin
-        channel_q[e] <= {2'(e), slot[e]};
+        channel_q[e] <= {ENGINE_BITS'(e), slot[e]};
         block_q[e] <= refill_block[e];
         system_q[e] <= context_system[e];
         prn_q[e] <= context_prn[e];
@@ -69,12 +69,12 @@ module trk_lane_refill
     end
   end
 
-  logic       valid_q;
-  logic [4:0] req_channel_q;
-  logic [7:0] req_block_q;
-  logic       req_system_q;
-  logic [5:0] req_prn_q;
-  logic       req_run_q;
+  logic                  valid_q;
+  logic [LOCAL_BITS-1:0] req_channel_q;
+  logic [7:0]            req_block_q;
+  logic                  req_system_q;
+  logic [5:0]            req_prn_q;
+  logic                  req_run_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -66,7 +66,6 @@ module trk_loop_engine
   localparam int PILOT_STAGE = 3;                         // pilot filter, fallback and carrier error
   localparam int CARRIER_STAGE = 5;                       // second state read, carrier products
   localparam int STATE_STAGE = 6;                         // code products, write-back and record
-  localparam int BANKS = (2 * CHANNELS + 255) / 256;
 
   // FRAME PHASE
   logic [4:0] phase_q;                                    // one-hot
@@ -211,7 +210,7 @@ module trk_loop_engine
     endcase
   end
 
-  if (BANKS == 1) begin : g_one_bank
+  if (STATE_MEMORIES == 1) begin : g_one_bank
     logic unused_bank_bit;
 
     assign unused_bank_bit = memory_address[CHANNEL_BITS];

@@ -2,14 +2,32 @@
 package trk_pkg;
 
   // SIZING
+  // Synthesis and lint may set the engine count by a define. The layout is
+  // built at the default alone, which the test generators read from here.
+`ifdef TRK_ENGINES
+  parameter int ENGINES = `TRK_ENGINES;
+`else
   parameter int ENGINES = 3;                       // channel engines per partition, 3 to 5
+`endif
   parameter int SLOTS = 8;                         // channels per engine
   parameter int LANES = 4;
   parameter int LANE_CHANNELS = ENGINES * SLOTS;   // channels per partition
   parameter int CHANNELS = LANES * LANE_CHANNELS;
-  parameter int LOCAL_BITS = $clog2(LANE_CHANNELS);
-  parameter int CHANNEL_BITS = 8;                  // channel numbers on the processor link and in records
-  parameter int CHANNEL_STRIDE = 32;               // channel numbers per partition: local channel c of partition p is 32p + c
+
+  // CHANNEL NUMBERS
+  // A channel number is {partition, local channel}, so the stride per
+  // partition is the local channel count rounded up to a power of two.
+  parameter int SLOT_BITS = $clog2(SLOTS);
+  parameter int LOCAL_BITS = $clog2(LANE_CHANNELS);   // 5, or 6 at five engines
+  parameter int ENGINE_BITS = LOCAL_BITS - SLOT_BITS; // engine field of a local channel
+  parameter int LANE_BITS = $clog2(LANES);
+  parameter int NUMBER_BITS = LANE_BITS + LOCAL_BITS; // channel number: 7 bits, or 8 at five engines
+  parameter int CHANNEL_STRIDE = 1 << LOCAL_BITS;     // local channel c of partition p is channel p * stride + c
+  parameter int CHANNEL_BITS = 8;                     // channel field of the records and the loop engine
+
+  // LOOP STATE
+  // Two words a channel at address {channel, word}, in memories of 256 words.
+  parameter int STATE_MEMORIES = (2 * LANES * CHANNEL_STRIDE + 255) / 256;
 
   // BLOCK SCHEDULE
   parameter int BLOCK_SAMPLES = 64;

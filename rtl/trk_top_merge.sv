@@ -5,60 +5,60 @@ module trk_top_merge
   parameter int UPDATE_DEPTH = 2,
   parameter int FILL_DEPTH = 2                     // equals the code fetch credits
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
+  input  logic                  clk,
+  input  logic                  rst_n,
 
   // FREQUENCY UPDATES from the loop engine
-  input  logic        update_valid,
-  input  logic [4:0]  update_channel,
-  input  logic        update_run,
-  input  logic [63:0] update_data,
+  input  logic                  update_valid,
+  input  logic [LOCAL_BITS-1:0] update_channel,
+  input  logic                  update_run,
+  input  logic [63:0]           update_data,
 
   // COMMAND WRITES, a start as one burst of nine
-  input  logic        command_valid,
-  input  logic        command_last,
-  input  logic [1:0]  command_kind,
-  input  logic [4:0]  command_channel,
-  input  logic [2:0]  command_word,
-  input  logic        command_run,
-  input  logic [63:0] command_data,
-  output logic        command_ready,
+  input  logic                  command_valid,
+  input  logic                  command_last,
+  input  logic [1:0]            command_kind,
+  input  logic [LOCAL_BITS-1:0] command_channel,
+  input  logic [2:0]            command_word,
+  input  logic                  command_run,
+  input  logic [63:0]           command_data,
+  output logic                  command_ready,
 
   // CODE FILLS
-  input  logic        fill_valid,
-  input  logic [4:0]  fill_channel,
-  input  logic        fill_half,
-  input  logic        fill_run,
-  input  logic [15:0] fill_data,
-  input  logic [15:0] fill_pilot,
-  output logic        fill_credit,
+  input  logic                  fill_valid,
+  input  logic [LOCAL_BITS-1:0] fill_channel,
+  input  logic                  fill_half,
+  input  logic                  fill_run,
+  input  logic [15:0]           fill_data,
+  input  logic [15:0]           fill_pilot,
+  output logic                  fill_credit,
 
   // PARTITION BUS, ahead of its register stages
-  output logic        upd_valid,
-  output logic [1:0]  upd_kind,
-  output logic [4:0]  upd_channel,
-  output logic [2:0]  upd_word,
-  output logic        upd_run,
-  output logic [63:0] upd_data,
-  output logic        code_fill_valid,
-  output logic [4:0]  code_fill_channel,
-  output logic        code_fill_half,
-  output logic        code_fill_run,
-  output logic [15:0] code_fill_data,
-  output logic [15:0] code_fill_pilot
+  output logic                  upd_valid,
+  output logic [1:0]            upd_kind,
+  output logic [LOCAL_BITS-1:0] upd_channel,
+  output logic [2:0]            upd_word,
+  output logic                  upd_run,
+  output logic [63:0]           upd_data,
+  output logic                  code_fill_valid,
+  output logic [LOCAL_BITS-1:0] code_fill_channel,
+  output logic                  code_fill_half,
+  output logic                  code_fill_run,
+  output logic [15:0]           code_fill_data,
+  output logic [15:0]           code_fill_pilot
 );
 
   // QUEUES
   // Updates come at most one in five cycles and wait at most for one start
   // burst, so two entries hold them. Fills are limited by credits.
-  logic        update_empty;
-  logic        update_pop;
-  logic [4:0]  update_head_channel;
-  logic        update_head_run;
-  logic [63:0] update_head_data;
+  logic                  update_empty;
+  logic                  update_pop;
+  logic [LOCAL_BITS-1:0] update_head_channel;
+  logic                  update_head_run;
+  logic [63:0]           update_head_data;
 
   trk_top_fifo #(
-    .WIDTH (70),
+    .WIDTH (LOCAL_BITS + 65),
     .DEPTH (UPDATE_DEPTH)
   ) u_update_queue (
     .clk       (clk),
@@ -74,7 +74,7 @@ module trk_top_merge
   logic        fill_pop;
 
   trk_top_fifo #(
-    .WIDTH (39),
+    .WIDTH (LOCAL_BITS + 34),
     .DEPTH (FILL_DEPTH)
   ) u_fill_queue (
     .clk       (clk),
