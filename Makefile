@@ -4,6 +4,15 @@ BUILD_DIR ?= build
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 THREADS ?= 4
 RTL_DIR ?= rtl
+
+# ENGINE COUNT
+# The design is laid out at the package's 3 channel engines a partition.
+# ENGINES=4 or 5 is taken by synthesis alone, in a build folder of its own,
+# and the layout stages refuse it.
+ENGINES ?= 3
+ifneq ($(ENGINES),3)
+override BUILD_DIR := $(BUILD_DIR)/engines$(ENGINES)
+endif
 export BUILD_DIR PLATFORM_DIR THREADS RTL_DIR PNR_HOOKS
 
 RTL_FILES := $(wildcard $(RTL_DIR)/*.sv)
@@ -38,7 +47,7 @@ $(LANE)/synth/inputs.sha256: $(RTL_FILES) $(LANE_SOURCES) constraints/trk_lane.f
 $(LANE)/synth/trk_lane.v: $(LANE)/synth/inputs.sha256
 	@mkdir -p $(@D)
 	DESIGN=trk_lane OUT_DIR=$(@D) SOURCES="$(LANE_SOURCES)" SDC_FILE=constraints/trk_lane.func.sdc \
-	MACROS="$(LANE_MACROS)" EXTRA_LIBS= BLACKBOXES= KEEP_MODULES=trk_lane_fifo \
+	MACROS="$(LANE_MACROS)" EXTRA_LIBS= BLACKBOXES= KEEP_MODULES=trk_lane_fifo DEFINES=TRK_ENGINES=$(ENGINES) \
 	$(SYNTH) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	$(call SYNTH_SUMMARY,$(@D))
 
@@ -89,13 +98,19 @@ TOP_MACROS := fakeram7_256x256 fakeram_256x128 fakeregfile_128x64
 TOP_FLOW := $(FLOW_COMMON) flow/grafton_trk/setup.tcl
 TOP_SDC := constraints/grafton_trk.func.sdc constraints/grafton_trk.shift.sdc
 
+# At another engine count the partition has no layout, so the top sees it
+# as a black box without a timing view.
+ifeq ($(ENGINES),3)
+TOP_LANE_VIEW := $(LANE)/abstract/trk_lane_SS.lib
+endif
+
 $(TOP)/synth/inputs.sha256: $(RTL_FILES) $(TOP_SOURCES) constraints/grafton_trk.func.sdc tools/synth.tcl \
-  $(LANE)/abstract/trk_lane_SS.lib
+  $(TOP_LANE_VIEW)
 $(TOP)/synth/grafton_trk.v: $(TOP)/synth/inputs.sha256
 	@mkdir -p $(@D)
 	DESIGN=grafton_trk OUT_DIR=$(@D) SOURCES="$(TOP_SOURCES)" SDC_FILE=constraints/grafton_trk.func.sdc \
-	MACROS="$(TOP_MACROS)" EXTRA_LIBS=$(LANE)/abstract/trk_lane_SS.lib BLACKBOXES=trk_lane KEEP_MODULES= \
-	$(SYNTH) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	MACROS="$(TOP_MACROS)" EXTRA_LIBS=$(TOP_LANE_VIEW) BLACKBOXES=trk_lane KEEP_MODULES= \
+	DEFINES=TRK_ENGINES=$(ENGINES) $(SYNTH) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	$(call SYNTH_SUMMARY,$(@D))
 
 $(TOP)/floorplan/inputs.sha256: $(TOP)/synth/grafton_trk.v flow/grafton_trk/floorplan.tcl $(TOP_FLOW) $(TOP_SDC) $(LANE_VIEWS)
@@ -131,6 +146,14 @@ clean-grafton_trk:
 # LAYOUT STAGES
 # One session a stage: the stage script reads the previous stage's database
 # and writes its own, with a DEF and a netlist beside it.
+ifneq ($(ENGINES),3)
+$(LANE)/floorplan/inputs.sha256 $(TOP)/floorplan/inputs.sha256: layout-refused
+.PHONY: layout-refused
+layout-refused:
+	@echo "ENGINES=$(ENGINES): synthesis only, the layout is built at 3 engines"
+	@exit 1
+endif
+
 LAYOUT_DATABASES := $(foreach stage,floorplan pdn place clock hold route eco,\
   $(LANE)/$(stage)/trk_lane.odb $(TOP)/$(stage)/grafton_trk.odb)
 $(foreach database,$(LAYOUT_DATABASES),$(eval $(database): $(dir $(database))inputs.sha256))

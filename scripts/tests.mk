@@ -101,6 +101,24 @@ test-vectors:
 test-units: $(UNIT_RUNS) test-model test-vectors
 	$(call summarize,test-units,$(UNIT_RUNS) model vectors-engine vectors-loop)
 
+# LINT
+# The RTL at every engine count that the specification accepts, from the
+# top down. Every warning counts, except package parameters that the design
+# does not read.
+LINT_ENGINES ?= 3 4 5
+LINT_RUNS := $(addprefix lint-engines-,$(LINT_ENGINES))
+
+.PHONY: lint $(LINT_RUNS)
+$(LINT_RUNS): lint-engines-%:
+	@mkdir -p $(TEST_DIR)/lint
+	@{ verilator --lint-only -Wall -Wno-UNUSEDPARAM -DTRK_ENGINES=$* --top-module grafton_trk \
+	  $(PACKAGE) $(filter-out $(PACKAGE),$(RTL_FILES)) $(CELL_MODELS) $(MACRO_MODELS) \
+	  && echo "PASS lint at $* engines"; } > $(TEST_DIR)/lint/engines$*.log 2>&1; \
+	$(call record_result,lint-engines-$*,$(TEST_DIR)/lint/engines$*.log)
+
+lint: $(LINT_RUNS)
+	$(call summarize,lint,$(LINT_RUNS))
+
 # EQUIVALENCE
 # The placed netlist of continuous integration against the partition's RTL.
 # Scan is held off, and the chain outputs are left out on both sides because
@@ -202,4 +220,4 @@ xcheck: $(XCHECK_RUNS)
 	$(call summarize,xcheck,$(XCHECK_RUNS))
 
 # CONTINUOUS INTEGRATION
-ci: test-units equiv-trk_lane xcheck
+ci: test-units lint equiv-trk_lane xcheck
