@@ -51,9 +51,9 @@ design at the commit that last changed this table.
    * - R6
      - ``ENGINES`` = 5 gives 320 loop-state words against 256 and five context memories that do not fit.
      - medium
-     - 8-bit channel numbers; loop-state map, partition width and macro count follow ``ENGINES``.
-     - lint and elaboration at ``ENGINES`` = 3, 4 and 5; first synthesis record
-     - open: lint and elaboration pass at 3 and 4; at 5 the partition's 5-bit local channel ports cannot address 40 channels
+     - A channel number is the partition above the local channel. The local width, the stride per partition (32 at 3 and 4 engines, 64 at 5), the command's channel number (8 bits at 5) and the loop-state memories (two at 5) follow ``ENGINES``. Record channel fields stay 8 bits. The layout is built at 3.
+     - ``make lint`` at ``ENGINES`` = 3, 4 and 5; synthesis of both levels at 3, 4 and 5, identical netlists at 3 (runs/synth-engines.rst)
+     - RTL elaborates and synthesizes at 3, 4 and 5; bench at 4 and 5 pending
    * - R7
      - A lane that joins alone after a reset blocks every pop for 1 ms or deadlocks, and every FIFO overflows.
      - high

@@ -256,7 +256,8 @@ Records
 -------
 
 * ``synth-engines.rst``: the partition's cells at four and three engines, and
-  the choice of three.
+  the choice of three; both levels synthesized at 3, 4 and 5 engines, with
+  the netlists at 3 unchanged.
 * ``first-synthesis.rst``: cells of both levels at the flow's first synthesis,
   and the core size that follows.
 * ``clock-mux.rst``: the test clock mux passes core_clk to the lane registers
