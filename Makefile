@@ -170,17 +170,29 @@ $(BUILD_DIR)/%.odb:
 	@cat $(@D)/reports/summary.rpt 2>/dev/null || true
 
 # PICTURES
-# make picture-LEVEL draws the routed level, at 0.1 um a pixel for the
-# partition and 0.25 for the top.
-picture-trk_lane: $(LANE)/$(FINAL_STAGE)/trk_lane.odb flow/picture.tcl
-	LEVEL=trk_lane STAGE=$(FINAL_STAGE) RESOLUTION=0.1 $(PICTURE) flow/picture.tcl > $(LANE)/$(FINAL_STAGE)/picture.log 2>&1
-picture-grafton_trk: $(TOP)/$(FINAL_STAGE)/grafton_trk.odb flow/picture.tcl
-	LEVEL=grafton_trk STAGE=$(FINAL_STAGE) RESOLUTION=0.25 $(PICTURE) flow/picture.tcl > $(TOP)/$(FINAL_STAGE)/picture.log 2>&1
-.PHONY: picture-trk_lane picture-grafton_trk
+# make picture-LEVEL draws the final level twice, at 0.1 um a pixel for the
+# partition and 0.25 for the top: its cells and memories with the signal
+# pins marked, and everything with the supply grid.
+define picture
+	for view in cells grid; do \
+	  LEVEL=$(1) STAGE=$(FINAL_STAGE) VIEW=$$view RESOLUTION=$(2) $(PICTURE) flow/picture.tcl \
+	    > $(BUILD_DIR)/$(1)/$(FINAL_STAGE)/picture.$$view.log 2>&1 || exit 1; \
+	done
+endef
 
-# The README's picture is the routed top, reduced.
-doc/grafton_trk_layout.png: picture-grafton_trk
-	convert $(TOP)/$(FINAL_STAGE)/grafton_trk.png -resize 760x -colors 64 $@
+.PHONY: picture-trk_lane picture-grafton_trk pictures
+picture-trk_lane: $(LANE)/$(FINAL_STAGE)/trk_lane.odb flow/picture.tcl
+	$(call picture,trk_lane,0.1)
+picture-grafton_trk: $(TOP)/$(FINAL_STAGE)/grafton_trk.odb flow/picture.tcl
+	$(call picture,grafton_trk,0.25)
+
+# The pictures in doc/ are reduced to 760 pixels across.
+pictures: picture-trk_lane picture-grafton_trk
+	python3 scripts/draw_pins.py $(TOP)/$(FINAL_STAGE)/grafton_trk.cells.png $(TOP)/$(FINAL_STAGE)/grafton_trk.pins.txt \
+	  0.25 760 doc/grafton_trk_layout.png
+	python3 scripts/draw_pins.py $(LANE)/$(FINAL_STAGE)/trk_lane.cells.png $(LANE)/$(FINAL_STAGE)/trk_lane.pins.txt \
+	  0.1 760 doc/trk_lane_layout.png
+	convert $(TOP)/$(FINAL_STAGE)/grafton_trk.grid.png -resize 760x -colors 64 doc/grafton_trk_grid.png
 
 # TEST MODE CONSTRAINTS
 # The stages run in the functional mode. These sessions hold the shift
