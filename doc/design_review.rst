@@ -29,7 +29,7 @@ design at the commit that last changed this table.
      - high
      - Capture straight into the FIFO; status register, four-input AND across the top and pop register in one cycle; five core edges after the synchronizer phase (18.8 ns worst case).
      - latency testbench; flat timing of the ``dsk_`` paths at SS
-     - passes: 17.86 ns; flat dsk_ path +175 ps at SS
+     - passes: 17.86 ns; flat ``dsk_`` path +175 ps at SS
    * - R3
      - A 32-chip window replaced whole correlates up to 80 samples against wrong chips at every window edge.
      - high

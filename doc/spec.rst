@@ -252,9 +252,9 @@ Discriminators
   channel's secondary index; CS25 = 0011100000001010110110010, chip 0 first.
   D_pilot = four-quadrant angle of the corrected (PpI, PpQ) (eq. 7); D_data as
   for GPS. Until the secondary index is set, e_c = D_data. After that the
-  filtered pilot error is F' = F + ((D_pilot - F) >>> 2), and e_c =
-  (gamma * D_data + kappa * F') >>> 8, wrapped to 16 bits, when |F'| <=
-  FALLBACK, else e_c = D_pilot with the fallback flag set (eq. 9). F is only
+  filtered pilot error is ``F' = F + ((D_pilot - F) >>> 2)``, and
+  ``e_c = (gamma * D_data + kappa * F') >>> 8``, wrapped to 16 bits, when
+  ``|F'| <= FALLBACK``, else e_c = D_pilot with the fallback flag set (eq. 9). F is only
   updated while the index is valid. E and L come from the pilot correlators.
   The secondary index advances by one, modulo 25, after every Galileo dump,
   invalid ones and those before a SECONDARY command included; SECONDARY sets
