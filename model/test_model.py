@@ -30,6 +30,40 @@ def accumulators_of(words):
     return model.Context(words).accumulators
 
 
+# CHANNEL NUMBERS
+
+class ChannelNumberTest(unittest.TestCase):
+
+    def test_numbers_of_each_engine_count(self):
+        ranges = {3: (range(0, 24), range(32, 56), range(64, 88), range(96, 120)),
+                  4: (range(0, 128),),
+                  5: (range(0, 40), range(64, 104), range(128, 168), range(192, 232))}
+        for engines, spans in ranges.items():
+            expected = [number for span in spans for number in span]
+            self.assertEqual(model.channel_numbers(engines), expected, engines)
+
+    def test_stride_and_split(self):
+        self.assertEqual([model.channel_stride(e) for e in model.ENGINE_COUNTS], [32, 32, 64])
+        self.assertEqual(model.split_channel(167, 5), (2, 39))
+        self.assertEqual(model.split_channel(119, 3), (3, 23))
+        self.assertEqual(model.channel_number(3, 31, 4), 127)
+
+    def test_command_channel_bits(self):
+        self.assertEqual(model.command_channel(119, 3), 119 << 53)
+        self.assertEqual(model.command_channel(127, 4), 127 << 53)
+        self.assertEqual(model.command_channel(103, 5), 103 << 53)
+        self.assertEqual(model.command_channel(231, 5), 103 << 53 | 1 << 24)
+
+    def test_loop_state_memories(self):
+        for engines, memories in zip(model.ENGINE_COUNTS, (1, 1, 2)):
+            rows = {model.state_address(number, word)
+                    for number in model.channel_numbers(engines) for word in (0, 1)}
+            self.assertEqual(len(rows), 2 * model.LANES * model.SLOTS * engines)
+            self.assertEqual(max(memory for memory, _ in rows) + 1, memories, engines)
+        self.assertEqual(model.state_address(128, 0), (1, 0))
+        self.assertEqual(model.state_address(231, 1), (1, 207))
+
+
 # CARRIER TABLE
 
 class CarrierTableTest(unittest.TestCase):

@@ -22,6 +22,54 @@ def field(word, low, width):
     return (word >> low) & ((1 << width) - 1)
 
 
+# CHANNEL NUMBERS
+
+SLOTS = 8
+LANES = 4
+ENGINE_COUNTS = (3, 4, 5)
+
+
+def local_bits(engines):
+    """Width of a local channel number, the fewest bits for 8 x engines channels."""
+    return (SLOTS * engines - 1).bit_length()
+
+
+def channel_stride(engines):
+    return 1 << local_bits(engines)
+
+
+def channel_number(partition, local, engines):
+    return partition * channel_stride(engines) + local
+
+
+def split_channel(number, engines):
+    """(partition, local channel) of a channel number."""
+    return divmod(number, channel_stride(engines))
+
+
+def channel_numbers(engines):
+    """Every channel that exists, partition by partition."""
+    return [channel_number(partition, local, engines)
+            for partition in range(LANES) for local in range(SLOTS * engines)]
+
+
+def command_channel(number, engines):
+    """Channel bits of a command's first word.
+
+    Bits 6 to 0 go to [59:53]. A number of 8 bits (5 engines) puts bit 7 into
+    [24], which is left 0 below that.
+    """
+    bits = (number & 0x7F) << 53
+    if LANES.bit_length() - 1 + local_bits(engines) > 7:
+        bits |= (number >> 7 & 1) << 24
+    return bits
+
+
+def state_address(number, word):
+    """(memory, row) of loop-state word 0 or 1 of a channel."""
+    return divmod(2 * number + word, 256)
+
+
 # CARRIER TABLE
 
 QUARTER_WAVE = (15, 15, 15, 14, 14, 13, 12, 12, 11, 10, 8, 7, 6, 4, 3, 1, 0)
