@@ -20,7 +20,7 @@ with open(PACKAGE) as package:
     PACKAGE_ENGINES = int(re.search(r"parameter int ENGINES = (\d+);", package.read()).group(1))
 
 arguments = argparse.ArgumentParser()
-arguments.add_argument("--engines", type=int, default=PACKAGE_ENGINES,
+arguments.add_argument("--engines", type=int, default=PACKAGE_ENGINES, choices=model.ENGINE_COUNTS,
                        help="engines per partition (default: the package's ENGINES)")
 arguments.add_argument("--output", default=os.path.join(HERE, "loop_vectors.hex"))
 options = arguments.parse_args()
@@ -30,7 +30,7 @@ ENGINES = options.engines
 LANES = 4
 LANE_CHANNELS = 8 * ENGINES
 CHANNELS = LANES * LANE_CHANNELS
-STRIDE = 32                     # channel numbers per partition: local channel c of partition p is 32p + c
+STRIDE = model.channel_stride(ENGINES)
 COMMAND_DRIVER = LANES
 BURST_SPAN = (CHANNELS - 1) * 5
 
@@ -230,7 +230,7 @@ def channel_dump(script, number, **options):
 # CASES
 
 def channel(partition, local):
-    return partition * STRIDE + local
+    return model.channel_number(partition, local, ENGINES)
 
 
 def gains():
