@@ -16,13 +16,13 @@ module trk_code_fetch_tb;
 
   // DUT
   logic [LANES-1:0]      request_valid;
-  logic [LANES-1:0][4:0] request_channel;
+  logic [LANES-1:0][LOCAL_BITS-1:0] request_channel;
   logic [LANES-1:0][7:0] request_block;
   logic [LANES-1:0]      request_system;
   logic [LANES-1:0][5:0] request_prn;
   logic [LANES-1:0]      request_run;
   logic [LANES-1:0]      fill_valid;
-  logic [4:0]            fill_channel;
+  logic [LOCAL_BITS-1:0] fill_channel;
   logic                  fill_half;
   logic                  fill_run;
   logic [15:0]           fill_data;
@@ -91,10 +91,10 @@ module trk_code_fetch_tb;
   endtask
 
   // REFILL REQUESTS
-  // Each partition sends bursts of up to four requests on consecutive
-  // cycles, as four engines ending a slot do.
+  // Each partition sends bursts of up to one request an engine, and at least
+  // four, on consecutive cycles, as the engines ending a slot do.
   typedef struct packed {
-    logic [4:0] channel;
+    logic [LOCAL_BITS-1:0] channel;
     logic [7:0] block;
     logic       system;
     logic [5:0] prn;
@@ -114,10 +114,10 @@ module trk_code_fetch_tb;
         @(negedge clk);
         if (traffic_on && requests_sent < REFILLS) begin
           int burst;
-          burst = $urandom_range(1, 4);
+          burst = $urandom_range(1, ENGINES > 4 ? ENGINES : 4);
           for (int engine = 0; engine < burst; engine++) begin
             request_t request;
-            request.channel = 5'($urandom);
+            request.channel = LOCAL_BITS'($urandom);
             request.system  = 1'($urandom);
             request.prn     = request.system ? 6'($urandom_range(0, 15)) : 6'($urandom_range(0, 31));
             request.block   = request.system ? 8'($urandom) : 8'($urandom_range(0, 63));
@@ -186,10 +186,11 @@ module trk_code_fetch_tb;
 
   // QUEUE AND PRIORITY RULES
   // A request never meets a full queue, and the host is served only in a
-  // cycle without an eligible refill.
+  // cycle without an eligible refill. A full queue refuses a push even in a
+  // cycle that pops it.
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_queue_check
     always @(posedge clk) begin
-      if (rst_n && request_valid[lane] && dut.gen_queue[lane].u_queue.occupied_q[3] && !dut.queue_pop[lane])
+      if (rst_n && request_valid[lane] && dut.gen_queue[lane].u_queue.occupied_q[dut.QUEUE_DEPTH - 1])
         fail($sformatf("refill request of partition %0d meets a full queue", lane));
     end
   end

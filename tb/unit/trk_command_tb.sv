@@ -37,7 +37,7 @@ module trk_command_tb;
   logic [1:0]       write_lane;
   logic             write_last;
   logic [1:0]       write_kind;
-  logic [4:0]       write_channel;
+  logic [LOCAL_BITS-1:0] write_channel;
   logic [2:0]       write_word;
   logic             write_run;
   logic [63:0]      write_data;
@@ -52,7 +52,7 @@ module trk_command_tb;
   logic             update_run;
   logic [63:0]      update_data;
   logic [LANES-1:0] fill_valid;
-  logic [4:0]       fill_channel;
+  logic [LOCAL_BITS-1:0] fill_channel;
   logic             fill_half;
   logic             fill_run;
   logic [15:0]      fill_data;
@@ -61,12 +61,12 @@ module trk_command_tb;
 
   logic [LANES-1:0]       upd_valid;
   logic [LANES-1:0][1:0]  upd_kind;
-  logic [LANES-1:0][4:0]  upd_channel;
+  logic [LANES-1:0][LOCAL_BITS-1:0] upd_channel;
   logic [LANES-1:0][2:0]  upd_word;
   logic [LANES-1:0]       upd_run;
   logic [LANES-1:0][63:0] upd_data;
   logic [LANES-1:0]       code_fill_valid;
-  logic [LANES-1:0][4:0]  code_fill_channel;
+  logic [LANES-1:0][LOCAL_BITS-1:0] code_fill_channel;
   logic [LANES-1:0]       code_fill_half;
   logic [LANES-1:0]       code_fill_run;
   logic [LANES-1:0][15:0] code_fill_data;
@@ -76,8 +76,8 @@ module trk_command_tb;
     trk_top_merge u_merge (
       .clk               (clk),
       .rst_n             (rst_n),
-      .update_valid      (update_valid && update_channel[6:5] == 2'(lane)),
-      .update_channel    (update_channel[4:0]),
+      .update_valid      (update_valid && update_channel[NUMBER_BITS-1:LOCAL_BITS] == LANE_BITS'(lane)),
+      .update_channel    (update_channel[LOCAL_BITS-1:0]),
       .update_run        (update_run),
       .update_data       (update_data),
       .command_valid     (write_valid && write_lane == 2'(lane)),
@@ -123,14 +123,14 @@ module trk_command_tb;
 
   typedef struct packed {
     logic [1:0]  kind;
-    logic [4:0]  channel;
+    logic [LOCAL_BITS-1:0] channel;
     logic [2:0]  word;
     logic        run;
     logic [63:0] data;
   } write_t;
 
   typedef struct packed {
-    logic [4:0]  channel;
+    logic [LOCAL_BITS-1:0] channel;
     logic        half;
     logic        run;
     logic [15:0] data;
@@ -152,18 +152,28 @@ module trk_command_tb;
   int            fills_sent;
   bit            traffic_on;
 
-  bit run_flag [128];
-  bit enable_flag [128];
-  bit galileo_flag [128];
+  localparam int CHANNEL_SPAN = LANES * CHANNEL_STRIDE;
 
-  // Channel c is local channel c mod 32 of partition c / 32, and only local
-  // channels below LANE_CHANNELS exist.
+  bit run_flag [CHANNEL_SPAN];
+  bit enable_flag [CHANNEL_SPAN];
+  bit galileo_flag [CHANNEL_SPAN];
+
+  // Channel c is local channel c mod CHANNEL_STRIDE of partition c / CHANNEL_STRIDE,
+  // and only local channels below LANE_CHANNELS exist.
   function automatic bit channel_exists(int channel);
-    return (channel % 32) < LANE_CHANNELS;
+    return (channel % CHANNEL_STRIDE) < LANE_CHANNELS;
   endfunction
 
   function automatic int any_channel();
-    return $urandom_range(0, LANES - 1) * 32 + $urandom_range(0, LANE_CHANNELS - 1);
+    return $urandom_range(0, LANES - 1) * CHANNEL_STRIDE + $urandom_range(0, LANE_CHANNELS - 1);
+  endfunction
+
+  // Bits 6 to 0 of a channel go to [59:53] of a command. An 8-bit channel
+  // number has bit 7 in [24], which is random below that.
+  function automatic logic [63:0] with_channel(logic [63:0] word, int channel);
+    word[59:53] = 7'(channel);
+    if (NUMBER_BITS > 7) word[24] = 1'(channel >> 7);
+    return word;
   endfunction
 
   task automatic fail(string message);
@@ -255,8 +265,8 @@ module trk_command_tb;
         update_channel = 8'(any_channel());
         update_run     = 1'($urandom);
         update_data    = {$urandom, $urandom};
-        update = '{UPD_FREQ, update_channel[4:0], 3'(CTX_FREQ), update_run, update_data};
-        expected_update[update_channel[6:5]].push_back(update);
+        update = '{UPD_FREQ, update_channel[LOCAL_BITS-1:0], 3'(CTX_FREQ), update_run, update_data};
+        expected_update[update_channel[NUMBER_BITS-1:LOCAL_BITS]].push_back(update);
         updates_sent++;
         update_gap = 5;
       end
@@ -267,7 +277,7 @@ module trk_command_tb;
         lane = $urandom_range(0, LANES - 1);
         if (credits[lane] > 0) begin
           fill_t fill;
-          fill = '{5'($urandom), 1'($urandom), 1'($urandom), 16'($urandom), 16'($urandom)};
+          fill = '{LOCAL_BITS'($urandom), 1'($urandom), 1'($urandom), 16'($urandom), 16'($urandom)};
           fill_valid[lane] = 1'b1;
           {fill_channel, fill_half, fill_run, fill_data, fill_pilot} = fill;
           expected_fill[lane].push_back(fill);
@@ -370,11 +380,11 @@ module trk_command_tb;
     phase     = {$urandom, $urandom};
     control   = {35'b0, spacing, prn, 1'b0, boc, system, chip};
     window    = window_of(system, prn, chip[11:4]);
-    lane      = channel / 32;
+    lane      = channel / CHANNEL_STRIDE;
 
     if (!channel_exists(channel)) begin
       expected_errors++;
-      send_word({4'(CMD_START), 7'(channel), system, prn, spacing, boc, chip, 25'($urandom)});
+      send_word(with_channel({4'(CMD_START), 7'(channel), system, prn, spacing, boc, chip, 25'($urandom)}, channel));
       send_word(frequency);
       send_word(phase);
       return;
@@ -383,33 +393,33 @@ module trk_command_tb;
     enable_flag[channel] = 1'b1;
     galileo_flag[channel] = system;
     expected_loop.push_back('{2'd1, 8'(channel), system, run_flag[channel], frequency[31:0], frequency[63:32], 5'd0});
-    expected_write[lane].push_back('{UPD_CONTEXT, 5'(channel), 3'd0, run_flag[channel], phase});
-    expected_write[lane].push_back('{UPD_CONTEXT, 5'(channel), 3'd1, run_flag[channel], frequency});
-    expected_write[lane].push_back('{UPD_CONTEXT, 5'(channel), 3'd2, run_flag[channel], control});
-    for (int word = 3; word < 7; word++) expected_write[lane].push_back('{UPD_CONTEXT, 5'(channel), 3'(word), run_flag[channel], 64'b0});
-    expected_write[lane].push_back('{UPD_CONTEXT, 5'(channel), 3'd7, run_flag[channel], window});
-    expected_write[lane].push_back('{UPD_CONTROL, 5'(channel), 3'd0, run_flag[channel], 64'd1});
+    expected_write[lane].push_back('{UPD_CONTEXT, LOCAL_BITS'(channel), 3'd0, run_flag[channel], phase});
+    expected_write[lane].push_back('{UPD_CONTEXT, LOCAL_BITS'(channel), 3'd1, run_flag[channel], frequency});
+    expected_write[lane].push_back('{UPD_CONTEXT, LOCAL_BITS'(channel), 3'd2, run_flag[channel], control});
+    for (int word = 3; word < 7; word++) expected_write[lane].push_back('{UPD_CONTEXT, LOCAL_BITS'(channel), 3'(word), run_flag[channel], 64'b0});
+    expected_write[lane].push_back('{UPD_CONTEXT, LOCAL_BITS'(channel), 3'd7, run_flag[channel], window});
+    expected_write[lane].push_back('{UPD_CONTROL, LOCAL_BITS'(channel), 3'd0, run_flag[channel], 64'd1});
     starts++;
 
     // continuation words are taken whatever their opcode bits
-    send_word({4'(CMD_START), 7'(channel), system, prn, spacing, boc, chip, 25'($urandom)});
+    send_word(with_channel({4'(CMD_START), 7'(channel), system, prn, spacing, boc, chip, 25'($urandom)}, channel));
     send_word(frequency);
     send_word(phase);
   endtask
 
   task automatic send_stop(int channel);
     int lane;
-    lane = channel / 32;
+    lane = channel / CHANNEL_STRIDE;
     if (!channel_exists(channel)) begin
       expected_errors++;
-      send_word({4'(CMD_STOP), 7'(channel), 53'($urandom)});
+      send_word(with_channel({4'(CMD_STOP), 7'(channel), 53'($urandom)}, channel));
       return;
     end
     enable_flag[channel] = 1'b0;
     expected_loop.push_back('{2'd2, 8'(channel), galileo_flag[channel], run_flag[channel], 32'b0, 32'b0, 5'd0});
-    expected_write[lane].push_back('{UPD_CONTROL, 5'(channel), 3'd0, run_flag[channel], 64'd0});
+    expected_write[lane].push_back('{UPD_CONTROL, LOCAL_BITS'(channel), 3'd0, run_flag[channel], 64'd0});
     stops++;
-    send_word({4'(CMD_STOP), 7'(channel), 53'($urandom)});
+    send_word(with_channel({4'(CMD_STOP), 7'(channel), 53'($urandom)}, channel));
   endtask
 
   task automatic send_secondary(int channel, int index);
@@ -419,7 +429,7 @@ module trk_command_tb;
       expected_loop.push_back('{2'd3, 8'(channel), 1'b1, run_flag[channel], 32'b0, 32'b0, 5'(index)});
       secondaries++;
     end
-    send_word({4'(CMD_SECONDARY), 7'(channel), 5'(index), 48'($urandom)});
+    send_word(with_channel({4'(CMD_SECONDARY), 7'(channel), 5'(index), 48'($urandom)}, channel));
   endtask
 
   task automatic send_unknown();
@@ -443,7 +453,7 @@ module trk_command_tb;
     traffic_on = 1'b0;
     cmd_word_valid = 1'b0;
     cmd_word = '0;
-    for (int channel = 0; channel < 128; channel++) begin
+    for (int channel = 0; channel < CHANNEL_SPAN; channel++) begin
       run_flag[channel] = 1'b0;
       enable_flag[channel] = 1'b0;
       galileo_flag[channel] = 1'b0;
@@ -460,8 +470,10 @@ module trk_command_tb;
       int channel;
       int choice;
       // a few channels, so that they are started, stopped and restarted often
-      channel = $urandom_range(0, 3) * 32 + $urandom_range(0, 3) * 8 + $urandom_range(0, 1);
-      if ($urandom_range(0, 19) == 0) channel = $urandom_range(0, 3) * 32 + $urandom_range(LANE_CHANNELS, 31);
+      // and now and then one that does not exist (engine 3 of three, or a local channel in the gap below the stride)
+      channel = $urandom_range(0, 3) * CHANNEL_STRIDE + $urandom_range(0, ENGINES > 4 ? ENGINES - 1 : 3) * 8 + $urandom_range(0, 1);
+      if ($urandom_range(0, 19) == 0 && LANE_CHANNELS < CHANNEL_STRIDE)
+        channel = $urandom_range(0, 3) * CHANNEL_STRIDE + $urandom_range(LANE_CHANNELS, CHANNEL_STRIDE - 1);
       choice = $urandom_range(0, 9);
       if (choice < 4) send_start(channel);
       else if (choice < 6) send_stop(channel);

@@ -41,25 +41,25 @@ module trk_lane_tb;
   logic        dump_valid;
   logic [1:0]  dump_beat;
   logic [95:0] dump_data;
-  logic [4:0]  dump_channel;
+  logic [LOCAL_BITS-1:0] dump_channel;
   logic        dump_run;
   logic        dump_invalid;
   logic        dump_system;
   logic        dump_credit;
   logic        upd_valid;
   logic [1:0]  upd_kind;
-  logic [4:0]  upd_channel;
+  logic [LOCAL_BITS-1:0] upd_channel;
   logic [2:0]  upd_word;
   logic        upd_run;
   logic [63:0] upd_data;
   logic        code_req_valid;
-  logic [4:0]  code_req_channel;
+  logic [LOCAL_BITS-1:0] code_req_channel;
   logic [7:0]  code_req_block;
   logic        code_req_system;
   logic [5:0]  code_req_prn;
   logic        code_req_run;
   logic        code_fill_valid;
-  logic [4:0]  code_fill_channel;
+  logic [LOCAL_BITS-1:0] code_fill_channel;
   logic        code_fill_half;
   logic        code_fill_run;
   logic [15:0] code_fill_data;
@@ -129,17 +129,17 @@ module trk_lane_tb;
 
   request_t     requests [$];
   longint       edge_count;
-  bit           run_model_pending [32];           // run flag of the last START queued
-  bit           control_enable [32][$];
-  bit           control_run [32][$];
-  bit           run_model [32];
-  longint       flag_times [32][$];              // context and control writes
-  longint       control_times [32][$];
-  timed_value_t word1_history [32][$];
-  timed_value_t word7_history [32][$];
-  logic [63:0]  state [32][8];                    // words 0 and 2 to 6 as the memory should hold them
-  bit           state_known [32];
-  logic [63:0]  word7_now [32];
+  bit           run_model_pending [CHANNEL_STRIDE];           // run flag of the last START queued
+  bit           control_enable [CHANNEL_STRIDE][$];
+  bit           control_run [CHANNEL_STRIDE][$];
+  bit           run_model [CHANNEL_STRIDE];
+  longint       flag_times [CHANNEL_STRIDE][$];              // context and control writes
+  longint       control_times [CHANNEL_STRIDE][$];
+  timed_value_t word1_history [CHANNEL_STRIDE][$];
+  timed_value_t word7_history [CHANNEL_STRIDE][$];
+  logic [63:0]  state [CHANNEL_STRIDE][8];                    // words 0 and 2 to 6 as the memory should hold them
+  bit           state_known [CHANNEL_STRIDE];
+  logic [63:0]  word7_now [CHANNEL_STRIDE];
 
   always @(negedge core_clk) begin
     request_t request;
@@ -149,7 +149,7 @@ module trk_lane_tb;
       request = requests.pop_front();
       if (request.kind == REQ_FILL) begin
         code_fill_valid <= 1'b1;
-        code_fill_channel <= 5'(request.channel);
+        code_fill_channel <= LOCAL_BITS'(request.channel);
         code_fill_half <= request.half;
         code_fill_run <= request.run;
         code_fill_data <= request.data[15:0];
@@ -167,7 +167,7 @@ module trk_lane_tb;
       end else begin
         upd_valid <= 1'b1;
         upd_kind <= request.kind == REQ_FREQ ? UPD_FREQ : request.kind == REQ_CONTEXT ? UPD_CONTEXT : UPD_CONTROL;
-        upd_channel <= 5'(request.channel);
+        upd_channel <= LOCAL_BITS'(request.channel);
         upd_word <= 3'(request.word);
         upd_run <= request.run;
         upd_data <= request.data;
@@ -212,7 +212,9 @@ module trk_lane_tb;
     words[2][CTL_SYSTEM] = $urandom % 2;
     words[2][13] = $urandom % 3 == 0;            // refill at the end of each slot
     words[2][21 +: 6] = 6'($urandom % 62);        // dump cycle
-    words[2][27] = $urandom % 4 != 0;             // dumps
+    // Dumps, on no more channels at five engines than at four: with the credit
+    // delays below, more dumps than that do not fit into a block and the ring overruns.
+    words[2][27] = $urandom % 4 != 0 && (ENGINES < 5 || $urandom % 5 != 0);
     words[2][28] = $urandom % 3 == 0;             // a second dump close behind
     for (int word = 3; word < 7; word++) begin
       words[word] = {$urandom, $urandom};
@@ -269,7 +271,7 @@ module trk_lane_tb;
   run_t    runs [ENGINES];
   run_t    finished [ENGINES];
   longint  finish_edge [ENGINES];
-  longint  fetch_edges [32];
+  longint  fetch_edges [CHANNEL_STRIDE];
   dump_t   expected_dumps [ENGINES][$];
   refill_t expected_refills [$];
   int      start_count;
@@ -357,7 +359,7 @@ module trk_lane_tb;
   // GUARD cycles of either end the outcome may go both ways.
   logic [287:0] beat_data;
   int           beat_expected;
-  logic [4:0]   beat_channel;
+  logic [LOCAL_BITS-1:0] beat_channel;
   int           credits_out;
   int           credit_delay [$];
   bit           hold_credits;
