@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 # Generates the top-level test cases in tests/cases/<case>/ (lane samples, code
 # memories, commands, register writes and the expected measurement records).
-# Run it from anywhere. It rewrites every case folder.
+# Run it from anywhere. It rewrites every case folder, or writes them under
+# --output for another engine count.
 
+import argparse
 import math
 import re
 import pathlib
@@ -18,7 +20,16 @@ import trk_model as model
 from trk_model import GALILEO, GPS, MASK32
 
 PACKAGE = CASES_DIRECTORY.parent.parent / "rtl" / "trk_pkg.sv"
-ENGINES = int(re.search(r"parameter int ENGINES = (\d+);", PACKAGE.read_text()).group(1))
+PACKAGE_ENGINES = int(re.search(r"parameter int ENGINES = (\d+);", PACKAGE.read_text()).group(1))
+
+arguments = argparse.ArgumentParser()
+arguments.add_argument("--engines", type=int, default=PACKAGE_ENGINES, choices=model.ENGINE_COUNTS,
+                       help="engines per partition (default: the package's ENGINES)")
+arguments.add_argument("--output", type=pathlib.Path, default=CASES_DIRECTORY,
+                       help="folder of the case folders (default: beside this script)")
+options = arguments.parse_args()
+
+ENGINES = options.engines
 LANE_CHANNELS = 8 * ENGINES
 
 SAMPLE_RATE = 81.84e6
@@ -97,13 +108,13 @@ class Channel:
 
     def commands(self):
         words = [
-            1 << 60 | self.number << 53 | self.system << 52 | self.prn << 46
+            1 << 60 | model.command_channel(self.number, ENGINES) | self.system << 52 | self.prn << 46
             | self.spacing << 38 | self.boc << 37 | self.chip << 25,
             self.code_frequency << 32 | self.carrier_frequency,
             self.code_phase << 32 | self.carrier_phase,
         ]
         if self.secondary is not None:
-            words.append(3 << 60 | self.number << 53 | self.secondary << 48)
+            words.append(3 << 60 | model.command_channel(self.number, ENGINES) | self.secondary << 48)
         return words
 
     def signal(self, times):
@@ -182,7 +193,7 @@ def run_case(channels, lanes, length):
             samples = lanes[partition][first:first + BLOCK]
             for slot in range(8):
                 for engine in range(ENGINES):
-                    number = 32 * partition + 8 * engine + slot
+                    number = model.channel_number(partition, 8 * engine + slot, ENGINES)
                     if number not in contexts:
                         continue
                     channel = by_number[number]
@@ -214,12 +225,12 @@ def write_lines(path, values, digits):
 
 
 def write_case(name, channels, length, amplitude, noise, seed):
-    folder = CASES_DIRECTORY / name
-    folder.mkdir(exist_ok=True)
+    folder = options.output / name
+    folder.mkdir(parents=True, exist_ok=True)
 
     lanes = []
     for lane in range(4):
-        members = [c for c in channels if c.number // 32 == lane]
+        members = [c for c in channels if model.split_channel(c.number, ENGINES)[0] == lane]
         samples = lane_samples(members, lane, length, amplitude, noise, seed * 4 + lane)
         lanes.append(samples)
         flags = [1 << 16 if line == EPOCH_LINES[lane] else 0 for line in range(length)]
@@ -258,14 +269,14 @@ def mixed_case():
     generator = random.Random(11)
     channels = []
     for lane in range(4):
-        gps_prns = generator.sample(range(32), 8)
-        galileo_prns = generator.sample(range(16), 8)
+        gps_prns = generator.sample(range(32), max(8, 2 * ENGINES))
+        galileo_prns = generator.sample(range(16), max(8, 2 * ENGINES))
         for engine in range(ENGINES):
             slots = generator.sample(range(8), 4)
             systems = [GPS, GPS, GALILEO, GALILEO]
             generator.shuffle(systems)
             for slot, system in zip(slots, systems):
-                number = 32 * lane + 8 * engine + slot
+                number = model.channel_number(lane, 8 * engine + slot, ENGINES)
                 if system == GPS:
                     prn = gps_prns.pop()
                     spacing = generator.choice((32, 64, 128, 200))
@@ -292,9 +303,12 @@ def burst_case():
     epoch_block = 30
     channels = []
     for lane in range(4):
-        gps_prns = generator.sample(range(32), 16)
+        gps_prns = generator.sample(range(32), max(16, LANE_CHANNELS // 2))
         galileo_prns = list(range(16))
         generator.shuffle(galileo_prns)
+        # There are 16 Galileo codes, so at 5 engines four satellites are tracked twice.
+        if LANE_CHANNELS // 2 > 16:
+            galileo_prns = generator.sample(range(16), LANE_CHANNELS // 2 - 16) + galileo_prns
         for local in range(LANE_CHANNELS):
             system = GALILEO if local % 2 else GPS
             if system == GPS:
@@ -303,7 +317,7 @@ def burst_case():
             else:
                 prn = galileo_prns.pop()
                 spacing = generator.choice((26, 38))
-            channel = Channel(32 * lane + local, system, prn, spacing,
+            channel = Channel(model.channel_number(lane, local, ENGINES), system, prn, spacing,
                               choose_doppler(generator), generator)
             sample = BLOCK * epoch_block + generator.randrange(BLOCK)
             channel.start_with_epoch_at(sample, generator)
