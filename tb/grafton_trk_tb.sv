@@ -551,6 +551,8 @@ module grafton_trk_tb;
 
   // CHANNELS
 
+  localparam int CHANNEL_SPAN = LANES * CHANNEL_STRIDE;   // channel numbers, existing or not
+
   typedef struct packed {
     logic        system;
     logic        boc;
@@ -563,22 +565,22 @@ module grafton_trk_tb;
     logic [31:0] carrier_frequency;
   } channel_plan_t;
 
-  channel_plan_t plan [128];
-  bit            channel_started [128];
-  bit            channel_secondary [128];
-  bit            channel_may_be_invalid [128];
-  bit            channel_rejoined [128];        // one invalid record allowed after its lane rejoined
+  channel_plan_t plan [CHANNEL_SPAN];
+  bit            channel_started [CHANNEL_SPAN];
+  bit            channel_secondary [CHANNEL_SPAN];
+  bit            channel_may_be_invalid [CHANNEL_SPAN];
+  bit            channel_rejoined [CHANNEL_SPAN];        // one invalid record allowed after its lane rejoined
   real           rejoin_time = 0.0;
-  int            channel_records [128];
-  int            channel_last_count [128];
-  int            channel_starts [128];         // STARTs since the core reset; each one inverts the run flag
+  int            channel_records [CHANNEL_SPAN];
+  int            channel_last_count [CHANNEL_SPAN];
+  int            channel_starts [CHANNEL_SPAN];         // STARTs since the core reset; each one inverts the run flag
   int            lane_records [4] = '{4{0}};
   int            records_total = 0;
   int            records_invalid = 0;
   bit            records_exact_frequencies = 1'b0;   // loop gains zero: word B holds the START frequencies
   bit            records_case_mode = 1'b0;
-  bit            channel_switching [128];      // restarted: records of the old run may still come
-  bit            channel_stopped [128];
+  bit            channel_switching [CHANNEL_SPAN];      // restarted: records of the old run may still come
+  bit            channel_stopped [CHANNEL_SPAN];
   bit            stops_settled = 1'b0;          // no record of a stopped channel may come now
   bit            invalid_required [4] = '{4{1'b0}};   // the lane is down, so its dumps are invalid
   int            invalid_by_engine [4][ENGINES];
@@ -589,9 +591,31 @@ module grafton_trk_tb;
   logic [127:0]  lane_reference [int];
   int            lane_comparisons = 0;
 
-  // Channel c is local channel c mod 32 of partition c / 32; only locals below LANE_CHANNELS exist.
+  // Channel c is local channel c mod CHANNEL_STRIDE of partition c / CHANNEL_STRIDE; only locals below
+  // LANE_CHANNELS exist.
+  function automatic int partition_of(int channel);
+    return channel / CHANNEL_STRIDE;
+  endfunction
+
+  function automatic int local_of(int channel);
+    return channel % CHANNEL_STRIDE;
+  endfunction
+
+  function automatic int channel_of(int partition, int local_channel);
+    return partition * CHANNEL_STRIDE + local_channel;
+  endfunction
+
   function automatic bit channel_exists(int channel);
-    return channel >= 0 && channel < 128 && channel % 32 < LANE_CHANNELS;
+    return channel >= 0 && channel < CHANNEL_SPAN && local_of(channel) < LANE_CHANNELS;
+  endfunction
+
+  // A command carries channel bits 6 to 0 in [59:53]. An 8-bit channel number puts bit 7 into [24].
+  function automatic logic [63:0] channel_bit7(int channel);
+    return NUMBER_BITS > 7 ? 64'((channel >> 7) & 1) << 24 : 64'd0;
+  endfunction
+
+  function automatic int command_channel(logic [63:0] command);
+    return NUMBER_BITS > 7 ? int'({command[24], command[59:53]}) : int'(command[59:53]);
   endfunction
 
   function automatic int existing_channels();
@@ -600,7 +624,7 @@ module grafton_trk_tb;
 
   function automatic logic [63:0] start_word0(int channel);
     return {4'd1, 7'(channel), plan[channel].system, plan[channel].prn, plan[channel].spacing,
-            plan[channel].boc, plan[channel].chip, 25'd0};
+            plan[channel].boc, plan[channel].chip, 25'd0} | channel_bit7(channel);
   endfunction
 
   function automatic int code_length(int channel);
@@ -619,18 +643,18 @@ module grafton_trk_tb;
   endtask
 
   task automatic start_all_channels();
-    for (int c = 0; c < 128; c++)
+    for (int c = 0; c < CHANNEL_SPAN; c++)
       if (channel_exists(c))
         queue_start(c);
   endtask
 
   task automatic queue_secondary(input int channel, input int index);
-    command_queue.push_back({4'd3, 7'(channel), 5'(index), 48'd0});
+    command_queue.push_back({4'd3, 7'(channel), 5'(index), 48'd0} | channel_bit7(channel));
     channel_secondary[channel] = 1'b1;
   endtask
 
   function automatic void forget_channels();
-    for (int c = 0; c < 128; c++) begin
+    for (int c = 0; c < CHANNEL_SPAN; c++) begin
       channel_started[c] = 1'b0;
       channel_secondary[c] = 1'b0;
       channel_may_be_invalid[c] = 1'b0;
@@ -669,7 +693,7 @@ module grafton_trk_tb;
 
   // GPS channels with fast codes; the prompt chips are spread so that every lane dumps every few blocks.
   function automatic void plan_fast_channels();
-    for (int c = 0; c < 128; c++) begin
+    for (int c = 0; c < CHANNEL_SPAN; c++) begin
       plan[c].system = 1'b0;
       plan[c].boc = 1'b0;
       plan[c].prn = 6'(c % 2);
@@ -678,7 +702,7 @@ module grafton_trk_tb;
       plan[c].carrier_frequency = random32() & 32'h000F_FFFF;
       plan[c].carrier_phase = random32();
       plan[c].code_phase = random32();
-      plan[c].chip = 12'(GPS_CHIPS - 1 - (c % 32) * (GPS_CHIPS / LANE_CHANNELS) - (c / 32) * 8);
+      plan[c].chip = 12'(GPS_CHIPS - 1 - local_of(c) * (GPS_CHIPS / LANE_CHANNELS) - partition_of(c) * 8);
     end
   endfunction
 
@@ -790,7 +814,7 @@ module grafton_trk_tb;
 
   logic [127:0] expected_records [int];
   bit           expected_seen [int];
-  int           expected_last_count [128];
+  int           expected_last_count [CHANNEL_SPAN];
   int           case_tail_records = 0;
 
   function automatic void receive_word(logic [63:0] word);
@@ -815,7 +839,7 @@ module grafton_trk_tb;
     channel = int'(a[63:56]);
     count = int'(a[47:32]);
     records_total++;
-    if (channel > 127 || !channel_started[channel]) begin
+    if (channel >= CHANNEL_SPAN || !channel_started[channel]) begin
       fail($sformatf("record %h %h for channel %0d, which was not started", a, b, channel));
       return;
     end
@@ -826,16 +850,16 @@ module grafton_trk_tb;
         return;
       channel_switching[channel] = 1'b0;
     end
-    if (invalid_required[channel / 32]) begin
+    if (invalid_required[partition_of(channel)]) begin
       if (a[54] !== 1'b1)
         fail($sformatf("record of channel %0d is valid although its lane is down", channel));
       else
-        invalid_by_engine[channel / 32][(channel % 32) / SLOTS]++;
+        invalid_by_engine[partition_of(channel)][local_of(channel) / SLOTS]++;
     end
     // A restart lands at a different sample in each lane, so only the first run is compared.
-    if (lanes_identical && compare_lanes[channel / 32] && channel_starts[channel] == 1)
+    if (lanes_identical && compare_lanes[partition_of(channel)] && channel_starts[channel] == 1)
       compare_lane_record(channel, a, b);
-    lane_records[channel / 32]++;
+    lane_records[partition_of(channel)]++;
     channel_records[channel]++;
     if (a[55] !== plan[channel].system)
       fail($sformatf("record of channel %0d has system %b", channel, a[55]));
@@ -868,7 +892,7 @@ module grafton_trk_tb;
   function automatic void compare_lane_record(int channel, logic [63:0] a, logic [63:0] b);
     int key;
     logic [127:0] record;
-    key = {a[52], 8'(channel % 32), a[47:32]};
+    key = {a[52], 8'(local_of(channel)), a[47:32]};
     record = {8'd0, a[55:0], b};
     if (!lane_reference.exists(key)) begin
       lane_reference[key] = record;
@@ -895,7 +919,7 @@ module grafton_trk_tb;
       if ({a, b} !== expected_records[key])
         fail($sformatf("record of channel %0d dump %0d is %h %h, expected %h %h", channel, count, a, b,
                        expected_records[key][127:64], expected_records[key][63:0]));
-    end else if (channel < 128 && channel_started[channel] && count == expected_last_count[channel] + 1) begin
+    end else if (channel < CHANNEL_SPAN && channel_started[channel] && count == expected_last_count[channel] + 1) begin
       // a dump from the last samples of the files, which the expected list leaves out
       case_tail_records++;
       expected_last_count[channel] = count;
@@ -907,8 +931,8 @@ module grafton_trk_tb;
   // Every started channel has exactly the records of its epochs in the blocks that ran.
   function automatic void check_record_counts(longint blocks, bit [3:0] lanes);
     int expected;
-    for (int c = 0; c < 128; c++) begin
-      if (!channel_started[c] || !lanes[c / 32])
+    for (int c = 0; c < CHANNEL_SPAN; c++) begin
+      if (!channel_started[c] || !lanes[partition_of(c)])
         continue;
       expected = epochs_before(c, blocks * BLOCK_SAMPLES);
       if (channel_records[c] != expected)
@@ -1090,9 +1114,9 @@ module grafton_trk_tb;
   task automatic test_workload();
     int blocks;
     int offsets [4];
-    int satellite_chip [32];
-    logic [31:0] satellite_code [32];
-    logic [31:0] satellite_carrier [32];
+    int satellite_chip [LANE_CHANNELS];
+    logic [31:0] satellite_code [LANE_CHANNELS];
+    logic [31:0] satellite_carrier [LANE_CHANNELS];
     logic [31:0] epoch_time;
     logic [31:0] data;
     logic [31:0] block_count;
@@ -1112,10 +1136,10 @@ module grafton_trk_tb;
     end
     for (int lane = 0; lane < 4; lane++) begin
       for (int s = 0; s < LANE_CHANNELS; s++) begin
-        c = 32 * lane + s;
+        c = channel_of(lane, s);
         plan[c].system = s % 8 >= 5;
         plan[c].boc = plan[c].system;
-        plan[c].prn = plan[c].system ? 6'(s % 16) : 6'(s);
+        plan[c].prn = plan[c].system ? 6'(s % 16) : 6'(s % 32);
         plan[c].spacing = plan[c].system ? 8'd38 : 8'd128;
         plan[c].chip = 12'(satellite_chip[s]);
         plan[c].code_phase = random32();
@@ -1127,14 +1151,14 @@ module grafton_trk_tb;
 
     fill_code_images();
     clear_code_needs();
-    for (int ch = 0; ch < 128; ch++)
+    for (int ch = 0; ch < CHANNEL_SPAN; ch++)
       if (channel_exists(ch))
         mark_channel_codes(ch, longint'(blocks + 4) * BLOCK_SAMPLES);
     load_codes();
     note($sformatf("%0d code words loaded", code_words_loaded));
 
     start_all_channels();
-    for (int ch = 0; ch < 128; ch++)
+    for (int ch = 0; ch < CHANNEL_SPAN; ch++)
       if (channel_exists(ch) && plan[ch].system && chance(50))
         queue_secondary(ch, random_range(0, 24));
     nav_in_gap_percent = 10;
@@ -1243,7 +1267,9 @@ module grafton_trk_tb;
   task automatic load_case(input string name, output bit loaded);
     string folder;
     string files [10];
-    folder = {"tests/cases/", name, "/"};
+    folder = "tests/cases/";
+    void'($value$plusargs("cases=%s", folder));
+    folder = {folder, name, "/"};
     files = '{"counts.hex", "commands.hex", "config.hex", "records.hex", "code_gps.hex", "code_e1b.hex",
               "code_e1c.hex", "lane0.hex", "lane1.hex", "lane2.hex"};
     loaded = 1'b0;
@@ -1302,7 +1328,7 @@ module grafton_trk_tb;
     while (word < int'(case_counts[1])) begin
       command = case_commands[word];
       if (command[63:60] == 4'd1) begin
-        channel = int'(command[59:53]);
+        channel = command_channel(command);
         plan[channel].system = command[52];
         plan[channel].prn = command[51:46];
         plan[channel].spacing = command[45:38];
@@ -1316,7 +1342,7 @@ module grafton_trk_tb;
         word += 1;
       end
     end
-    for (int c = 0; c < 128; c++) begin
+    for (int c = 0; c < CHANNEL_SPAN; c++) begin
       expected_last_count[c] = 0;
     end
     expected_records.delete();
@@ -1334,7 +1360,7 @@ module grafton_trk_tb;
 
     power_up();
     clear_code_needs();
-    for (int c = 0; c < 128; c++)
+    for (int c = 0; c < CHANNEL_SPAN; c++)
       if (channel_started[c])
         mark_channel_codes(c, longint'(case_samples));
     load_codes();
@@ -1389,7 +1415,7 @@ module grafton_trk_tb;
     logic [31:0] data;
     logic [31:0] block_count;
     bit error;
-    bit [127:0] restarted;
+    bit [CHANNEL_SPAN-1:0] restarted;
     int reset_cycles;
 
     power_up();
@@ -1399,7 +1425,7 @@ module grafton_trk_tb;
     plan_fast_channels();
     fill_code_images();
     clear_code_needs();
-    for (int c = 0; c < 128; c++)
+    for (int c = 0; c < CHANNEL_SPAN; c++)
       if (channel_exists(c))
         mark_channel_codes(c, 200 * BLOCK_SAMPLES);
     load_codes();
@@ -1429,12 +1455,12 @@ module grafton_trk_tb;
 
     // Commands offered during the reset must wait for it.
     restarted = '0;
-    for (int c = 0; c < 128; c += 3) begin
+    for (int c = 0; c < CHANNEL_SPAN; c += 3) begin
       plan[c].chip = 12'(GPS_CHIPS - 1 - random_range(0, 80));
       restarted[c] = channel_exists(c);
     end
     forget_channels();
-    for (int c = 0; c < 128; c++)
+    for (int c = 0; c < CHANNEL_SPAN; c++)
       if (restarted[c])
         queue_start(c);
     nav_in_gap_percent = 0;
@@ -1541,7 +1567,7 @@ module grafton_trk_tb;
     plan_fast_channels();
     fill_code_images();
     clear_code_needs();
-    for (int c = 0; c < 128; c++)
+    for (int c = 0; c < CHANNEL_SPAN; c++)
       if (channel_exists(c))
         mark_channel_codes(c, 1400 * BLOCK_SAMPLES);
     load_codes();
@@ -1569,8 +1595,8 @@ module grafton_trk_tb;
 
     // Stopped PHY clock: dropped once another joined lane holds 24 words
     joined = 4'b1111 & ~(4'b1 << stopped);
-    for (int c = 0; c < 128; c++)
-      channel_may_be_invalid[c] = c / 32 == stopped;
+    for (int c = 0; c < CHANNEL_SPAN; c++)
+      channel_may_be_invalid[c] = partition_of(c) == stopped;
     lane_running[stopped] = 1'b0;
     expect_lane_progress(joined, 8.0, "after a lane clock stopped");
     expect_joined(joined, "after a lane clock stopped");
@@ -1581,8 +1607,8 @@ module grafton_trk_tb;
 
     // Lane reset: out of the joined set without a flag
     joined = joined & ~(4'b1 << reset);
-    for (int c = 0; c < 128; c++)
-      channel_may_be_invalid[c] = channel_may_be_invalid[c] || c / 32 == reset;
+    for (int c = 0; c < CHANNEL_SPAN; c++)
+      channel_may_be_invalid[c] = channel_may_be_invalid[c] || partition_of(c) == reset;
     #(real'(random_range(0, 12000)) / 1000.0);
     lane_rst_n[reset] = 1'b0;
     #(LANE_PERIOD * real'(random_range(6, 20)));
@@ -1595,8 +1621,8 @@ module grafton_trk_tb;
 
     // Spurious epoch flag
     joined = joined & ~(4'b1 << spurious);
-    for (int c = 0; c < 128; c++)
-      channel_may_be_invalid[c] = channel_may_be_invalid[c] || c / 32 == spurious;
+    for (int c = 0; c < CHANNEL_SPAN; c++)
+      channel_may_be_invalid[c] = channel_may_be_invalid[c] || partition_of(c) == spurious;
     phy_spurious_index[spurious] = phy_index[spurious] + 20;
     expect_lane_progress(joined, 8.0, "after a spurious epoch flag");
     expect_joined(joined, "after a spurious epoch flag");
@@ -1605,7 +1631,7 @@ module grafton_trk_tb;
 
     // Common epoch: the steady lane misses its flag while the other three rejoin.
     phy_drop_index[steady] = phy_epoch_first[steady] + EPOCH_POPS;
-    for (int c = 0; c < 128; c++)
+    for (int c = 0; c < CHANNEL_SPAN; c++)
       channel_may_be_invalid[c] = 1'b1;
     wait_common_epoch(1, 30);
     joined = 4'b1111 & ~(4'b1 << steady);
@@ -1617,9 +1643,9 @@ module grafton_trk_tb;
     errors = errors | 16'(1 << steady);
     ahb_expect(REG_LANE_ERROR, 32'(errors), 32'h0000_FFFF, "LANE_ERROR after the missing epoch flag");
     rejoin_time = $realtime;
-    for (int c = 0; c < 128; c++) begin
-      channel_rejoined[c] = joined[c / 32];
-      channel_may_be_invalid[c] = c / 32 == steady;
+    for (int c = 0; c < CHANNEL_SPAN; c++) begin
+      channel_rejoined[c] = joined[partition_of(c)];
+      channel_may_be_invalid[c] = partition_of(c) == steady;
     end
     expect_lane_progress(joined, 8.0, "after the rejoin");
     ahb_read(REG_BLOCK_COUNT, data);
@@ -1628,7 +1654,7 @@ module grafton_trk_tb;
     // PHY clocks beyond their rate: blocks come faster than the engines run them.
     ahb_write(REG_LANE_ERROR, 32'h0000_FFFF);
     expect_register_zero(REG_LANE_ERROR, "LANE_ERROR after clearing");
-    for (int c = 0; c < 128; c++)
+    for (int c = 0; c < CHANNEL_SPAN; c++)
       channel_may_be_invalid[c] = 1'b1;
     for (int k = 0; k < 4; k++)
       lane_half[k] = 3.0;
@@ -1648,15 +1674,15 @@ module grafton_trk_tb;
       step = 64'd3221225472 + longint'(s * 97);
       position = (longint'(GPS_CHIPS) << 32) - longint'((first_block + s) * BLOCK_SAMPLES + 20) * step;
       for (int lane = 0; lane < 4; lane++) begin
-        plan[32 * lane + s].system = 1'b0;
-        plan[32 * lane + s].boc = 1'b0;
-        plan[32 * lane + s].prn = 6'(s % 4);
-        plan[32 * lane + s].spacing = 8'(64 + 3 * s);
-        plan[32 * lane + s].chip = 12'(position >> 32);
-        plan[32 * lane + s].code_phase = position[31:0];
-        plan[32 * lane + s].code_frequency = step[31:0];
-        plan[32 * lane + s].carrier_frequency = 32'(s * 40009);
-        plan[32 * lane + s].carrier_phase = 32'(s) << 26;
+        plan[channel_of(lane, s)].system = 1'b0;
+        plan[channel_of(lane, s)].boc = 1'b0;
+        plan[channel_of(lane, s)].prn = 6'(s % 4);
+        plan[channel_of(lane, s)].spacing = 8'(64 + 3 * s);
+        plan[channel_of(lane, s)].chip = 12'(position >> 32);
+        plan[channel_of(lane, s)].code_phase = position[31:0];
+        plan[channel_of(lane, s)].code_frequency = step[31:0];
+        plan[channel_of(lane, s)].carrier_frequency = 32'(s * 40009);
+        plan[channel_of(lane, s)].carrier_phase = 32'(s) << 26;
       end
     end
   endfunction
@@ -1668,7 +1694,7 @@ module grafton_trk_tb;
     int offsets [4];
     logic [31:0] epoch_time;
     logic [31:0] data;
-    int previous [128];
+    int previous [CHANNEL_SPAN];
     logic [31:0] discarded;
 
     for (int k = 1; k < 4; k++)
@@ -1678,7 +1704,7 @@ module grafton_trk_tb;
     plan_identical_lanes(3);
     fill_code_images();
     clear_code_needs();
-    for (int c = 0; c < 128; c++)
+    for (int c = 0; c < CHANNEL_SPAN; c++)
       if (channel_exists(c))
         mark_channel_codes(c, 80 * BLOCK_SAMPLES);
     load_codes();
@@ -1694,7 +1720,7 @@ module grafton_trk_tb;
     ahb_write(REG_BLOCK_CYCLES, 32'h0);
     wait_blocks(real'(LANE_CHANNELS + 4));
     ahb_expect(REG_BLOCK_CYCLES, BLOCK_CYCLES, 32'h0000_03FF, "BLOCK_CYCLES without stalls");
-    for (int c = 0; c < 128; c++)
+    for (int c = 0; c < CHANNEL_SPAN; c++)
       if (channel_exists(c) && channel_records[c] == 0)
         fail($sformatf("no record of channel %0d from the identical lanes", c));
     note($sformatf("%0d records compared across lanes", lane_comparisons));
@@ -1702,13 +1728,13 @@ module grafton_trk_tb;
       fail($sformatf("only %0d records compared across lanes", lane_comparisons));
 
     // Stops and restarts, the same local channels in every lane
-    for (int c = 0; c < 128; c++) begin
+    for (int c = 0; c < CHANNEL_SPAN; c++) begin
       if (!channel_exists(c))
         continue;
-      if (c % 32 % 3 == 0) begin
-        command_queue.push_back({4'd2, 7'(c), 53'd0});
+      if (local_of(c) % 3 == 0) begin
+        command_queue.push_back({4'd2, 7'(c), 53'd0} | channel_bit7(c));
         channel_stopped[c] = 1'b1;
-      end else if (c % 32 % 3 == 1) begin
+      end else if (local_of(c) % 3 == 1) begin
         plan[c].chip = 12'(plan[c].chip + 12'd100);
         queue_start(c);
         channel_switching[c] = 1'b1;
@@ -1717,16 +1743,16 @@ module grafton_trk_tb;
     send_valid_commands("STOPs and restarts");
     wait_blocks(3.0);
     stops_settled = 1'b1;
-    for (int c = 0; c < 128; c++)
+    for (int c = 0; c < CHANNEL_SPAN; c++)
       channel_switching[c] = 1'b0;
-    for (int c = 0; c < 128; c++)
+    for (int c = 0; c < CHANNEL_SPAN; c++)
       previous[c] = channel_records[c];
     ahb_read(REG_DISCARDED_DUMPS, discarded);
     wait_blocks(real'(LANE_CHANNELS));
     ahb_expect(REG_DISCARDED_DUMPS, discarded, 32'hFFFF_FFFF, "DISCARDED_DUMPS once the STOPs and restarts had landed");
-    for (int c = 0; c < 128; c++)
+    for (int c = 0; c < CHANNEL_SPAN; c++)
       if (channel_exists(c) && !channel_stopped[c] && channel_records[c] == previous[c])
-        fail($sformatf("no record of %s channel %0d after the STOPs", c % 32 % 3 == 1 ? "restarted" : "running", c));
+        fail($sformatf("no record of %s channel %0d after the STOPs", local_of(c) % 3 == 1 ? "restarted" : "running", c));
     // Only a dump in flight when its channel's command landed may be discarded, and a write clears the count.
     ahb_read(REG_DISCARDED_DUMPS, data);
     note($sformatf("%0d dumps discarded around the STOPs and restarts", data));
@@ -1739,7 +1765,7 @@ module grafton_trk_tb;
 
     // Lane 0 down: its partition writes zeros and marks every block invalid.
     compare_lanes = 4'b1110;
-    for (int c = 0; c < 32; c++)
+    for (int c = 0; c < CHANNEL_STRIDE; c++)
       channel_may_be_invalid[c] = 1'b1;
     lane_rst_n[0] = 1'b0;
     wait_blocks(2.0);
@@ -1769,7 +1795,7 @@ module grafton_trk_tb;
 
     power_up();
     configure_loop(1'b0, 1'b1);
-    for (int c = 0; c < 128; c++) begin
+    for (int c = 0; c < CHANNEL_SPAN; c++) begin
       plan[c].system = 1'b0;
       plan[c].boc = 1'b0;
       plan[c].prn = 6'(c % 2);
@@ -1782,7 +1808,7 @@ module grafton_trk_tb;
     end
     fill_code_images();
     clear_code_needs();
-    for (int c = 0; c < 128; c++)
+    for (int c = 0; c < CHANNEL_SPAN; c++)
       if (channel_exists(c))
         mark_channel_codes(c, 20 * BLOCK_SAMPLES);
     load_codes();
@@ -1811,7 +1837,7 @@ module grafton_trk_tb;
       fail("the held link lost no records");
     if (delivered < 64)
       fail($sformatf("only %0d records delivered from a 64-record queue", delivered));
-    for (int c = 0; c < 128; c++)
+    for (int c = 0; c < CHANNEL_SPAN; c++)
       if (channel_records[c] > 1)
         fail($sformatf("channel %0d gave %0d records from one dump", c, channel_records[c]));
     if (words_received % 2 != 0)
@@ -1822,9 +1848,9 @@ module grafton_trk_tb;
     // Back-to-back command words that set the command error, then a clean burst of STOPs
     nav_in_gap_percent = 0;
     command_queue.push_back(64'hF000_0000_0000_0000);
-    for (int c = 0; c < 128; c++)
+    for (int c = 0; c < CHANNEL_SPAN; c++)
       if (channel_exists(c))
-        command_queue.push_back({4'd2, 7'(c), 53'd0});
+        command_queue.push_back({4'd2, 7'(c), 53'd0} | channel_bit7(c));
     send_commands();
     ahb_read(REG_STATUS, data);
     if (data[9] !== 1'b1)
@@ -1976,8 +2002,8 @@ module grafton_trk_tb;
     core_cycles(50);
     ahb_expect(REG_STATUS, 32'h0000_0200, 32'h0000_0200, "STATUS.command_error after SECONDARY index 25");
     ahb_write(REG_STATUS, 32'h0000_0200);
-    if (LANE_CHANNELS < 32) begin
-      command_queue.push_back({4'd2, 7'(32 + LANE_CHANNELS), 53'd0});
+    if (LANE_CHANNELS < CHANNEL_STRIDE) begin
+      command_queue.push_back({4'd2, 7'(channel_of(1, LANE_CHANNELS)), 53'd0});
       send_commands();
       core_cycles(50);
       ahb_expect(REG_STATUS, 32'h0000_0200, 32'h0000_0200, "STATUS.command_error after a STOP for a channel that does not exist");
@@ -2001,10 +2027,10 @@ module grafton_trk_tb;
     plan_fast_channels();
     fill_code_images();
     clear_code_needs();
-    for (int c = 0; c < 128; c += 32) begin
+    for (int c = 0; c < CHANNEL_SPAN; c += CHANNEL_STRIDE) begin
       mark_channel_codes(c, 40 * BLOCK_SAMPLES);
       queue_start(c);
-      channel_may_be_invalid[c] = c == 32 || c == 64;
+      channel_may_be_invalid[c] = c == channel_of(1, 0) || c == channel_of(2, 0);
     end
     load_codes();
     send_valid_commands("four STARTs");
@@ -2085,7 +2111,7 @@ module grafton_trk_tb;
     plan_fast_channels();
     fill_code_images();
     clear_code_needs();
-    for (int c = 0; c < 128; c++)
+    for (int c = 0; c < CHANNEL_SPAN; c++)
       if (channel_exists(c))
         mark_channel_codes(c, 100 * BLOCK_SAMPLES);
     load_codes();
