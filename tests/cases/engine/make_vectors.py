@@ -1,4 +1,7 @@
 #!/usr/bin/env python3
+# The slots of one engine do not depend on ENGINES, so the same vectors serve
+# every engine count.
+import argparse
 import os
 import random
 import sys
@@ -8,7 +11,9 @@ sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
 
 import trk_model as model  # noqa: E402
 
-OUTPUT = os.path.join(HERE, "engine_slots.hex")
+arguments = argparse.ArgumentParser()
+arguments.add_argument("--output", default=os.path.join(HERE, "engine_slots.hex"))
+OUTPUT = arguments.parse_args().output
 RECORD_WORDS = 39
 MASK64 = (1 << 64) - 1
 
