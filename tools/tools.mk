@@ -23,6 +23,10 @@ EQUIVALENCE = eqcheck
 SIMULATE = $(SIMULATOR) sim --top $(1) --seed $(2)
 SIMULATE_NETLIST = $(SIMULATOR) sim -nospecify --top $(1) --seed $(2)
 
+# $(call SIMULATE_DEFINES,NAME=VALUE ...) sets macros for the sources, such as
+# the engine count of the package.
+SIMULATE_DEFINES = $(addprefix -D ,$(1))
+
 # $(call ELABORATE_GATE_X,TOP,BLACK BOXES) writes the RTL with the hierarchy
 # kept, in a form that hands an unknown on as gates do, where RTL simulation
 # would pick a branch. Followed by -o FILE and the sources.
