@@ -146,6 +146,71 @@ $(LINT_RUNS): lint-engines-%:
 lint: $(LINT_RUNS)
 	$(call summarize,lint,$(LINT_RUNS))
 
+# TESTBENCHES AT AN ENGINE COUNT
+# make ENGINES=N test-bench-engines runs the unit testbenches and the top
+# testbench's short runs (the list in the design description) with the package
+# at N engines. The loop vectors, the engine vectors and the top-level cases
+# are made at N in the build folder, and at 3 they must equal the committed
+# ones. The target is outside continuous integration.
+ENGINE_DIR := $(TEST_DIR)/engines
+ENGINE_DEFINES = $(call SIMULATE_DEFINES,TRK_ENGINES=$(ENGINES))
+
+# A simulation may take 15 minutes and write 100 MB of log at most.
+ENGINE_LIMITS := ulimit -f 200000; timeout 900
+
+.PHONY: engine-vectors
+$(ENGINE_DIR)/loop_vectors.hex $(ENGINE_DIR)/engine_slots.hex $(ENGINE_DIR)/cases/mixed/records.hex &: \
+  model/trk_model.py tests/cases/loop/make_vectors.py tests/cases/engine/make_vectors.py tests/cases/make_cases.py
+	@mkdir -p $(ENGINE_DIR)
+	@PYTHONDONTWRITEBYTECODE=1 python3 tests/cases/loop/make_vectors.py --engines $(ENGINES) \
+	  --output $(ENGINE_DIR)/loop_vectors.hex > $(ENGINE_DIR)/vectors.log 2>&1
+	@PYTHONDONTWRITEBYTECODE=1 python3 tests/cases/engine/make_vectors.py \
+	  --output $(ENGINE_DIR)/engine_slots.hex >> $(ENGINE_DIR)/vectors.log 2>&1
+	@PYTHONDONTWRITEBYTECODE=1 python3 tests/cases/make_cases.py --engines $(ENGINES) \
+	  --output $(ENGINE_DIR)/cases >> $(ENGINE_DIR)/vectors.log 2>&1
+
+engine-vectors: $(ENGINE_DIR)/loop_vectors.hex
+	@{ cmp $(ENGINE_DIR)/engine_slots.hex tests/cases/engine/engine_slots.hex \
+	  && if [ $(ENGINES) = 3 ]; then cmp $(ENGINE_DIR)/loop_vectors.hex tests/cases/loop/loop_vectors.hex \
+	  && diff -r $(ENGINE_DIR)/cases/mixed tests/cases/mixed && diff -r $(ENGINE_DIR)/cases/burst tests/cases/burst; fi \
+	  && echo "PASS vectors and cases at $(ENGINES) engines"; } >> $(ENGINE_DIR)/vectors.log 2>&1; \
+	$(call record_result,engines-vectors,$(ENGINE_DIR)/vectors.log)
+
+ENGINE_UNIT_RUNS := $(foreach bench,$(UNIT_BENCHES),$(foreach seed,$(TEST_SEEDS),engines-unit-$(bench)-$(seed)))
+ENGINE_ARGS_trk_engine = +vectors=$(ENGINE_DIR)/engine_slots.hex
+ENGINE_ARGS_trk_loop = +vectors=$(ENGINE_DIR)/loop_vectors.hex
+
+.PHONY: $(ENGINE_UNIT_RUNS)
+$(ENGINE_UNIT_RUNS): engines-unit-%: $(ENGINE_DIR)/loop_vectors.hex
+	@mkdir -p $(ENGINE_DIR)/unit
+	@($(ENGINE_LIMITS) $(call SIMULATE,$(call unit_bench,$*)_tb,$(call unit_seed,$*)) $(ENGINE_DEFINES) \
+	  $(call unit_files,$(call unit_bench,$*)) +seed=$(call unit_seed,$*) $(ENGINE_ARGS_$(call unit_bench,$*)) \
+	  > $(ENGINE_DIR)/unit/$*.log 2>&1); \
+	$(call record_result,engines-unit-$*,$(ENGINE_DIR)/unit/$*.log)
+
+# The short runs are named after their test and seed, such as engines-top-lanes-6.
+comma := ,
+ENGINE_TOP_LIST := $(shell python3 -c 'import json, re; \
+  runs = json.load(open("designs/grafton_trk.json"))["bench"]["plusargs"]; \
+  print(" ".join(re.sub(r".*\+test=(\S+).*\+seed=(\d+).*", r"\1-\2", run) + "@" + run.replace(" ", ",") for run in runs))')
+ENGINE_TOP_RUNS := $(foreach run,$(ENGINE_TOP_LIST),engines-top-$(firstword $(subst @, ,$(run))))
+$(foreach run,$(ENGINE_TOP_LIST),$(eval ENGINE_TOP_ARGS_$(firstword $(subst @, ,$(run))) := \
+  $(subst $(comma), ,$(lastword $(subst @, ,$(run))))))
+ENGINE_TOP_FILES := $(PACKAGE) $(filter-out $(PACKAGE),$(RTL_FILES)) $(CELL_MODELS) $(MACRO_MODELS) \
+                    tb/grafton_trk_tb.sv
+
+.PHONY: $(ENGINE_TOP_RUNS)
+$(ENGINE_TOP_RUNS): engines-top-%: $(ENGINE_DIR)/loop_vectors.hex
+	@mkdir -p $(ENGINE_DIR)/top
+	@($(ENGINE_LIMITS) $(call SIMULATE,grafton_trk_tb,1) $(ENGINE_DEFINES) $(ENGINE_TOP_FILES) \
+	  $(ENGINE_TOP_ARGS_$*) +cases=$(ENGINE_DIR)/cases/ > $(ENGINE_DIR)/top/$*.log 2>&1) \
+	  && grep -q -x "BENCH PASS" $(ENGINE_DIR)/top/$*.log; \
+	$(call record_result,engines-top-$*,$(ENGINE_DIR)/top/$*.log)
+
+.PHONY: test-bench-engines
+test-bench-engines: engine-vectors $(ENGINE_UNIT_RUNS) $(ENGINE_TOP_RUNS)
+	$(call summarize,test-bench-engines at $(ENGINES) engines,engines-vectors $(ENGINE_UNIT_RUNS) $(ENGINE_TOP_RUNS))
+
 # EQUIVALENCE
 # The placed netlist of continuous integration against the partition's RTL.
 # Scan is held off, and the chain outputs are left out on both sides because
