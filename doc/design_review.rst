@@ -52,8 +52,8 @@ design at the commit that last changed this table.
      - ``ENGINES`` = 5 gives 320 loop-state words against 256 and five context memories that do not fit.
      - medium
      - A channel number is the partition above the local channel. The local width, the stride per partition (32 at 3 and 4 engines, 64 at 5), the command's channel number (8 bits at 5) and the loop-state memories (two at 5) follow ``ENGINES``. Record channel fields stay 8 bits. The layout is built at 3.
-     - ``make lint`` at ``ENGINES`` = 3, 4 and 5; synthesis of both levels at 3, 4 and 5, identical netlists at 3 (runs/synth-engines.rst)
-     - RTL elaborates and synthesizes at 3, 4 and 5; bench at 4 and 5 pending
+     - ``make lint`` at ``ENGINES`` = 3, 4 and 5; synthesis of both levels at 3, 4 and 5, identical netlists at 3; ``make ENGINES=N test-bench-engines`` at 3, 4 and 5 (runs/synth-engines.rst)
+     - RTL elaborates and synthesizes at 3, 4 and 5. Unit testbenches pass at 3, 4 and 5, and the bench's short runs at 4 as at 3. At 5 the runs ``burst`` and ``channels`` fail on refill requests that the code fetch's queue of four drops when five engines end a slot (RTL fault, open); ``registers`` fails at every count (testbench)
    * - R7
      - A lane that joins alone after a reset blocks every pop for 1 ms or deadlocks, and every FIFO overflows.
      - high

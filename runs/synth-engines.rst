@@ -151,11 +151,146 @@ Not checked
 
 * Nothing was laid out at 4 or 5 engines, and the layout stages refuse those
   counts.
-* No testbench or model covers 4 or 5 engines yet. The top testbench, the
-  model and the test generators still number channels with a stride of 32 and
-  a 7-bit channel field, and the unit testbenches connect 5-bit channel
-  ports. The command unit's testbench fails at 4 engines on the frozen RTL as
-  on the new one. The command decoding at 5 engines was tried once with a
-  throwaway bench (channels 39, 103, 167 and 231 reached their partition and
-  local channel, and 40, 63 and 232 were refused), and the second loop-state
-  memory has only been synthesized.
+* The testbenches at 4 and 5 engines are in the next section.
+
+Testbench at 3, 4 and 5 engines
+-------------------------------
+
+The model, the generators and the testbenches now take the engine count. The
+model numbers channels with the stride of the specification, places bit 7 of a
+channel number in bit 24 of a command and gives the loop-state memory and row
+of each word. Its unit tests hold these rules to the table in the
+specification (sizes and memories) at 3, 4 and 5 engines. The loop vector
+generator and the case generator take ``--engines N --output DIR``. At 3 their
+output is identical byte for byte to the committed vectors and cases. The
+engine vectors cover one engine and do not depend on the count. The top
+testbench and the unit testbenches take the channel widths and the stride from
+the package, and the top testbench reads its cases from ``+cases=DIR``.
+
+We ran, for N = 3, 4 and 5::
+
+    make -j4 ENGINES=N BUILD_DIR=B test-bench-engines
+
+The target makes the vectors and cases at N and compares them with the
+committed ones at 3. It then runs the eleven unit testbenches with seeds 1 to
+3 and the eleven short runs of the top testbench from the design description,
+all from the RTL in the four-state simulator with the package at N engines.
+Each count took 22 to 28 s on 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - 3 engines
+     - 4 engines
+     - 5 engines
+   * - vectors and cases
+     - pass, identical
+     - pass
+     - pass
+   * - unit testbenches (11 x 3 seeds)
+     - 33 pass
+     - 33 pass
+     - 33 pass
+   * - ``workload`` (``FIGURE block_cycles``)
+     - pass (544)
+     - pass (544)
+     - pass (544)
+   * - ``align``, ``core_reset``, ``lanes`` (leads 16 and 5), ``link``, ``ahb_reset``
+     - pass
+     - pass
+     - pass
+   * - ``mixed`` (records compared)
+     - pass (48)
+     - pass (64)
+     - pass (80)
+   * - ``burst`` (records compared)
+     - pass (96)
+     - pass (128)
+     - **fail**, channel 230
+   * - ``registers``
+     - **fail**
+     - **fail**
+     - **fail**
+   * - ``channels``
+     - pass
+     - pass
+     - **fail**, channel 224
+   * - summary line
+     - 44 passed, 1 failed
+     - 44 passed, 1 failed
+     - 42 passed, 3 failed
+
+Refill requests lost at 5 engines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 5 engines ``burst`` and ``channels`` fail on records of local channels 32
+to 39, the fifth engine::
+
+    BENCH FAIL 63026.719 ns [burst]: record of channel 230 dump 1 is e6100001c1ae0920 fffbc0810333350b, expected e6100001c1ae0904 fffbc08103333504
+    BENCH FAIL 24654.621 ns [channels]: record of channel 224 dump 1 is e0100001fcf8113c 00138920c0000c20, another lane gave 0010000117e6f5e6 00138920c0000c20
+
+This is a fault of the RTL at 5 engines. The code fetch holds four refill
+requests a partition (``QUEUE_DEPTH`` of ``trk_code_fetch``), and its queue
+refuses a push when it is full, even in a cycle that pops it. The engines of a
+partition end their slots together and send one request each on consecutive
+cycles, so five requests meet a queue of four whenever the partition's two
+fill credits are out. The lost fill leaves stale chips in the channel's
+window. A probe on the four queues in a throwaway copy of the bench counted
+the refused pushes, and the same runs with ``QUEUE_DEPTH`` at 8 in a copy of
+the RTL passed with none. The RTL is frozen, so it was not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run at 5 engines
+     - requests lost (partitions 0 to 3)
+     - with a queue of 8
+   * - ``burst``, nominal code rates, every epoch in one block
+     - 0, 2, 0, 1
+     - pass, none lost
+   * - ``channels``, 0.75 chip a sample
+     - 87, 91, 97, 102
+     - pass, none lost
+   * - at 3 and 4 engines, both runs
+     - none
+     -
+
+The code fetch unit testbench now sends bursts of one request an engine and
+fails on any push into a full queue. At 5 engines it passes seeds 1 to 3 and
+fails seeds 4 and 5 (``refill request of partition 3 meets a full queue``).
+Its check used to excuse a push in a cycle that pops, which the queue refuses.
+
+Testbench faults
+~~~~~~~~~~~~~~~~
+
+* ``registers`` fails at every count in the four-state simulator, at 3
+  engines already before these changes, with
+  ``nav_out_data 00100001b8faxxxx while valid``.
+  The run queues its STARTs before it writes their codes, so the start windows
+  read code memory that was never written. It passed in the earlier runs with
+  Verilator, whose registers start known. The run is left as it was.
+* The command unit's testbench failed at 4 engines with 175 errors on the
+  frozen RTL as on the new one. It drew a channel that does not exist from
+  local channels ``LANE_CHANNELS`` to 31, which at 4 engines is the range 32
+  to 31 and gives 31 or 32. Local 32 of partition 3 is channel 128, which the
+  7-bit field sends as channel 0 while the bench kept its flags in entry 128.
+  At 4 engines every 7-bit number is a channel, so the bench now draws no
+  missing channel there. The RTL behaved as specified.
+* The partition testbench at 5 engines ended with ``too little was exercised:
+  391 runs``. Its stub engines dump on three quarters of the channels every
+  block, and each dump credit returns 3 to 33 cycles late, so the dumps of 40
+  channels overran the block and the sample ring (at block 10 of seed 1,
+  where 4 engines overrun only at block 79, once the bench holds the
+  credits), after which the bench stops checking. At 5 engines a fifth of those channels do not dump, which gives
+  the load of 4 engines, and the runs check 2,400 to 2,600 slots.
+
+Not checked
+~~~~~~~~~~~
+
+* Only seeds 1 to 3 of the unit testbenches and the listed seed of each short
+  run were run at 4 and 5. The long runs, the Galileo lock run, the reset
+  check, the latency bench and the sign-off testbench in Verilator were not
+  run at 4 or 5.
+* At 4 engines no channel number is missing, so the ``registers`` checks of
+  commands for missing channels do not run there.
