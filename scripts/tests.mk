@@ -201,5 +201,25 @@ xcheck: $(XCHECK_RUNS)
 	@$(if $(filter xcheck-netlist,$(XCHECK_RUNS)),,echo "no netlist of both levels: $(XCHECK_TOP_NETLIST)")
 	$(call summarize,xcheck,$(XCHECK_RUNS))
 
+# LANE ALIGNMENT ACROSS SEEDS
+# The top testbench's align run with several seeds: every lane starts at a
+# random clock phase with an epoch offset of up to 16 words, and the epoch
+# samples must reach the sample buffers in one core cycle.
+ALIGN_DIR := $(TEST_DIR)/align
+ALIGN_SEEDS ?= 21 22 23 24 25 26 27 28
+ALIGN_RUNS := $(addprefix align-,$(ALIGN_SEEDS))
+BENCH_FILES := $(PACKAGE) $(filter-out $(PACKAGE),$(RTL_FILES)) $(CELL_MODELS) $(MACRO_MODELS) tb/grafton_trk_tb.sv
+
+.PHONY: bench-align $(ALIGN_RUNS)
+$(ALIGN_RUNS): align-%:
+	@mkdir -p $(ALIGN_DIR)
+	@$(call SIMULATE,grafton_trk_tb,$*) $(BENCH_FILES) +test=align +seed=$* +trials=6 \
+	  > $(ALIGN_DIR)/$*.log 2>&1; \
+	$(call record_result,align-$*,$(ALIGN_DIR)/$*.log)
+
+bench-align: $(ALIGN_RUNS)
+	@grep -h -E "seed|phases|cycle|BENCH" $(addprefix $(ALIGN_DIR)/,$(addsuffix .log,$(ALIGN_SEEDS)))
+	$(call summarize,bench-align,$(ALIGN_RUNS))
+
 # CONTINUOUS INTEGRATION
 ci: test-units equiv-trk_lane xcheck

@@ -1183,8 +1183,11 @@ module grafton_trk_tb;
       if (trial == trials - 1)
         foreach (offsets[k])
           offsets[k] = 0;
-      note($sformatf("trial %0d, offsets %0d %0d %0d %0d", trial, offsets[0], offsets[1], offsets[2], offsets[3]));
+      note($sformatf("trial %0d, lane clock phases %0.3f %0.3f %0.3f %0.3f ns, epoch offsets %0d %0d %0d %0d words",
+                     trial, lane_phase[0], lane_phase[1], lane_phase[2], lane_phase[3],
+                     offsets[0], offsets[1], offsets[2], offsets[3]));
       align_lanes(offsets, epoch_time);
+      note($sformatf("trial %0d, every lane's epoch sample written in core cycle %0d", trial, epoch_time));
       wait_blocks(2.0);
       ahb_read(REG_BLOCK_COUNT, block_count);
       if (block_count == 0)
@@ -1959,7 +1962,20 @@ module grafton_trk_tb;
     ahb_expect(REG_STATUS, 32'h0000_0200, 32'h0000_0200, "STATUS.command_error after writing 0");
     ahb_write(REG_STATUS, 32'h0000_0200);
     ahb_expect(REG_STATUS, 32'h0, 32'h0000_0200, "STATUS.command_error after writing 1");
-    plan[5].system = 1'b0;
+
+    // A START reads its chip window when it is taken, so its codes are written first.
+    plan[5] = '0;
+    plan[5].prn = 6'd3;
+    plan[5].chip = 12'd100;
+    plan[5].code_frequency = NOMINAL_CODE_FREQUENCY;
+    plan[6] = plan[5];
+    plan[6].system = 1'b1;
+    plan[6].boc = 1'b1;
+    fill_code_images();
+    clear_code_needs();
+    mark_channel_codes(5, 0);
+    mark_channel_codes(6, 0);
+    load_codes();
     command_queue.push_back({4'd1, 7'd5, 1'b0, 6'd3, 8'd128, 1'b0, 12'd100, 25'd0});
     command_queue.push_back({NOMINAL_CODE_FREQUENCY, 32'd0});
     command_queue.push_back(64'd0);
@@ -2001,12 +2017,13 @@ module grafton_trk_tb;
     plan_fast_channels();
     fill_code_images();
     clear_code_needs();
-    for (int c = 0; c < 128; c += 32) begin
+    for (int c = 0; c < 128; c += 32)
       mark_channel_codes(c, 40 * BLOCK_SAMPLES);
+    load_codes();
+    for (int c = 0; c < 128; c += 32) begin
       queue_start(c);
       channel_may_be_invalid[c] = c == 32 || c == 64;
     end
-    load_codes();
     send_valid_commands("four STARTs");
 
     // Lanes up, then joined, then faults for the W1C bits
