@@ -84,8 +84,9 @@
       "+test=lanes +seed=7 +lead=5",
       "+test=link +seed=8",
       "+test=registers +seed=9",
-      "+test=ahb_reset +seed=10",
-      "+test=channels +seed=11"
+      "+test=channels +seed=11",
+      "+test=restart +seed=12",
+      "+test=dropout +seed=13"
     ],
     "instance": "dut.u_lane0",
     "timescale": "1ns/1ps"

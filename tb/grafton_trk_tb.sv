@@ -40,6 +40,7 @@ module grafton_trk_tb;
   localparam int RECORD_SPAN = 2048;
   localparam logic [31:0] NOMINAL_CODE_FREQUENCY = 32'd53687091;   // 1.023 Mchip/s at 81.84 MS/s
   localparam logic [31:0] FAST_CODE_FREQUENCY = 32'd644245094;      // 0.15 chip a sample
+  localparam logic [31:0] ZERO_DUMP_ERRORS = 32'h4706_4706;         // both CORDIC angles of a zero vector: the sum of the step angles
 
   // CLOCKS, RESETS AND PINS
 
@@ -581,6 +582,10 @@ module grafton_trk_tb;
   bit            channel_stopped [128];
   bit            stops_settled = 1'b0;          // no record of a stopped channel may come now
   bit            invalid_required [4] = '{4{1'b0}};   // the lane is down, so its dumps are invalid
+  bit            expect_zero_dump [128];       // restarted with its epoch on the first sample
+  bit            compare_valid_only = 1'b0;     // invalid records are not compared across lanes
+  int            invalid_by_channel [128];
+  int            zero_dumps = 0;
   int            invalid_by_engine [4][ENGINES];
 
   // Identical lanes: a record must equal the one of the same local channel in another lane.
@@ -833,10 +838,19 @@ module grafton_trk_tb;
         invalid_by_engine[channel / 32][(channel % 32) / SLOTS]++;
     end
     // A restart lands at a different sample in each lane, so only the first run is compared.
-    if (lanes_identical && compare_lanes[channel / 32] && channel_starts[channel] == 1)
+    if (lanes_identical && compare_lanes[channel / 32] && channel_starts[channel] == 1 && !(compare_valid_only && a[54]))
       compare_lane_record(channel, a, b);
+    if (a[54] === 1'b1)
+      invalid_by_channel[channel]++;
     lane_records[channel / 32]++;
     channel_records[channel]++;
+    if (expect_zero_dump[channel]) begin
+      expect_zero_dump[channel] = 1'b0;
+      zero_dumps++;
+      if (a[31:0] !== ZERO_DUMP_ERRORS)
+        fail($sformatf("first record of channel %0d after its restart has errors %h, expected %h from cleared accumulators",
+                       channel, a[31:0], ZERO_DUMP_ERRORS));
+    end
     if (a[55] !== plan[channel].system)
       fail($sformatf("record of channel %0d has system %b", channel, a[55]));
     expected_count = (channel_last_count[channel] + 1) % 65536;
@@ -868,14 +882,14 @@ module grafton_trk_tb;
   function automatic void compare_lane_record(int channel, logic [63:0] a, logic [63:0] b);
     int key;
     logic [127:0] record;
-    key = {a[52], 8'(channel % 32), a[47:32]};
+    key = {a[52], 8'(channel % 32 % SLOTS), a[47:32]};
     record = {8'd0, a[55:0], b};
     if (!lane_reference.exists(key)) begin
       lane_reference[key] = record;
     end else begin
       lane_comparisons++;
       if (record !== lane_reference[key])
-        fail($sformatf("record of channel %0d dump %0d is %h %h, another lane gave %h %h", channel, a[47:32],
+        fail($sformatf("record of channel %0d dump %0d is %h %h, another lane or engine gave %h %h", channel, a[47:32],
                        a, b, lane_reference[key][127:64], lane_reference[key][63:0]));
     end
   endfunction
@@ -1476,6 +1490,10 @@ module grafton_trk_tb;
     wait_joined(4'b1111, 100);
     check_epoch_times(4'b1111, 0, epoch_time);
     expect_lane_progress(4'b1111, 16.0, "after the core reset");
+
+    // AHB resets while the lanes run
+    check_ahb_resets();
+    wait_blocks(2.0);
     stop_lanes();
     core_cycles(3000);
     wait_records_quiet(1500, 20000);
@@ -1643,29 +1661,32 @@ module grafton_trk_tb;
 
   // TEST: CHANNELS
 
-  // Local channel s runs at about 0.75 chip a sample, with its first epoch in block first_block + s.
+  // The channels of slot s run at about 0.75 chip a sample, with their first epoch in block first_block + s.
+  // Every engine of every partition gets the same channel in a slot, so their records must agree.
   function automatic void plan_identical_lanes(int first_block);
     longint step;
     longint position;
+    int c;
     for (int s = 0; s < LANE_CHANNELS; s++) begin
-      step = 64'd3221225472 + longint'(s * 97);
-      position = (longint'(GPS_CHIPS) << 32) - longint'((first_block + s) * BLOCK_SAMPLES + 20) * step;
+      step = 64'd3221225472 + longint'((s % SLOTS) * 97);
+      position = (longint'(GPS_CHIPS) << 32) - longint'((first_block + s % SLOTS) * BLOCK_SAMPLES + 20) * step;
       for (int lane = 0; lane < 4; lane++) begin
-        plan[32 * lane + s].system = 1'b0;
-        plan[32 * lane + s].boc = 1'b0;
-        plan[32 * lane + s].prn = 6'(s % 4);
-        plan[32 * lane + s].spacing = 8'(64 + 3 * s);
-        plan[32 * lane + s].chip = 12'(position >> 32);
-        plan[32 * lane + s].code_phase = position[31:0];
-        plan[32 * lane + s].code_frequency = step[31:0];
-        plan[32 * lane + s].carrier_frequency = 32'(s * 40009);
-        plan[32 * lane + s].carrier_phase = 32'(s) << 26;
+        c = 32 * lane + s;
+        plan[c].system = 1'b0;
+        plan[c].boc = 1'b0;
+        plan[c].prn = 6'(s % SLOTS % 4);
+        plan[c].spacing = 8'(64 + 3 * (s % SLOTS));
+        plan[c].chip = 12'(position >> 32);
+        plan[c].code_phase = position[31:0];
+        plan[c].code_frequency = step[31:0];
+        plan[c].carrier_frequency = 32'((s % SLOTS) * 40009);
+        plan[c].carrier_phase = 32'(s % SLOTS) << 26;
       end
     end
   endfunction
 
-  // Every lane gets the same samples and every partition the same channels, so the records of a local
-  // channel must agree across the joined lanes. Then a third of the channels stop, a third restart and
+  // Every lane gets the same samples and every engine the same channel in a slot, so the records of a slot
+  // must agree across the joined lanes and the engines, from the first dump on. Then a third of the channels stop, a third restart and
   // lane 0 goes down, after which all of its dumps must carry the invalid flag.
   task automatic test_channels();
     int offsets [4];
@@ -1759,6 +1780,216 @@ module grafton_trk_tb;
     wait_records_quiet(1500, 20000);
     note($sformatf("%0d records, %0d invalid, %0d compared across lanes", records_total, records_invalid, lane_comparisons));
     expect_register_zero(REG_LOST_RECORDS, "LOST_RECORDS");
+  endtask
+
+  // TEST: RESTART
+
+  // GPS channels at the nominal code rate, far enough from the code end that none dumps in the run.
+  function automatic void plan_quiet_channels();
+    for (int c = 0; c < 128; c++) begin
+      plan[c].system = 1'b0;
+      plan[c].boc = 1'b0;
+      plan[c].prn = 6'(c % 32);
+      plan[c].spacing = 8'(random_range(32, 128));
+      plan[c].chip = 12'(random_range(200, 900));
+      plan[c].code_phase = random32();
+      plan[c].code_frequency = NOMINAL_CODE_FREQUENCY + 32'(random_range(-170, 170));
+      plan[c].carrier_frequency = 32'(random_range(-262000, 262000));
+      plan[c].carrier_phase = random32();
+    end
+  endfunction
+
+  // Chip 0 with a phase below the code frequency puts the epoch on the channel's first sample, so the
+  // first dump of the new run holds the START's cleared accumulators wherever the START lands.
+  task automatic queue_restart(input int channel);
+    plan[channel].chip = 12'd0;
+    plan[channel].code_phase = 32'(random_range(0, 1000));
+    plan[channel].carrier_phase = random32();
+    queue_start(channel);
+    channel_switching[channel] = 1'b1;
+    expect_zero_dump[channel] = 1'b1;
+  endtask
+
+  task automatic expect_restart_records(input string when);
+    for (int c = 0; c < 128; c++)
+      if (expect_zero_dump[c])
+        fail($sformatf("no record of the new run of channel %0d %s", c, when));
+  endtask
+
+  // STARTs for running channels land at random points of their slots. Then every channel of one
+  // partition restarts at once, so that its dumps come back to back and its engines stall on the dump
+  // credit: BLOCK_CYCLES must show that partition's longest block, for each partition in turn.
+  task automatic test_restart();
+    int offsets [4];
+    logic [31:0] epoch_time;
+    logic [31:0] cycles;
+    logic [11:0] start_chip;
+    int restarts;
+
+    power_up();
+    configure_loop(1'b0, 1'b1);
+    plan_quiet_channels();
+    fill_code_images();
+    clear_code_needs();
+    for (int c = 0; c < 128; c++)
+      if (channel_exists(c)) begin
+        mark_channel_codes(c, 60 * BLOCK_SAMPLES);
+        start_chip = plan[c].chip;
+        plan[c].chip = 12'd0;
+        mark_channel_codes(c, 60 * BLOCK_SAMPLES);
+        plan[c].chip = start_chip;
+      end
+    load_codes();
+    start_all_channels();
+    send_valid_commands("a START for every channel");
+    nav_out_stall_percent = 10;
+    random_offsets(offsets, 1'b0);
+    align_lanes(offsets, epoch_time);
+    wait_blocks(2.0);
+
+    // Restarts of running channels at random times
+    restarts = 0;
+    for (int round = 0; round < 5; round++) begin
+      for (int c = 0; c < 128; c++)
+        if (channel_exists(c) && chance(30)) begin
+          queue_restart(c);
+          restarts++;
+        end
+      nav_in_gap_percent = random_range(0, 90);
+      send_valid_commands("restarts of running channels");
+      wait_blocks(3.0);
+      expect_restart_records("after restarts at random times");
+    end
+    note($sformatf("%0d restarts of running channels, %0d first records checked", restarts, zero_dumps));
+
+    // Each partition in turn has the longest block.
+    nav_in_gap_percent = 0;
+    for (int p = 0; p < 4; p++) begin
+      ahb_write(REG_BLOCK_CYCLES, 32'h0);
+      wait_blocks(2.0);
+      ahb_expect(REG_BLOCK_CYCLES, BLOCK_CYCLES, 32'h0000_03FF, "BLOCK_CYCLES with no dumps");
+      for (int slot = 0; slot < SLOTS; slot++)
+        for (int e = 0; e < ENGINES; e++)
+          queue_restart(32 * p + SLOTS * e + slot);
+      send_valid_commands($sformatf("restarts of every channel of partition %0d", p));
+      wait_blocks(3.0);
+      expect_restart_records($sformatf("after the restart of partition %0d", p));
+      ahb_read(REG_BLOCK_CYCLES, cycles);
+      note($sformatf("partition %0d restarted whole: BLOCK_CYCLES %0d", p, cycles[9:0]));
+      if (cycles[9:0] <= BLOCK_CYCLES)
+        fail($sformatf("BLOCK_CYCLES %0d after back-to-back dumps in partition %0d, expected a stall", cycles[9:0], p));
+    end
+    stop_lanes();
+    core_cycles(3000);
+    wait_records_quiet(1500, 20000);
+    expect_register_zero(REG_LOST_RECORDS, "LOST_RECORDS");
+    expect_register_zero(REG_LANE_ERROR, "LANE_ERROR");
+  endtask
+
+  // TEST: DROPOUT
+
+  // Galileo channels on one satellite's codes at about one chip a sample, so that a dump comes every
+  // 64 blocks; the channels of slot s have their first epoch in block 3 + s and secondary index
+  // index[s] in every engine of every partition.
+  function automatic void plan_galileo_lanes(input int index [SLOTS]);
+    longint step;
+    longint position;
+    int c;
+    for (int s = 0; s < LANE_CHANNELS; s++) begin
+      step = 64'hFF00_0000 + longint'((s % SLOTS) * 101);
+      position = (longint'(GAL_CHIPS) << 32) - longint'((3 + s % SLOTS) * BLOCK_SAMPLES + 30) * step;
+      for (int lane = 0; lane < 4; lane++) begin
+        c = 32 * lane + s;
+        plan[c].system = 1'b1;
+        plan[c].boc = 1'b1;
+        plan[c].prn = 6'd0;
+        plan[c].spacing = 8'(20 + 4 * (s % SLOTS));
+        plan[c].chip = 12'(position >> 32);
+        plan[c].code_phase = position[31:0];
+        plan[c].code_frequency = step[31:0];
+        plan[c].carrier_frequency = 32'((s % SLOTS) * 30011);
+        plan[c].carrier_phase = 32'(s % SLOTS) << 27;
+      end
+    end
+  endfunction
+
+  // Lane 0 drops out between the first and second dumps of every channel, and lanes 1 to 3 follow a
+  // little later, so that all four align again at once. Lane 0's second dumps are invalid and must
+  // still count and advance the secondary index. With FALLBACK at 0 the carrier error is the pilot
+  // angle, whose sign follows the index, so the third dumps of every lane must agree.
+  task automatic test_dropout();
+    int offsets [4];
+    int index [SLOTS];
+    logic [31:0] epoch_time;
+    logic [31:0] data;
+
+    for (int k = 1; k < 4; k++)
+      phy_noise[k] = phy_noise[0];
+    power_up();
+    configure_loop(1'b0, 1'b1);
+    ahb_write(REG_FALLBACK, 32'h0);
+    foreach (index[s])
+      index[s] = random_range(0, 24);
+    plan_galileo_lanes(index);
+    fill_code_images();
+    clear_code_needs();
+    for (int c = 0; c < 128; c++)
+      if (channel_exists(c))
+        mark_channel_codes(c, 200 * BLOCK_SAMPLES);
+    load_codes();
+    start_all_channels();
+    for (int c = 0; c < 128; c++)
+      if (channel_exists(c))
+        queue_secondary(c, index[c % 32 % SLOTS]);
+    send_valid_commands("STARTs and SECONDARYs");
+    nav_out_stall_percent = 10;
+    lanes_identical = 1'b1;
+    compare_valid_only = 1'b1;
+    foreach (offsets[k])
+      offsets[k] = 4;
+    align_lanes(offsets, epoch_time);
+
+    // First dumps
+    wait_blocks(real'(SLOTS + 24));
+    for (int c = 0; c < 128; c++)
+      if (channel_exists(c) && channel_records[c] != 1)
+        fail($sformatf("channel %0d gave %0d records before the dropout, expected 1", c, channel_records[c]));
+
+    // Lane 0 out for about two blocks, then the others
+    for (int c = 0; c < 32; c++)
+      channel_may_be_invalid[c] = 1'b1;
+    lane_rst_n[0] = 1'b0;
+    #(LANE_PERIOD * 150.0);
+    for (int k = 1; k < 4; k++)
+      lane_rst_n[k] = 1'b0;
+    #(LANE_PERIOD * 20.0);
+    for (int k = 0; k < 4; k++)
+      lane_rst_n[k] = 1'b1;
+    #(LANE_PERIOD * 20.0);
+    ahb_read(REG_STATUS, data);
+    if (data[3:0] !== 4'b0000)
+      fail($sformatf("STATUS shows lanes joined %b with every lane out", data[3:0]));
+    align_lanes(offsets, epoch_time);
+
+    // Second and third dumps
+    wait_blocks(real'(2 * 64 + 8));
+    for (int c = 0; c < 128; c++) begin
+      if (!channel_exists(c))
+        continue;
+      if (channel_records[c] != 3)
+        fail($sformatf("channel %0d gave %0d records, expected 3", c, channel_records[c]));
+      if (invalid_by_channel[c] != (c < 32 ? 1 : 0))
+        fail($sformatf("channel %0d gave %0d invalid records, expected %0d", c, invalid_by_channel[c], c < 32 ? 1 : 0));
+    end
+    stop_lanes();
+    core_cycles(3000);
+    wait_records_quiet(1500, 20000);
+    note($sformatf("%0d records, %0d invalid, %0d compared across lanes and engines", records_total, records_invalid,
+                   lane_comparisons));
+    if (lane_comparisons < 2 * existing_channels())
+      fail($sformatf("only %0d records compared across lanes and engines", lane_comparisons));
+    expect_register_zero(REG_LOST_RECORDS, "LOST_RECORDS");
+    expect_register_zero(REG_DISCARDED_DUMPS, "DISCARDED_DUMPS");
   endtask
 
   // TEST: LINK
@@ -2089,29 +2320,10 @@ module grafton_trk_tb;
     @(posedge hclk);
   endtask
 
-  task automatic test_ahb_reset();
-    int offsets [4];
-    logic [31:0] epoch_time;
-    logic [31:0] data;
-    logic [31:0] block_count;
-
-    power_up();
-    configure_loop(1'b0, 1'b1);
+  // Three AHB resets in mid-traffic, each with an access in flight and one in the first cycle after.
+  task automatic check_ahb_resets();
     ahb_write(REG_FALLBACK, 32'h0000_2468);
     ahb_write(REG_PLL_GAL, 32'h0102_0304);
-    plan_fast_channels();
-    fill_code_images();
-    clear_code_needs();
-    for (int c = 0; c < 128; c++)
-      if (channel_exists(c))
-        mark_channel_codes(c, 100 * BLOCK_SAMPLES);
-    load_codes();
-    start_all_channels();
-    send_valid_commands("a START for every channel");
-    nav_out_stall_percent = 10;
-    random_offsets(offsets, 1'b0);
-    align_lanes(offsets, epoch_time);
-    expect_lane_progress(4'b1111, 4.0, "before the AHB reset");
 
     // A core-side write in flight completes on the core side.
     interrupt_access(1'b1, REG_WEIGHTS, 32'h0000_5A3C);
@@ -2128,7 +2340,31 @@ module grafton_trk_tb;
     interrupt_access(1'b0, REG_CYCLE_COUNT, 32'h0);
     ahb_write(REG_DLL_GAL, 32'hCAFE_0123);
     ahb_expect(REG_DLL_GAL, 32'hCAFE_0123, 32'hFFFF_FFFF, "DLL_GAL written in the first cycle after hresetn");
+  endtask
 
+  task automatic test_ahb_reset();
+    int offsets [4];
+    logic [31:0] epoch_time;
+    logic [31:0] data;
+    logic [31:0] block_count;
+
+    power_up();
+    configure_loop(1'b0, 1'b1);
+    plan_fast_channels();
+    fill_code_images();
+    clear_code_needs();
+    for (int c = 0; c < 128; c++)
+      if (channel_exists(c))
+        mark_channel_codes(c, 100 * BLOCK_SAMPLES);
+    load_codes();
+    start_all_channels();
+    send_valid_commands("a START for every channel");
+    nav_out_stall_percent = 10;
+    random_offsets(offsets, 1'b0);
+    align_lanes(offsets, epoch_time);
+    expect_lane_progress(4'b1111, 4.0, "before the AHB reset");
+
+    check_ahb_resets();
     expect_lane_progress(4'b1111, 4.0, "after the AHB resets");
     stop_lanes();
     core_cycles(3000);
@@ -2166,6 +2402,8 @@ module grafton_trk_tb;
       "registers":   test_registers();
       "ahb_reset":   test_ahb_reset();
       "channels":    test_channels();
+      "restart":     test_restart();
+      "dropout":     test_dropout();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
