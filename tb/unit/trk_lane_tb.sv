@@ -350,6 +350,37 @@ module trk_lane_tb;
     assign probe_run[e] = u_dut.g_engine[e].u_context.buffer_run_q;
   end
 
+  // Context memory pins
+  logic [ENGINES-1:0]      pin_read;
+  logic [ENGINES-1:0][5:0] pin_read_address;
+  logic [ENGINES-1:0]      pin_write;
+  logic [ENGINES-1:0][5:0] pin_write_address;
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_pins
+    assign pin_read[e] = u_dut.g_engine[e].u_context.u_memory.read_enable;
+    assign pin_read_address[e] = u_dut.g_engine[e].u_context.u_memory.read_address;
+    assign pin_write[e] = u_dut.g_engine[e].u_context.u_memory.write_enable;
+    assign pin_write_address[e] = u_dut.g_engine[e].u_context.u_memory.write_address;
+  end
+
+  // A prefetch read that meets a write to its word must be issued again at the next edge, unless
+  // the slot ends at that edge and the prefetch starts over.
+  bit [ENGINES-1:0]        reread_due;
+  logic [ENGINES-1:0][5:0] reread_address;
+  int                      rereads = 0;
+
+  always @(posedge core_clk) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      if (core_rst_n === 1'b1 && reread_due[e] && !(pin_read[e] === 1'b1 && pin_read_address[e] === reread_address[e]))
+        fail($sformatf("engine %0d: read of context word %0d met a write and was not repeated", e, reread_address[e]));
+      reread_due[e] = pin_read[e] === 1'b1 && pin_write[e] === 1'b1 && pin_read_address[e] === pin_write_address[e]
+                      && u_dut.slot_done !== 1'b1 && core_rst_n === 1'b1;
+      reread_address[e] = pin_read_address[e];
+      if (reread_due[e])
+        rereads++;
+    end
+  end
+
   // MONITOR
   // Every check reads the values before the edge, as the design does. A run
   // counts as met by a context or control write when the write set the
@@ -791,9 +822,10 @@ module trk_lane_tb;
     // no traffic, so that every run is checked
     run_cycles(4000);
 
-    if (runs_checked < 1000 || dumps_seen < 200 || refills_seen < 50 || collision_count < 1 || stall_count < 10 || blocks_done < 50) begin
-      fail($sformatf("too little was exercised: %0d runs, %0d dumps, %0d refills, %0d collisions, %0d stall cycles, %0d blocks",
-        runs_checked, dumps_seen, refills_seen, collision_count, stall_count, blocks_done));
+    if (runs_checked < 1000 || dumps_seen < 200 || refills_seen < 50 || collision_count < 1 || rereads < 1 || stall_count < 10
+        || blocks_done < 50) begin
+      fail($sformatf("too little was exercised: %0d runs, %0d dumps, %0d refills, %0d collisions, %0d repeated reads, %0d stall cycles, %0d blocks",
+        runs_checked, dumps_seen, refills_seen, collision_count, rereads, stall_count, blocks_done));
     end
 
     // credits held back: the engines stall and the ring overruns
@@ -813,8 +845,8 @@ module trk_lane_tb;
       end
     end
 
-    $display("%0d runs checked, %0d dumps, %0d refills, %0d read collisions, %0d stall cycles, %0d blocks, %0d restarted runs",
-      runs_checked, dumps_seen, refills_seen, collision_count, stall_count, blocks_done, restart_drops);
+    $display("%0d runs checked, %0d dumps, %0d refills, %0d read collisions, %0d repeated reads, %0d stall cycles, %0d blocks, %0d restarted runs",
+      runs_checked, dumps_seen, refills_seen, collision_count, rereads, stall_count, blocks_done, restart_drops);
     if (errors == 0) begin
       $display("PASS trk_lane_tb");
     end else begin
