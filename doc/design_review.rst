@@ -76,7 +76,7 @@ design at the commit that last changed this table.
      - A core reset also resets the AHB side of the bridge, so a waiting read completes OKAY with zero data.
      - medium
      - Only ``hresetn`` resets the AHB bus state; core-ready bit; ERROR for core-side accesses during core reset, in flight included.
-     - bench runs ``core_reset`` and ``ahb_reset``
+     - bench run ``core_reset`` (a core reset, then three AHB resets, each with an access in flight)
      - passes
    * - R11
      - The loop-state memory between the code memories and the partitions needs a die 245 um tall (aspect 2.2).
@@ -106,8 +106,8 @@ design at the commit that last changed this table.
      - After a short lane dropout a discarded Galileo dump leaves the secondary index behind, and a dump with invalid samples is accepted.
      - high
      - Invalid bit in the context, set by any marked block and cleared after the dump; invalid dumps reach the loop engine, which only advances the secondary index and the count.
-     - loop unit testbench (invalid dumps)
-     - passes in the loop unit testbench; a dropout across a Galileo dump is not in the top-level bench
+     - loop unit testbench (invalid dumps); bench run ``dropout`` (lane 0 out between two Galileo dumps of every channel, then all lanes realigned)
+     - passes: 24 invalid second dumps from lane 0 that count and advance the index, third dumps of all 96 channels equal across lanes and engines; a loop engine that skips the index step on invalid dumps fails the run
    * - C3
      - An update or refill writes a context word in the cycle the engine reads it, and the register file's read data is undefined.
      - high
@@ -118,8 +118,8 @@ design at the commit that last changed this table.
      - A start for a running channel is partly overwritten by the old context at write-back.
      - high
      - Start and stop writes land at once and drop the slot's write-back and dump when the channel is in the engine; a per-channel run flag tags dumps, updates and fills, and stale ones are dropped.
-     - partition unit testbench
-     - passes in the partition's unit testbench (44 restarts a run); not in the top-level bench
+     - partition unit testbench; bench run ``restart`` (STARTs for running channels at random points of their slots)
+     - passes: 239 restarts (143 at random points of their slots, then every channel of each partition), each first record of the new run from cleared accumulators; a write-back that ignores the restart fails the run
    * - C5
      - The plan does not say what happens when the measurement queue is full.
      - medium

@@ -361,6 +361,25 @@ epoch sample happens, so joined lanes show equal values. A code command waits
 for a cycle in which the code memories are free of refills, which takes at most
 a few cycles; the response is given after the access.
 
+Code loading
+~~~~~~~~~~~~
+
+The code memories hold unknown values after power-up, and no reset clears
+them. A START reads the two fill blocks of its window from the memories while
+it is carried out, and every later fill reads them as they are at that moment.
+The codes of a channel must therefore be written, and each ``CODE_COMMAND``
+write completed, before its START is sent on ``nav_in``.
+
+A START on codes that were never written is carried out like any other. The
+channel dumps at the times its START gives, and the channel, system, invalid,
+run, secondary-valid and count fields of its records and word B are defined.
+The chips in its window are not, so its carrier and code errors and, for
+Galileo, the fallback flag are undefined. With the loop closed its frequency
+updates are then undefined too, and so are its code phase and dump times from
+the first update on. No other channel is affected. Codes written after the
+START reach the window only through the fills that follow, one 16-chip half at
+a time.
+
 Meetings on one resource
 ------------------------
 

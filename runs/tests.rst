@@ -275,20 +275,234 @@ partition 2 only.
      - pass, not caught
 
 The run took under 1.2 s in the simulator with every register started at
-zero. In four-state simulation from unknown registers the existing
-``registers`` run fails (``nav_out_data`` unknown in its low 16 bits while
-valid). We traced it to the run itself: it starts a channel whose code memory
-was never loaded, so the chip window of the START (context word 7) is unknown
-and so is the code error of its record. The design has no fault there, and
-the sign-off bench, which starts registers at zero, passes; the run should
-load the channel's codes first, which it does not yet. The remaining mutants are not caught by any test yet.
-Mutants 14 and 95 change the block-cycle counter only above 1023 cycles or
-at odd counts, and a block without stalls takes 544 cycles, which both
-mutants still give. Mutant 9 removes partition 1 from ``BLOCK_CYCLES``, which
-shows only when partition 1 has the longest run. Mutant 21 keeps one
-accumulator of engine 1 across epochs, which only a bit-exact comparison
-with the model from the second dump on can show. The two reset mutants in
-mutant 13 change a synchronizer stage and the deskew epoch register only in
-the first cycle of a reset, while the logic that reads them is held by the
-same reset. Mutant 107 (``active_q`` stuck at 1) and mutant 90 (the context
-collision) change only the timing of stalls and repeated reads.
+zero.
+
+The registers run in four states
+--------------------------------
+
+In four-state simulation from unknown registers the ``registers`` run failed:
+
+.. code-block:: text
+
+   BENCH FAIL 8144.776 ns [registers]: nav_out_data 00100001b8faxxxx while valid
+
+The record is the first one of channel 0, and its code error is unknown. We
+probed the context writes of partition 0 and the pins of the GPS code memory.
+The memory read the two window words of channel 0 at 5829 ns and the START
+wrote context word 7 as ``00000000xxxxxxxx`` at 5841 ns, while the AHB writes
+of those words came at 5929 ns and later. The run queued its four STARTs
+before it loaded their codes, and the bench's link agent sends queued words at
+once, so the STARTs overtook the slower AHB loads. Earlier in the run the
+STARTs of channels 5 and 6, made for the command-error checks, had no codes
+loaded at all. The design has no fault here. The sign-off bench passed only
+because it starts every register and memory at zero.
+
+What a START on unwritten codes gives is now stated in doc/interface.rst (code
+loading): the record fields and dump times are defined, the errors are not,
+and with the loop closed neither is anything after the first update. The run
+now writes the codes of every channel, 5 and 6 included, before its START.
+It passes in four states (1.5 s) and in the sign-off bench.
+
+Mutant survivors, second round
+------------------------------
+
+The sign-off runs before this round left eight survivors: 9, 13, 95 and 103
+at the top, and 13, 14, 21, 90 and 107 at the partition. We applied each by
+hand to a copy of the RTL, in the one instance that sign-off mutates where the
+copy could single it out, and ran the benches on the copy. The bench changed
+as follows.
+
+* ``channels`` gives every engine of a partition the same channel in a slot.
+  The records of a slot must then agree across the joined lanes and across
+  the three engines from the first dump on, and most channels give a second
+  dump before the STOPs.
+* ``restart`` is new (review C4). Its GPS channels run at the nominal code
+  rate far from the code end, so none dumps by itself. STARTs for running
+  channels land at random points of their slots, each with chip 0 and a phase
+  below the code frequency, so that the first dump of the new run comes at its
+  first sample and holds the cleared accumulators of the START. Its record
+  must carry the errors of a zero vector (0x4706 twice, the sum of the CORDIC
+  step angles), count 1 and the new run flag. Then every channel of one
+  partition restarts at once, slot by slot, so that its dumps come back to
+  back and its engines stall on the dump credit. ``BLOCK_CYCLES`` must read
+  exactly 544 before and more than 544 after, for each partition in turn.
+* ``dropout`` is new (review C2). The four lanes get the same samples and
+  every engine the same Galileo channel in a slot, at about one chip a sample
+  so that a dump comes every 64 blocks, with the secondary index set before
+  the first dump. ``FALLBACK`` is 0, so the carrier error is the pilot angle,
+  whose sign follows the index. Lane 0 is held in reset for 150 words between
+  the first and second dumps of every channel, then lanes 1 to 3 follow, and
+  all four align again at once. Every channel must give three records with
+  consecutive counts, lane 0 exactly one invalid record per channel, and the
+  other lanes none. The valid records of a slot must agree across lanes and
+  engines, so the third dumps of lane 0 show whether its index kept step.
+* The three AHB resets of ``ahb_reset`` run inside ``core_reset`` now, once
+  the channels run again after the core reset, so that the bench stays at the
+  twelve runs that sign-off allows. ``ahb_reset`` is still a test of the bench
+  but is not in the lists.
+* The partition unit testbench checks at the context memory pins that a read
+  which meets a write to its word is issued again at the next edge, unless the
+  slot ends there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - result
+   * - 9 (top)
+     - ``block_done_q`` of partition 1 stuck at 0, so ``BLOCK_CYCLES`` misses partition 1
+     - caught by ``restart``: ``BLOCK_CYCLES 544 after back-to-back dumps in partition 1``
+   * - 21 (partition)
+     - engine 1 keeps accumulator 3 (PdQ) across an epoch
+     - caught by ``channels``: record of channel 16 dump 2 differs from that of another engine
+   * - 103 (top)
+     - refill queue of partition 2: bit 1 of the write index inverted
+     - caught by ``channels`` and ``dropout``: record of channel 72 dump 1 differs from the other lanes'
+   * - 90 (partition)
+     - engine 1's context port: collision compare inverted
+     - caught by the partition unit testbench: ``engine 0: read of context word 57 met a write and was not repeated``
+   * - 107 (partition)
+     - engine 1: ``active_q`` stuck at 1
+     - caught by the engine unit testbench: ``context_out`` of an inactive slot changed (slot 62)
+   * - 14 (partition)
+     - block-cycle counter without its saturation at 1023
+     - caught by the partition unit testbench: ``sts_block_cycles 116`` while the credits are held
+   * - 95 (top)
+     - partition 2's block-cycle counter: bit 2 of the increment inverted
+     - caught by the partition unit testbench: ``sts_block_cycles 748``
+   * - 13 (both)
+     - reset left out of a synchronizer stage (partition) or of the deskew epoch register (top)
+     - not observable, see below
+
+For 9, 21 and 103 we also ran the unchanged RTL, which passes every run. The
+C2 and C4 checks were seen to fail on their own faults. A loop engine that
+steps the secondary index only on valid dumps fails ``dropout`` (record of
+channel 41 dump 3 differs, its carrier error by 0x8000). A context port that
+writes back a slot whose channel was restarted fails ``restart`` (no record
+of the new run of channel 4).
+
+Sign-off runs the top-level bench alone, so 90, 107, 14 and 95 still count as
+survivors there, caught only by the unit testbenches. The reasons they escape
+the top-level bench are these.
+
+* 90 and 107 change what the engine computes only in cases that the
+  partition hides at its ports. A read that meets a write needs a fill or an
+  update that lands on the word being prefetched, and these writes arrive
+  after their channel's slot, while its prefetch comes before the slot. A
+  START that meets the prefetch makes the port read the whole context again,
+  with or without the mutant. With ``active_q`` stuck at 1 a
+  disabled slot runs, but its write-back and dump are dropped by the
+  partition, and only a stall from its epoch could remain.
+* 14 needs a block of more than 1023 cycles. Engines stall only while a held
+  dump waits for the dump credit, and the loop engine takes a dump every five
+  cycles. The longest block that any run gives is 572 cycles, with every
+  channel of a partition dumping in consecutive slots.
+* 95 gives a wrong count for about two thirds of the odd and some of the even
+  lengths above 544. The length of a stalled block depends on the phase of the
+  loop engine's five-cycle frame against the block, which the ports do not
+  fix, so ``BLOCK_CYCLES`` has no exact expected value in the top-level bench.
+  ``restart`` gave 559, 552, 562 and 572, and partition 2's 562 is one of the
+  lengths that 95 counts right.
+* 13 is unobservable. At the top it leaves the core reset out of the deskew
+  epoch register of partition 2, but the register is also cleared while the
+  FIFO is not up, which follows the same reset one cycle later, so it differs
+  only in the first cycle of a reset, while the deskew controller is held by
+  that reset. In the partition it leaves the lane reset out of the read
+  pointer synchronizer on the lane clock. The read side clears its pointer
+  during the lane reset, and the lane side resets synchronously, so its clock
+  runs and the two stages hold the cleared pointer before the reset ends, as
+  their reset would have left them.
+
+Records against the model
+-------------------------
+
+Only the case runs ``mixed`` and ``burst`` compare records with the
+reference model, and they compare every record bit for bit, from the first
+dump on. Their channels dump once each, because a second dump of a channel at
+a nominal code rate is 1279 blocks away. The other runs generate their
+samples and channels in the bench, and the bench cannot run the model (no
+DPI, no files written).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - check of the records
+   * - ``mixed``, ``burst``
+     - every record bit for bit against the model
+   * - ``channels``, ``dropout``
+     - every valid record bit for bit against the same slot in the other engines and lanes, from the first dump on, at fast code rates where fills cannot keep up, so the model cannot predict the windows
+   * - ``restart``
+     - every record bit for bit against the record of a zero dump
+   * - ``workload``, ``core_reset``, ``lanes``, ``link``, ``registers``
+     - channel, flags, count, record counts and, with zero gains, word B; closed loops and random lane faults land at times that the specification does not fix to the cycle
+   * - ``align``
+     - no records; the epoch sample times
+
+Lane alignment across seeds
+---------------------------
+
+``make bench-align`` runs the ``align`` run with the seeds 21 to 28 and six
+trials each (``ALIGN_SEEDS``, ``+trials=6``) in the simulator. Every trial
+starts the four lane clocks at random phases, puts the epoch flags at random
+offsets of 0 to 16 words (one lane at 0 and one at 16 in every second trial,
+all at 0 in the last), and checks that ``EPOCH_TIME0`` to ``EPOCH_TIME3``
+are equal and new. Between trials a core reset and lane resets restart
+everything. Each run logs its seed and every trial's phases, offsets and
+epoch cycle:
+
+.. code-block:: text
+
+   0.000 ns [align] seed 21
+   173.300 ns [align] trial 0, lane clock phases 6.080 8.949 8.164 4.431 ns, epoch offsets 0 15 11 16 words
+   ...
+   12969.300 ns [align] trial 5, every lane's epoch sample written in core cycle 426
+   bench-align: 8 passed, 0 failed
+
+All 48 alignments wrote the four epoch samples in one core cycle, 24 of them
+with a 16-word spread. The first trial of each seed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - lane clock phases (ns)
+     - epoch offsets (words)
+     - epoch core cycle
+   * - 21
+     - 6.080, 8.949, 8.164, 4.431
+     - 0, 15, 11, 16
+     - 498
+   * - 22
+     - 7.306, 10.205, 1.121, 6.833
+     - 14, 13, 0, 16
+     - 502
+   * - 23
+     - 1.773, 4.931, 4.817, 8.720
+     - 16, 15, 12, 0
+     - 498
+   * - 24
+     - 10.892, 4.858, 4.454, 9.772
+     - 9, 16, 0, 0
+     - 534
+   * - 25
+     - 2.574, 7.506, 3.667, 7.603
+     - 0, 6, 16, 15
+     - 532
+   * - 26
+     - 0.530, 10.018, 9.758, 0.391
+     - 16, 0, 11, 3
+     - 486
+   * - 27
+     - 4.301, 10.753, 3.292, 11.003
+     - 16, 10, 1, 0
+     - 502
+   * - 28
+     - 10.194, 9.284, 0.551, 9.961
+     - 16, 15, 10, 0
+     - 500
+
+To see the check fail we delayed the epoch pulse of partition 2 by one
+register in a copy of the top's RTL. Seed 21 then failed at its first trial
+with ``EPOCH_TIME2 = 499 but EPOCH_TIME0 = 498``.
