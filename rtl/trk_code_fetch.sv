@@ -2,7 +2,7 @@
 module trk_code_fetch
   import trk_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 4,                   // refill requests held per partition
+  parameter int QUEUE_DEPTH = 1 << $clog2(ENGINES), // refill requests held per partition, one a slot from each engine
   parameter int FILL_CREDITS = 2                   // fill buffer entries in each partition port
 ) (
   input  logic                             clk,
