@@ -1686,7 +1686,8 @@ module grafton_trk_tb;
   endfunction
 
   // Every lane gets the same samples and every engine the same channel in a slot, so the records of a slot
-  // must agree across the joined lanes and the engines, from the first dump on. Then a third of the channels stop, a third restart and
+  // must agree across the joined lanes and the engines, from the first dump on. Then a third of the
+  // channels stop, a third restart and
   // lane 0 goes down, after which all of its dumps must carry the invalid flag.
   task automatic test_channels();
     int offsets [4];
@@ -1889,9 +1890,9 @@ module grafton_trk_tb;
   // TEST: DROPOUT
 
   // Galileo channels on one satellite's codes at about one chip a sample, so that a dump comes every
-  // 64 blocks; the channels of slot s have their first epoch in block 3 + s and secondary index
-  // index[s] in every engine of every partition.
-  function automatic void plan_galileo_lanes(input int index [SLOTS]);
+  // 64 blocks. The channels of slot s have their first epoch in block 3 + s, in every engine of every
+  // partition.
+  function automatic void plan_galileo_lanes();
     longint step;
     longint position;
     int c;
@@ -1930,7 +1931,7 @@ module grafton_trk_tb;
     ahb_write(REG_FALLBACK, 32'h0);
     foreach (index[s])
       index[s] = random_range(0, 24);
-    plan_galileo_lanes(index);
+    plan_galileo_lanes();
     fill_code_images();
     clear_code_needs();
     for (int c = 0; c < 128; c++)
