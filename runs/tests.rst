@@ -306,11 +306,11 @@ It passes in four states (1.5 s) and in the sign-off bench.
 Mutant survivors, second round
 ------------------------------
 
-The sign-off runs before this round left eight survivors: 9, 13, 95 and 103
-at the top, and 13, 14, 21, 90 and 107 at the partition. We applied each by
-hand to a copy of the RTL, in the one instance that sign-off mutates where the
-copy could single it out, and ran the benches on the copy. The bench changed
-as follows.
+The sign-off runs before this round left these survivors: 4, 9, 13, 95 and
+103 at the top (103 in an earlier draw), and 13, 14, 21, 90 and 107 at the
+partition. We applied each by hand to a copy of the RTL, in the one instance
+that sign-off mutates where the copy could single it out, and ran the benches
+on the copy. The bench changed as follows.
 
 * ``channels`` gives every engine of a partition the same channel in a slot.
   The records of a slot must then agree across the joined lanes and across
@@ -371,6 +371,9 @@ as follows.
    * - 95 (top)
      - partition 2's block-cycle counter: bit 2 of the increment inverted
      - caught by the partition unit testbench: ``sts_block_cycles 748``
+   * - 4 (top)
+     - a write never clears ``DISCARDED_DUMPS``
+     - caught by the AHB unit testbench: ``read 0x0128: read 0x00000005, expected 0x00000000``
    * - 13 (both)
      - reset left out of a synchronizer stage (partition) or of the deskew epoch register (top)
      - not observable, see below
@@ -382,28 +385,39 @@ channel 41 dump 3 differs, its carrier error by 0x8000). A context port that
 writes back a slot whose channel was restarted fails ``restart`` (no record
 of the new run of channel 4).
 
-Sign-off runs the top-level bench alone, so 90, 107, 14 and 95 still count as
-survivors there, caught only by the unit testbenches. The reasons they escape
-the top-level bench are these.
+Sign-off runs the top-level bench alone, so 4, 90, 107, 14 and 95 still
+count as survivors there, caught only by the unit testbenches. The reasons
+they escape the top-level bench are these.
 
+* 4 needs a dump that the loop engine discards, and then a write. A dump is
+  discarded only when its channel's START or STOP reaches the loop engine
+  while the dump is on its way there, a short time against the 831 cycles of
+  a block. A command that lands while the slot runs drops the dump in the
+  partition, uncounted.
+  ``channels`` reads 0 discarded dumps and so skips its write check. Two
+  attempts to force a discard from the ports failed: a second restart a
+  random time after the first (62 of them gave no discard), and 80
+  SECONDARYs to the restarted channel before its STOP (the dump slipped
+  through between the commands).
 * 90 and 107 change what the engine computes only in cases that the
   partition hides at its ports. A read that meets a write needs a fill or an
   update that lands on the word being prefetched, and these writes arrive
   after their channel's slot, while its prefetch comes before the slot. A
   START that meets the prefetch makes the port read the whole context again,
-  with or without the mutant. With ``active_q`` stuck at 1 a
-  disabled slot runs, but its write-back and dump are dropped by the
-  partition, and only a stall from its epoch could remain.
+  with or without the mutant. With ``active_q`` stuck at 1 a disabled slot
+  runs, but its write-back and dump are dropped by the partition, and only a
+  stall from its epoch could remain.
 * 14 needs a block of more than 1023 cycles. Engines stall only while a held
   dump waits for the dump credit, and the loop engine takes a dump every five
-  cycles. The longest block that any run gives is 572 cycles, with every
-  channel of a partition dumping in consecutive slots.
+  cycles. The longest block that any run gives is 572 cycles (four states),
+  with every channel of a partition dumping in consecutive slots.
 * 95 gives a wrong count for about two thirds of the odd and some of the even
   lengths above 544. The length of a stalled block depends on the phase of the
   loop engine's five-cycle frame against the block, which the ports do not
   fix, so ``BLOCK_CYCLES`` has no exact expected value in the top-level bench.
-  ``restart`` gave 559, 552, 562 and 572, and partition 2's 562 is one of the
-  lengths that 95 counts right.
+  ``restart`` gave 557, 552, 560 and 547 in the sign-off bench and 559, 552,
+  562 and 572 in four states, and partition 2's 560 and 562 are lengths that
+  95 counts right.
 * 13 is unobservable. At the top it leaves the core reset out of the deskew
   epoch register of partition 2, but the register is also cleared while the
   FIFO is not up, which follows the same reset one cycle later, so it differs
@@ -413,6 +427,57 @@ the top-level bench are these.
   during the lane reset, and the lane side resets synchronously, so its clock
   runs and the two stages hold the cleared pointer before the reset ends, as
   their reset would have left them.
+
+Sign-off after this round
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran ``signoff run signoff/NAME.toml --only bench,coverage,mutants -j 2``
+at both levels side by side (4 threads in all) on commit 24ba2e1, with
+``--out`` in our own build folder. Both levels end SIGNOFF PARTIAL, as
+``--only`` gives, with the three checks passing. The figures before are those
+of the last full sign-off of both levels on the main branch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top before
+     - top after
+     - partition before
+     - partition after
+   * - bench runs passed
+     - 11 of 11
+     - 12 of 12
+     - 11 of 11
+     - 12 of 12
+   * - mutants, all
+     - 27 of 30 (90%)
+     - 28 of 30 (93.3%)
+     - 27 of 30 (90%)
+     - 28 of 30 (93.3%)
+   * - mutants, control
+     - 19 of 20 (95%)
+     - 19 of 20 (95%)
+     - 18 of 20 (90%)
+     - 18 of 20 (90%)
+   * - survivors
+     - 4, 9, 13, 95
+     - 4, 13, 95
+     - 13, 14, 21, 90, 107
+     - 13, 14, 90, 107
+   * - line and branch coverage
+     - 98.5%, 97.0%
+     - 98.5%, 97.3%
+     - 99.8%, 98.3%
+     - 99.8%, 98.3%
+
+``restart`` was the first run to catch 7 mutants at the top and 2 at the
+partition, and ``channels`` 3 and 5. The runs took 48 s in all at the
+top and 41 s at the partition, against about 40 s before on a less loaded
+machine. The command notes that over 40 s makes gatesim and mutants slow. No
+run took more than 15 s (``lanes``), well inside the 40 s of each run. The
+bench check took 428 s and 386 s, coverage 435 s and 473 s, and mutants
+1694 s and 1347 s. Gatesim was not run.
 
 Records against the model
 -------------------------
