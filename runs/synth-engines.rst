@@ -285,11 +285,87 @@ Testbench faults
   credits), after which the bench stops checking. At 5 engines a fifth of those channels do not dump, which gives
   the load of 4 engines, and the runs check 2,400 to 2,600 slots.
 
+Back-to-back dumps in the restart run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since ``restart`` and ``dropout`` joined the list, the target counts 46 runs.
+At 4 engines ``restart`` failed::
+
+    BENCH FAIL 70889.300 ns [restart]: BLOCK_CYCLES 544 after back-to-back dumps in partition 0, expected a stall
+
+The run restarted every channel of one partition at once and expected its
+engines to stall on the dump credit. A restarted channel dumps on the first
+sample of its slot, so each engine dumps once a slot, 68 cycles apart. The
+specification (doc/spec.rst, dumps) stalls a partition only when an engine
+reaches an epoch while its held dump has not left, and the held dumps leave
+one per credit. A probe on partition 0 showed each credit back 15 to 20
+cycles after it was spent, so the dumps of a slot had left after about 40
+cycles at 3 engines and 55 at 4, before the next epoch. Only at 5 engines do
+they outlast the slot. Nothing in the specification requires a stall in this
+pattern at 3 or 4 engines, and the RTL behaved as specified.
+
+At 3 engines the run passed for another reason. The STARTs of a whole
+partition take more than a block to land, and one of them met a prefetched
+context, so the slot waited 15 cycles for the context to be read again
+(``BLOCK_CYCLES`` 559 in partition 0). At 4 engines no START met a prefetch
+in partition 0.
+
+The run now places the dumps from its first STARTs, which land before the
+first block. In block 56 + 8p every engine of partition p dumps on the last
+sample of slot 2p and again on the first sample of slot 2p + 1. The two epochs
+are 5 cycles apart. One dump's three beats take three of them and the next
+dump waits for the credit, so at most one held dump can leave and at least
+``ENGINES`` - 1 engines must stall, at any engine count. For each partition
+the run clears ``BLOCK_CYCLES``, expects 544 once the block before has run,
+and expects more than 544 and one record from each planned channel two blocks
+later, reading ``BLOCK_COUNT`` to find the block. The planned channels are
+left out of the random restarts, which now take seven rounds instead of five
+to keep their number. The restart of every channel of each partition stays at
+the end for its first records, and its ``BLOCK_CYCLES`` is only logged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``restart``, seed 12
+     - 3 engines
+     - 4 engines
+     - 5 engines
+   * - before, whole partition restarted, ``BLOCK_CYCLES`` of partitions 0 to 3
+     - 559, 552, 562, 572 (context reads)
+     - 544, **fail**
+     - 562, 594, 564, 576
+   * - now, planned dumps, ``BLOCK_CYCLES`` of partitions 0 to 3
+     - 576, 577, 573, 574
+     - 592, 588, 589, 590
+     - 606, 607, 603, 604
+   * - restarts at random points, before and now
+     - 143, 132
+     - 194, 178
+     - 253, 239
+   * - one partition left out of ``BLOCK_CYCLES``, now
+     - fails, for each of the 4
+     - fails (partitions 0 and 3 tried)
+     - fails (partitions 0 and 3 tried)
+   * - ``make -j4 ENGINES=N test-bench-engines``, now
+     - 46 passed, 0 failed
+     - 46 passed, 0 failed
+     - 46 passed, 0 failed
+
+The stall grows by about 16 cycles an engine, as expected from one credit.
+A probe at 3 engines showed the engines stopped at cycle 4 of slot 2p + 1
+with two dump registers full, each freed as its credit came back. The mutant
+left a partition's block out of the maximum in a copy of the host registers
+and failed with ``BLOCK_CYCLES 544 after back-to-back dumps in partition p``.
+Seeds 21 to 24 of ``restart`` also pass at 3 and 5 engines. The check of 544
+before the dumps and the record count were seen to fail on copies of the run
+that read one block late or expected two records.
+
 Not checked
 ~~~~~~~~~~~
 
 * Only seeds 1 to 3 of the unit testbenches and the listed seed of each short
-  run were run at 4 and 5. The long runs, the Galileo lock run, the reset
+  run were run at 4 and 5. The new ``restart`` run was not built in
+  Verilator, and Verilator's lint of the bench was the only check there. The long runs, the Galileo lock run, the reset
   check, the latency bench and the sign-off testbench in Verilator were not
   run at 4 or 5.
 * At 4 engines no channel number is missing, so the ``registers`` checks of

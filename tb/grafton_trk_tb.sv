@@ -1842,32 +1842,79 @@ module grafton_trk_tb;
         fail($sformatf("no record of the new run of channel %0d %s", c, when));
   endtask
 
-  // STARTs for running channels land at random points of their slots. Then every channel of one
-  // partition restarts at once, so that its dumps come back to back and its engines stall on the dump
-  // credit: BLOCK_CYCLES must show that partition's longest block, for each partition in turn.
+  // Partition p has its back-to-back dumps in slots 2p and 2p + 1, in block STALL_BLOCK + 8p after the
+  // first STARTs. Its channels of those slots are never restarted before then.
+  localparam int STALL_BLOCK = 56;
+
+  function automatic int stall_block(int partition);
+    return STALL_BLOCK + 8 * partition;
+  endfunction
+
+  function automatic bit stall_channel(int channel);
+    return channel_exists(channel) && (local_of(channel) % SLOTS) / 2 == partition_of(channel);
+  endfunction
+
+  // Nominal code rate, with the epoch on the given sample of the channel's run.
+  function automatic void plan_epoch(int channel, longint sample);
+    longint step;
+    longint position;
+    step = longint'(NOMINAL_CODE_FREQUENCY) + longint'(random_range(-170, 170));
+    position = (longint'(GPS_CHIPS) << 32) - sample * step + longint'(random_range(0, 1000));
+    plan[channel].chip = 12'(position >> 32);
+    plan[channel].code_phase = position[31:0];
+    plan[channel].code_frequency = step[31:0];
+  endfunction
+
+  task automatic wait_block_count(input longint count, input string what);
+    logic [31:0] blocks;
+    ahb_read(REG_BLOCK_COUNT, blocks);
+    for (int poll = 0; longint'(blocks) < count && poll < 400; poll++) begin
+      core_cycles(100);
+      ahb_read(REG_BLOCK_COUNT, blocks);
+    end
+    if (longint'(blocks) < count)
+      fail($sformatf("BLOCK_COUNT %0d while waiting for %0d %s", blocks, count, what));
+  endtask
+
+  // STARTs for running channels land at random points of their slots. Then, in each partition in turn,
+  // every engine dumps on the last sample of one slot and on the first sample of the next. That is five
+  // cycles apart, and the single dump credit lets one held dump leave in that time, so the other engines
+  // must stall and BLOCK_CYCLES must show that partition's block. Last, every channel of each partition
+  // restarts at once.
   task automatic test_restart();
     int offsets [4];
     logic [31:0] epoch_time;
     logic [31:0] cycles;
+    logic [31:0] first_block;
     logic [11:0] start_chip;
+    longint block;
+    longint sample;
     int restarts;
 
     power_up();
     configure_loop(1'b0, 1'b1);
     plan_quiet_channels();
+    for (int c = 0; c < CHANNEL_SPAN; c++)
+      if (stall_channel(c)) begin
+        sample = BLOCK_SAMPLES * longint'(stall_block(partition_of(c))) + (local_of(c) % 2 == 0 ? BLOCK_SAMPLES - 1 : 0);
+        plan_epoch(c, sample);
+        if (epoch_sample(c, 1) != sample)
+          fail($sformatf("channel %0d planned with its epoch at sample %0d, not %0d", c, epoch_sample(c, 1), sample));
+      end
     fill_code_images();
     clear_code_needs();
     for (int c = 0; c < CHANNEL_SPAN; c++)
       if (channel_exists(c)) begin
-        mark_channel_codes(c, 60 * BLOCK_SAMPLES);
+        mark_channel_codes(c, 120 * BLOCK_SAMPLES);
         start_chip = plan[c].chip;
         plan[c].chip = 12'd0;
-        mark_channel_codes(c, 60 * BLOCK_SAMPLES);
+        mark_channel_codes(c, 120 * BLOCK_SAMPLES);
         plan[c].chip = start_chip;
       end
     load_codes();
     start_all_channels();
     send_valid_commands("a START for every channel");
+    ahb_read(REG_BLOCK_COUNT, first_block);
     nav_out_stall_percent = 10;
     random_offsets(offsets, 1'b0);
     align_lanes(offsets, epoch_time);
@@ -1875,9 +1922,9 @@ module grafton_trk_tb;
 
     // Restarts of running channels at random times
     restarts = 0;
-    for (int round = 0; round < 5; round++) begin
+    for (int round = 0; round < 7; round++) begin
       for (int c = 0; c < CHANNEL_SPAN; c++)
-        if (channel_exists(c) && chance(30)) begin
+        if (channel_exists(c) && chance(30) && !stall_channel(c)) begin
           queue_restart(c);
           restarts++;
         end
@@ -1891,20 +1938,36 @@ module grafton_trk_tb;
     // Each partition in turn has the longest block.
     nav_in_gap_percent = 0;
     for (int p = 0; p < 4; p++) begin
+      block = longint'(first_block) + longint'(stall_block(p));
+      ahb_read(REG_BLOCK_COUNT, cycles);
+      if (longint'(cycles) > block - 2)
+        fail($sformatf("BLOCK_COUNT %0d before the dumps of partition %0d planned in block %0d", cycles, p, block));
+      wait_block_count(block - 2, $sformatf("before the dumps of partition %0d", p));
       ahb_write(REG_BLOCK_CYCLES, 32'h0);
-      wait_blocks(2.0);
+      wait_block_count(block, $sformatf("before the dumps of partition %0d", p));
       ahb_expect(REG_BLOCK_CYCLES, BLOCK_CYCLES, 32'h0000_03FF, "BLOCK_CYCLES with no dumps");
+      wait_block_count(block + 2, $sformatf("after the dumps of partition %0d", p));
+      ahb_read(REG_BLOCK_CYCLES, cycles);
+      note($sformatf("partition %0d dumped back to back in block %0d: BLOCK_CYCLES %0d", p, block, cycles[9:0]));
+      if (cycles[9:0] <= BLOCK_CYCLES)
+        fail($sformatf("BLOCK_CYCLES %0d after back-to-back dumps in partition %0d, expected a stall", cycles[9:0], p));
+      for (int c = 0; c < CHANNEL_SPAN; c++)
+        if (stall_channel(c) && partition_of(c) == p && channel_records[c] != 1)
+          fail($sformatf("channel %0d gave %0d records by block %0d, expected 1", c, channel_records[c], block + 2));
+    end
+
+    // Every channel of each partition
+    ahb_write(REG_BLOCK_CYCLES, 32'h0);
+    for (int p = 0; p < 4; p++) begin
       for (int slot = 0; slot < SLOTS; slot++)
         for (int e = 0; e < ENGINES; e++)
           queue_restart(channel_of(p, SLOTS * e + slot));
       send_valid_commands($sformatf("restarts of every channel of partition %0d", p));
       wait_blocks(3.0);
       expect_restart_records($sformatf("after the restart of partition %0d", p));
-      ahb_read(REG_BLOCK_CYCLES, cycles);
-      note($sformatf("partition %0d restarted whole: BLOCK_CYCLES %0d", p, cycles[9:0]));
-      if (cycles[9:0] <= BLOCK_CYCLES)
-        fail($sformatf("BLOCK_CYCLES %0d after back-to-back dumps in partition %0d, expected a stall", cycles[9:0], p));
     end
+    ahb_read(REG_BLOCK_CYCLES, cycles);
+    note($sformatf("every partition restarted whole: BLOCK_CYCLES %0d", cycles[9:0]));
     stop_lanes();
     core_cycles(3000);
     wait_records_quiet(1500, 20000);
