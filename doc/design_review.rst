@@ -53,7 +53,7 @@ design at the commit that last changed this table.
      - medium
      - A channel number is the partition above the local channel. The local width, the stride per partition (32 at 3 and 4 engines, 64 at 5), the command's channel number (8 bits at 5) and the loop-state memories (two at 5) follow ``ENGINES``. Record channel fields stay 8 bits. The layout is built at 3.
      - ``make lint`` at ``ENGINES`` = 3, 4 and 5; synthesis of both levels at 3, 4 and 5, identical netlists at 3; ``make ENGINES=N test-bench-engines`` at 3, 4 and 5 (runs/synth-engines.rst)
-     - RTL elaborates and synthesizes at 3, 4 and 5. Unit testbenches pass at 3, 4 and 5, and the bench's short runs at 4 as at 3. At 5 the runs ``burst`` and ``channels`` fail on refill requests that the code fetch's queue of four drops when five engines end a slot (RTL fault, open); ``registers`` fails at every count (testbench)
+     - passes: RTL elaborates and synthesizes at 3, 4 and 5, with identical netlists at 3; ``make ENGINES=N test-bench-engines`` gives 46 of 46 at 3, 4 and 5 (commit 1f081c8). At 5 the code fetch's refill queue of four had dropped requests when five engines end a slot (``burst`` and ``channels`` failed); its depth now follows ``ENGINES``
    * - R7
      - A lane that joins alone after a reset blocks every pop for 1 ms or deadlocks, and every FIFO overflows.
      - high
@@ -119,7 +119,7 @@ design at the commit that last changed this table.
      - high
      - Start and stop writes land at once and drop the slot's write-back and dump when the channel is in the engine; a per-channel run flag tags dumps, updates and fills, and stale ones are dropped.
      - partition unit testbench; bench run ``restart`` (STARTs for running channels at random points of their slots)
-     - passes: 239 restarts (143 at random points of their slots, then every channel of each partition), each first record of the new run from cleared accumulators; a write-back that ignores the restart fails the run
+     - passes: 132 restarts at random points of their slots, then every channel of each partition, each first record of the new run from cleared accumulators (commit 1f081c8, 3 engines); a write-back that ignores the restart fails the run
    * - C5
      - The plan does not say what happens when the measurement queue is full.
      - medium
