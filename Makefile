@@ -187,24 +187,32 @@ ci: ci-place
 SIGNOFF := signoff
 SIGNOFF_CORES ?= 8
 
+# CI runs these beside each other and beside the flow and the tests
+# (make -j 4, .ci/run), so each run takes a share of eight cores. The two
+# mutant checks take most of the time, and the top's is the longer one.
+CI_CORES_trk_lane ?= 3
+CI_CORES_grafton_trk ?= 4
+CI_EARLY_CORES ?= 2
+
 .PHONY: ci-signoff-trk_lane ci-signoff-grafton_trk ci-early-trk_lane ci-early-grafton_trk
 ci-signoff-trk_lane:
-	$(SIGNOFF) run signoff/trk_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	$(SIGNOFF) run signoff/trk_lane.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES_trk_lane) \
 	  --out $(BUILD_DIR)/signoff/trk_lane.ci
 
 ci-signoff-grafton_trk:
-	$(SIGNOFF) run signoff/grafton_trk.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	$(SIGNOFF) run signoff/grafton_trk.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES_grafton_trk) \
 	  --out $(BUILD_DIR)/signoff/grafton_trk.ci
 
 ci-early-trk_lane: place-trk_lane
-	$(SIGNOFF) run signoff/trk_lane.toml --early $(LANE)/place/trk_lane.def -j $(SIGNOFF_CORES) \
+	$(SIGNOFF) run signoff/trk_lane.toml --early $(LANE)/place/trk_lane.def -j $(CI_EARLY_CORES) \
 	  --out $(BUILD_DIR)/signoff/trk_lane.early
 
 ci-early-grafton_trk: synth-grafton_trk
-	$(SIGNOFF) run signoff/grafton_trk.toml --early $(TOP)/synth/grafton_trk.v -j $(SIGNOFF_CORES) \
+	$(SIGNOFF) run signoff/grafton_trk.toml --early $(TOP)/synth/grafton_trk.v -j $(CI_EARLY_CORES) \
 	  --out $(BUILD_DIR)/signoff/grafton_trk.early
 
-ci: ci-signoff-trk_lane ci-signoff-grafton_trk ci-early-trk_lane ci-early-grafton_trk
+# The two long runs are named first, so that make -j starts them at once.
+ci: ci-signoff-grafton_trk ci-signoff-trk_lane ci-early-trk_lane ci-early-grafton_trk
 
 # OWN CHECKS AND TESTS
 # Each group of the project's own checks keeps its targets in its own include.
