@@ -284,3 +284,5 @@ Records
   shift-mode hold stage.
 * ``signoff-3.rst``: the supply grids and feed points for the IR shares, the
   test controls' slew, and ``make signoff`` from a clean checkout.
+* ``ci-time.rst``: the time of each CI step, run one after another and side
+  by side.
