@@ -211,6 +211,7 @@ ci: ci-signoff-trk_lane ci-signoff-grafton_trk ci-early-trk_lane ci-early-grafto
 -include flow/scan.mk
 -include scripts/checks.mk
 -include scripts/flat.mk
+-include scripts/handoff.mk
 -include scripts/tests.mk
 
 # SIGN-OFF
@@ -249,15 +250,3 @@ ir-sources: $(LANE)/abstract/trk_lane.lef $(TOP)/route/grafton_trk.def
 	python3 scripts/ir_sources.py $^ signoff/trk_lane.sources.toml signoff/grafton_trk.sources.toml
 check-ir-sum:
 	python3 scripts/ir_sum.py $(BUILD_DIR)/signoff/trk_lane/report.json $(BUILD_DIR)/signoff/grafton_trk/report.json
-
-# HAND-OFF VIEWS
-# GDS, LEF, Liberty, netlists, parasitics and constraints for chip
-# integration, gathered in one folder.
-HANDOFF := $(BUILD_DIR)/handoff
-handoff: gds-grafton_trk abstract-trk_lane flat-timing
-	@mkdir -p $(HANDOFF)
-	cp $(TOP)/gds/grafton_trk.gds $(LANE)/gds/trk_lane.gds $(HANDOFF)/
-	cp $(LANE_VIEWS) $(HANDOFF)/
-	cp $(LANE)/route/trk_lane.v $(TOP)/route/grafton_trk.v $(HANDOFF)/
-	cp $(BUILD_DIR)/flat/trk_lane.spef $(BUILD_DIR)/flat/grafton_trk.spef $(HANDOFF)/
-	cp constraints/grafton_trk.func.sdc constraints/grafton_trk.shift.sdc $(HANDOFF)/
