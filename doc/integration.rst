@@ -1,86 +1,282 @@
 Integration notes
 =================
 
-These notes are for the chip team that places Grafton-TRK. Ports and registers
-are in doc/interface.rst; the budgets behind the constraints are derived in
-doc/spec.rst.
+Grafton-TRK is handed to the chip as one hard macro, ``grafton_trk``, of
+611.496 x 178.470 um. It holds the four partitions ``u_lane0`` to ``u_lane3``
+(``trk_lane``, 138.834 x 76.140 um, all in R0) in a row along its south edge,
+each beside the PHY of its lane. Ports and registers are in doc/interface.rst,
+and the budgets behind the constraints are derived in doc/spec.rst.
+
+Unless a line names another run, the figures below come from the layout of
+commit 288205c that ``make signoff`` built and checked (runs/signoff-3.rst).
+The top is not signed off: its DRC is open in the via stacks of its supply
+grid (signoff/pending).
 
 Hand-off views
 --------------
 
-``make grafton_trk`` builds both levels to GDS. The views for integration are:
+``make handoff`` gathers every view from the build into ``build/handoff/``
+and then reads each one back (``make check-handoff``, runs/handoff.rst).
+``MANIFEST.tsv`` lists every file with its sha256 and the commit of the
+checkout that built it. The views come from the last stage of both levels,
+which the make variable ``FINAL_STAGE`` names (``route`` today).
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file (under build/)
-   * - GDS of the top, with the partitions merged
-     - grafton_trk/gds/grafton_trk.gds
-   * - netlist of each level
-     - trk_lane/route/trk_lane.v, grafton_trk/route/grafton_trk.v
-   * - partition abstract (LEF) and timing views at SS, TT and FF
-     - trk_lane/abstract/trk_lane.lef, trk_lane/abstract/trk_lane_{SS,TT,FF}.lib
-   * - parasitics of each level
-     - flat/trk_lane.spef, flat/grafton_trk.spef (``make flat-timing``)
-   * - constraints by mode
-     - constraints/grafton_trk.func.sdc, constraints/grafton_trk.shift.sdc
+     - files under build/handoff
+     - notes
+   * - layout
+     - ``gds/grafton_trk.gds``, ``gds/trk_lane.gds``
+     - the top's stream holds the partition's own stream; the memories are empty cells
+   * - abstracts
+     - ``lef/grafton_trk.lef``, ``lef/trk_lane.lef``
+     - pins, obstructions and M9 (top) or M5 (partition) supply pins
+   * - timing models
+     - ``lib/grafton_trk_{SS,TT,FF}.lib``, ``lib/trk_lane_{SS,TT,FF}.lib``
+     - one corner a session, from the functional constraints without driving cells
+   * - netlists
+     - ``netlist/grafton_trk.v``, ``netlist/trk_lane.v``, ``netlist/grafton_trk.flat.v``
+     - powered, as layout versus schematic compares them, without fill, decap and tap cells; the flat file holds the top and the partition's module
+   * - parasitics
+     - ``spef/LEVEL_{SS,TT,FF}.spef``
+     - extracted from the DEF with the kit's rules; the kit has one rule set, so the three corners' files are equal
+   * - constraints
+     - ``sdc/LEVEL.MODE.CORNER.sdc``, modes ``func`` and ``shift``
+     - stand-alone, see below
 
-The timing views of the partition are written one corner to a session, from
-the partition's functional constraints without a driving cell on the clock
-port, so that the fast view carries the fast clock-to-output.
+The timing models and the abstract of the top are built like the
+partition's: one corner a session, with the partitions' own models of that
+corner. The model leaves out the exceptions that end inside the block (the
+AHB bridge crossings), which only concern paths between registers. Port
+timing that enters a partition rests on the partition's model, and every
+memory path on the memories' typical-only views, so those arcs are
+estimates. At the link and AHB ports the top's model reads within 5.2 ps
+(link) and 11.2 ps (AHB) of the netlist at SS (runs/handoff.rst).
 
-Clocks and modes
-----------------
+Constraints
+-----------
 
-``core_clk`` enters at the middle of the north edge and reaches every
-register of the top and of the four partitions; the top balances its own
-registers against the partitions' through the abstract's latency. Each
-``lane_clk<k>`` enters on the south edge under partition ``u_lane<k>`` and
-reaches only that partition. ``hclk`` enters on the west edge. All six clocks
-are asynchronous to each other.
+The handed-off constraints are written from the project's constraints by
+``scripts/handoff/constraints.tcl`` on the routed layout, one file for each
+level, mode and corner. They source nothing. Our port budgets count from the
+mean clock arrival at the block's registers, so each port delay holds the
+budget plus the routed clock arrival at the register nearest that mean, late
+for ``-max`` and early for ``-min``. Output delays hold the budget less that
+arrival. The clocks are propagated.
 
-In the ``shift`` mode ``scan_mode`` and ``scan_en`` are 1, ``core_clk`` runs at
-10 ns and the test clock muxes feed every lane tree and the ``hclk`` tree from
-it. There are 19 chains, ``scan_in[n]`` to ``scan_out[n]``: chains 0 to 15 run
-through the partitions (4k to 4k+3 in ``u_lane<k>``, chain 4k+3 on its lane
-clock), 16 and 17 through the top's core registers and 18 through its ``hclk``
-registers. Chains through a lane or ``hclk`` domain invert the data.
+.. list-table:: Clock arrival added to the port budgets (ps, late / early)
+   :header-rows: 1
+
+   * - level
+     - clock
+     - SS
+     - TT
+     - FF
+   * - ``grafton_trk``
+     - ``core_clk``
+     - 437.3 / 383.3
+     - 324.7 / 286.2
+     - 260.3 / 230.4
+   * - ``grafton_trk``
+     - ``hclk``
+     - 134.8 / 116.0
+     - 99.7 / 86.3
+     - 80.1 / 69.6
+   * - ``trk_lane``
+     - ``core_clk``
+     - 239.5 / 206.0
+     - 176.7 / 153.3
+     - 141.3 / 122.9
+   * - ``trk_lane``
+     - ``lane_clk``
+     - 196.6 / 168.4
+     - 146.1 / 126.3
+     - 118.1 / 102.6
+
+At the top the lane clocks reach no register of its own (every lane register
+is inside a partition), so the lane port budgets count from the clock pin.
+The figures are those of the hand-off run in runs/handoff.rst.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period
+     - insertion as built (SS)
+   * - ``core_clk``
+     - middle of the north edge
+     - 941 ps
+     - 428 to 457 ps from the pin to every register of the top and the partitions, 29 ps of skew (limit 595 and 100)
+   * - ``lane_clk<k>``
+     - south edge under ``u_lane<k>``
+     - 12,218 ps
+     - 271 to 274 ps from the top's pin, 206 to 208 ps from the partition's pin, 7 ps of skew (limit 350 and 80)
+   * - ``hclk``
+     - west edge
+     - 4,000 ps
+     - 110 to 130 ps from the pin to the AHB registers, 20 ps of skew
+
+The ``core_clk`` and lane figures are from the flat timing of both levels
+(``make clock-skew``), and the ``hclk`` figures from the top's model run at
+SS (runs/handoff.rst). At FF the ``core_clk`` insertion is 286 ps with 32 ps
+of skew. All six clocks are asynchronous to each other. Every crossing
+between them lies inside the block and is bounded by its own constraints.
+
+Port budgets and drivers
+------------------------
+
+Every input is timed with a ``BUFx4_ASAP7_75t_R`` driving it and every output
+with 10 fF of load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - budget outside the block
+   * - lane k
+     - ``lane_data<k>``, ``lane_epoch<k>``
+     - ``lane_clk<k>``
+     - input 5.5 ns max, 0 min, from the clock pin
+   * - AHB-Lite
+     - ``ahb_*``
+     - ``hclk``
+     - input and output 2.0 ns max, 0 min
+   * - processor link
+     - ``nav_*``
+     - ``core_clk``
+     - input and output 610 ps max, 0 min
+   * - scan, functional mode
+     - ``scan_in``, ``scan_out``
+     - clock of the chain
+     - 100 ps max, 0 min
+   * - scan, shift
+     - ``scan_in``, ``scan_out`` and every other data port
+     - ``core_clk`` at 10 ns
+     - 2.0 ns max, 0 min
+
+The link leaves about 330 ps inside the block, so every ``nav_`` pin meets a
+register within about 20 um of it. The worst link path has +8.9 ps of setup
+slack at SS (``nav_in_data[59]`` into the input skid buffer).
+
+Resets
+------
+
+Each clock domain has its own active-low reset, synchronized by two
+flip-flops inside the block. Every functional register resets
+synchronously, so a reset takes effect only on clock edges:
+
+* hold each reset low for at least three edges of its clock, with the clock
+  running; ``lane_rst_n<k>`` is synchronized to both ``lane_clk<k>`` and
+  ``core_clk``, so both must run;
+* the resets may be asserted and released in any order, and each one alone
+  has the outcome that doc/interface.rst gives, also in mid-traffic;
+* at power-up, release ``hresetn`` and ``core_rst_n``, wait until an AHB read
+  of a core-side register ends OKAY, then write the code memories and start
+  the channels. The lane resets can be released at any time, and each lane
+  joins at the next common epoch.
+
+``nav_in_ready`` and ``nav_out_valid`` stay low while the core is in reset
+and in the first cycle after it.
+
+Test
+----
+
+In the ``shift`` mode ``scan_mode`` and ``scan_en`` are 1, ``core_clk`` runs
+at 10 ns and the test clock muxes feed every lane tree and the ``hclk`` tree
+from it. ``scan_mode`` also holds every reset synchronizer released, so the
+reset pins do nothing in shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - length
+     - output
+   * - 4k, 4k+1, 4k+2 (in ``u_lane<k>``)
+     - ``core_clk``
+     - 1,706 each
+     - as shifted in
+   * - 4k+3 (in ``u_lane<k>``)
+     - ``lane_clk<k>``
+     - 571
+     - inverted
+   * - 16, 17
+     - ``core_clk``
+     - 3,654 each
+     - as shifted in
+   * - 18
+     - ``hclk``
+     - 91
+     - inverted
+
+``scan_in[n]`` and ``scan_out[n]`` are on the east edge. The lengths are from
+runs/scan-chains.rst, and ``make scan-sim-LEVEL`` shifts through every chain
+of the routed netlists.
 
 PHY-side pin order
 ------------------
 
-The lane pins of lane k sit on the south edge directly under the lane pins of
-``u_lane<k>``, on M5 at a pitch of 0.96 um, centred on the middle of the
-partition. From west to east:
+The PHY of lane k is expected beside the south edge under ``u_lane<k>``. Its
+19 pins sit in the middle of that partition's width, at a pitch of 0.96 um,
+with the clock between the I and the Q byte so that no data pin is more than
+nine pitches from it. The table below is written from the routed DEF of both
+levels by ``scripts/handoff/pin_order.py`` (``make integration-pins``), and
+``make check-handoff`` fails when it no longer matches the DEF.
 
-=====  ===================
-index  pin
-=====  ===================
-0      ``lane_rst_n<k>``
-1      ``lane_epoch<k>``
-2..9   ``lane_data<k>[15]`` down to ``lane_data<k>[8]`` (I)
-10     ``lane_clk<k>``
-11..18 ``lane_data<k>[7]`` down to ``lane_data<k>[0]`` (Q)
-=====  ===================
+.. include:: integration_pins.rst
 
-The clock sits between the I and Q bytes so that the data pins are at most
-nine pitches from it. The PHY of lane k is expected beside the south edge under
-its partition, so each lane's wires from the PHY are short and alike.
+The other pins:
 
-Other pins
-----------
-
-* ``ahb_*``, ``hclk`` and ``hresetn`` on the west edge.
+* ``ahb_*``, ``hclk`` and ``hresetn`` on the west edge;
 * ``nav_*``, ``core_clk`` and ``core_rst_n`` within 70 um of the middle of the
-  north edge, each ``nav_`` pin near its register.
+  north edge, each ``nav_`` pin near its register;
 * ``scan_*`` on the east edge.
 
 Power
 -----
 
-The top's grid is an M8 and M9 mesh over the whole block (1.6 um straps, M8
-every 7.2 um and M9 every 14.4 um for each net, M9 being the block's supply
-pins), joined to its own rails and to the partitions' M5 straps. The chip's bumps are expected one for
-each supply every 50 um in both directions. The block's static drop budget is
-2.25% in the top's grid and 0.75% inside a partition.
+The supply pins of the macro are its M9 straps, 4.0 um wide and repeating
+every 14.4 um for each of ``VDD`` and ``VSS``, north to south over the whole
+block. Under them an M8 mesh (2.0 um straps every 7.2 um for each net) joins
+the top's own rails, its memories' M5 straps and the partitions' M5 pins
+(0.12 um straps, a pair every 1.8 um). The chip must connect to every M9
+strap.
+
+We expect the chip's bumps at one site for each supply every 50 um in both
+directions, ``VDD`` at (25 + 50i, 25 + 50j) um and ``VSS`` half a pitch
+further east, each taken on its nearest M9 strap (``scripts/ir_sources.py``,
+``signoff/grafton_trk.sources.toml``). The 3% static drop is shared as 2.25%
+for the top and 0.75% inside a partition. The drops are estimates, because
+the memories carry the specification's estimated powers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - share
+   * - top (bump sites to the partition pins)
+     - 1.551%
+     - 1.232%
+     - 2.25%
+   * - partition (M8 crossings to its cells)
+     - 0.593%
+     - 0.580%
+     - 0.75%
+   * - sum
+     - 2.14%
+     - 1.81%
+     - 3%
+
+Sign-off's power at SS is 170.6 mW for the whole block, 33.3 mW of it in each
+partition, about three quarters of it the memories' estimated power.
