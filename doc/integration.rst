@@ -18,8 +18,10 @@ Hand-off views
 ``make handoff`` gathers every view from the build into ``build/handoff/``
 and then reads each one back (``make check-handoff``, runs/handoff.rst).
 ``MANIFEST.tsv`` lists every file with its sha256 and the commit of the
-checkout that built it. The views come from the last stage of both levels,
-which the make variable ``FINAL_STAGE`` names (``route`` today).
+checkout that built it. The netlists, parasitics, constraints and the top's
+models come from the last stage of both levels, which the make variable
+``FINAL_STAGE`` names (``route`` today). The streams and the partition's
+abstract come from the route stage.
 
 .. list-table::
    :header-rows: 1
@@ -120,13 +122,13 @@ Clocks
    * - ``hclk``
      - west edge
      - 4,000 ps
-     - 110 to 130 ps from the pin to the AHB registers, 20 ps of skew
+     - 125 ps mean arrival at the AHB registers
 
 The ``core_clk`` and lane figures are from the flat timing of both levels
-(``make clock-skew``), and the ``hclk`` figures from the top's model run at
-SS (runs/handoff.rst). At FF the ``core_clk`` insertion is 286 ps with 32 ps
-of skew. All six clocks are asynchronous to each other. Every crossing
-between them lies inside the block and is bounded by its own constraints.
+(``make clock-skew``), and the ``hclk`` figure from sign-off's timing of the
+top. At FF the ``core_clk`` insertion is 286 ps with 32 ps of skew. All six
+clocks are asynchronous to each other. Every crossing between them lies
+inside the block and is bounded by its own constraints.
 
 Port budgets and drivers
 ------------------------
@@ -173,12 +175,12 @@ Each clock domain has its own active-low reset, synchronized by two
 flip-flops inside the block. Every functional register resets
 synchronously, so a reset takes effect only on clock edges:
 
-* hold each reset low for at least three edges of its clock, with the clock
-  running; ``lane_rst_n<k>`` is synchronized to both ``lane_clk<k>`` and
-  ``core_clk``, so both must run;
-* the resets may be asserted and released in any order, and each one alone
-  has the outcome that doc/interface.rst gives, also in mid-traffic;
-* at power-up, release ``hresetn`` and ``core_rst_n``, wait until an AHB read
+* Each reset must stay low for at least three edges of its clock, with the
+  clock running. ``lane_rst_n<k>`` is synchronized to both ``lane_clk<k>``
+  and ``core_clk``, so both must run.
+* The resets may be asserted and released in any order. Each one alone has
+  the outcome that doc/interface.rst gives, also in mid-traffic.
+* At power-up, release ``hresetn`` and ``core_rst_n``, wait until an AHB read
   of a core-side register ends OKAY, then write the code memories and start
   the channels. The lane resets can be released at any time, and each lane
   joins at the next common epoch.
@@ -236,9 +238,9 @@ levels by ``scripts/handoff/pin_order.py`` (``make integration-pins``), and
 
 The other pins:
 
-* ``ahb_*``, ``hclk`` and ``hresetn`` on the west edge;
+* ``ahb_*``, ``hclk`` and ``hresetn`` on the west edge.
 * ``nav_*``, ``core_clk`` and ``core_rst_n`` within 70 um of the middle of the
-  north edge, each ``nav_`` pin near its register;
+  north edge, each ``nav_`` pin near its register.
 * ``scan_*`` on the east edge.
 
 Power
