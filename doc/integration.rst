@@ -97,9 +97,11 @@ arrival. The clocks are propagated.
      - 146.1 / 126.3
      - 118.1 / 102.6
 
-At the top the lane clocks reach no register of its own (every lane register
-is inside a partition), so the lane port budgets count from the clock pin.
-The figures are those of the hand-off run in runs/handoff.rst.
+The table gives the functional mode. In shift the register nearest the mean
+is another one, and the arrivals differ by at most 1.2 ps. At the top the
+lane clocks reach no register of its own (every lane register is inside a
+partition), so the lane port budgets count from the clock pin. The figures
+are those of the hand-off run in runs/handoff.rst.
 
 Clocks
 ------

@@ -284,3 +284,5 @@ Records
   shift-mode hold stage.
 * ``signoff-3.rst``: the supply grids and feed points for the IR shares, the
   test controls' slew, and ``make signoff`` from a clean checkout.
+* ``handoff.rst``: the hand-off views, their stand-alone constraints and the
+  read-back of every view, with the damaged inputs that each check failed on.

@@ -1,0 +1,159 @@
+Hand-off views and their read-back
+==================================
+
+``make handoff`` gathers the views for chip integration under
+``build/handoff`` and then runs ``make check-handoff``, which reads every view
+back. This record covers the run from commit c2c7861 on the routed layouts of
+commit 288205c (the layouts of runs/signoff-3.rst, whose DEF sums match those in
+sign-off's reports) and the damaged inputs that each check was seen to fail on.
+
+Views
+-----
+
+* GDS of both levels (the top's stream holds the partition's), LEF of both
+  levels, Liberty models at SS, TT and FF of both levels. The top's models
+  are new, built one corner a session with the partition's models of that
+  corner, like the partition's.
+* The powered netlist of each level without fill, decap and tap cells, as
+  layout versus schematic compares it, and the top and the partition's module
+  in one file.
+* Parasitics of each level, extracted once from the DEF with the kit's rules
+  and written for SS, TT and FF. The kit has one rule set, so the three are
+  equal.
+* Constraints for each level, mode and corner (12 files) and
+  ``MANIFEST.tsv`` with the sha256 and commit of every file (31 files).
+
+Stand-alone constraints
+-----------------------
+
+The project's constraints source sign-off's helper and count the port budgets
+from the mean clock arrival at the registers (``at_mean_arrival``), which
+gives a reference register in the routed tree. The generator runs the
+project's constraints in the timer on the routed DEF and parasitics with
+every constraint command and query wrapped, and writes each command back
+with its query text. A port delay with a reference register gets that
+register's arrival added (inputs) or subtracted (outputs): the late arrival
+for ``-max`` and the early one for ``-min``, which is what the timer does with
+the reference. For the top at SS::
+
+    set_input_delay -clock core_clk -max 1047.28 [get_ports {nav_in_valid nav_in_data[*] nav_out_ready}]
+    set_input_delay -clock core_clk -min 383.34 [get_ports {nav_in_valid nav_in_data[*] nav_out_ready}]
+    set_output_delay -clock core_clk -max 172.72 [get_ports {nav_in_ready nav_out_valid nav_out_data[*]}]
+    set_output_delay -clock core_clk -min -383.34 [get_ports {nav_in_ready nav_out_valid nav_out_data[*]}]
+
+Two things had to match sign-off's session before the figures agreed:
+
+* The generator reads the DEF, not the netlist. Read from a netlist, the
+  partitions are cells like any other and their ``lane_clk`` pins count as
+  registers of the top, so the top's lane budgets came out against a mean
+  arrival of 69 ps. Sign-off sees the partitions as blocks, and the lane
+  clocks reach no register of the top, so those budgets count from the pin.
+* The flip-flop libraries are the flat timing's run-time copies. With the
+  kit's own, a clock gate whose test enable is held at 1 passes no rising
+  edge in the timer, so in shift the registers behind the engines' gate were
+  untimed. The partition's shift hold at SS then read +27.51 ps against
+  sign-off's +24.66 ps. With the copies it reads +24.66 ps.
+
+Read-back
+---------
+
+Each handed-off constraint file is read in the timer on the handed-off
+netlist and parasitics. It loaded without an error or warning in all 12
+sessions. The worst slack is compared with sign-off's figure of the same mode
+and corner (``build/signoff/LEVEL/report.json``, copied from the run of
+runs/signoff-3.rst, tolerance 2 ps), and each port's worst slack with the
+one the generator measured under the project's constraints (tolerance 1 ps).
+
+=========================  ==============  ==============  ===============  ===============  ==========
+run                        setup (ps)      sign-off        hold (ps)        sign-off         ports
+=========================  ==============  ==============  ===============  ===============  ==========
+trk_lane func SS           +23.88          +23.87          +24.66           +24.66           0.01 ps
+trk_lane func TT           +120.51         +120.51         +15.66           +15.66           0.01 ps
+trk_lane func FF           +167.38         +167.39         +8.42            +8.42            0.01 ps
+trk_lane shift SS          +782.47         +782.47         +24.66           +24.66           0.01 ps
+trk_lane shift TT          +806.42         +806.42         +12.51           +12.50           0.01 ps
+trk_lane shift FF          +815.98         +815.98         +0.65            +0.65            0.01 ps
+grafton_trk func SS        +8.88           +8.88           +39.42           +39.42           0.01 ps
+grafton_trk func TT        +105.50         +105.50         +28.47           +28.47           0.01 ps
+grafton_trk func FF        +149.17         +149.17         +1.46            +1.46            0.01 ps
+grafton_trk shift SS       +330.12         +330.12         +39.42           +39.42           0.01 ps
+grafton_trk shift TT       +470.89         +470.89         +28.47           +28.47           0.01 ps
+grafton_trk shift FF       +548.26         +548.26         +15.11           +15.11           0.01 ps
+=========================  ==============  ==============  ===============  ===============  ==========
+
+The last column is the largest difference of any port's slack from the
+project's constraints (604 port figures at the partition, 684 at the top).
+
+The top's model is timed in a wrapper with the handed-off constraints of its
+clocks and ports, and its slack at every link and AHB port is compared with
+the netlist's. We set the tolerance at 1% of the port's clock period (9.4 ps
+for the link, 40 ps for AHB) with the SS figures at hand. The model is
+pessimistic at every corner:
+
+======  ======================  ======================
+corner  link, worst (ps)        AHB, worst (ps)
+======  ======================  ======================
+SS      -5.12                   -11.14
+TT      -4.02                   -7.25
+FF      -3.67                   -5.36
+======  ======================  ======================
+
+The LEF and GDS outlines of both levels equal the DEF die exactly (138.834 x
+76.140 um and 611.496 x 178.470 um at the origin). The top's stream holds four
+instances of ``trk_lane`` with the same 333,547 shapes as the partition's own
+stream. The lane pin table of doc/integration.rst matches the routed DEF.
+
+Bad inputs
+----------
+
+``make check-handoff-bad`` feeds each check a damaged copy and passes only when
+each fails with its expected line:
+
+=====================================================  =====================================================================
+damaged input                                          line that failed
+=====================================================  =====================================================================
+partition LEF one site wider                           ``LEF ... 138.888 76.140 um, 0.0540 um from the die  MISS``
+partition stream shifted by 1 um                       ``GDS 1.000 0.000 139.834 76.140 um, 1.0000 um from the die  MISS``
+constraints with ``source /opt/signoff/sdc.tcl``       ``trk_lane.func.SS.sdc line 1: source /opt/signoff/sdc.tcl  MISS``
+sign-off setup figure 10 ps higher                     ``setup WNS +23.88 ps, sign-off +33.87 ps (tolerance 2.0)  MISS``
+sign-off hold figure left out                          ``sign-off has no hold_slack_func_SS_ns  MISS``
+budgets from the clock pin (helper taken out)          ``dump_valid max: -88.60 ps, source constraints +150.90 ps  MISS``
+model timed with the link input budget 50 ps later     ``nav_in_valid max: model -29.22 ps, netlist +24.33 ps  MISS``
+a changed and an unlisted file in the hand-off folder  ``sdc/trk_lane.func.SS.sdc differs from its listed sha256  MISS``
+pin table with one coordinate changed                  ``pin table: differs from the DEF  MISS``
+=====================================================  =====================================================================
+
+The case without the mean arrival is the naive hand-off of our constraints:
+the partition's setup WNS went to -147.77 ps and its hold WNS to -169.05 ps,
+and 596 port figures moved by up to 239.5 ps, the core clock's late arrival.
+
+Run time
+--------
+
+From an empty hand-off folder, on the copied build with every stage up to
+date, ``make handoff THREADS=1 HANDOFF_JOBS=4`` took 14 min 53 s on a machine
+shared with other runs (load about 18 on 15 cores): 9 min 11 s for the views
+and the rest for the read-back. Each of the 12 constraint sessions reads the
+DEF and the parasitics and then measures every port, which takes 2 to 3
+minutes.
+
+A first run ended when the disk filled up under other runs: two constraint
+sessions failed while writing, and left their port tables cut short beside
+constraint files that make took as built. Every session now writes under a
+temporary name and renames its outputs last.
+
+Not checked
+-----------
+
+* DRC and LVS of the handed-off streams, which are sign-off's; the top's DRC
+  is open (signoff/pending). The powered netlists were not compared with the
+  streams here.
+* Pins of the LEF against the streams, and the LEF's obstructions.
+* The top's model at the lane, scan and reset ports, and in the shift mode.
+  The model leaves out the exceptions that end inside the block, which do
+  not touch the ports.
+* The streams and the partition's abstract come from the route stage, whatever
+  ``FINAL_STAGE`` says. When the ECO stage lands, those targets must follow it.
+* The manifest's commit is that of the checkout which ran ``make handoff``. The
+  copied layouts were built from 288205c, and the stage sums showed no input
+  changed since.
