@@ -26,7 +26,7 @@ Views
 Stand-alone constraints
 -----------------------
 
-The project's constraints source sign-off's helper and count the port budgets
+The project's constraints source sign-off's SDC procedures and count the port budgets
 from the mean clock arrival at the registers (``at_mean_arrival``), which
 gives a reference register in the routed tree. The generator runs the
 project's constraints in the timer on the routed DEF and parasitics with
@@ -117,7 +117,7 @@ partition stream shifted by 1 um                       ``GDS 1.000 0.000 139.834
 constraints with ``source /opt/signoff/sdc.tcl``       ``trk_lane.func.SS.sdc line 1: source /opt/signoff/sdc.tcl  MISS``
 sign-off setup figure 10 ps higher                     ``setup WNS +23.88 ps, sign-off +33.87 ps (tolerance 2.0)  MISS``
 sign-off hold figure left out                          ``sign-off has no hold_slack_func_SS_ns  MISS``
-budgets from the clock pin (helper taken out)          ``dump_valid max: -88.60 ps, source constraints +150.90 ps  MISS``
+budgets from the clock pin (procedures taken out)      ``dump_valid max: -88.60 ps, source constraints +150.90 ps  MISS``
 model timed with the link input budget 50 ps later     ``nav_in_valid max: model -29.22 ps, netlist +24.33 ps  MISS``
 a changed and an unlisted file in the hand-off folder  ``sdc/trk_lane.func.SS.sdc differs from its listed sha256  MISS``
 pin table with one coordinate changed                  ``pin table: differs from the DEF  MISS``

@@ -212,12 +212,13 @@ integration-pins: $(HANDOFF_DEF_grafton_trk) $(HANDOFF_DEF_trk_lane) scripts/han
 
 # BAD INPUTS
 # Every read-back check must fail on a damaged copy of a view: a LEF one
-# site wider, a stream shifted by 1 um, constraints that source the sign-off
-# helper, sign-off figures shifted by 10 ps or left out, constraints with the
-# budgets against the clock pin instead of the mean arrival (the partition's
-# source constraints with the helper taken out), a model timed against a link
-# budget 50 ps off, a manifest with a changed and an unlisted file, and a
-# stale pin table. Each case must fail with its expected line.
+# site wider, a stream shifted by 1 um, constraints that source sign-off's
+# SDC procedures, sign-off figures shifted by 10 ps or left out, constraints
+# with the budgets against the clock pin instead of the mean arrival (the
+# partition's source constraints with those procedures taken out), a model
+# timed against a link budget 50 ps off, a manifest with a changed and an
+# unlisted file, and a stale pin table. Each case must fail with its
+# expected line.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 
 $(HANDOFF_BAD)/trk_lane.pin_clock.sdc: constraints/trk_lane.func.sdc

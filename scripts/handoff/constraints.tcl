@@ -39,7 +39,7 @@ proc as_text {word} {
 }
 
 # The line of the source file that made the call, or 0 for a call from
-# elsewhere, such as the sign-off helper.
+# elsewhere, such as sign-off's SDC procedures.
 proc from_source {} {
   set frame [info frame -2]
   if {[dict get $frame type] eq "source" && [dict exists $frame file] && [file normalize [dict get $frame file]] eq $::source_sdc} {
