@@ -258,6 +258,7 @@ ci: ci-signoff-grafton_trk ci-signoff-trk_lane ci-early-trk_lane ci-early-grafto
 -include flow/scan.mk
 -include scripts/checks.mk
 -include scripts/flat.mk
+-include scripts/handoff.mk
 -include scripts/tests.mk
 
 # SIGN-OFF
@@ -267,7 +268,7 @@ ci: ci-signoff-grafton_trk ci-signoff-trk_lane ci-early-trk_lane ci-early-grafto
 # runs/signoff.csv. Every step runs even when one before it failed, and the
 # target fails at the end if any did; the log of each is in build/signoff.
 # Outside CI; its failures are the next work.
-.PHONY: signoff signoff-trk_lane signoff-grafton_trk signoff-own handoff
+.PHONY: signoff signoff-trk_lane signoff-grafton_trk signoff-own
 signoff-trk_lane: gds-trk_lane abstract-trk_lane
 	$(SIGNOFF) run signoff/trk_lane.toml --record -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/trk_lane \
 	  > $(BUILD_DIR)/signoff/trk_lane.log 2>&1; status=$$?; tail -40 $(BUILD_DIR)/signoff/trk_lane.log; exit $$status
@@ -296,15 +297,3 @@ ir-sources: $(LANE)/abstract/trk_lane.lef $(TOP)/$(FINAL_STAGE)/grafton_trk.def
 	python3 scripts/ir_sources.py $^ signoff/trk_lane.sources.toml signoff/grafton_trk.sources.toml
 check-ir-sum:
 	python3 scripts/ir_sum.py $(BUILD_DIR)/signoff/trk_lane/report.json $(BUILD_DIR)/signoff/grafton_trk/report.json
-
-# HAND-OFF VIEWS
-# GDS, LEF, Liberty, netlists, parasitics and constraints for chip
-# integration, gathered in one folder.
-HANDOFF := $(BUILD_DIR)/handoff
-handoff: gds-grafton_trk abstract-trk_lane flat-timing
-	@mkdir -p $(HANDOFF)
-	cp $(TOP)/gds/grafton_trk.gds $(LANE)/gds/trk_lane.gds $(HANDOFF)/
-	cp $(LANE_VIEWS) $(HANDOFF)/
-	cp $(LANE)/$(FINAL_STAGE)/trk_lane.v $(TOP)/$(FINAL_STAGE)/grafton_trk.v $(HANDOFF)/
-	cp $(BUILD_DIR)/flat/trk_lane.spef $(BUILD_DIR)/flat/grafton_trk.spef $(HANDOFF)/
-	cp constraints/grafton_trk.func.sdc constraints/grafton_trk.shift.sdc $(HANDOFF)/

@@ -287,3 +287,5 @@ Records
   test controls' slew, and ``make signoff`` from a clean checkout.
 * ``ci-time.rst``: the time of each CI step, run one after another and side
   by side.
+* ``handoff.rst``: the hand-off views, their stand-alone constraints and the
+  read-back of every view, with the damaged inputs that each check failed on.
