@@ -41,13 +41,16 @@ $(FLAT_DIR)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 # SESSIONS
 # $(call flat_sessions,SCRIPT,MODE.CORNER ...,REPORT_DIR,LANE_SPEFS,FUNC_SDC)
 # runs one timer session a mode and corner, side by side, and prints the
-# figures of each. It fails if any session fails.
+# figures of each. It fails if any session fails. A script that writes a
+# table of its own (SCRIPT.MODE.CORNER.csv) gets them joined into
+# REPORT_DIR/SCRIPT.csv, misses included, and printed.
 FLAT_INPUTS := $(FLAT_DIR)/trk_lane.spef $(FLAT_DIR)/grafton_trk.spef $(FLAT_LIBS) scripts/flat/open.tcl \
   $(FLAT_SDC_func) $(FLAT_SDC_shift)
 FLAT_LANE_SPEFS := $(foreach lane,0 1 2 3,$(FLAT_DIR)/trk_lane.spef)
 
 define flat_sessions
 	@mkdir -p $(3)
+	@rm -f $(3)/$(1).csv $(foreach run,$(2),$(3)/$(1).$(run).csv)
 	@pids=; status=0; \
 	for run in $(2); do \
 	  MODE=$${run%.*} CORNER=$${run#*.} FLAT_DIR=$(FLAT_DIR) REPORT_DIR=$(3) LANE_SPEFS="$(4)" \
@@ -56,6 +59,11 @@ define flat_sessions
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for run in $(2); do grep -h -E "^(flat|gray|clock):|^Error" $(3)/$(1).$$run.log; done; \
+	for run in $(2); do \
+	  table=$(3)/$(1).$$run.csv; [ -f $$table ] || continue; \
+	  if [ -f $(3)/$(1).csv ]; then tail -n +2 $$table >> $(3)/$(1).csv; else cat $$table > $(3)/$(1).csv; fi; \
+	done; \
+	if [ -f $(3)/$(1).csv ]; then echo "$(3)/$(1).csv:"; column -s, -t $(3)/$(1).csv; fi; \
 	exit $$status
 endef
 

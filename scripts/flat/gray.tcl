@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] open.tcl]
 set delay_limit 850.0
 set spread_limit 120.0
 set misses 0
+set rows {}
 
 # POINTER BUSES
 # Each bit is timed from its pointer register to its first synchronizer
@@ -52,6 +53,8 @@ foreach lane {0 1 2 3} {
     set verdict [expr {[llength $faults] ? "MISS" : "pass"}]
     puts [format "gray: %-7s %-5s %-6s %4d %10.1f %10.1f %10.1f  %s" \
       $corner u_lane$lane $bus [llength $delays] $worst $best $spread $verdict]
+    lappend rows [format "%s,%s,u_lane%d,%s,%d,%.1f,%.1f,%.1f,%.0f,%.0f,%s" \
+      $mode $corner $lane $bus [llength $delays] $worst $best $spread $delay_limit $spread_limit $verdict]
     foreach fault $faults {
       puts "gray:   $fault"
     }
@@ -61,6 +64,13 @@ foreach lane {0 1 2 3} {
   }
 }
 puts [format "gray: limits %.0f ps worst bit, %.0f ps spread" $delay_limit $spread_limit]
+
+# TABLE
+# One CSV a corner, joined by the make target.
+set table [open $::env(REPORT_DIR)/gray.$mode.$corner.csv w]
+puts $table "mode,corner,lane,bus,bits,worst_ps,best_ps,spread_ps,worst_limit_ps,spread_limit_ps,verdict"
+puts $table [join $rows \n]
+close $table
 
 if {$misses} {
   puts "gray: $misses of 8 buses miss at $corner"
