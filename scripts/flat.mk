@@ -83,8 +83,9 @@ flat-all:
 
 # BAD INPUTS
 # Every check must fail on a damaged copy of the partition's parasitics,
-# read for u_lane2 alone. The copy slows one bit of the write pointer, one
-# core clock leaf and one lane clock leaf (tests/cases/flat/damaged_nets.txt).
+# read for u_lane2 alone. The copy slows one bit of the write pointer past
+# the bound, one bit of the read pointer past the spread limit alone, one core
+# clock leaf and one lane clock leaf (tests/cases/flat/damaged_nets.txt).
 # The crossing check must also fail without the flat exceptions. A session
 # that fails without the expected miss counts as a fault of the check.
 FLAT_BAD := $(FLAT_DIR)/bad
@@ -105,8 +106,8 @@ flat-bad-unbounded: $(FLAT_INPUTS) scripts/flat/timing.tcl
 FLAT_BAD_CASES := timing gray clocks unbounded
 FLAT_BAD_MISS_timing := ^flat: func SS (setup|hold) .*MISS
 FLAT_BAD_COUNT_timing := 2
-FLAT_BAD_MISS_gray := ^gray: SS +u_lane2 write .*MISS
-FLAT_BAD_COUNT_gray := 1
+FLAT_BAD_MISS_gray := ^gray: SS +u_lane2 (write|read) .*MISS
+FLAT_BAD_COUNT_gray := 2
 FLAT_BAD_MISS_clocks := ^clock: SS (core_clk|lane_clk2) .*MISS
 FLAT_BAD_COUNT_clocks := 2
 FLAT_BAD_MISS_unbounded := ^flat: func SS crossing lane_clk[0-3] to core_clk .*MISS
