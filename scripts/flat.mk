@@ -41,13 +41,16 @@ $(FLAT_DIR)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 # SESSIONS
 # $(call flat_sessions,SCRIPT,MODE.CORNER ...,REPORT_DIR,LANE_SPEFS,FUNC_SDC)
 # runs one timer session a mode and corner, side by side, and prints the
-# figures of each. It fails if any session fails.
+# figures of each. It fails if any session fails. A script that writes a
+# table of its own (SCRIPT.MODE.CORNER.csv) gets them joined into
+# REPORT_DIR/SCRIPT.csv, misses included, and printed.
 FLAT_INPUTS := $(FLAT_DIR)/trk_lane.spef $(FLAT_DIR)/grafton_trk.spef $(FLAT_LIBS) scripts/flat/open.tcl \
   $(FLAT_SDC_func) $(FLAT_SDC_shift)
 FLAT_LANE_SPEFS := $(foreach lane,0 1 2 3,$(FLAT_DIR)/trk_lane.spef)
 
 define flat_sessions
 	@mkdir -p $(3)
+	@rm -f $(3)/$(1).csv $(foreach run,$(2),$(3)/$(1).$(run).csv)
 	@pids=; status=0; \
 	for run in $(2); do \
 	  MODE=$${run%.*} CORNER=$${run#*.} FLAT_DIR=$(FLAT_DIR) REPORT_DIR=$(3) LANE_SPEFS="$(4)" \
@@ -56,6 +59,11 @@ define flat_sessions
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for run in $(2); do grep -h -E "^(flat|gray|clock):|^Error" $(3)/$(1).$$run.log; done; \
+	for run in $(2); do \
+	  table=$(3)/$(1).$$run.csv; [ -f $$table ] || continue; \
+	  if [ -f $(3)/$(1).csv ]; then tail -n +2 $$table >> $(3)/$(1).csv; else cat $$table > $(3)/$(1).csv; fi; \
+	done; \
+	if [ -f $(3)/$(1).csv ]; then echo "$(3)/$(1).csv:"; column -s, -t $(3)/$(1).csv; fi; \
 	exit $$status
 endef
 
@@ -75,8 +83,9 @@ flat-all:
 
 # BAD INPUTS
 # Every check must fail on a damaged copy of the partition's parasitics,
-# read for u_lane2 alone. The copy slows one bit of the write pointer, one
-# core clock leaf and one lane clock leaf (tests/cases/flat/damaged_nets.txt).
+# read for u_lane2 alone. The copy slows one bit of the write pointer past
+# the bound, one bit of the read pointer past the spread limit alone, one core
+# clock leaf and one lane clock leaf (tests/cases/flat/damaged_nets.txt).
 # The crossing check must also fail without the flat exceptions. A session
 # that fails without the expected miss counts as a fault of the check.
 FLAT_BAD := $(FLAT_DIR)/bad
@@ -97,8 +106,8 @@ flat-bad-unbounded: $(FLAT_INPUTS) scripts/flat/timing.tcl
 FLAT_BAD_CASES := timing gray clocks unbounded
 FLAT_BAD_MISS_timing := ^flat: func SS (setup|hold) .*MISS
 FLAT_BAD_COUNT_timing := 2
-FLAT_BAD_MISS_gray := ^gray: SS +u_lane2 write .*MISS
-FLAT_BAD_COUNT_gray := 1
+FLAT_BAD_MISS_gray := ^gray: SS +u_lane2 (write|read) .*MISS
+FLAT_BAD_COUNT_gray := 2
 FLAT_BAD_MISS_clocks := ^clock: SS (core_clk|lane_clk2) .*MISS
 FLAT_BAD_COUNT_clocks := 2
 FLAT_BAD_MISS_unbounded := ^flat: func SS crossing lane_clk[0-3] to core_clk .*MISS
