@@ -251,6 +251,38 @@ cell instead of the RTL's written mux (see ``clock-mux.rst``).
      - 
      - 0
      - 57095 (53.1%)
+   * - eco, trk_lane
+     - route
+     - +15.8
+     - 0
+     - 8.3
+     - 
+     - 0
+     - 5433 (53.7%)
+   * - eco, trk_lane
+     - eco
+     - +21.7
+     - 0
+     - 8.5
+     - 
+     - 0
+     - 5471 (54.1%)
+   * - eco, grafton_trk
+     - route
+     - +25.6
+     - 0
+     - 14.9
+     - 
+     - 0
+     - 56849 (52.9%)
+   * - eco, grafton_trk
+     - eco
+     - +18.1
+     - 0
+     - 16.7
+     - 
+     - 0
+     - 56875 (52.9%)
 
 Records
 -------
@@ -289,3 +321,5 @@ Records
   by side.
 * ``handoff.rst``: the hand-off views, their stand-alone constraints and the
   read-back of every view, with the damaged inputs that each check failed on.
+* ``eco-hold.rst``: the cause of the hold gap at the lane pins, the ECO stage
+  on extracted wires, the flat setup offset and the grid's via stacks.
