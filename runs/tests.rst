@@ -9,7 +9,7 @@ were taken on the RTL of commit 7eb7d0a, before the dump arbiter was changed.
 Unit tests
 ----------
 
-``make test-units`` runs the ten unit testbenches in four states, each with the
+``make test-units`` runs the eleven unit testbenches in four states, each with the
 seeds 1, 2 and 3 (``TEST_SEEDS``), which go to the simulator and to the
 testbenches that read ``+seed``. It also runs the reference model's self-tests
 and regenerates the engine and loop vectors from the model, which must come
@@ -42,12 +42,16 @@ with the testbench's own pass line. The target ends with
      - pass
    * - ``trk_command_tb``
      - pass
+   * - ``trk_lane_gate_tb`` (real engines, review case R9)
+     - pass, 2,870 gated cycles checked, writes landing in 68 gated cycles
    * - model self-tests
      - 33 tests, OK
    * - engine and loop vectors
      - regenerated files equal to the committed ones
 
-All 33 runs passed, in 10.6 s serially and 3.1 s with ``-j4``. To see the
+All 33 runs of the first ten benches passed, in 10.6 s serially and 3.1 s
+with ``-j4``. With ``trk_lane_gate_tb`` (added later, see
+``galileo-lock.rst``) the target counts 36 runs, all passed. To see the
 target fail we removed the sign correction from the accumulators in a copy of
 ``trk_engine.sv`` (``RTL_DIR`` pointing at the copy). The engine testbench then
 reported 29 passed and 217 failed, and make ended with
