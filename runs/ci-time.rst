@@ -75,9 +75,12 @@ equivalence proved, floorplan 25 of 25).
 
 Open points:
 
-* The 20-minute aim was not shown. On an idle 8-core machine the whole run
-  should take about as long as the top's sign-off run (705 s with ``-j 8`` at
-  a median load of 21), but that was not measured.
+* The 20-minute aim was not shown on an idle machine. A later run of
+  ``.ci/run`` from a clean clone of c44bb0c, with an empty HOME, took 16 min
+  52 s and passed every step (test-units 36 of 36, lint 3 of 3, reset check 4
+  of 4, both levels' bench, coverage and mutants passing). The machine then
+  had a load of 14 to 20 on 15 cores, with the release build's sign-off using
+  8 of them, so this is the time on a shared machine, not on 8 free cores.
 * The early run of the partition took 557 s with 2 cores at this load. It is
   off the critical path, but on a machine where the sign-off runs are faster
   it may become the longest step, and then ``CI_EARLY_CORES`` should go up.
