@@ -1,29 +1,29 @@
 name,figure,value
 grafton_trk,bench_block_cycles,544
-grafton_trk,cell_area_um2,5847.08
+grafton_trk,cell_area_um2,5627.12
 grafton_trk,core_area_um2,107432
 grafton_trk,die_area_um2,109134
 grafton_trk,excepted_endpoints,188
 grafton_trk,exceptions,22
-grafton_trk,hold_slack_ns,0.001463
+grafton_trk,hold_slack_ns,0.014814
 grafton_trk,max_delays_ns,0.85
 grafton_trk,period_ns,0.941
-grafton_trk,power_mw,170.603
-grafton_trk,setup_slack_ns,0.008878
-grafton_trk,synth_cells,27777
+grafton_trk,power_mw,170.56
+grafton_trk,setup_slack_ns,0.020517
+grafton_trk,synth_cells,27388
 grafton_trk,timed_endpoints,32651
-grafton_trk,wire_length_um,472408
+grafton_trk,wire_length_um,456751
 trk_lane,bench_block_cycles,544
-trk_lane,cell_area_um2,4449.8
+trk_lane,cell_area_um2,4488.51
 trk_lane,core_area_um2,10119.1
 trk_lane,die_area_um2,10570.8
 trk_lane,excepted_endpoints,70
 trk_lane,exceptions,16
-trk_lane,hold_slack_ns,0.000647
+trk_lane,hold_slack_ns,0.005528
 trk_lane,max_delays_ns,0.85
 trk_lane,period_ns,0.941
-trk_lane,power_mw,33.3173
-trk_lane,setup_slack_ns,0.023872
+trk_lane,power_mw,33.3287
+trk_lane,setup_slack_ns,0.024035
 trk_lane,synth_cells,25946
 trk_lane,timed_endpoints,24203
-trk_lane,wire_length_um,204586
+trk_lane,wire_length_um,204951
