@@ -323,3 +323,11 @@ Records
   read-back of every view, with the damaged inputs that each check failed on.
 * ``eco-hold.rst``: the cause of the hold gap at the lane pins, the ECO stage
   on extracted wires, the flat setup offset and the grid's via stacks.
+* ``signoff-4.rst``: ``make signoff`` and ``make handoff`` from a clean
+  checkout of adf999b, the release build: SIGNOFF PASS at both levels. Its
+  layouts are the same files as the eco rows above.
+* ``gray-buses.rst``: the eight Gray buses flat at SS and FF.
+* ``galileo-lock.rst``: Galileo channels held in lock over two CS25 periods
+  (review case R4) and the gated-engine bench (review case R9).
+* ``release-1.0.rst``: what release 1.0 signs off, its exit criteria and what
+  is weak or was not run.

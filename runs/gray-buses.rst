@@ -22,8 +22,10 @@ either limit.
 Results
 -------
 
-The table was read with ``make gray-buses`` on the layout built at commit
-288205c, the one that ``signoff-3.rst`` signs off. All four
+The table was read by ``make signoff`` (its ``flat-all`` step) on the release
+build, a clean checkout of commit adf999b (``signoff-4.rst``). On the layout of
+288205c the read pointers' spread was 8.4 ps at SS and 3.6 ps at FF, and the
+rest was the same. All four
 partitions are the same routed block with the same parasitics, so the four
 lanes give the same figures.
 
@@ -44,9 +46,9 @@ lanes give the same figures.
      - pass
    * - ``u_lane0`` read pointer
      - 127.8
-     - 8.4
+     - 8.7
      - 59.0
-     - 3.6
+     - 3.8
      - pass
    * - ``u_lane1`` write pointer
      - 136.5
@@ -56,9 +58,9 @@ lanes give the same figures.
      - pass
    * - ``u_lane1`` read pointer
      - 127.8
-     - 8.4
+     - 8.7
      - 59.0
-     - 3.6
+     - 3.8
      - pass
    * - ``u_lane2`` write pointer
      - 136.5
@@ -68,9 +70,9 @@ lanes give the same figures.
      - pass
    * - ``u_lane2`` read pointer
      - 127.8
-     - 8.4
+     - 8.7
      - 59.0
-     - 3.6
+     - 3.8
      - pass
    * - ``u_lane3`` write pointer
      - 136.5
@@ -80,9 +82,9 @@ lanes give the same figures.
      - pass
    * - ``u_lane3`` read pointer
      - 127.8
-     - 8.4
+     - 8.7
      - 59.0
-     - 3.6
+     - 3.8
      - pass
 
 Each bus has 6 bits, and the limits are 850 ps for the worst bit and 120 ps
