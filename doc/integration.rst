@@ -7,10 +7,10 @@ Grafton-TRK is handed to the chip as one hard macro, ``grafton_trk``, of
 each beside the PHY of its lane. Ports and registers are in doc/interface.rst,
 and the budgets behind the constraints are derived in doc/spec.rst.
 
-Unless a line names another run, the figures below come from the layout of
-commit 288205c that ``make signoff`` built and checked (runs/signoff-3.rst).
-The top is not signed off: its DRC is open in the via stacks of its supply
-grid (signoff/pending).
+Unless a line names another run, the figures below come from the release
+build, a clean checkout of commit adf999b that ran ``make signoff`` and then
+``make handoff`` (runs/signoff-4.rst, runs/handoff.rst). In that run both
+levels ended SIGNOFF PASS and every check of the project's own passed.
 
 Hand-off views
 --------------
@@ -20,8 +20,8 @@ and then reads each one back (``make check-handoff``, runs/handoff.rst).
 ``MANIFEST.tsv`` lists every file with its sha256 and the commit of the
 checkout that built it. The netlists, parasitics, constraints and the top's
 models come from the last stage of both levels, which the make variable
-``FINAL_STAGE`` names (``route`` today). The streams and the partition's
-abstract come from the route stage.
+``FINAL_STAGE`` names (``eco`` today), and so do the streams and the
+partition's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -54,8 +54,9 @@ corner. The model leaves out the exceptions that end inside the block (the
 AHB bridge crossings), which only concern paths between registers. Port
 timing that enters a partition rests on the partition's model, and every
 memory path on the memories' typical-only views, so those arcs are
-estimates. At the link and AHB ports the top's model reads within 5.2 ps
-(link) and 11.2 ps (AHB) of the netlist at SS (runs/handoff.rst).
+estimates. At the link and AHB ports the top's model reads within 6.2 ps
+(link) and 17.6 ps (AHB) of the netlist at SS, always on the pessimistic
+side (runs/handoff.rst).
 
 Constraints
 -----------
@@ -78,23 +79,23 @@ arrival. The clocks are propagated.
      - FF
    * - ``grafton_trk``
      - ``core_clk``
-     - 437.3 / 383.3
-     - 324.7 / 286.2
-     - 260.3 / 230.4
+     - 407.5 / 357.8
+     - 299.8 / 263.4
+     - 238.5 / 210.2
    * - ``grafton_trk``
      - ``hclk``
-     - 134.8 / 116.0
-     - 99.7 / 86.3
-     - 80.1 / 69.6
+     - 121.8 / 104.5
+     - 90.3 / 77.9
+     - 72.8 / 63.2
    * - ``trk_lane``
      - ``core_clk``
-     - 239.5 / 206.0
-     - 176.7 / 153.3
+     - 239.3 / 206.2
+     - 176.7 / 153.2
      - 141.3 / 122.9
    * - ``trk_lane``
      - ``lane_clk``
      - 196.6 / 168.4
-     - 146.1 / 126.3
+     - 146.2 / 126.4
      - 118.1 / 102.6
 
 The table gives the functional mode. In shift the register nearest the mean
@@ -116,19 +117,19 @@ Clocks
    * - ``core_clk``
      - middle of the north edge
      - 941 ps
-     - 428 to 457 ps from the pin to every register of the top and the partitions, 29 ps of skew (limit 595 and 100)
+     - 399 to 434 ps from the pin to every register of the top and the partitions, 35 ps of skew (limit 595 and 100)
    * - ``lane_clk<k>``
      - south edge under ``u_lane<k>``
      - 12,218 ps
-     - 271 to 274 ps from the top's pin, 206 to 208 ps from the partition's pin, 7 ps of skew (limit 350 and 80)
+     - 270 to 274 ps from the top's pin, 205 to 207 ps from the partition's pin, 7 ps of skew (limit 350 and 80)
    * - ``hclk``
      - west edge
      - 4,000 ps
-     - 125 ps mean arrival at the AHB registers
+     - 113 ps mean arrival at the AHB registers
 
 The ``core_clk`` and lane figures are from the flat timing of both levels
 (``make clock-skew``), and the ``hclk`` figure from sign-off's timing of the
-top. At FF the ``core_clk`` insertion is 286 ps with 32 ps of skew. All six
+top. At FF the ``core_clk`` insertion is 270 ps with 35 ps of skew. All six
 clocks are asynchronous to each other. Every crossing between them lies
 inside the block and is bounded by its own constraints.
 
@@ -167,8 +168,9 @@ with 10 fF of load.
      - 2.0 ns max, 0 min
 
 The link leaves about 330 ps inside the block, so every ``nav_`` pin meets a
-register within about 20 um of it. The worst link path has +8.9 ps of setup
-slack at SS (``nav_in_data[59]`` into the input skid buffer).
+register within about 20 um of it. The worst link path has +20.5 ps of setup
+slack at SS in the top's sign-off (``nav_in_data[17]`` into the input skid
+buffer).
 
 Resets
 ------
@@ -222,9 +224,10 @@ reset pins do nothing in shift.
      - 91
      - inverted
 
-``scan_in[n]`` and ``scan_out[n]`` are on the east edge. The lengths are from
-runs/scan-chains.rst, and ``make scan-sim-LEVEL`` shifts through every chain
-of the routed netlists.
+``scan_in[n]`` and ``scan_out[n]`` are on the east edge. The lengths are
+those of runs/scan-chains.rst. In the release build ``make scan-sim-LEVEL``
+shifted through every chain of the final netlists of both levels with the
+same lengths and no wrong output.
 
 PHY-side pin order
 ------------------
@@ -232,7 +235,7 @@ PHY-side pin order
 The PHY of lane k is expected beside the south edge under ``u_lane<k>``. Its
 19 pins sit in the middle of that partition's width, at a pitch of 0.96 um,
 with the clock between the I and the Q byte so that no data pin is more than
-nine pitches from it. The table below is written from the routed DEF of both
+nine pitches from it. The table below is written from the final DEF of both
 levels by ``scripts/handoff/pin_order.py`` (``make integration-pins``), and
 ``make check-handoff`` fails when it no longer matches the DEF.
 
@@ -270,16 +273,16 @@ the memories carry the specification's estimated powers:
      - VSS
      - share
    * - top (bump sites to the partition pins)
-     - 1.551%
-     - 1.232%
+     - 1.823%
+     - 1.577%
      - 2.25%
    * - partition (M8 crossings to its cells)
      - 0.593%
      - 0.580%
      - 0.75%
    * - sum
-     - 2.14%
-     - 1.81%
+     - 2.42%
+     - 2.16%
      - 3%
 
 Sign-off's power at SS is 170.6 mW for the whole block, 33.3 mW of it in each
