@@ -172,6 +172,19 @@ register within about 20 um of it. The worst link path has +20.5 ps of setup
 slack at SS in the top's sign-off (``nav_in_data[17]`` into the input skid
 buffer).
 
+Flat timing reads the same path at +10.9 ps, 9.6 ps worse than the top's own
+sign-off. The link budget counts from the register whose clock arrival is
+nearest the mean over the block's registers. The top alone sees only its own
+registers and takes ``u_loop.u_engine.record_b[29]`` (late arrival 407.5 ps),
+while the whole block's mean includes the partitions' registers, whose clock
+arrives later, and flat timing takes ``u_lane2/u_dump.held_data_q[495]``
+(417.1 ps). The rest of the path reads the same in both. We take the flat
+figure as the link's margin, because the budget is defined against the whole
+block's insertion delay. Note that the top's handed-off constraints carry the
+top's own reference (407.5 ps in the table above), so they give the top's
+reading. On the layout of 288205c the offset was 5.8 ps
+(runs/flat-timing.rst, runs/eco-hold.rst).
+
 Resets
 ------
 
