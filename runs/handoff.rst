@@ -3,9 +3,11 @@ Hand-off views and their read-back
 
 ``make handoff`` gathers the views for chip integration under
 ``build/handoff`` and then runs ``make check-handoff``, which reads every view
-back. This record covers the run from commit c2c7861 on the routed layouts of
-commit 288205c (the layouts of runs/signoff-3.rst, whose DEF sums match those in
-sign-off's reports) and the damaged inputs that each check was seen to fail on.
+back. This record covers the release build, a clean checkout of commit adf999b
+that ran ``make signoff`` and then ``make handoff`` on the eco layouts of both
+levels (runs/signoff-4.rst). The damaged inputs that each check was seen to
+fail on were run earlier, from commit c2c7861 on the routed layouts of
+288205c.
 
 Views
 -----
@@ -23,6 +25,8 @@ Views
 * Constraints for each level, mode and corner (12 files) and
   ``MANIFEST.tsv`` with the sha256 and commit of every file (31 files).
 
+Every view comes from the eco stage, which ``FINAL_STAGE`` names.
+
 Stand-alone constraints
 -----------------------
 
@@ -34,14 +38,15 @@ every constraint command and query wrapped, and writes each command back
 with its query text. A port delay with a reference register gets that
 register's arrival added (inputs) or subtracted (outputs): the late arrival
 for ``-max`` and the early one for ``-min``, which is what the timer does with
-the reference. For the top at SS::
+the reference. For the top at SS in the release build::
 
-    set_input_delay -clock core_clk -max 1047.28 [get_ports {nav_in_valid nav_in_data[*] nav_out_ready}]
-    set_input_delay -clock core_clk -min 383.34 [get_ports {nav_in_valid nav_in_data[*] nav_out_ready}]
-    set_output_delay -clock core_clk -max 172.72 [get_ports {nav_in_ready nav_out_valid nav_out_data[*]}]
-    set_output_delay -clock core_clk -min -383.34 [get_ports {nav_in_ready nav_out_valid nav_out_data[*]}]
+    set_input_delay -clock core_clk -max 1017.54 [get_ports {nav_in_valid nav_in_data[*] nav_out_ready}]
+    set_input_delay -clock core_clk -min 357.79 [get_ports {nav_in_valid nav_in_data[*] nav_out_ready}]
+    set_output_delay -clock core_clk -max 202.46 [get_ports {nav_in_ready nav_out_valid nav_out_data[*]}]
+    set_output_delay -clock core_clk -min -357.79 [get_ports {nav_in_ready nav_out_valid nav_out_data[*]}]
 
-Two things had to match sign-off's session before the figures agreed:
+Two things had to match sign-off's session before the figures agreed, both
+found on the layouts of 288205c:
 
 * The generator reads the DEF, not the netlist. Read from a netlist, the
   partitions are cells like any other and their ``lane_clk`` pins count as
@@ -60,29 +65,32 @@ Read-back
 Each handed-off constraint file is read in the timer on the handed-off
 netlist and parasitics. It loaded without an error or warning in all 12
 sessions. The worst slack is compared with sign-off's figure of the same mode
-and corner (``build/signoff/LEVEL/report.json``, copied from the run of
-runs/signoff-3.rst, tolerance 2 ps), and each port's worst slack with the
-one the generator measured under the project's constraints (tolerance 1 ps).
+and corner (``build/signoff/LEVEL/report.json`` of the same build, tolerance
+2 ps), and each port's worst slack with the one the generator measured under
+the project's constraints (tolerance 1 ps).
 
 =========================  ==============  ==============  ===============  ===============  ==========
 run                        setup (ps)      sign-off        hold (ps)        sign-off         ports
 =========================  ==============  ==============  ===============  ===============  ==========
-trk_lane func SS           +23.88          +23.87          +24.66           +24.66           0.01 ps
-trk_lane func TT           +120.51         +120.51         +15.66           +15.66           0.01 ps
-trk_lane func FF           +167.38         +167.39         +8.42            +8.42            0.01 ps
-trk_lane shift SS          +782.47         +782.47         +24.66           +24.66           0.01 ps
-trk_lane shift TT          +806.42         +806.42         +12.51           +12.50           0.01 ps
-trk_lane shift FF          +815.98         +815.98         +0.65            +0.65            0.01 ps
-grafton_trk func SS        +8.88           +8.88           +39.42           +39.42           0.01 ps
-grafton_trk func TT        +105.50         +105.50         +28.47           +28.47           0.01 ps
-grafton_trk func FF        +149.17         +149.17         +1.46            +1.46            0.01 ps
-grafton_trk shift SS       +330.12         +330.12         +39.42           +39.42           0.01 ps
-grafton_trk shift TT       +470.89         +470.89         +28.47           +28.47           0.01 ps
-grafton_trk shift FF       +548.26         +548.26         +15.11           +15.11           0.01 ps
+trk_lane func SS           +24.03          +24.04          +24.66           +24.66           0.01 ps
+trk_lane func TT           +120.47         +120.46         +15.66           +15.66           0.01 ps
+trk_lane func FF           +167.40         +167.40         +8.42            +8.42            0.01 ps
+trk_lane shift SS          +782.49         +782.49         +24.66           +24.66           0.01 ps
+trk_lane shift TT          +806.42         +806.42         +15.66           +15.66           0.01 ps
+trk_lane shift FF          +815.99         +815.99         +5.53            +5.53            0.01 ps
+grafton_trk func SS        +20.52          +20.52          +43.20           +43.20           0.01 ps
+grafton_trk func TT        +111.06         +111.06         +27.73           +27.73           0.01 ps
+grafton_trk func FF        +159.50         +159.50         +14.81           +14.81           0.01 ps
+grafton_trk shift SS       +357.09         +357.08         +43.20           +43.20           0.01 ps
+grafton_trk shift TT       +493.99         +493.99         +27.73           +27.73           0.01 ps
+grafton_trk shift FF       +569.08         +569.08         +14.81           +14.81           0.01 ps
 =========================  ==============  ==============  ===============  ===============  ==========
 
 The last column is the largest difference of any port's slack from the
 project's constraints (604 port figures at the partition, 684 at the top).
+The top's rows see each partition through its timing model and every memory
+through its typical-only view, so paths through them are estimates. Flat
+timing (runs/flat-timing.rst) times the partitions whole.
 
 The top's model is timed in a wrapper with the handed-off constraints of its
 clocks and ports, and its slack at every link and AHB port is compared with
@@ -93,21 +101,46 @@ pessimistic at every corner:
 ======  ======================  ======================
 corner  link, worst (ps)        AHB, worst (ps)
 ======  ======================  ======================
-SS      -5.12                   -11.14
-TT      -4.02                   -7.25
-FF      -3.67                   -5.36
+SS      -6.17                   -17.60
+TT      -2.97                   -11.48
+FF      -2.03                   -8.24
 ======  ======================  ======================
 
 The LEF and GDS outlines of both levels equal the DEF die exactly (138.834 x
 76.140 um and 611.496 x 178.470 um at the origin). The top's stream holds four
-instances of ``trk_lane`` with the same 333,547 shapes as the partition's own
-stream. The lane pin table of doc/integration.rst matches the routed DEF.
+instances of ``trk_lane`` with the same 335,347 shapes as the partition's own
+stream. The lane pin table of doc/integration.rst matches the eco DEF.
+
+First run in the release build
+------------------------------
+
+The first ``make handoff`` in the release build started before sign-off of
+the top had finished, and it failed two checks. Every timing read-back of the
+top ended in a miss, because the top's sign-off report was not there yet::
+
+    handoff: timing grafton_trk.func.SS: sign-off figures: [Errno 2] No such file or directory: 'build/signoff/grafton_trk/report.json'  MISS
+
+A check that cannot run fails, so this is the expected outcome. The pin table
+missed as well, because the table committed at adf999b named the route DEF in
+its header. Generated again from the eco DEFs, it differs in that line alone,
+and every pin coordinate is unchanged. The partition's six read-backs, the
+model comparison, the outlines, the merged stream, the manifest and the
+stand-alone constraints passed in that run.
+
+After sign-off had finished, ``make handoff`` was run again with the
+regenerated table in the checkout. The views and the read-back sessions were
+up to date, so only the comparisons ran, and every check passed::
+
+    handoff: pin table: pass
+    handoff: timing grafton_trk.func.SS: setup WNS +20.52 ps, sign-off +20.52 ps (tolerance 2.0)
+    check-handoff: every view read back
 
 Bad inputs
 ----------
 
 ``make check-handoff-bad`` feeds each check a damaged copy and passes only when
-each fails with its expected line:
+each fails with its expected line. These cases ran on the layouts of 288205c
+and were not repeated in the release build:
 
 =====================================================  =====================================================================
 damaged input                                          line that failed
@@ -130,30 +163,34 @@ and 596 port figures moved by up to 239.5 ps, the core clock's late arrival.
 Run time
 --------
 
-From an empty hand-off folder, on the copied build with every stage up to
-date, ``make handoff THREADS=1 HANDOFF_JOBS=4`` took 14 min 53 s on a machine
-shared with other runs (load about 18 on 15 cores): 9 min 11 s for the views
-and the rest for the read-back. Each of the 12 constraint sessions reads the
-DEF and the parasitics and then measures every port, which takes 2 to 3
-minutes.
+In the release build, from an empty hand-off folder with every stage built
+by ``make signoff``, the first ``make handoff`` took 12 min 4 s with four jobs
+while ``make signoff`` was still running beside it: 7 min 35 s for the views
+and 4 min 28 s for the read-back. Each of the 12 constraint sessions reads the DEF and
+the parasitics and then measures every port, which took about 2 minutes. The
+second run, with nothing to rebuild, took 19 s.
 
-A first run ended when the disk filled up under other runs: two constraint
-sessions failed while writing, and left their port tables cut short beside
-constraint files that make took as built. Every session now writes under a
+On the copied build of 288205c the same target had taken 14 min 53 s on a
+machine shared with other runs (load about 18 on 15 cores).
+
+In development a run ended when the disk filled up under other runs: two
+constraint sessions failed while writing, and left their port tables cut
+short beside constraint files that make took as built. Every session now writes under a
 temporary name and renames its outputs last.
 
 Not checked
 -----------
 
-* DRC and LVS of the handed-off streams, which are sign-off's; the top's DRC
-  is open (signoff/pending). The powered netlists were not compared with the
-  streams here.
+* DRC and LVS, which sign-off runs on each level's layout and which passed
+  at both levels in the release build. The powered netlists were not
+  compared with the handed-off streams here.
 * Pins of the LEF against the streams, and the LEF's obstructions.
 * The top's model at the lane, scan and reset ports, and in the shift mode.
   The model leaves out the exceptions that end inside the block, which do
   not touch the ports.
-* The streams and the partition's abstract come from the route stage, whatever
-  ``FINAL_STAGE`` says. When the ECO stage lands, those targets must follow it.
-* The manifest's commit is that of the checkout which ran ``make handoff``. The
-  copied layouts were built from 288205c, and the stage sums showed no input
-  changed since.
+* The damaged inputs above, which were not run again on the release build.
+* The manifest's commit is that of the checkout which ran ``make handoff``. In
+  the release build it is the full hash of adf999b with ``+modified``
+  appended, because ``make signoff`` had written ``runs/signoff.csv`` in the
+  checkout and the pin table had been generated again there. Neither file is
+  an input of a view.
