@@ -104,9 +104,10 @@ are all processor-link inputs into ``u_host.u_nav_in_skid`` (``nav_in_data[17]``
 +10.9 ps, ``[50]`` +12.2, ``[3]`` +12.6, ``[32]`` +12.6, ``[57]`` +13.4,
 ``[23]`` +13.8, ``[55]`` +13.8, ``[20]`` +13.9, ``[1]`` +14.1, ``[44]``
 +14.2), port to top. The top's own sign-off reads the worst of them 9.6 ps
-better. On the layout of 288205c the whole offset, 5.8 ps, came from the
-register that the link budget counts from (``flat-timing.rst``); the rest of
-the offset on this layout was not analysed.
+better, and all of it comes from the register that the link budget counts
+from (``flat-timing.rst``): the top alone takes ``u_loop.u_engine.record_b[29]``
+at 407.5 ps, flat timing ``u_lane2/u_dump.held_data_q[495]`` at 417.1 ps
+(doc/integration.rst).
 
 ``core_clk`` reaches its 27,780 registers in 433.8 ps at SS with 34.6 ps of
 skew (269.8 ps and 35.4 ps at FF), against 595 and 100. Each lane clock
