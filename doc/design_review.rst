@@ -29,7 +29,7 @@ design at the commit that last changed this table.
      - high
      - Capture straight into the FIFO; status register, four-input AND across the top and pop register in one cycle; five core edges after the synchronizer phase (18.8 ns worst case).
      - latency testbench; flat timing of the ``dsk_`` paths at SS
-     - passes: 17.86 ns; flat ``dsk_`` path +175 ps at SS
+     - passes: 17.86 ns; flat deskew status to pop +44.0 ps at SS (runs/signoff-4.rst)
    * - R3
      - A 32-chip window replaced whole correlates up to 80 samples against wrong chips at every window edge.
      - high
@@ -95,7 +95,7 @@ design at the commit that last changed this table.
      - medium
      - Partition IR sources at the top's M8 strap crossings (at most about 11 um apart); the top uses the bump sites.
      - sign-off IR at both levels and the sum of the two drops
-     - passes: fed at the strap crossings and the bump sites, partition 0.593% (VDD) and 0.580% (VSS) against 0.75%, top 1.551% and 1.232% against 2.25%, summed 2.14% and 1.81% against 3% (runs/signoff-3.rst)
+     - passes: fed at the strap crossings and the bump sites, partition 0.593% (VDD) and 0.580% (VSS) against 0.75%, top 1.823% and 1.577% against 2.25%, summed 2.42% and 2.16% against 3% (runs/signoff-4.rst)
    * - C1
      - Coinciding code epochs: four dumps at once and four more one slot later exceed an iterative CORDIC, with no dump storage.
      - high
