@@ -1,4 +1,5 @@
 # PATHS AND SETTINGS
+source [file join [file dirname [info script]] levels.tcl]
 set platform_dir $::env(PLATFORM_DIR)
 set build_dir $::env(BUILD_DIR)
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
@@ -82,8 +83,9 @@ proc open_design {level stage corners macros sdc {extra_lefs {}} {extra_views {}
   read_cell_libraries $corners $macros $extra_views
   if {$stage eq "synth"} {
     read_technology $macros $extra_lefs
-    read_verilog $build_dir/$level/synth/$level.v
-    link_design $level
+    set module [level_module $level]
+    read_verilog $build_dir/$level/synth/$module.v
+    link_design $module
   } else {
     load_stage $level $stage
   }

@@ -1,7 +1,8 @@
 # Streams a routed level with the layouts of its cells. At the top the
 # partition's own stream stands in for it, and the memories have no layout.
 set level $::env(LEVEL)
-source [file join [file dirname [info script]] $level setup.tcl]
+source [file join [file dirname [info script]] levels.tcl]
+source [level_setup $level]
 
 load_stage $level eco
 set gds_file $build_dir/$level/gds/$level.gds
@@ -15,7 +16,7 @@ foreach vt $vt_flavours {
 }
 set block_names {}
 if {[info exists partition]} {
-  lappend cell_layouts $build_dir/$partition/gds/$partition.gds
+  lappend cell_layouts $build_dir/$partition_level/gds/$partition_level.gds
   lappend block_names $partition
 }
 set empty_cells {fake.*}

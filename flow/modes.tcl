@@ -2,7 +2,8 @@
 # mode is checked in the stage itself.
 set level $::env(LEVEL)
 set stage $::env(STAGE)
-source [file join [file dirname [info script]] $level setup.tcl]
+source [file join [file dirname [info script]] levels.tcl]
+source [level_setup $level]
 
 open_level $stage slow $shift_sdc
 finish_checks [check_constraints $level $stage shift] "$level shift constraints after $stage"

@@ -1,7 +1,8 @@
 # The powered netlist of a routed level, as layout versus schematic compares
 # it. Fill, decap and tap cells have no signal pin and are left out.
 set level $::env(LEVEL)
-source [file join [file dirname [info script]] $level setup.tcl]
+source [file join [file dirname [info script]] levels.tcl]
+source [level_setup $level]
 
 load_stage $level $::env(STAGE)
 

@@ -5,7 +5,8 @@
 set level $::env(LEVEL)
 set stage $::env(STAGE)
 set view $::env(VIEW)
-source [file join [file dirname [info script]] $level setup.tcl]
+source [file join [file dirname [info script]] levels.tcl]
+source [level_setup $level]
 
 set lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]
 foreach vt $vt_flavours {

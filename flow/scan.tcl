@@ -293,7 +293,8 @@ foreach inst [[block] getInsts] {
   if {![$master isBlock] || [$master findMTerm "scan_in\[0\]"] eq "NULL"} {
     continue
   }
-  set channel [open $build_dir/[$master getName]/place/reports/scan_chains.rpt]
+  # The partition's own chains, from its place stage.
+  set channel [open $build_dir/$partition_level/place/reports/scan_chains.rpt]
   foreach line [split [read $channel] \n] {
     set fields [regexp -all -inline {\S+} $line]
     if {![string is integer -strict [lindex $fields 0]]} {

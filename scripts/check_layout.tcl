@@ -4,7 +4,8 @@
 # damaged layouts and settings under tests/cases/checks.
 set level $::env(LEVEL)
 set stage $::env(STAGE)
-source [file join [file dirname [info script]] .. flow $level setup.tcl]
+source [file join [file dirname [info script]] .. flow levels.tcl]
+source [level_setup $level]
 
 set def_file [stage_path $level $stage def]
 if {[info exists ::env(DEF_FILE)]} {

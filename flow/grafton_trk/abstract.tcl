@@ -33,7 +33,7 @@ set_wire_values
 extract_parasitics {*}[tool_options extract_parasitics] -ext_model_file $platform_dir/rcx_patterns.rules
 
 # VIEWS
-write_timing_model -library_name ${level}_$tag -cell_name $level $out_dir/${level}_$tag.lib
+write_timing_model -library_name ${level}_$tag -cell_name [level_module $level] $out_dir/${level}_$tag.lib
 report_clock_latency > $out_dir/latency_$tag.rpt
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef

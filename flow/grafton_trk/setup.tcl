@@ -1,18 +1,31 @@
 source [file join [file dirname [info script]] .. common.tcl]
 
+# LEVELS
+# grafton_trk is the released top over trk_lane at three engines,
+# grafton_trk_128 the derivative's over trk_lane_32 at four (LEVEL in the
+# environment, grafton_trk by default).
 set level grafton_trk
+if {[info exists ::env(LEVEL)]} {
+  set level $::env(LEVEL)
+}
+set settings [dict get {
+  grafton_trk     {partition_level trk_lane    logic_shift 0.0}
+  grafton_trk_128 {partition_level trk_lane_32 logic_shift 0.0}
+} $level]
 set macros {fakeram7_256x256 fakeram_256x128 fakeregfile_128x64}
 set func_sdc $project_dir/constraints/grafton_trk.func.sdc
 set shift_sdc $project_dir/constraints/grafton_trk.shift.sdc
 
 # The partition's abstract: its LEF and a timing view for each corner.
-set partition trk_lane
-set partition_dir $build_dir/$partition/abstract
-set partition_lefs [list $partition_dir/$partition.lef]
+# partition is the module, partition_level the level whose layout it takes.
+set partition_level [dict get $settings partition_level]
+set partition [level_module $partition_level]
+set partition_dir $build_dir/$partition_level/abstract
+set partition_lefs [list $partition_dir/$partition_level.lef]
 set partition_views [dict create \
-  slow [list $partition_dir/${partition}_SS.lib] \
-  typical [list $partition_dir/${partition}_TT.lib] \
-  fast [list $partition_dir/${partition}_FF.lib]]
+  slow [list $partition_dir/${partition_level}_SS.lib] \
+  typical [list $partition_dir/${partition_level}_TT.lib] \
+  fast [list $partition_dir/${partition_level}_FF.lib]]
 
 proc open_level {stage corners sdc} {
   global level macros partition_lefs partition_views

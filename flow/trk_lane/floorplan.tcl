@@ -4,13 +4,14 @@ open_level synth slow $func_sdc
 
 # CORE SIZE
 # The core holds the routed cells and the macros at 54% utilization, in the
-# proportions of the first estimate (126 x 68 um). Taps, port buffers, the
+# level's proportions (setup.tcl): those of the first estimate (126 x 68 um)
+# for the released partition. Taps, port buffers, the
 # clock tree and timing repair added 9% to the synthesized cells at scan size
 # by the routed layout (57.9% routed from a core sized at 54% for the
 # synthesized cells, runs/checks-targets.rst), so the core is sized for them.
 set utilization 0.54
 set layout_growth 1.09
-set aspect [expr {68.0 / 126.0}]
+set aspect $core_aspect
 set memories [instances_of_master fakeregfile_64x64]
 set cells {}
 foreach inst [[block] getInsts] {

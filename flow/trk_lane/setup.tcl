@@ -1,6 +1,19 @@
 source [file join [file dirname [info script]] .. common.tcl]
 
+# LEVELS
+# trk_lane is the released partition at three engines, trk_lane_32 the
+# derivative's at four (LEVEL in the environment, trk_lane by default). Only
+# the core's proportions differ: the derivative's partition is made taller,
+# about 140 x 91 um, so that the top's row of four comes to about 3.2 to 1.
 set level trk_lane
+if {[info exists ::env(LEVEL)]} {
+  set level $::env(LEVEL)
+}
+set settings [dict get {
+  trk_lane    {aspect {68.0 / 126.0}}
+  trk_lane_32 {aspect {91.0 / 140.0}}
+} $level]
+set core_aspect [expr [dict get $settings aspect]]
 set macros {fakeregfile_64x64}
 set func_sdc $project_dir/constraints/trk_lane.func.sdc
 set shift_sdc $project_dir/constraints/trk_lane.shift.sdc
