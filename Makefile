@@ -207,6 +207,17 @@ pictures: picture-$(LANE_LEVEL) picture-$(TOP_LEVEL)
 	  0.1 760 doc/$(LANE_LEVEL)_layout.png
 	convert $(TOP)/$(FINAL_STAGE)/$(TOP_LEVEL).grid.png -resize 760x -colors 64 doc/$(TOP_LEVEL)_grid.png
 
+# PATHS ACROSS THE TOP
+# make lane-paths LANE_PATHS_STAGE=place reports the worst paths between the top's
+# registers and each partition and the deskew status path into each
+# partition, with the distance between their ends.
+LANE_PATHS_STAGE ?= place
+.PHONY: lane-paths
+lane-paths: $(TOP)/$(LANE_PATHS_STAGE)/$(TOP_LEVEL).odb flow/lane_paths.tcl
+	LEVEL=$(TOP_LEVEL) STAGE=$(LANE_PATHS_STAGE) $(PNR) flow/lane_paths.tcl > $(TOP)/$(LANE_PATHS_STAGE)/lane_paths.log 2>&1 \
+	  || { tail -20 $(TOP)/$(LANE_PATHS_STAGE)/lane_paths.log; exit 1; }
+	@cat $(TOP)/$(LANE_PATHS_STAGE)/reports/lane_paths.rpt
+
 # TEST MODE CONSTRAINTS
 # The stages run in the functional mode. These sessions hold the shift
 # constraints to the same checks on the placed levels.

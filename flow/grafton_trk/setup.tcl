@@ -9,9 +9,10 @@ if {[info exists ::env(LEVEL)]} {
   set level $::env(LEVEL)
 }
 set settings [dict get {
-  grafton_trk     {partition_level trk_lane    logic_shift 0.0}
-  grafton_trk_128 {partition_level trk_lane_32 logic_shift 0.0}
+  grafton_trk     {partition_level trk_lane    deskew_region 0}
+  grafton_trk_128 {partition_level trk_lane_32 deskew_region 1}
 } $level]
+set deskew_region [dict get $settings deskew_region]
 set macros {fakeram7_256x256 fakeram_256x128 fakeregfile_128x64}
 set func_sdc $project_dir/constraints/grafton_trk.func.sdc
 set shift_sdc $project_dir/constraints/grafton_trk.shift.sdc
