@@ -295,9 +295,9 @@ proc keep_pin_edge_free {inst depth} {
 }
 
 # An exclusive region that holds exactly the given cells.
-proc make_fence {name insts x0 y0 x1 y1 {type EXCLUSIVE}} {
+proc make_fence {name insts x0 y0 x1 y1} {
   set region [odb::dbRegion_create [block] $name]
-  $region setRegionType $type
+  $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [micron $x0] [micron $y0] [micron $x1] [micron $y1]
   set group [odb::dbGroup_create $region $name]
   foreach inst $insts {

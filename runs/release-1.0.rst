@@ -3,9 +3,10 @@ Release 1.0
 
 Release 1.0 of Grafton-TRK is the layout that ``make signoff`` and ``make
 handoff`` built from a clean checkout of commit adf999b (``signoff-4.rst``).
-The tag ``v1.0`` stands on the commit that records this build. The commits
-between adf999b and the tag change only documents, run records, the pictures,
-the generated pin table and ``runs/signoff.csv``, all written from that build.
+Release 1.0 is named by its commits, not by a tag: it was built from commit
+adf999b, and its record ends at commit 3e3df3e. The commits between the two
+change only documents, run records, the pictures, the generated pin table and
+``runs/signoff.csv``, all written from that build.
 
 Signed off
 ----------

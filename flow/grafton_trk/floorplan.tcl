@@ -96,21 +96,6 @@ foreach inst [list $data_codes $pilot_codes $gps_codes $loop_state $queue] {
   keep_pin_edge_free $inst $pin_keepout
 }
 
-# DESKEW
-# The deskew status path runs unregistered from every partition's dsk_ready
-# through the top to every partition's dsk_pop. Left free, the deskew
-# registers joined the host logic by the west edge, so the path from the east
-# partition went there and back. In the derivative they are held in a region
-# over the middle of the row, just above the partitions; other cells may
-# share it.
-if {$deskew_region} {
-  set deskew_cells [instances_named u_deskew.*]
-  set region_x0 [expr {0.054 * round(($middle_x - 25.0) / 0.054)}]
-  set region_y0 [expr {$strip_y0 + 1.0}]
-  make_fence deskew $deskew_cells $region_x0 $region_y0 [expr {$region_x0 + 50.0}] [expr {$region_y0 + 12.0}] INCLUSIVE
-  puts [format "floorplan: %d deskew cells held over the middle of the row" [llength $deskew_cells]]
-}
-
 # PINS
 # Each lane's pins stand on the south edge right under the same pins of its
 # partition, so that the lane wires are straight and alike.

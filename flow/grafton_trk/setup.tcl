@@ -8,18 +8,13 @@ set level grafton_trk
 if {[info exists ::env(LEVEL)]} {
   set level $::env(LEVEL)
 }
-set settings [dict get {
-  grafton_trk     {partition_level trk_lane    deskew_region 0}
-  grafton_trk_128 {partition_level trk_lane_32 deskew_region 1}
-} $level]
-set deskew_region [dict get $settings deskew_region]
 set macros {fakeram7_256x256 fakeram_256x128 fakeregfile_128x64}
 set func_sdc $project_dir/constraints/grafton_trk.func.sdc
 set shift_sdc $project_dir/constraints/grafton_trk.shift.sdc
 
 # The partition's abstract: its LEF and a timing view for each corner.
 # partition is the module, partition_level the level whose layout it takes.
-set partition_level [dict get $settings partition_level]
+set partition_level [dict get {grafton_trk trk_lane grafton_trk_128 trk_lane_32} $level]
 set partition [level_module $partition_level]
 set partition_dir $build_dir/$partition_level/abstract
 set partition_lefs [list $partition_dir/$partition_level.lef]

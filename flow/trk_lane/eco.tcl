@@ -23,6 +23,14 @@ repair_timing -hold -hold_margin 5
 time_mode func $func_sdc
 report_stage_mode $level before.func
 repair_design {*}[tool_options repair_design]
+
+# The scan enable is a constant in both modes, so no mode times its tree, and
+# a weak buffer left in it went unseen (0.41 ns of slew at SS against 0.32
+# on the derivative's partition). Its tree is repaired with the case analysis
+# lifted.
+unset_case_analysis [get_ports scan_en]
+repair_design {*}[tool_options repair_design]
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement
