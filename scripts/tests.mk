@@ -98,9 +98,29 @@ test-vectors:
 	  && echo "PASS loop vectors"; } > $(TEST_DIR)/vectors/loop.log 2>&1; \
 	$(call record_result,vectors-loop,$(TEST_DIR)/vectors/loop.log)
 
+# TOP-LEVEL CASES
+# The case generator must reproduce the committed cases at 3 engines
+# (tests/cases) and at 4 (tests/cases/engines4).
+CASE_ENGINES := 3 4
+CASE_RUNS := $(addprefix cases-engines-,$(CASE_ENGINES))
+case_folder = $(if $(filter 3,$(1)),tests/cases,tests/cases/engines$(1))
+
+.PHONY: test-cases $(CASE_RUNS)
+$(CASE_RUNS): cases-engines-%:
+	@rm -rf $(TEST_DIR)/cases/engines$*
+	@mkdir -p $(TEST_DIR)/cases/engines$*
+	@{ PYTHONDONTWRITEBYTECODE=1 python3 tests/cases/make_cases.py --engines $* --output $(TEST_DIR)/cases/engines$* \
+	  && diff -r $(TEST_DIR)/cases/engines$*/mixed $(call case_folder,$*)/mixed \
+	  && diff -r $(TEST_DIR)/cases/engines$*/burst $(call case_folder,$*)/burst \
+	  && echo "PASS cases at $* engines"; } > $(TEST_DIR)/cases/engines$*.log 2>&1; \
+	$(call record_result,cases-engines-$*,$(TEST_DIR)/cases/engines$*.log)
+
+test-cases: $(CASE_RUNS)
+	$(call summarize,test-cases,$(CASE_RUNS))
+
 .PHONY: test-units
-test-units: $(UNIT_RUNS) test-model test-vectors
-	$(call summarize,test-units,$(UNIT_RUNS) model vectors-engine vectors-loop)
+test-units: $(UNIT_RUNS) test-model test-vectors $(CASE_RUNS)
+	$(call summarize,test-units,$(UNIT_RUNS) model vectors-engine vectors-loop $(CASE_RUNS))
 
 # GALILEO CHANNELS IN LOCK
 # A long run outside continuous integration. The generator closes four
@@ -173,6 +193,8 @@ engine-vectors: $(ENGINE_DIR)/loop_vectors.hex
 	@{ cmp $(ENGINE_DIR)/engine_slots.hex tests/cases/engine/engine_slots.hex \
 	  && if [ $(ENGINES) = 3 ]; then cmp $(ENGINE_DIR)/loop_vectors.hex tests/cases/loop/loop_vectors.hex \
 	  && diff -r $(ENGINE_DIR)/cases/mixed tests/cases/mixed && diff -r $(ENGINE_DIR)/cases/burst tests/cases/burst; fi \
+	  && if [ $(ENGINES) = 4 ]; then diff -r $(ENGINE_DIR)/cases/mixed tests/cases/engines4/mixed \
+	  && diff -r $(ENGINE_DIR)/cases/burst tests/cases/engines4/burst; fi \
 	  && echo "PASS vectors and cases at $(ENGINES) engines"; } >> $(ENGINE_DIR)/vectors.log 2>&1; \
 	$(call record_result,engines-vectors,$(ENGINE_DIR)/vectors.log)
 
@@ -206,6 +228,23 @@ $(ENGINE_TOP_RUNS): engines-top-%: $(ENGINE_DIR)/loop_vectors.hex
 	  $(ENGINE_TOP_ARGS_$*) +cases=$(ENGINE_DIR)/cases/ > $(ENGINE_DIR)/top/$*.log 2>&1) \
 	  && grep -q -x "BENCH PASS" $(ENGINE_DIR)/top/$*.log; \
 	$(call record_result,engines-top-$*,$(ENGINE_DIR)/top/$*.log)
+
+# DUMP BURST
+# Review case D1: the burst case, in which every channel of every partition
+# dumps in one block, from the committed cases of the engine count. The run
+# prints the block's engine cycles, the cycle of its last record and the
+# record rate. BURST_CASES names another case folder, such as a damaged copy.
+BURST_CASES ?= $(call case_folder,$(ENGINES))
+
+.PHONY: test-dump-burst
+test-dump-burst:
+	@mkdir -p $(ENGINE_DIR)
+	@($(ENGINE_LIMITS) $(call SIMULATE,grafton_trk_tb,1) $(ENGINE_DEFINES) $(ENGINE_TOP_FILES) \
+	  +test=burst +seed=4 +cases=$(BURST_CASES)/ > $(ENGINE_DIR)/dump-burst.log 2>&1) \
+	  && grep -q -x "BENCH PASS" $(ENGINE_DIR)/dump-burst.log; \
+	$(call record_result,dump-burst,$(ENGINE_DIR)/dump-burst.log)
+	@grep -h -E "burst|BENCH" $(ENGINE_DIR)/dump-burst.log | grep -v "^BENCH PASS" | head -20 || true
+	$(call summarize,test-dump-burst at $(ENGINES) engines,dump-burst)
 
 .PHONY: test-bench-engines
 test-bench-engines: engine-vectors $(ENGINE_UNIT_RUNS) $(ENGINE_TOP_RUNS)
@@ -314,7 +353,8 @@ xcheck: $(XCHECK_RUNS)
 # LANE ALIGNMENT ACROSS SEEDS
 # The top testbench's align run with several seeds: every lane starts at a
 # random clock phase with an epoch offset of up to 16 words, and the epoch
-# samples must reach the sample buffers in one core cycle.
+# samples must reach the sample buffers in one core cycle. ENGINES=4 runs it
+# at four engines, into that count's build folder.
 ALIGN_DIR := $(TEST_DIR)/align
 ALIGN_SEEDS ?= 21 22 23 24 25 26 27 28
 ALIGN_RUNS := $(addprefix align-,$(ALIGN_SEEDS))
@@ -323,8 +363,8 @@ BENCH_FILES := $(PACKAGE) $(filter-out $(PACKAGE),$(RTL_FILES)) $(CELL_MODELS) $
 .PHONY: bench-align $(ALIGN_RUNS)
 $(ALIGN_RUNS): align-%:
 	@mkdir -p $(ALIGN_DIR)
-	@$(call SIMULATE,grafton_trk_tb,$*) $(BENCH_FILES) +test=align +seed=$* +trials=6 \
-	  > $(ALIGN_DIR)/$*.log 2>&1; \
+	@($(ENGINE_LIMITS) $(call SIMULATE,grafton_trk_tb,$*) $(ENGINE_DEFINES) $(BENCH_FILES) +test=align +seed=$* +trials=6 \
+	  > $(ALIGN_DIR)/$*.log 2>&1); \
 	$(call record_result,align-$*,$(ALIGN_DIR)/$*.log)
 
 bench-align: $(ALIGN_RUNS)

@@ -38,6 +38,9 @@ module grafton_trk_tb;
   localparam int LANE_SPAN = 32768;        // words per lane in the case image
   localparam int COMMAND_SPAN = 4096;
   localparam int RECORD_SPAN = 2048;
+  localparam int BLOCK_PERIOD_CYCLES = 830;   // 64 lane periods, 830.9 core cycles
+  localparam int DUMP_INTERVAL = 5;
+  localparam int STOP_DELAY = 30;             // PHY word to sample buffer, and a write-back, in core cycles
   localparam logic [31:0] NOMINAL_CODE_FREQUENCY = 32'd53687091;   // 1.023 Mchip/s at 81.84 MS/s
   localparam logic [31:0] FAST_CODE_FREQUENCY = 32'd644245094;      // 0.15 chip a sample
   localparam logic [31:0] ZERO_DUMP_ERRORS = 32'h4706_4706;         // both CORDIC angles of a zero vector: the sum of the step angles
@@ -821,6 +824,9 @@ module grafton_trk_tb;
   bit           expected_seen [int];
   int           expected_last_count [CHANNEL_SPAN];
   int           case_tail_records = 0;
+  longint       first_record_cycle = 0;
+  longint       last_record_cycle = 0;
+  longint       shortest_record_gap = NEVER;
 
   function automatic void receive_word(logic [63:0] word);
     words_received++;
@@ -926,6 +932,11 @@ module grafton_trk_tb;
     count = int'(a[47:32]);
     key = channel * 65536 + count;
     records_total++;
+    if (records_total == 1)
+      first_record_cycle = core_cycle;
+    else if (core_cycle - last_record_cycle < shortest_record_gap)
+      shortest_record_gap = core_cycle - last_record_cycle;
+    last_record_cycle = core_cycle;
     if (expected_records.exists(key)) begin
       if (expected_seen[key])
         fail($sformatf("record of channel %0d dump %0d arrived twice", channel, count));
@@ -1284,7 +1295,8 @@ module grafton_trk_tb;
   task automatic load_case(input string name, output bit loaded);
     string folder;
     string files [10];
-    folder = "tests/cases/";
+    // The cases of another engine count stand in a folder of their own.
+    folder = ENGINES == 3 ? "tests/cases/" : $sformatf("tests/cases/engines%0d/", ENGINES);
     void'($value$plusargs("cases=%s", folder));
     folder = {folder, name, "/"};
     files = '{"counts.hex", "commands.hex", "config.hex", "records.hex", "code_gps.hex", "code_e1b.hex",
@@ -1330,6 +1342,11 @@ module grafton_trk_tb;
     logic [31:0] data;
     longint origin;
     logic [31:0] latest_epoch;
+    int burst_block;
+    longint block_line;
+    longint burst_launch_cycle;
+    logic [31:0] burst_cycles;
+    longint burst_last;
 
     load_case(name, loaded);
     if (!loaded)
@@ -1362,6 +1379,17 @@ module grafton_trk_tb;
     for (int c = 0; c < CHANNEL_SPAN; c++) begin
       expected_last_count[c] = 0;
     end
+
+    // A burst case has the first epoch of every channel in one block.
+    burst_block = -1;
+    for (int c = 0; c < CHANNEL_SPAN; c++) begin
+      if (!channel_started[c])
+        continue;
+      if (burst_block == -1)
+        burst_block = int'(epoch_sample(c, 1) / BLOCK_SAMPLES);
+      else if (burst_block != int'(epoch_sample(c, 1) / BLOCK_SAMPLES))
+        burst_block = -2;
+    end
     expected_records.delete();
     expected_seen.delete();
     for (int r = 0; r < records_expected; r++) begin
@@ -1389,7 +1417,9 @@ module grafton_trk_tb;
     for (int i = 0; i < int'(case_counts[1]); i++)
       command_queue.push_back(case_commands[i]);
     send_valid_commands("the case's commands");
-    nav_out_stall_percent = 25;
+
+    // The link takes every word of a burst at once, so the records show the dump rate.
+    nav_out_stall_percent = burst_block >= 0 ? 0 : 25;
 
     // Every lane plays its file from line 0 at the same moment.
     origin = latest_phy_index() + 4;
@@ -1403,6 +1433,19 @@ module grafton_trk_tb;
     #(LANE_PERIOD * real'(latest_epoch + 40));
     wait_joined(4'b1111, 50);
     check_epoch_times(4'b1111, 0, epoch_time);
+
+    // Burst block start, taken at the PHY launch of its last sample in the latest lane
+    burst_launch_cycle = 0;
+    if (burst_block >= 0) begin
+      block_line = longint'(BLOCK_SAMPLES) * longint'(burst_block + 1) - 1;
+      for (int k = 0; k < 4; k++)
+        if (phy_index[k] > origin + longint'(case_counts[4 + k]) + block_line)
+          fail($sformatf("lane %0d sent the last sample of burst block %0d before the alignment ended", k, burst_block));
+      for (int k = 0; k < 4; k++)
+        wait (phy_index[k] > origin + longint'(case_counts[4 + k]) + block_line);
+      burst_launch_cycle = core_cycle;
+    end
+
     wait (!lane_running[0] && !lane_running[1] && !lane_running[2] && !lane_running[3]);
     core_cycles(2000);
     wait_records_quiet(2000, 20000);
@@ -1422,6 +1465,26 @@ module grafton_trk_tb;
     expect_register_zero(REG_LOST_RECORDS, "LOST_RECORDS");
     expect_register_zero(REG_DISCARDED_DUMPS, "DISCARDED_DUMPS");
     expect_register_zero(REG_LANE_ERROR, "LANE_ERROR");
+
+    // Burst figures. Every other block of the case runs without a dump, so BLOCK_CYCLES is the burst block's run.
+    if (burst_block >= 0) begin
+      ahb_read(REG_BLOCK_CYCLES, burst_cycles);
+      burst_last = last_record_cycle - burst_launch_cycle;
+      note($sformatf("burst block %0d: %0d dumps, engine run %0d cycles, last record %0d cycles after the block's last sample left the PHYs",
+                     burst_block, records_total, burst_cycles[9:0], burst_last));
+      note($sformatf("burst records: %0d in %0d cycles, one every %0.2f cycles, at least %0d apart",
+                     records_total, last_record_cycle - first_record_cycle,
+                     real'(last_record_cycle - first_record_cycle) / real'(records_total - 1), shortest_record_gap));
+      if (burst_cycles[9:0] > BLOCK_PERIOD_CYCLES)
+        fail($sformatf("burst block ran %0d cycles, longer than the block", burst_cycles[9:0]));
+      if (ENGINES >= 4 && burst_cycles[9:0] <= BLOCK_CYCLES)
+        fail($sformatf("burst block ran %0d cycles, expected a stall on the dump credit at %0d engines", burst_cycles[9:0], ENGINES));
+      if (burst_last > BLOCK_PERIOD_CYCLES)
+        fail($sformatf("last record of the burst came %0d cycles after its block was sent, more than a block", burst_last));
+      if (shortest_record_gap < DUMP_INTERVAL)
+        fail($sformatf("records of the burst came %0d cycles apart, the loop engine takes a dump every %0d", shortest_record_gap,
+                       DUMP_INTERVAL));
+    end
   endtask
 
   // TEST: CORE RESET
@@ -1721,6 +1784,11 @@ module grafton_trk_tb;
     logic [31:0] data;
     int previous [CHANNEL_SPAN];
     logic [31:0] discarded;
+    int slot;
+    longint sample;
+    longint block;
+    longint epoch;
+    int c;
 
     for (int k = 1; k < 4; k++)
       phy_noise[k] = phy_noise[0];
@@ -1752,9 +1820,34 @@ module grafton_trk_tb;
     if (lane_comparisons < 3 * LANE_CHANNELS)
       fail($sformatf("only %0d records compared across lanes", lane_comparisons));
 
+    // STOPs timed to meet the dumps of one slot on their way to the loop engine. Every engine of every
+    // partition dumps at the end of that slot, and the loop engine takes one of these dumps every 5 cycles,
+    // so the STOPs land while most of them are still held.
+    slot = random_range(0, SLOTS - 1);
+    sample = phy_index[0] - phy_epoch_first[0] + 2 * BLOCK_SAMPLES;
+    epoch = 1;
+    while (epoch_sample(channel_of(0, slot), epoch) < sample)
+      epoch++;
+    block = epoch_sample(channel_of(0, slot), epoch) / BLOCK_SAMPLES;
+    for (int k = 0; k < 4; k++)
+      wait (phy_index[k] > phy_epoch_first[k] + (block + 1) * BLOCK_SAMPLES - 1);
+    core_cycles(STOP_DELAY + (slot + 1) * SLOT_CYCLES);
+    nav_in_gap_percent = 0;
+    for (int e = ENGINES - 1; e >= 0; e--)
+      for (int lane = 3; lane >= 0; lane--) begin
+        c = channel_of(lane, e * SLOTS + slot);
+        command_queue.push_back({4'd2, 7'(c), 53'd0} | channel_bit7(c));
+        channel_stopped[c] = 1'b1;
+      end
+    send_valid_commands($sformatf("STOPs after the dumps of slot %0d in block %0d", slot, block));
+    ahb_read(REG_DISCARDED_DUMPS, discarded);
+    note($sformatf("%0d dumps of slot %0d discarded by the STOPs", discarded, slot));
+    if (discarded == 0)
+      fail($sformatf("no dump of slot %0d discarded by the STOPs that followed them", slot));
+
     // Stops and restarts, the same local channels in every lane
     for (int c = 0; c < CHANNEL_SPAN; c++) begin
-      if (!channel_exists(c))
+      if (!channel_exists(c) || channel_stopped[c])
         continue;
       if (local_of(c) % 3 == 0) begin
         command_queue.push_back({4'd2, 7'(c), 53'd0} | channel_bit7(c));
@@ -1781,12 +1874,10 @@ module grafton_trk_tb;
     // Only a dump in flight when its channel's command landed may be discarded, and a write clears the count.
     ahb_read(REG_DISCARDED_DUMPS, data);
     note($sformatf("%0d dumps discarded around the STOPs and restarts", data));
-    if (data > 32'(2 * existing_channels() / 3 + 4))
+    if (data > 32'(2 * existing_channels() / 3 + 4 * ENGINES + 4))
       fail($sformatf("DISCARDED_DUMPS %0d after the STOPs and restarts", data));
-    if (data != 0) begin
-      ahb_write(REG_DISCARDED_DUMPS, 32'h0);
-      expect_register_zero(REG_DISCARDED_DUMPS, "DISCARDED_DUMPS after a write");
-    end
+    ahb_write(REG_DISCARDED_DUMPS, 32'h0);
+    expect_register_zero(REG_DISCARDED_DUMPS, "DISCARDED_DUMPS after a write");
 
     // Lane 0 down: its partition writes zeros and marks every block invalid.
     compare_lanes = 4'b1110;
