@@ -369,6 +369,7 @@ $(ALIGN_RUNS): align-%:
 
 bench-align: $(ALIGN_RUNS)
 	@grep -h -E "seed|phases|cycle|BENCH" $(addprefix $(ALIGN_DIR)/,$(addsuffix .log,$(ALIGN_SEEDS)))
+	@echo "$$(cat $(addprefix $(ALIGN_DIR)/,$(addsuffix .log,$(ALIGN_SEEDS))) | grep -c "sample written in core cycle") alignments at $(ENGINES) engines"
 	$(call summarize,bench-align,$(ALIGN_RUNS))
 
 # CONTINUOUS INTEGRATION

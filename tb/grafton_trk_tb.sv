@@ -2570,7 +2570,7 @@ module grafton_trk_tb;
     for (int k = 0; k < 4; k++)
       phy_noise[k] = phy_noise[k] ^ random32();
     forget_channels();
-    note($sformatf("seed %0d", seed));
+    note($sformatf("seed %0d, %0d engines a partition", seed, ENGINES));
 
     case (test_name)
       "workload":    test_workload();
