@@ -1774,9 +1774,37 @@ module grafton_trk_tb;
     end
   endfunction
 
+  function automatic longint current_sample();
+    return phy_index[0] - phy_epoch_first[0];
+  endfunction
+
+  // Block of the channel's first epoch at or after the given sample, with its START frequency
+  function automatic longint next_epoch_block(int channel, longint sample);
+    longint m;
+    m = 1;
+    while (epoch_sample(channel, m) < sample)
+      m++;
+    return epoch_sample(channel, m) / BLOCK_SAMPLES;
+  endfunction
+
+  // No channel of the other slots has an epoch in the block.
+  function automatic bit quiet_block(longint block, int slot_a, int slot_b);
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (slot != slot_a && slot != slot_b && next_epoch_block(channel_of(0, slot), block * BLOCK_SAMPLES) == block)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Waits until the write-back of a slot of a block has ended, with margin, when no block stalls.
+  task automatic wait_slot_end(input longint block, input int slot);
+    for (int k = 0; k < 4; k++)
+      wait (phy_index[k] > phy_epoch_first[k] + (block + 1) * BLOCK_SAMPLES - 1);
+    core_cycles(STOP_DELAY + (slot + 1) * SLOT_CYCLES);
+  endtask
+
   // Every lane gets the same samples and every engine the same channel in a slot, so the records of a slot
-  // must agree across the joined lanes and the engines, from the first dump on. Then a third of the
-  // channels stop, a third restart and
+  // must agree across the joined lanes and the engines, from the first dump on. Then one slot's dumps are
+  // met by STOPs on their way to the loop engine, a third of the channels stop, a third restart and
   // lane 0 goes down, after which all of its dumps must carry the invalid flag.
   task automatic test_channels();
     int offsets [4];
@@ -1784,10 +1812,10 @@ module grafton_trk_tb;
     logic [31:0] data;
     int previous [CHANNEL_SPAN];
     logic [31:0] discarded;
-    int slot;
-    longint sample;
+    int stopped_slot;
     longint block;
-    longint epoch;
+    longint dump_block;
+    longint position;
     int c;
 
     for (int k = 1; k < 4; k++)
@@ -1820,30 +1848,52 @@ module grafton_trk_tb;
     if (lane_comparisons < 3 * LANE_CHANNELS)
       fail($sformatf("only %0d records compared across lanes", lane_comparisons));
 
-    // STOPs timed to meet the dumps of one slot on their way to the loop engine. Every engine of every
-    // partition dumps at the end of that slot, and the loop engine takes one of these dumps every 5 cycles,
-    // so the STOPs land while most of them are still held.
-    slot = random_range(0, SLOTS - 1);
-    sample = phy_index[0] - phy_epoch_first[0] + 2 * BLOCK_SAMPLES;
-    epoch = 1;
-    while (epoch_sample(channel_of(0, slot), epoch) < sample)
-      epoch++;
-    block = epoch_sample(channel_of(0, slot), epoch) / BLOCK_SAMPLES;
-    for (int k = 0; k < 4; k++)
-      wait (phy_index[k] > phy_epoch_first[k] + (block + 1) * BLOCK_SAMPLES - 1);
-    core_cycles(STOP_DELAY + (slot + 1) * SLOT_CYCLES);
+    // One slot's dumps in flight. The channels of slot u in every partition are started again so that all
+    // of them dump on sample 62 of one later block, and those of slot u + 1 are stopped, each between two
+    // runs of its slot. The loop engine takes one of these dumps every 5 cycles, so STOPs sent as slot u
+    // ends meet some of them on their way and discard them. Slot u + 1 runs nothing, so the held dumps must
+    // not stall the engines either.
+    stopped_slot = random_range(1, SLOTS - 1);
     nav_in_gap_percent = 0;
-    for (int e = ENGINES - 1; e >= 0; e--)
-      for (int lane = 3; lane >= 0; lane--) begin
-        c = channel_of(lane, e * SLOTS + slot);
+    dump_block = current_sample() / BLOCK_SAMPLES + 10;
+    while (!quiet_block(dump_block, stopped_slot - 1, stopped_slot))
+      dump_block++;
+    for (int lane = 0; lane < 4; lane++) begin
+      send_commands();
+      block = current_sample() / BLOCK_SAMPLES + 1;
+      if (block + 2 > dump_block)
+        fail($sformatf("the STARTs for lane %0d came too late for block %0d", lane, dump_block));
+      wait_slot_end(block, stopped_slot);
+      for (int e = 0; e < ENGINES; e++) begin
+        c = channel_of(lane, e * SLOTS + stopped_slot - 1);
+        position = (longint'(GPS_CHIPS) << 32)
+                   - ((dump_block - block - 1) * BLOCK_SAMPLES + BLOCK_SAMPLES - 2) * longint'(plan[c].code_frequency);
+        plan[c].chip = 12'(position >> 32);
+        plan[c].code_phase = position[31:0];
+        queue_start(c);
+        channel_switching[c] = 1'b1;
+        c = channel_of(lane, e * SLOTS + stopped_slot);
         command_queue.push_back({4'd2, 7'(c), 53'd0} | channel_bit7(c));
         channel_stopped[c] = 1'b1;
       end
-    send_valid_commands($sformatf("STOPs after the dumps of slot %0d in block %0d", slot, block));
+    end
+    send_valid_commands($sformatf("STARTs of slot %0d and STOPs of slot %0d", stopped_slot - 1, stopped_slot));
+
+    wait_slot_end(dump_block, stopped_slot - 1);
+    for (int e = ENGINES - 1; e >= 0; e--)
+      for (int lane = 3; lane >= 0; lane--) begin
+        c = channel_of(lane, e * SLOTS + stopped_slot - 1);
+        command_queue.push_back({4'd2, 7'(c), 53'd0} | channel_bit7(c));
+        channel_stopped[c] = 1'b1;
+      end
+    send_valid_commands($sformatf("STOPs after the dumps of slot %0d in block %0d", stopped_slot - 1, dump_block));
     ahb_read(REG_DISCARDED_DUMPS, discarded);
-    note($sformatf("%0d dumps of slot %0d discarded by the STOPs", discarded, slot));
+    note($sformatf("%0d dumps of slot %0d in block %0d discarded by the STOPs", discarded, stopped_slot - 1, dump_block));
     if (discarded == 0)
-      fail($sformatf("no dump of slot %0d discarded by the STOPs that followed them", slot));
+      fail($sformatf("no dump of slot %0d discarded by the STOPs that followed them", stopped_slot - 1));
+    wait_slot_end(dump_block + 1, SLOTS - 1);
+    ahb_expect(REG_BLOCK_CYCLES, BLOCK_CYCLES, 32'h0000_03FF,
+               $sformatf("BLOCK_CYCLES with slot %0d stopped after the dumps of slot %0d", stopped_slot, stopped_slot - 1));
 
     // Stops and restarts, the same local channels in every lane
     for (int c = 0; c < CHANNEL_SPAN; c++) begin
@@ -1853,7 +1903,7 @@ module grafton_trk_tb;
         command_queue.push_back({4'd2, 7'(c), 53'd0} | channel_bit7(c));
         channel_stopped[c] = 1'b1;
       end else if (local_of(c) % 3 == 1) begin
-        plan[c].chip = 12'(plan[c].chip + 12'd100);
+        plan[c].chip = 12'((int'(plan[c].chip) + 100) % GPS_CHIPS);
         queue_start(c);
         channel_switching[c] = 1'b1;
       end
