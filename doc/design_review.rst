@@ -100,8 +100,8 @@ design at the commit that last changed this table.
      - Coinciding code epochs: four dumps at once and four more one slot later exceed an iterative CORDIC, with no dump storage.
      - high
      - One pipelined CORDIC taking a vector a cycle, a dump every 5 cycles; one held dump per engine, one credit per partition; engines stall only when a held dump has not left by the next epoch. A burst of 128 dumps in one block ends within 831 cycles.
-     - bench case ``burst`` (all 128 epochs in one block, every record checked)
-     - passes: 96 dumps of one block, every record bit for bit
+     - bench case ``burst`` (every channel's epoch in one block, every record checked)
+     - passes: 96 dumps of one block at 3 engines and 128 at 4, every record bit for bit, engine runs of 551 and 627 cycles (sign-off bench, commit 4e6d62b)
    * - C2
      - After a short lane dropout a discarded Galileo dump leaves the secondary index behind, and a dump with invalid samples is accepted.
      - high
@@ -126,3 +126,15 @@ design at the commit that last changed this table.
      - The loop engine never waits; a record that does not fit whole is dropped and ``LOST_RECORDS`` counts it.
      - bench run ``link`` (``nav_out_ready`` held low)
      - passes (run link)
+   * - D1
+     - At 4 engines, when every channel dumps in one block, a partition has 4 dumps a 68-cycle slot but gets one taken every 20 cycles, so its engines stall.
+     - high
+     - None in the RTL. The stall is planned: the engine run grows to about 630 cycles and the last dump leaves by about cycle 710, inside the 831-cycle block.
+     - bench case ``burst`` at 4 engines (128 epochs in one block, every record against the model, ``make ENGINES=4 test-dump-burst``); bench run ``workload`` at 4 engines
+     - passes: no overrun, lost or discarded dump, 128 of 128 records equal to the model, engine run 627 cycles, last record 723 cycles after the block's last sample left the PHYs; ``workload`` gives ``FIGURE block_cycles 544`` (sign-off bench of grafton_trk_128, commit 4e6d62b)
+   * - D4
+     - The plan called the CORDIC iterative, about 16 cycles a vector, which cannot take a dump every 5 cycles.
+     - low
+     - Wording only: the specification and the RTL have a pipelined CORDIC that takes a vector each cycle.
+     - bench case ``burst`` at 4 engines, with the link always ready
+     - passes: 128 records in 650 cycles, one every 5.12 cycles and never closer than 5 (sign-off bench of grafton_trk_128, commit 4e6d62b)
