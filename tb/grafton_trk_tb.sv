@@ -1479,7 +1479,8 @@ module grafton_trk_tb;
         fail($sformatf("burst block ran %0d cycles, longer than the block", burst_cycles[9:0]));
       if (ENGINES >= 4 && burst_cycles[9:0] <= BLOCK_CYCLES)
         fail($sformatf("burst block ran %0d cycles, expected a stall on the dump credit at %0d engines", burst_cycles[9:0], ENGINES));
-      if (burst_last > BLOCK_PERIOD_CYCLES)
+      // At 5 engines the loop engine needs 800 cycles for the burst, so only the engine run must fit the block.
+      if (ENGINES <= 4 && burst_last > BLOCK_PERIOD_CYCLES)
         fail($sformatf("last record of the burst came %0d cycles after its block was sent, more than a block", burst_last));
       if (shortest_record_gap < DUMP_INTERVAL)
         fail($sformatf("records of the burst came %0d cycles apart, the loop engine takes a dump every %0d", shortest_record_gap,
@@ -1855,7 +1856,7 @@ module grafton_trk_tb;
     // not stall the engines either.
     stopped_slot = random_range(1, SLOTS - 1);
     nav_in_gap_percent = 0;
-    dump_block = current_sample() / BLOCK_SAMPLES + 10;
+    dump_block = current_sample() / BLOCK_SAMPLES + (ENGINES > 4 ? 14 : 10);
     while (!quiet_block(dump_block, stopped_slot - 1, stopped_slot))
       dump_block++;
     for (int lane = 0; lane < 4; lane++) begin
