@@ -2033,6 +2033,9 @@ module grafton_trk_tb;
     longint block;
     longint sample;
     int restarts;
+    int stalled [4];
+    int shortest;
+    int longest;
 
     power_up();
     configure_loop(1'b0, 1'b1);
@@ -2094,10 +2097,23 @@ module grafton_trk_tb;
       note($sformatf("partition %0d dumped back to back in block %0d: BLOCK_CYCLES %0d", p, block, cycles[9:0]));
       if (cycles[9:0] <= BLOCK_CYCLES)
         fail($sformatf("BLOCK_CYCLES %0d after back-to-back dumps in partition %0d, expected a stall", cycles[9:0], p));
+      stalled[p] = int'(cycles[9:0]);
       for (int c = 0; c < CHANNEL_SPAN; c++)
         if (stall_channel(c) && partition_of(c) == p && channel_records[c] != 1)
           fail($sformatf("channel %0d gave %0d records by block %0d, expected 1", c, channel_records[c], block + 2));
     end
+
+    // Every partition ran the same dumps against an idle loop engine, so the runs differ only by the phase
+    // of the loop engine's frame against the block.
+    shortest = stalled[0];
+    longest = stalled[0];
+    foreach (stalled[p]) begin
+      shortest = stalled[p] < shortest ? stalled[p] : shortest;
+      longest = stalled[p] > longest ? stalled[p] : longest;
+    end
+    if (longest - shortest > DUMP_INTERVAL - 1)
+      fail($sformatf("stalled blocks of partitions 0 to 3 took %0d %0d %0d %0d cycles, more than a frame apart",
+                     stalled[0], stalled[1], stalled[2], stalled[3]));
 
     // Every channel of each partition
     ahb_write(REG_BLOCK_CYCLES, 32'h0);
