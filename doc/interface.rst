@@ -411,7 +411,7 @@ Meetings on one resource
    * - a STOP or START for a channel whose dump has left its engine but has not yet been taken by the loop engine
      - the dump is discarded and counts in ``DISCARDED_DUMPS``
    * - dumps from every engine of every partition in one slot
-     - each engine holds one dump; the loop engine takes a dump every 5 cycles; an engine that reaches its next code epoch while its dump is still held stalls its partition's engines until the dump leaves. The slot of a disabled channel reaches no epoch, so it never stalls them. A burst of a dump from every channel in one block (96 at 3 engines, 128 at 4) ends within 831 cycles. At 4 engines such a block always stalls, because its 128 dumps need 640 cycles of the loop engine and a partition gets at most one dump taken every 20 cycles while all four have one
+     - each engine holds one dump; the loop engine takes a dump every 5 cycles; an engine that reaches its next code epoch while its dump is still held stalls its partition's engines until the dump leaves. The slot of a disabled channel reaches no epoch, so it never stalls them. The loop engine takes dumps at the start of fixed 5-cycle frames, so the same dumps against an otherwise idle loop engine stall a partition for the same number of cycles, give or take the 4 cycles of the frame's phase. A burst of a dump from every channel in one block (96 at 3 engines, 128 at 4) ends within 831 cycles. At 4 engines such a block always stalls, because its 128 dumps need 640 cycles of the loop engine and a partition gets at most one dump taken every 20 cycles while all four have one
    * - refill requests from all partitions in one cycle
      - the top holds four requests per partition and serves them in turn, one a cycle
    * - a code command from AHB and a refill on the code memories
