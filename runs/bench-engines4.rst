@@ -1,0 +1,340 @@
+Testbench at four engines
+=========================
+
+The 128-channel derivative is the frozen RTL at ``TRK_ENGINES=4``, signed off
+as ``trk_lane_32`` and ``grafton_trk_128``. Both levels run the top testbench
+(tb/grafton_trk_tb.sv) with the twelve runs of the released levels. This
+record covers that bench at four engines, review case D1, the alignment run at
+four engines and the mutants that survived release 1.0.
+
+Sign-off bench
+--------------
+
+The design descriptions carry ``"defines": ["TRK_ENGINES=4"]`` both at the top
+level and in ``bench``. ``signoff validate`` accepts both configurations, the
+design check passes its 14 items, and the bench's build command carries
+``-DTRK_ENGINES=4`` twice.
+
+The first run at four engines passed all twelve runs, but ``mixed`` and
+``burst`` read the cases made at three engines, so they started local channels
+0 to 23 only and compared 48 and 96 records. The cases are now also made at
+four engines and committed in tests/cases/engines4. The bench reads that
+folder when the package has four engines, and ``+cases=`` still overrides it.
+``make test-cases`` runs the generator at 3 and 4 engines and compares its
+output with both committed sets. It is part of ``test-units``, and it failed
+when one digit of a committed burst record was changed:
+
+.. code-block:: text
+
+   FAIL  cases-engines-4  (exit 1, build/tests/cases/engines4.log)
+   < 181000012b0afbb2
+   > 081000012b0afbb2
+
+Every channel from 0 to 127 is now exercised: ``burst`` expects and compares
+one record from each of the 128 channels, ``channels`` fails if any channel
+gives no record, and ``workload`` starts all 128.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``signoff run ... --only lock,design,bench -j 3``
+     - grafton_trk_128
+     - trk_lane_32
+     - grafton_trk
+     - trk_lane
+   * - verdict
+     - PARTIAL, 3 passed
+     - PARTIAL, 3 passed
+     - PARTIAL, 3 passed
+     - PARTIAL, 3 passed
+   * - bench items
+     - 20 of 20
+     - 16 of 16
+     - 20 of 20
+     - 16 of 16
+   * - records compared, ``mixed`` and ``burst``
+     - 64, 128 (before: 48, 96)
+     - 64, 128
+     - 48, 96
+     - 48, 96
+   * - ``bench_block_cycles``
+     - 544
+     - 544
+     - 544
+     - 544
+   * - runs in all, as the command noted
+     - 47 s
+     - 41 s
+     - 42 s
+     - 45 s
+
+The run times were taken on a shared machine with a load average near 14. The
+same bench at grafton_trk_128 took 39.9 s in all before these changes, at a
+lower load, and the two ``lanes`` runs alone went from 9.9 s to 15.3 s and
+12.7 s between the two measurements without a change to them. The changes add
+11 us of simulated time (``channels`` 104 to 112 us, ``burst`` 91 to 94 us),
+about 0.1 s. The 40 s total is therefore met only at a low load and should be
+measured again on a free machine.
+
+Dump burst (review case D1)
+---------------------------
+
+The ``burst`` case puts the first epoch of every channel in block 30. The bench
+finds that block from the channels' START words, takes its start at the PHY
+launch of the block's last sample in the latest lane, keeps the link ready in
+every cycle, and after the run checks the following:
+
+* no overrun (``LANE_ERROR``), no lost record and no discarded dump;
+* every record equal to the model's, none missing;
+* ``BLOCK_CYCLES`` at most 830 and, at four engines, above 544, since 128
+  dumps at one every 5 cycles cannot leave in 544 cycles;
+* the last record within 830 cycles of the block's start, at 3 and 4
+  engines (at 5 the loop engine needs 800 cycles for the 160 dumps);
+* records never closer than 5 cycles, the loop engine's dump interval.
+
+It prints the engine run, the cycle of the last record and the record rate.
+``make ENGINES=4 test-dump-burst`` runs the case alone in the four-state
+simulator. With one bit of one expected record changed in a copy of the case
+(``BURST_CASES=...``) it failed:
+
+.. code-block:: text
+
+   BENCH FAIL 60113.383 ns [burst]: record of channel 5 dump 1 is 05980001f388fc1e 00015dd6033332ac, expected 05980001f388fc1f 00015dd6033332ac
+
+.. list-table::
+   :header-rows: 1
+
+   * - burst block
+     - engine run (cycles)
+     - last record (cycles)
+     - records
+   * - 4 engines, sign-off bench
+     - 627
+     - 723
+     - 128 in 650 cycles, one every 5.12
+   * - 4 engines, four-state
+     - 619
+     - 719
+     - 128 in 645 cycles, one every 5.08
+   * - 4 engines, every epoch on sample 0, four-state
+     - 624
+     - 708
+     - 128 in 635 cycles, one every 5.00
+   * - 4 engines, every epoch on sample 63, four-state
+     - 626
+     - 773
+     - 128 in 635 cycles, one every 5.00
+   * - 3 engines, sign-off bench
+     - 551
+     - 624
+     - 96 in 550 cycles, one every 5.79
+
+The rows with every epoch on one sample came from a copy of the generator
+with the epoch sample fixed, run in the build folder. The plan expected about 630
+cycles of engine run and the last dump leaving by about cycle 710. The bench
+sees the record, not the dump, so its figure also holds up to 20 cycles of
+input latency and the loop engine's own latency, and is an upper bound for the
+dump. Note that the last record comes 65 cycles later when the epochs sit on
+the last sample of their slot than when they sit on the first. A dump
+therefore leaves its engine at the epoch, not at the end of the slot as the
+specification (dumps) says. The block ends inside its 831 cycles in both
+cases.
+
+The workload at four engines still gives ``FIGURE block_cycles 544``
+(``bench_block_cycles`` above).
+
+Alignment at four engines
+-------------------------
+
+``make ENGINES=4 bench-align`` now passes the engine count to the simulator,
+and the bench prints it. Eight seeds (21 to 28) of six trials each passed, 48
+alignments at random lane phases with offsets up to 16 words. The epoch
+samples of all four lanes were written in core cycles 426 to 648 after the
+core reset, the same cycle in every lane each time.
+
+.. code-block:: text
+
+   0.000 ns [align] seed 28, 4 engines a partition
+   197.300 ns [align] trial 0, lane clock phases 10.194 9.284 0.551 9.961 ns, epoch offsets 16 15 10 0 words
+   717.300 ns [align] trial 0, every lane's epoch sample written in core cycle 500
+   48 alignments at 4 engines
+   bench-align: 8 passed, 0 failed
+
+Mutant survivors of release 1.0
+-------------------------------
+
+Seven mutants survived the release 1.0 mutants check: 4, 13 and 95 at the
+top, 13, 14, 90 and 107 at the partition. The unit testbenches catch all but
+13, and sign-off does not run them. We applied each by hand to a copy of the
+RTL in the build folder and ran the bench on the copy at 3 and 4 engines in
+the four-state simulator. A copy changes the module, so every instance carries
+the mutant, except where the table says otherwise.
+
+``channels`` gained one phase after its identical-lanes check. The channels of
+one slot u in every partition are started again so that all of them dump on
+sample 62 of one later block, and those of slot u + 1 are stopped, each
+command sent between two runs of its slot. As slot u ends, STOPs are sent for
+its channels. The loop engine takes one of these dumps every 5 cycles (12 at 3
+engines, 16 at 4), so the first STOP meets some of them on their way, and the
+interface (meetings on one resource) now says that such a dump is discarded
+and counted. The run then requires:
+
+* at least one discarded dump, and ``DISCARDED_DUMPS`` 0 after a write;
+* ``BLOCK_CYCLES`` still 544 at the end of that block, because slot u + 1 is
+  disabled and a disabled slot reaches no epoch, although slot u's dumps are
+  still held when it runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change in the copy
+     - 3 engines
+     - 4 engines
+   * - 4 (top)
+     - a write never clears ``DISCARDED_DUMPS``
+     - fail: ``DISCARDED_DUMPS after a write (0x0128) reads 0x00000001``
+     - fail, the same
+   * - 107 (partition)
+     - ``active_q`` of every engine stuck at 1
+     - pass, not caught
+     - fail: ``BLOCK_CYCLES ... reads 0x0000023a, expected 0x00000220``
+   * - 107, engine 1 alone
+     - ``active_in`` of engine 1 tied to 1
+     - pass, not caught
+     - pass, not caught
+   * - 90 (partition)
+     - collision compare of the context port inverted, and removed
+     - pass, not caught
+     - pass, not caught
+   * - 13 (partition)
+     - lane-side read pointer synchronizer without reset (``lanes`` twice, ``core_reset``, ``dropout``, ``align``)
+     - not run
+     - pass, not caught
+   * - 95 (top)
+     - bit 2 of the block-cycle counter's increment inverted, in partition 2 alone
+     - pass, not caught (573 read as 577)
+     - fail: ``stalled blocks of partitions 0 to 3 took 592 588 593 590 cycles``
+   * - 14 (partition), 13 (top)
+     - not applied
+     -
+     -
+
+The discard check was seen to fail on its own bad input. With the STOPs sent
+25 cycles early at 3 engines it read no discarded dump (``no dump of slot 2
+discarded by the STOPs that followed them``), and 20 cycles late it failed the
+same way. At 4 engines it found one or two discards from 25 cycles early to 30
+cycles late. The check therefore has a window of about 30 cycles at 3 engines.
+It rests on the first STOP of the batch: the command unit took the next one
+about 45 cycles later, by which time the loop engine had taken most of the
+slot's dumps.
+
+Why the others escape the top-level bench:
+
+* 107. With the mutant, a disabled slot runs again the context that its
+  engine read last, which is that of slot u, so it reaches slot u's epoch 68
+  cycles later. It stalls only if its own dump is still held then. At 4
+  engines the loop engine needs at least 75 cycles for the 16 dumps, so the
+  last engines served still hold theirs. At 3 engines the 12 dumps leave in
+  about 60 cycles, and a longer wait would also stall the unchanged design. A
+  probe in a copy of the bench saw a partition send its dumps in the order of
+  engines 1, 2, 3, 0, so engine 1's dump, where sign-off placed the mutant,
+  always leaves first.
+* 90. A read meets a write to the same word only if an update or a fill for a
+  channel lands while that channel's context is prefetched. Both follow the
+  channel's own dump or slot within about 150 cycles, even in the burst,
+  while its next prefetch comes in the slot before it one block later, and a
+  START that meets the prefetch makes the port read the whole context again.
+  The inverted compare also repeats reads that meet writes to other words,
+  but no run showed a stall from it. We did not confirm that a START of the
+  new phase met another slot's prefetch.
+* 14. The saturation at 1023 needs an engine run of more than 1023 cycles.
+  Engines stall only on a held dump, and the longest run we could make was
+  the burst, 619 to 627 cycles with the epochs anywhere in the block.
+* 95. The counter then reads 4 or 8 cycles long for every length except
+  those of 0 or 2 modulo 8. A stalled run's length depends on the phase of the
+  loop engine's 5-cycle frame against the block, which the ports do not fix,
+  so the bench has no exact length to expect for one partition. ``restart``
+  now gives every partition the same back-to-back dumps against an idle loop
+  engine, one partition at a time, and requires the four stalled runs to
+  agree within 4 cycles. They read 575, 576, 577 and 573 cycles at 3 engines
+  and 591, 592, 588 and 589 at 4 in the sign-off bench, where partition 2's
+  577 and 588 would read 581 and 596. The four-state simulator gives 573 for
+  partition 2 at 3 engines, which the mutant reads as 577, still within 4 of
+  the others. Seeds 21 and 22 of ``restart`` kept within 4 cycles at 3 and 4
+  engines, and seed 12 at 5 engines (603 to 607). The bound rests on one
+  frame phase per stalled block, which the interface (meetings on one
+  resource) now states.
+* 13. The argument of ``tests.rst`` still holds. At the top the deskew epoch
+  register is also cleared while the FIFO is not up, one cycle after the same
+  reset, and the controller is held by that reset in the cycle between. In
+  the partition the lane side resets synchronously, so its clock runs, and the
+  two synchronizer stages take the cleared read pointer before the reset
+  ends, as their own reset would have left them. The lane resets of
+  ``lanes``, ``core_reset`` and ``dropout`` did not separate the mutant.
+
+Coverage and mutants at the derivative levels
+---------------------------------------------
+
+We ran ``signoff run signoff/LEVEL.toml --only coverage,mutants -j 3`` at
+both derivative levels, each with its own ``--out``, one after the other. The
+top ran on the bench of commit 4e6d62b and the partition on that of f1d6b1a,
+which differs only at five engines; neither had the ``restart`` check above.
+Both end SIGNOFF PARTIAL with the two checks passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - grafton_trk_128
+     - trk_lane_32
+   * - lines
+     - 98.6% (1,526 of 1,547)
+     - 99.8% (499 of 500)
+   * - branches
+     - 97.4% (722 of 741)
+     - 98.7% (232 of 235)
+   * - mutants, all
+     - 29 of 30 (96.7%)
+     - 27 of 30 (90%)
+   * - mutants, control
+     - 19 of 20 (95%)
+     - 18 of 20 (90%)
+   * - survivors
+     - 13, 94
+     - 13, 14, 17, 90, 96
+   * - time (coverage, mutants)
+     - 261 s, 1,047 s
+     - 274 s, 937 s
+
+The draw at four engines numbers the mutants differently. At the top, 3 is the
+release's 4 (the ``DISCARDED_DUMPS`` write, caught by ``channels``), 13 is the
+release's 13 in ``u_lane2.u_deskew.epoch_q`` and 94 is the release's 95 in
+``u_lane2``'s counter. At the partition, 13, 14 and 90 are the release's, and
+two are new:
+
+.. code-block:: text
+
+   survivor 17 (all): rtl/trk_engine.sv:51: g_engine[3].u_engine.running_q stuck at 1
+   survivor 96 (control): rtl/trk_lane_refill.sv:50: u_refill.request[1] stuck at 1 as the condition of 'if (request[e]) begin', in the logic of u_refill.block_q
+
+Not checked
+-----------
+
+* Gatesim was not run at either derivative level, and the released levels'
+  coverage was not run again.
+* The 40 s total of the bench was not measured on a free machine (above).
+* The burst figures are taken at ``nav_out``. The cycle at which the last dump
+  leaves its partition is not visible at the ports, and the printed figure
+  bounds it from above.
+* The specification says that a dump leaves its engine at the end of the
+  slot. The burst runs show it leaving at the epoch (last record 708 and 773
+  cycles with every epoch on the first and on the last sample). The
+  specification was not changed here.
+* The discard check depends on the command unit taking a STOP about 45
+  cycles after the one before, which the interface does not state, and holds
+  over a window of about 30 cycles at 3 engines.
+* Mutants 107 at 3 engines and in engine 1 alone, 95 at 3 engines in the
+  four-state simulator, 90, 14 and 13 are still not caught by the top-level
+  bench, nor the new survivors 17 and 96 of trk_lane_32, which we did not
+  analyse.
