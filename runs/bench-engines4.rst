@@ -264,7 +264,8 @@ Why the others escape the top-level bench:
   the others. Seeds 21 and 22 of ``restart`` kept within 4 cycles at 3 and 4
   engines, and seed 12 at 5 engines (603 to 607). The bound rests on one
   frame phase per stalled block, which the interface (meetings on one
-  resource) now states.
+  resource) now states. The sign-off mutants check catches it at both top
+  levels (below).
 * 13. The argument of ``tests.rst`` still holds. At the top the deskew epoch
   register is also cleared while the FIFO is not up, one cycle after the same
   reset, and the controller is held by that reset in the cycle between. In
@@ -318,6 +319,54 @@ two are new:
    survivor 17 (all): rtl/trk_engine.sv:51: g_engine[3].u_engine.running_q stuck at 1
    survivor 96 (control): rtl/trk_lane_refill.sv:50: u_refill.request[1] stuck at 1 as the condition of 'if (request[e]) begin', in the logic of u_refill.block_q
 
+After the ``restart`` check we ran the mutants again, ``-j 2`` for each level
+side by side, on the bench of commit 0c3a60c: the top at four engines with
+coverage, and the released top at three. The release's figures are those of
+``tests.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - grafton_trk, release 1.0
+     - grafton_trk, now
+     - grafton_trk_128, first run
+     - grafton_trk_128, now
+   * - mutants, all
+     - 28 of 30 (93.3%)
+     - 29 of 30 (96.7%)
+     - 29 of 30 (96.7%)
+     - 29 of 30 (96.7%)
+   * - mutants, control
+     - 19 of 20 (95%)
+     - 20 of 20 (100%)
+     - 19 of 20 (95%)
+     - 20 of 20 (100%)
+   * - survivors
+     - 4, 13, 95
+     - 13
+     - 13, 94
+     - 13
+   * - ``DISCARDED_DUMPS`` write mutant (4 and 3)
+     - survived
+     - caught by ``channels``
+     - caught by ``channels``
+     - caught by ``channels``
+   * - partition 2's counter mutant (95 and 94)
+     - survived
+     - caught by ``restart``
+     - survived
+     - caught by ``restart``
+
+Coverage of grafton_trk_128 stayed at 98.6% of lines and 97.4% of branches.
+The mutants took 1,032 s (grafton_trk) and 1,292 s (grafton_trk_128).
+
+The released partition, run the same way (``--only mutants -j 2``), still
+catches 28 of 30 (93.3%) and 18 of 20 in control logic (90%), as in release
+1.0, with the same survivors 13, 14, 90 and 107 (engine 1's ``active_q``
+stuck at 1), for the reasons above. We did not run the mutants of
+trk_lane_32 again after the ``restart`` check.
+
 Not checked
 -----------
 
@@ -334,7 +383,7 @@ Not checked
 * The discard check depends on the command unit taking a STOP about 45
   cycles after the one before, which the interface does not state, and holds
   over a window of about 30 cycles at 3 engines.
-* Mutants 107 at 3 engines and in engine 1 alone, 95 at 3 engines in the
-  four-state simulator, 90, 14 and 13 are still not caught by the top-level
-  bench, nor the new survivors 17 and 96 of trk_lane_32, which we did not
-  analyse.
+* The partition's survivors 13, 14, 90 and 107 (engine 1 alone) are still
+  not caught by the top-level bench, nor are 17 and 96 of trk_lane_32, which
+  we did not analyse. 13 at the top also survives. 95 is caught in the
+  sign-off bench, but not at 3 engines in the four-state simulator.
