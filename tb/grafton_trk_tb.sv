@@ -38,6 +38,9 @@ module grafton_trk_tb;
   localparam int LANE_SPAN = 32768;        // words per lane in the case image
   localparam int COMMAND_SPAN = 4096;
   localparam int RECORD_SPAN = 2048;
+  localparam int BLOCK_PERIOD_CYCLES = 830;   // 64 lane periods, 830.9 core cycles
+  localparam int DUMP_INTERVAL = 5;
+  localparam int STOP_DELAY = 30;             // PHY word to sample buffer, and a write-back, in core cycles
   localparam logic [31:0] NOMINAL_CODE_FREQUENCY = 32'd53687091;   // 1.023 Mchip/s at 81.84 MS/s
   localparam logic [31:0] FAST_CODE_FREQUENCY = 32'd644245094;      // 0.15 chip a sample
   localparam logic [31:0] ZERO_DUMP_ERRORS = 32'h4706_4706;         // both CORDIC angles of a zero vector: the sum of the step angles
@@ -821,6 +824,9 @@ module grafton_trk_tb;
   bit           expected_seen [int];
   int           expected_last_count [CHANNEL_SPAN];
   int           case_tail_records = 0;
+  longint       first_record_cycle = 0;
+  longint       last_record_cycle = 0;
+  longint       shortest_record_gap = NEVER;
 
   function automatic void receive_word(logic [63:0] word);
     words_received++;
@@ -926,6 +932,11 @@ module grafton_trk_tb;
     count = int'(a[47:32]);
     key = channel * 65536 + count;
     records_total++;
+    if (records_total == 1)
+      first_record_cycle = core_cycle;
+    else if (core_cycle - last_record_cycle < shortest_record_gap)
+      shortest_record_gap = core_cycle - last_record_cycle;
+    last_record_cycle = core_cycle;
     if (expected_records.exists(key)) begin
       if (expected_seen[key])
         fail($sformatf("record of channel %0d dump %0d arrived twice", channel, count));
@@ -1284,7 +1295,8 @@ module grafton_trk_tb;
   task automatic load_case(input string name, output bit loaded);
     string folder;
     string files [10];
-    folder = "tests/cases/";
+    // The cases of another engine count stand in a folder of their own.
+    folder = ENGINES == 3 ? "tests/cases/" : $sformatf("tests/cases/engines%0d/", ENGINES);
     void'($value$plusargs("cases=%s", folder));
     folder = {folder, name, "/"};
     files = '{"counts.hex", "commands.hex", "config.hex", "records.hex", "code_gps.hex", "code_e1b.hex",
@@ -1330,6 +1342,11 @@ module grafton_trk_tb;
     logic [31:0] data;
     longint origin;
     logic [31:0] latest_epoch;
+    int burst_block;
+    longint block_line;
+    longint burst_launch_cycle;
+    logic [31:0] burst_cycles;
+    longint burst_last;
 
     load_case(name, loaded);
     if (!loaded)
@@ -1362,6 +1379,17 @@ module grafton_trk_tb;
     for (int c = 0; c < CHANNEL_SPAN; c++) begin
       expected_last_count[c] = 0;
     end
+
+    // A burst case has the first epoch of every channel in one block.
+    burst_block = -1;
+    for (int c = 0; c < CHANNEL_SPAN; c++) begin
+      if (!channel_started[c])
+        continue;
+      if (burst_block == -1)
+        burst_block = int'(epoch_sample(c, 1) / BLOCK_SAMPLES);
+      else if (burst_block != int'(epoch_sample(c, 1) / BLOCK_SAMPLES))
+        burst_block = -2;
+    end
     expected_records.delete();
     expected_seen.delete();
     for (int r = 0; r < records_expected; r++) begin
@@ -1389,7 +1417,9 @@ module grafton_trk_tb;
     for (int i = 0; i < int'(case_counts[1]); i++)
       command_queue.push_back(case_commands[i]);
     send_valid_commands("the case's commands");
-    nav_out_stall_percent = 25;
+
+    // The link takes every word of a burst at once, so the records show the dump rate.
+    nav_out_stall_percent = burst_block >= 0 ? 0 : 25;
 
     // Every lane plays its file from line 0 at the same moment.
     origin = latest_phy_index() + 4;
@@ -1403,6 +1433,19 @@ module grafton_trk_tb;
     #(LANE_PERIOD * real'(latest_epoch + 40));
     wait_joined(4'b1111, 50);
     check_epoch_times(4'b1111, 0, epoch_time);
+
+    // Burst block start, taken at the PHY launch of its last sample in the latest lane
+    burst_launch_cycle = 0;
+    if (burst_block >= 0) begin
+      block_line = longint'(BLOCK_SAMPLES) * longint'(burst_block + 1) - 1;
+      for (int k = 0; k < 4; k++)
+        if (phy_index[k] > origin + longint'(case_counts[4 + k]) + block_line)
+          fail($sformatf("lane %0d sent the last sample of burst block %0d before the alignment ended", k, burst_block));
+      for (int k = 0; k < 4; k++)
+        wait (phy_index[k] > origin + longint'(case_counts[4 + k]) + block_line);
+      burst_launch_cycle = core_cycle;
+    end
+
     wait (!lane_running[0] && !lane_running[1] && !lane_running[2] && !lane_running[3]);
     core_cycles(2000);
     wait_records_quiet(2000, 20000);
@@ -1422,6 +1465,27 @@ module grafton_trk_tb;
     expect_register_zero(REG_LOST_RECORDS, "LOST_RECORDS");
     expect_register_zero(REG_DISCARDED_DUMPS, "DISCARDED_DUMPS");
     expect_register_zero(REG_LANE_ERROR, "LANE_ERROR");
+
+    // Burst figures. Every other block of the case runs without a dump, so BLOCK_CYCLES is the burst block's run.
+    if (burst_block >= 0) begin
+      ahb_read(REG_BLOCK_CYCLES, burst_cycles);
+      burst_last = last_record_cycle - burst_launch_cycle;
+      note($sformatf("burst block %0d: %0d dumps, engine run %0d cycles, last record %0d cycles after the block's last sample left the PHYs",
+                     burst_block, records_total, burst_cycles[9:0], burst_last));
+      note($sformatf("burst records: %0d in %0d cycles, one every %0.2f cycles, at least %0d apart",
+                     records_total, last_record_cycle - first_record_cycle,
+                     real'(last_record_cycle - first_record_cycle) / real'(records_total - 1), shortest_record_gap));
+      if (burst_cycles[9:0] > BLOCK_PERIOD_CYCLES)
+        fail($sformatf("burst block ran %0d cycles, longer than the block", burst_cycles[9:0]));
+      if (ENGINES >= 4 && burst_cycles[9:0] <= BLOCK_CYCLES)
+        fail($sformatf("burst block ran %0d cycles, expected a stall on the dump credit at %0d engines", burst_cycles[9:0], ENGINES));
+      // At 5 engines the loop engine needs 800 cycles for the burst, so only the engine run must fit the block.
+      if (ENGINES <= 4 && burst_last > BLOCK_PERIOD_CYCLES)
+        fail($sformatf("last record of the burst came %0d cycles after its block was sent, more than a block", burst_last));
+      if (shortest_record_gap < DUMP_INTERVAL)
+        fail($sformatf("records of the burst came %0d cycles apart, the loop engine takes a dump every %0d", shortest_record_gap,
+                       DUMP_INTERVAL));
+    end
   endtask
 
   // TEST: CORE RESET
@@ -1711,9 +1775,37 @@ module grafton_trk_tb;
     end
   endfunction
 
+  function automatic longint current_sample();
+    return phy_index[0] - phy_epoch_first[0];
+  endfunction
+
+  // Block of the channel's first epoch at or after the given sample, with its START frequency
+  function automatic longint next_epoch_block(int channel, longint sample);
+    longint m;
+    m = 1;
+    while (epoch_sample(channel, m) < sample)
+      m++;
+    return epoch_sample(channel, m) / BLOCK_SAMPLES;
+  endfunction
+
+  // No channel of the other slots has an epoch in the block.
+  function automatic bit quiet_block(longint block, int slot_a, int slot_b);
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (slot != slot_a && slot != slot_b && next_epoch_block(channel_of(0, slot), block * BLOCK_SAMPLES) == block)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Waits until the write-back of a slot of a block has ended, with margin, when no block stalls.
+  task automatic wait_slot_end(input longint block, input int slot);
+    for (int k = 0; k < 4; k++)
+      wait (phy_index[k] > phy_epoch_first[k] + (block + 1) * BLOCK_SAMPLES - 1);
+    core_cycles(STOP_DELAY + (slot + 1) * SLOT_CYCLES);
+  endtask
+
   // Every lane gets the same samples and every engine the same channel in a slot, so the records of a slot
-  // must agree across the joined lanes and the engines, from the first dump on. Then a third of the
-  // channels stop, a third restart and
+  // must agree across the joined lanes and the engines, from the first dump on. Then one slot's dumps are
+  // met by STOPs on their way to the loop engine, a third of the channels stop, a third restart and
   // lane 0 goes down, after which all of its dumps must carry the invalid flag.
   task automatic test_channels();
     int offsets [4];
@@ -1721,6 +1813,11 @@ module grafton_trk_tb;
     logic [31:0] data;
     int previous [CHANNEL_SPAN];
     logic [31:0] discarded;
+    int stopped_slot;
+    longint block;
+    longint dump_block;
+    longint position;
+    int c;
 
     for (int k = 1; k < 4; k++)
       phy_noise[k] = phy_noise[0];
@@ -1752,15 +1849,62 @@ module grafton_trk_tb;
     if (lane_comparisons < 3 * LANE_CHANNELS)
       fail($sformatf("only %0d records compared across lanes", lane_comparisons));
 
+    // One slot's dumps in flight. The channels of slot u in every partition are started again so that all
+    // of them dump on sample 62 of one later block, and those of slot u + 1 are stopped, each between two
+    // runs of its slot. The loop engine takes one of these dumps every 5 cycles, so STOPs sent as slot u
+    // ends meet some of them on their way and discard them. Slot u + 1 runs nothing, so the held dumps must
+    // not stall the engines either.
+    stopped_slot = random_range(1, SLOTS - 1);
+    nav_in_gap_percent = 0;
+    dump_block = current_sample() / BLOCK_SAMPLES + (ENGINES > 4 ? 14 : 10);
+    while (!quiet_block(dump_block, stopped_slot - 1, stopped_slot))
+      dump_block++;
+    for (int lane = 0; lane < 4; lane++) begin
+      send_commands();
+      block = current_sample() / BLOCK_SAMPLES + 1;
+      if (block + 2 > dump_block)
+        fail($sformatf("the STARTs for lane %0d came too late for block %0d", lane, dump_block));
+      wait_slot_end(block, stopped_slot);
+      for (int e = 0; e < ENGINES; e++) begin
+        c = channel_of(lane, e * SLOTS + stopped_slot - 1);
+        position = (longint'(GPS_CHIPS) << 32)
+                   - ((dump_block - block - 1) * BLOCK_SAMPLES + BLOCK_SAMPLES - 2) * longint'(plan[c].code_frequency);
+        plan[c].chip = 12'(position >> 32);
+        plan[c].code_phase = position[31:0];
+        queue_start(c);
+        channel_switching[c] = 1'b1;
+        c = channel_of(lane, e * SLOTS + stopped_slot);
+        command_queue.push_back({4'd2, 7'(c), 53'd0} | channel_bit7(c));
+        channel_stopped[c] = 1'b1;
+      end
+    end
+    send_valid_commands($sformatf("STARTs of slot %0d and STOPs of slot %0d", stopped_slot - 1, stopped_slot));
+
+    wait_slot_end(dump_block, stopped_slot - 1);
+    for (int e = ENGINES - 1; e >= 0; e--)
+      for (int lane = 3; lane >= 0; lane--) begin
+        c = channel_of(lane, e * SLOTS + stopped_slot - 1);
+        command_queue.push_back({4'd2, 7'(c), 53'd0} | channel_bit7(c));
+        channel_stopped[c] = 1'b1;
+      end
+    send_valid_commands($sformatf("STOPs after the dumps of slot %0d in block %0d", stopped_slot - 1, dump_block));
+    ahb_read(REG_DISCARDED_DUMPS, discarded);
+    note($sformatf("%0d dumps of slot %0d in block %0d discarded by the STOPs", discarded, stopped_slot - 1, dump_block));
+    if (discarded == 0)
+      fail($sformatf("no dump of slot %0d discarded by the STOPs that followed them", stopped_slot - 1));
+    wait_slot_end(dump_block + 1, SLOTS - 1);
+    ahb_expect(REG_BLOCK_CYCLES, BLOCK_CYCLES, 32'h0000_03FF,
+               $sformatf("BLOCK_CYCLES with slot %0d stopped after the dumps of slot %0d", stopped_slot, stopped_slot - 1));
+
     // Stops and restarts, the same local channels in every lane
     for (int c = 0; c < CHANNEL_SPAN; c++) begin
-      if (!channel_exists(c))
+      if (!channel_exists(c) || channel_stopped[c])
         continue;
       if (local_of(c) % 3 == 0) begin
         command_queue.push_back({4'd2, 7'(c), 53'd0} | channel_bit7(c));
         channel_stopped[c] = 1'b1;
       end else if (local_of(c) % 3 == 1) begin
-        plan[c].chip = 12'(plan[c].chip + 12'd100);
+        plan[c].chip = 12'((int'(plan[c].chip) + 100) % GPS_CHIPS);
         queue_start(c);
         channel_switching[c] = 1'b1;
       end
@@ -1781,12 +1925,10 @@ module grafton_trk_tb;
     // Only a dump in flight when its channel's command landed may be discarded, and a write clears the count.
     ahb_read(REG_DISCARDED_DUMPS, data);
     note($sformatf("%0d dumps discarded around the STOPs and restarts", data));
-    if (data > 32'(2 * existing_channels() / 3 + 4))
+    if (data > 32'(2 * existing_channels() / 3 + 4 * ENGINES + 4))
       fail($sformatf("DISCARDED_DUMPS %0d after the STOPs and restarts", data));
-    if (data != 0) begin
-      ahb_write(REG_DISCARDED_DUMPS, 32'h0);
-      expect_register_zero(REG_DISCARDED_DUMPS, "DISCARDED_DUMPS after a write");
-    end
+    ahb_write(REG_DISCARDED_DUMPS, 32'h0);
+    expect_register_zero(REG_DISCARDED_DUMPS, "DISCARDED_DUMPS after a write");
 
     // Lane 0 down: its partition writes zeros and marks every block invalid.
     compare_lanes = 4'b1110;
@@ -1891,6 +2033,9 @@ module grafton_trk_tb;
     longint block;
     longint sample;
     int restarts;
+    int stalled [4];
+    int shortest;
+    int longest;
 
     power_up();
     configure_loop(1'b0, 1'b1);
@@ -1952,10 +2097,23 @@ module grafton_trk_tb;
       note($sformatf("partition %0d dumped back to back in block %0d: BLOCK_CYCLES %0d", p, block, cycles[9:0]));
       if (cycles[9:0] <= BLOCK_CYCLES)
         fail($sformatf("BLOCK_CYCLES %0d after back-to-back dumps in partition %0d, expected a stall", cycles[9:0], p));
+      stalled[p] = int'(cycles[9:0]);
       for (int c = 0; c < CHANNEL_SPAN; c++)
         if (stall_channel(c) && partition_of(c) == p && channel_records[c] != 1)
           fail($sformatf("channel %0d gave %0d records by block %0d, expected 1", c, channel_records[c], block + 2));
     end
+
+    // Every partition ran the same dumps against an idle loop engine, so the runs differ only by the phase
+    // of the loop engine's frame against the block.
+    shortest = stalled[0];
+    longest = stalled[0];
+    foreach (stalled[p]) begin
+      shortest = stalled[p] < shortest ? stalled[p] : shortest;
+      longest = stalled[p] > longest ? stalled[p] : longest;
+    end
+    if (longest - shortest > DUMP_INTERVAL - 1)
+      fail($sformatf("stalled blocks of partitions 0 to 3 took %0d %0d %0d %0d cycles, more than a frame apart",
+                     stalled[0], stalled[1], stalled[2], stalled[3]));
 
     // Every channel of each partition
     ahb_write(REG_BLOCK_CYCLES, 32'h0);
@@ -2479,7 +2637,7 @@ module grafton_trk_tb;
     for (int k = 0; k < 4; k++)
       phy_noise[k] = phy_noise[k] ^ random32();
     forget_channels();
-    note($sformatf("seed %0d", seed));
+    note($sformatf("seed %0d, %0d engines a partition", seed, ENGINES));
 
     case (test_name)
       "workload":    test_workload();
