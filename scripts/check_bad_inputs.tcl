@@ -1,6 +1,7 @@
 set project [file normalize [file join [file dirname [info script]] ..]]
 set build_dir [file normalize $::env(BUILD_DIR)]
 set checker $::env(LAYOUT_CHECKER)
+set levels [dict create partition $::env(LANE_LEVEL) top $::env(TOP_LEVEL)]
 source $project/tests/cases/checks/cases.tcl
 
 set only {}
@@ -13,7 +14,8 @@ if {[info exists ::env(CASES)]} {
 set missed 0
 set count 0
 foreach case $cases {
-  lassign $case name level stage check damage expected
+  lassign $case name role stage check damage expected
+  set level [dict get $levels $role]
   if {[llength $only] && $name ni $only} {
     continue
   }

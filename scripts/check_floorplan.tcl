@@ -8,7 +8,7 @@ set core [[block] getCoreArea]
 # Placement adds the port buffers, the scan_en tree and timing repair, and
 # routing adds the clock trees and hold buffers. Beyond 3 points either way
 # the core should be sized again.
-if {$level eq "trk_lane"} {
+if {$module eq "trk_lane"} {
   check_utilization 54 3
 } else {
   note "utilization" [format "%.1f%% of the core (no target at the top)" [utilization]]
@@ -178,7 +178,7 @@ proc check_pin_group {label pattern side {middle 0}} {
 }
 
 set judged_ports {}
-if {$level eq "trk_lane"} {
+if {$module eq "trk_lane"} {
   check_pin_group "lane_*" {^lane_} south 1
   check_pin_group "core_clk" {^core_clk$} north 1
   check_pin_group "to the top" {.} north
@@ -216,7 +216,7 @@ if {$level eq "trk_lane"} {
 # Every cell of the lane FIFO, with its pointers and their synchronizers,
 # lies in one fenced region at the south edge of the core, across the lane
 # pins.
-if {$level eq "trk_lane"} {
+if {$module eq "trk_lane"} {
   attempt "lane fence" {
     set fifo_cells [instances_named u_fifo.*]
     set regions {}
@@ -271,7 +271,7 @@ if {$level eq "trk_lane"} {
 
 # PARTITIONS AND OUTLINE
 # Four partitions in R0 in a row along the south edge, u_lane0 west.
-if {$level eq "grafton_trk"} {
+if {$module eq "grafton_trk"} {
   attempt "partition row" {
     set row [partition_row]
     set names [lmap inst $row { plain_name $inst }]
@@ -419,7 +419,7 @@ attempt "scan chains" {
       judge "scan chain $index" $figure "scan_in\[$index\] to scan_out\[$index\]" [expr {$end eq "" && $flops > 0}]
     }
   }
-  set expected_own [expr {$level eq "trk_lane" ? 4 : 3}]
+  set expected_own [expr {$module eq "trk_lane" ? 4 : 3}]
   judge "own scan chains, complete" $own $expected_own [expr {$own == $expected_own}]
 
   set scan_flops 0
@@ -444,9 +444,9 @@ proc settings_text {file} {
   return [lmap line [split $text \n] { expr {[string match #* [string trim $line]] ? "" : $line} }]
 }
 
-set top_layer [expr {$level eq "trk_lane" ? "M5" : "M7"}]
-set supply_top [expr {$level eq "trk_lane" ? "M5" : "M9"}]
-set supply_layers [expr {$level eq "trk_lane" ? {} : {M8 M9}}]
+set top_layer [expr {$module eq "trk_lane" ? "M5" : "M7"}]
+set supply_top [expr {$module eq "trk_lane" ? "M5" : "M9"}]
+set supply_layers [expr {$module eq "trk_lane" ? {} : {M8 M9}}]
 
 attempt "layer settings" {
   set signal_layers {}

@@ -1,17 +1,19 @@
 # LAYOUT
 # The DEF of a level after a stage, read with the same LEFs as the flow.
 # DEF_FILE and SETTINGS_DIR point the checks at other inputs, such as the
-# damaged layouts and settings under tests/cases/checks.
+# damaged layouts and settings under tests/cases/checks. The targets follow
+# the level's module, which both configurations share.
 set level $::env(LEVEL)
 set stage $::env(STAGE)
 source [file join [file dirname [info script]] .. flow levels.tcl]
 source [level_setup $level]
+set module [level_module $level]
 
 set def_file [stage_path $level $stage def]
 if {[info exists ::env(DEF_FILE)]} {
   set def_file $::env(DEF_FILE)
 }
-set settings_dir $project_dir/flow/$level
+set settings_dir $project_dir/flow/$module
 if {[info exists ::env(SETTINGS_DIR)]} {
   set settings_dir $::env(SETTINGS_DIR)
 }

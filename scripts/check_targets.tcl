@@ -22,7 +22,7 @@ attempt "SLVT share" {
 }
 
 # ROUTING LAYERS
-if {$level eq "trk_lane"} {
+if {$module eq "trk_lane"} {
   check_wire_layers M5 M5 {}
 } else {
   check_wire_layers M7 M9 {M8 M9}
@@ -30,7 +30,7 @@ if {$level eq "trk_lane"} {
 
 # UTILIZATION AND CHANNELS
 # The same targets as after placement, on the routed level.
-if {$level eq "trk_lane"} {
+if {$module eq "trk_lane"} {
   check_utilization 54 3
 } else {
   note "utilization" [format "%.1f%% of the core (no target at the top)" [utilization]]

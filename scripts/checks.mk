@@ -13,25 +13,26 @@ endef
 
 LAYOUT_CHECK_SCRIPTS := scripts/check_layout.tcl scripts/check_floorplan.tcl scripts/check_targets.tcl
 
-.PHONY: check-floorplan-trk_lane check-floorplan-grafton_trk check-targets-trk_lane check-targets-grafton_trk
-check-floorplan-trk_lane: $(LANE)/place/trk_lane.odb $(LAYOUT_CHECK_SCRIPTS)
-	$(call layout_check,trk_lane,place,floorplan)
-check-floorplan-grafton_trk: $(TOP)/place/grafton_trk.odb $(LAYOUT_CHECK_SCRIPTS)
-	$(call layout_check,grafton_trk,place,floorplan)
-check-targets-trk_lane: $(LANE)/$(TARGET_STAGE)/trk_lane.odb $(LAYOUT_CHECK_SCRIPTS)
-	$(call layout_check,trk_lane,$(TARGET_STAGE),targets)
-check-targets-grafton_trk: $(TOP)/$(TARGET_STAGE)/grafton_trk.odb $(LAYOUT_CHECK_SCRIPTS)
-	$(call layout_check,grafton_trk,$(TARGET_STAGE),targets)
+# $(call layout_checks,LEVEL) gives a level its floorplan and target checks.
+define layout_checks
+.PHONY: check-floorplan-$(1) check-targets-$(1)
+check-floorplan-$(1): $(BUILD_DIR)/$(1)/place/$(1).odb $(LAYOUT_CHECK_SCRIPTS)
+	$$(call layout_check,$(1),place,floorplan)
+check-targets-$(1): $(BUILD_DIR)/$(1)/$(TARGET_STAGE)/$(1).odb $(LAYOUT_CHECK_SCRIPTS)
+	$$(call layout_check,$(1),$(TARGET_STAGE),targets)
+endef
+$(foreach level,$(LANE_LEVEL) $(TOP_LEVEL),$(eval $(call layout_checks,$(level))))
 
 # Continuous integration holds the placed partition to its floorplan.
-ci: check-floorplan-trk_lane
+ci: check-floorplan-$(LANE_LEVEL)
 
 # DAMAGED INPUTS
 # Every check must fail on a layout or setting made wrong on purpose. The
-# cases are damaged copies of the good layouts, made afresh in
-# BUILD_DIR/checks. CASES="name ..." runs some of them.
+# cases are damaged copies of the good layouts of the configuration's
+# partition and top, made afresh in BUILD_DIR/checks. CASES="name ..." runs
+# some of them.
 .PHONY: check-bad-inputs
-check-bad-inputs: $(LANE)/place/trk_lane.odb $(LANE)/$(FINAL_STAGE)/trk_lane.odb $(TOP)/place/grafton_trk.odb \
-  $(TOP)/$(FINAL_STAGE)/grafton_trk.odb $(LAYOUT_CHECK_SCRIPTS) tests/cases/checks/damage.tcl tests/cases/checks/cases.tcl
-	LAYOUT_CHECKER="$(LAYOUT_CHECKER)" tclsh scripts/check_bad_inputs.tcl
+check-bad-inputs: $(LANE)/place/$(LANE_LEVEL).odb $(LANE)/route/$(LANE_LEVEL).odb $(TOP)/place/$(TOP_LEVEL).odb \
+  $(TOP)/route/$(TOP_LEVEL).odb $(LAYOUT_CHECK_SCRIPTS) tests/cases/checks/damage.tcl tests/cases/checks/cases.tcl
+	LAYOUT_CHECKER="$(LAYOUT_CHECKER)" LANE_LEVEL=$(LANE_LEVEL) TOP_LEVEL=$(TOP_LEVEL) tclsh scripts/check_bad_inputs.tcl
 	python3 scripts/ir_sum.py --self-test

@@ -6,16 +6,18 @@ set stage $::env(STAGE)
 set damage $::env(DAMAGE)
 set case_dir $::env(CASE_DIR)
 set project [file normalize [file join [file dirname [info script]] .. .. ..]]
-source $project/flow/$level/setup.tcl
+source $project/flow/levels.tcl
+source [level_setup $level]
+set module [level_module $level]
 
 set good_def [stage_path $level $stage def]
 set out_def $case_dir/layout.def
 
 # SETTINGS AND MISSING LAYOUT
 proc damage_settings {file from to} {
-  global project level case_dir
+  global project module case_dir
   file mkdir $case_dir/settings
-  foreach source [glob -directory $project/flow/$level *.tcl] {
+  foreach source [glob -directory $project/flow/$module *.tcl] {
     file copy -force $source $case_dir/settings
   }
   set channel [open $case_dir/settings/$file]
