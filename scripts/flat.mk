@@ -12,22 +12,24 @@ FLAT_SDC_shift := constraints/grafton_trk.shift.sdc
 .PHONY: flat-timing gray-buses clock-skew flat-all flat-damaged
 
 # LAYOUT COPY
-FLAT_LAYOUT := $(foreach level,trk_lane grafton_trk,$(FLAT_DIR)/layout/$(level).def $(FLAT_DIR)/layout/$(level).v)
-$(FLAT_LAYOUT) &: $(LANE)/$(FINAL_STAGE)/trk_lane.def $(LANE)/$(FINAL_STAGE)/trk_lane.v $(TOP)/$(FINAL_STAGE)/grafton_trk.def $(TOP)/$(FINAL_STAGE)/grafton_trk.v
+FLAT_LAYOUT := $(foreach level,$(LANE_LEVEL) $(TOP_LEVEL),$(FLAT_DIR)/layout/$(level).def $(FLAT_DIR)/layout/$(level).v)
+$(FLAT_LAYOUT) &: $(LANE)/$(FINAL_STAGE)/$(LANE_LEVEL).def $(LANE)/$(FINAL_STAGE)/$(LANE_LEVEL).v \
+  $(TOP)/$(FINAL_STAGE)/$(TOP_LEVEL).def $(TOP)/$(FINAL_STAGE)/$(TOP_LEVEL).v
 	@mkdir -p $(FLAT_DIR)/layout
-	cp $(LANE)/abstract/trk_lane.lef $(FLAT_DIR)/layout/trk_lane.lef
-	cp $(LANE)/$(FINAL_STAGE)/trk_lane.def $(LANE)/$(FINAL_STAGE)/trk_lane.v $(TOP)/$(FINAL_STAGE)/grafton_trk.def $(TOP)/$(FINAL_STAGE)/grafton_trk.v $(FLAT_DIR)/layout/
+	cp $(LANE)/abstract/$(LANE_LEVEL).lef $(FLAT_DIR)/layout/$(LANE_LEVEL).lef
+	cp $^ $(FLAT_DIR)/layout/
 
 # PARASITICS
-$(FLAT_DIR)/trk_lane.spef: $(FLAT_DIR)/layout/trk_lane.def scripts/flat/extract.tcl
+$(FLAT_DIR)/$(LANE_LEVEL).spef: $(FLAT_DIR)/layout/$(LANE_LEVEL).def scripts/flat/extract.tcl
 	DEF=$< SPEF=$@ MACRO_LEFS="$(foreach macro,$(LANE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
-	$(EXTRACT) scripts/flat/extract.tcl > $(FLAT_DIR)/trk_lane.extract.log 2>&1 \
-	  || { tail -20 $(FLAT_DIR)/trk_lane.extract.log; exit 1; }
+	$(EXTRACT) scripts/flat/extract.tcl > $(FLAT_DIR)/$(LANE_LEVEL).extract.log 2>&1 \
+	  || { tail -20 $(FLAT_DIR)/$(LANE_LEVEL).extract.log; exit 1; }
 
-$(FLAT_DIR)/grafton_trk.spef: $(FLAT_DIR)/layout/grafton_trk.def scripts/flat/extract.tcl
-	DEF=$< SPEF=$@ MACRO_LEFS="$(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(FLAT_DIR)/layout/trk_lane.lef" \
-	$(EXTRACT) scripts/flat/extract.tcl > $(FLAT_DIR)/grafton_trk.extract.log 2>&1 \
-	  || { tail -20 $(FLAT_DIR)/grafton_trk.extract.log; exit 1; }
+$(FLAT_DIR)/$(TOP_LEVEL).spef: $(FLAT_DIR)/layout/$(TOP_LEVEL).def scripts/flat/extract.tcl
+	DEF=$< SPEF=$@ \
+	MACRO_LEFS="$(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(FLAT_DIR)/layout/$(LANE_LEVEL).lef" \
+	$(EXTRACT) scripts/flat/extract.tcl > $(FLAT_DIR)/$(TOP_LEVEL).extract.log 2>&1 \
+	  || { tail -20 $(FLAT_DIR)/$(TOP_LEVEL).extract.log; exit 1; }
 
 # FLIP-FLOP LIBRARIES
 # Run-time copies whose clock gates pass an edge with the enable held at 1,
@@ -44,9 +46,9 @@ $(FLAT_DIR)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 # figures of each. It fails if any session fails. A script that writes a
 # table of its own (SCRIPT.MODE.CORNER.csv) gets them joined into
 # REPORT_DIR/SCRIPT.csv, misses included, and printed.
-FLAT_INPUTS := $(FLAT_DIR)/trk_lane.spef $(FLAT_DIR)/grafton_trk.spef $(FLAT_LIBS) scripts/flat/open.tcl \
+FLAT_INPUTS := $(FLAT_DIR)/$(LANE_LEVEL).spef $(FLAT_DIR)/$(TOP_LEVEL).spef $(FLAT_LIBS) scripts/flat/open.tcl \
   $(FLAT_SDC_func) $(FLAT_SDC_shift)
-FLAT_LANE_SPEFS := $(foreach lane,0 1 2 3,$(FLAT_DIR)/trk_lane.spef)
+FLAT_LANE_SPEFS := $(foreach lane,0 1 2 3,$(FLAT_DIR)/$(LANE_LEVEL).spef)
 
 define flat_sessions
 	@mkdir -p $(3)
@@ -54,6 +56,7 @@ define flat_sessions
 	@pids=; status=0; \
 	for run in $(2); do \
 	  MODE=$${run%.*} CORNER=$${run#*.} FLAT_DIR=$(FLAT_DIR) REPORT_DIR=$(3) LANE_SPEFS="$(4)" \
+	  LANE_LEVEL=$(LANE_LEVEL) TOP_LEVEL=$(TOP_LEVEL) \
 	  SDC_func="$(5)" SDC_shift="$(FLAT_SDC_shift)" \
 	  $(STA) scripts/flat/$(1).tcl > $(3)/$(1).$$run.log 2>&1 & pids="$$pids $$!"; \
 	done; \
@@ -89,13 +92,14 @@ flat-all:
 # The crossing check must also fail without the flat exceptions. A session
 # that fails without the expected miss counts as a fault of the check.
 FLAT_BAD := $(FLAT_DIR)/bad
-$(FLAT_BAD)/trk_lane.spef: $(FLAT_DIR)/trk_lane.spef tests/cases/flat/damage_spef.tcl tests/cases/flat/damaged_nets.txt
+$(FLAT_BAD)/$(LANE_LEVEL).spef: $(FLAT_DIR)/$(LANE_LEVEL).spef tests/cases/flat/damage_spef.tcl tests/cases/flat/damaged_nets.txt
 	@mkdir -p $(@D)
 	tclsh tests/cases/flat/damage_spef.tcl $< tests/cases/flat/damaged_nets.txt $@
 
-FLAT_BAD_SPEFS := $(FLAT_DIR)/trk_lane.spef $(FLAT_DIR)/trk_lane.spef $(FLAT_BAD)/trk_lane.spef $(FLAT_DIR)/trk_lane.spef
+FLAT_BAD_SPEFS := $(FLAT_DIR)/$(LANE_LEVEL).spef $(FLAT_DIR)/$(LANE_LEVEL).spef $(FLAT_BAD)/$(LANE_LEVEL).spef \
+  $(FLAT_DIR)/$(LANE_LEVEL).spef
 
-flat-bad-%: $(FLAT_INPUTS) $(FLAT_BAD)/trk_lane.spef scripts/flat/%.tcl
+flat-bad-%: $(FLAT_INPUTS) $(FLAT_BAD)/$(LANE_LEVEL).spef scripts/flat/%.tcl
 	$(call flat_sessions,$*,func.SS,$(FLAT_BAD)/$*,$(FLAT_BAD_SPEFS),$(FLAT_SDC_func))
 
 flat-bad-unbounded: $(FLAT_INPUTS) scripts/flat/timing.tcl
@@ -124,7 +128,7 @@ define flat_bad_verdict
 
 endef
 
-flat-damaged: $(FLAT_INPUTS) $(FLAT_BAD)/trk_lane.spef
+flat-damaged: $(FLAT_INPUTS) $(FLAT_BAD)/$(LANE_LEVEL).spef
 	@mkdir -p $(FLAT_BAD)
 	@for case in $(FLAT_BAD_CASES); do \
 	  ( $(MAKE) --no-print-directory flat-bad-$$case > $(FLAT_BAD)/$$case.out 2>&1; echo $$? > $(FLAT_BAD)/$$case.status ) & \

@@ -20,13 +20,15 @@ foreach macro {fakeregfile_64x64 fakeram7_256x256 fakeram_256x128 fakeregfile_12
 }
 
 # NETLISTS
-# Fill, decap and tap cells have no timing view and stay black boxes.
-read_verilog $flat_dir/layout/trk_lane.v
-read_verilog $flat_dir/layout/grafton_trk.v
+# Fill, decap and tap cells have no timing view and stay black boxes. The
+# files are named after the configuration's levels, the modules inside them
+# after the RTL.
+read_verilog $flat_dir/layout/$::env(LANE_LEVEL).v
+read_verilog $flat_dir/layout/$::env(TOP_LEVEL).v
 link_design grafton_trk
 
 # PARASITICS
-read_spef $flat_dir/grafton_trk.spef
+read_spef $flat_dir/$::env(TOP_LEVEL).spef
 foreach lane {0 1 2 3} spef $::env(LANE_SPEFS) {
   read_spef -path u_lane$lane $spef
 }
