@@ -229,10 +229,15 @@ equiv-trk_lane: $(LANE)/place/trk_lane.odb
 # Every register starts unknown. The testbench applies each reset and fails if
 # a control output of the top or of a partition port is unknown after it. It
 # runs on the RTL as written, on the RTL in a form that hands unknowns on as
-# gates do, and on the synthesized netlists where they exist. XCHECK_PATCH
-# names a patch that is applied to a copy of the RTL first.
+# gates do, and on the synthesized netlists where they exist, all at the
+# configuration's engine count, with a channel started on every engine.
+# XCHECK_PATCH names a patch that is applied to a copy of the RTL first.
 XCHECK_DIR := $(TEST_DIR)/xcheck
 XCHECK_BENCH := tb/xcheck/grafton_trk_xcheck_tb.sv
+XCHECK_DEFINES := $(call SIMULATE_DEFINES,TRK_ENGINES=$(ENGINES))
+# A run may take 30 minutes and write 100 MB of log at most.
+XCHECK_FILE_LIMIT := ulimit -f 200000;
+XCHECK_TIME_LIMIT := timeout 1800
 XCHECK_SEED ?= 1
 XCHECK_PATCH ?=
 XCHECK_LANE_NETLIST ?= $(LANE)/synth/trk_lane.v
@@ -269,16 +274,16 @@ endif
 
 xcheck-rtl: xcheck-rtl-copy
 	@mkdir -p $(XCHECK_DIR)
-	@$(call SIMULATE,grafton_trk_xcheck_tb,$(XCHECK_SEED)) $(XCHECK_RTL) $(CELL_MODELS) $(MACRO_MODELS) \
-	  $(XCHECK_BENCH) > $(XCHECK_DIR)/rtl.log 2>&1; \
+	@$(XCHECK_FILE_LIMIT) $(XCHECK_TIME_LIMIT) $(call SIMULATE,grafton_trk_xcheck_tb,$(XCHECK_SEED)) $(XCHECK_DEFINES) $(XCHECK_RTL) \
+	  $(CELL_MODELS) $(MACRO_MODELS) $(XCHECK_BENCH) > $(XCHECK_DIR)/rtl.log 2>&1; \
 	$(call record_result,xcheck-rtl,$(XCHECK_DIR)/rtl.log)
 
 xcheck-gates: xcheck-rtl-copy
 	@mkdir -p $(XCHECK_DIR)
-	@$(call ELABORATE_GATE_X,grafton_trk,$(XCHECK_BOXES)) -o $(XCHECK_DIR)/grafton_trk_gates.sv \
-	  $(XCHECK_RTL) $(CELL_MODELS) $(MACRO_MODELS) > $(XCHECK_DIR)/gates.log 2>&1 \
-	  && $(call SIMULATE,grafton_trk_xcheck_tb,$(XCHECK_SEED)) $(XCHECK_DIR)/grafton_trk_gates.sv \
-	  $(CELL_MODELS) $(MACRO_MODELS) $(XCHECK_BENCH) >> $(XCHECK_DIR)/gates.log 2>&1; \
+	@$(XCHECK_FILE_LIMIT) $(call ELABORATE_GATE_X,grafton_trk,$(XCHECK_BOXES)) $(XCHECK_DEFINES) \
+	  -o $(XCHECK_DIR)/grafton_trk_gates.sv $(XCHECK_RTL) $(CELL_MODELS) $(MACRO_MODELS) > $(XCHECK_DIR)/gates.log 2>&1 \
+	  && $(XCHECK_TIME_LIMIT) $(call SIMULATE,grafton_trk_xcheck_tb,$(XCHECK_SEED)) $(XCHECK_DEFINES) \
+	  $(XCHECK_DIR)/grafton_trk_gates.sv $(CELL_MODELS) $(MACRO_MODELS) $(XCHECK_BENCH) >> $(XCHECK_DIR)/gates.log 2>&1; \
 	$(call record_result,xcheck-gates,$(XCHECK_DIR)/gates.log)
 
 # Cell models of the kit for the netlists. The kit has them for the regular
@@ -296,14 +301,15 @@ $(XCHECK_DIR)/asap7_cells.v: $(KIT_CELL_MODELS)
 
 # The top's RTL around the synthesized partition
 xcheck-lane: xcheck-rtl-copy $(XCHECK_DIR)/asap7_cells.v $(XCHECK_LANE_NETLIST)
-	@$(call SIMULATE_NETLIST,grafton_trk_xcheck_tb,$(XCHECK_SEED)) $(filter-out %/trk_lane.sv,$(XCHECK_RTL)) \
-	  $(XCHECK_LANE_NETLIST) $(XCHECK_DIR)/asap7_cells.v $(MACRO_MODELS) \
+	@$(XCHECK_FILE_LIMIT) $(XCHECK_TIME_LIMIT) $(call SIMULATE_NETLIST,grafton_trk_xcheck_tb,$(XCHECK_SEED)) $(XCHECK_DEFINES) \
+	  $(filter-out %/trk_lane.sv,$(XCHECK_RTL)) $(XCHECK_LANE_NETLIST) $(XCHECK_DIR)/asap7_cells.v $(MACRO_MODELS) \
 	  $(XCHECK_BENCH) > $(XCHECK_DIR)/lane.log 2>&1; \
 	$(call record_result,xcheck-lane,$(XCHECK_DIR)/lane.log)
 
 xcheck-netlist: $(XCHECK_DIR)/asap7_cells.v $(XCHECK_LANE_NETLIST) $(XCHECK_TOP_NETLIST)
-	@$(call SIMULATE_NETLIST,grafton_trk_xcheck_tb,$(XCHECK_SEED)) $(XCHECK_TOP_NETLIST) $(XCHECK_LANE_NETLIST) \
-	  $(XCHECK_DIR)/asap7_cells.v $(MACRO_MODELS) $(XCHECK_BENCH) > $(XCHECK_DIR)/netlist.log 2>&1; \
+	@$(XCHECK_FILE_LIMIT) $(XCHECK_TIME_LIMIT) $(call SIMULATE_NETLIST,grafton_trk_xcheck_tb,$(XCHECK_SEED)) $(XCHECK_DEFINES) \
+	  $(XCHECK_TOP_NETLIST) $(XCHECK_LANE_NETLIST) $(XCHECK_DIR)/asap7_cells.v $(MACRO_MODELS) $(XCHECK_BENCH) \
+	  > $(XCHECK_DIR)/netlist.log 2>&1; \
 	$(call record_result,xcheck-netlist,$(XCHECK_DIR)/netlist.log)
 
 xcheck: $(XCHECK_RUNS)

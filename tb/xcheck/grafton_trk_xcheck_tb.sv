@@ -17,7 +17,11 @@ module grafton_trk_xcheck_tb;
   localparam logic [15:0] REG_CODE_COMMAND = 16'h0204;
   localparam logic [15:0] REG_CODE_DATA0 = 16'h0220;
   localparam int GPS_WORDS = 8;                              // code words of one PRN
-  localparam int COLUMNS = 3;                                // engines with a channel started
+`ifdef TRK_ENGINES
+  localparam int COLUMNS = `TRK_ENGINES;                     // engines with a channel started
+`else
+  localparam int COLUMNS = 3;
+`endif
   localparam logic [31:0] CODE_FREQUENCY = 32'd644245094;    // 0.15 chip a sample
   localparam int PROMPT_CHIP = 1020;                         // three chips before the code epoch
 
