@@ -26,8 +26,12 @@ BUMP_ORIGIN = {"VDD": (25.0, 25.0), "VSS": (50.0, 25.0)}
 
 
 def lef_pins(path):
-    """M5 rectangles of VDD and VSS in the partition's LEF, and its size."""
+    """M5 rectangles of VDD and VSS in the partition's LEF, its size and its
+    cell name, which the top's DEF places."""
     text = open(path).read()
+    macros = re.findall(r"^MACRO (\S+)", text, re.M)
+    if len(macros) != 1:
+        raise SystemExit(f"{path}: {len(macros)} macros, expected the partition alone")
     size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
     if not size:
         raise SystemExit(f"{path}: no SIZE")
@@ -49,7 +53,7 @@ def lef_pins(path):
         if not rects:
             raise SystemExit(f"{path}: pin {net} has no M5 shape")
         pins[net] = rects
-    return pins, (float(size.group(1)), float(size.group(2)))
+    return pins, (float(size.group(1)), float(size.group(2))), macros[0]
 
 
 def def_grid(path, partition):
@@ -146,8 +150,8 @@ def main():
     if len(sys.argv) != 5:
         raise SystemExit(__doc__)
     lef, top_def, partition_out, top_out = sys.argv[1:]
-    pins, size = lef_pins(lef)
-    straps, die_box, places = def_grid(top_def, "trk_lane")
+    pins, size, partition_cell = lef_pins(lef)
+    straps, die_box, places = def_grid(top_def, partition_cell)
     partition = partition_sources(pins, size, straps, places)
     top = top_sources(straps, die_box)
     write(partition_out, "M5", partition, [
