@@ -3,25 +3,32 @@
 # $(BUILD_DIR)/handoff with a manifest, and read back by check-handoff.
 # The netlists, parasitics, constraints and the top's models come from the
 # database and DEF of both levels' final stage (FINAL_STAGE, in the
-# Makefile), as do the streams and the partition's abstract.
+# Makefile), as do the streams and the partition's abstract. Files are named
+# after the configuration's levels (trk_lane and grafton_trk, or trk_lane_32
+# and grafton_trk_128), and the cells inside them after the modules.
 HANDOFF := $(BUILD_DIR)/handoff
 HANDOFF_WORK := $(BUILD_DIR)/handoff.work
 HANDOFF_JOBS ?= 4
-HANDOFF_LEVELS := trk_lane grafton_trk
+HANDOFF_LEVELS := $(LANE_LEVEL) $(TOP_LEVEL)
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 
-.PHONY: handoff handoff-views check-handoff check-handoff-bad integration-pins
+.PHONY: handoff handoff-configuration handoff-views check-handoff check-handoff-bad integration-pins
 
-HANDOFF_DEF_trk_lane := $(LANE)/$(FINAL_STAGE)/trk_lane.def
-HANDOFF_DEF_grafton_trk := $(TOP)/$(FINAL_STAGE)/grafton_trk.def
-HANDOFF_ODB_trk_lane := $(LANE)/$(FINAL_STAGE)/trk_lane.odb
-HANDOFF_ODB_grafton_trk := $(TOP)/$(FINAL_STAGE)/grafton_trk.odb
-HANDOFF_MACROS_trk_lane := $(LANE_MACROS)
-HANDOFF_MACROS_grafton_trk := $(TOP_MACROS)
-HANDOFF_LEFS_trk_lane := $(foreach macro,$(LANE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
-HANDOFF_LEFS_grafton_trk := $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(LANE)/abstract/trk_lane.lef
+HANDOFF_MODULE_$(LANE_LEVEL) := trk_lane
+HANDOFF_MODULE_$(TOP_LEVEL) := grafton_trk
+HANDOFF_DEF_$(LANE_LEVEL) := $(LANE)/$(FINAL_STAGE)/$(LANE_LEVEL).def
+HANDOFF_DEF_$(TOP_LEVEL) := $(TOP)/$(FINAL_STAGE)/$(TOP_LEVEL).def
+HANDOFF_ODB_$(LANE_LEVEL) := $(LANE)/$(FINAL_STAGE)/$(LANE_LEVEL).odb
+HANDOFF_ODB_$(TOP_LEVEL) := $(TOP)/$(FINAL_STAGE)/$(TOP_LEVEL).odb
+HANDOFF_MACROS_$(LANE_LEVEL) := $(LANE_MACROS)
+HANDOFF_MACROS_$(TOP_LEVEL) := $(TOP_MACROS)
+HANDOFF_LEFS_$(LANE_LEVEL) := $(foreach macro,$(LANE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+HANDOFF_LEFS_$(TOP_LEVEL) := $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(LANE)/abstract/$(LANE_LEVEL).lef
 HANDOFF_SEQ_LIBS = $(foreach vt,R L SL,$(FLAT_DIR)/lib/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+
+# The partition's timing view of a corner, read wherever the top is timed.
+HANDOFF_LANE_VIEW = $(if $(filter $(TOP_LEVEL),$(1)),$(2)/$(LANE_LEVEL)_$(3).lib)
 
 # A stage writes its DEF beside its database.
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(HANDOFF_DEF_$(level)): $(HANDOFF_ODB_$(level)) ;))
@@ -35,8 +42,8 @@ $(HANDOFF_WORK)/$(level).pg.v: $(HANDOFF_ODB_$(level)) flow/netlist.tcl ; \
 	LEVEL=$(level) STAGE=$(FINAL_STAGE) NETLIST=$$@ $$(PNR) flow/netlist.tcl > $(HANDOFF_WORK)/$(level).netlist.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/$(level).netlist.log; exit 1; }))
 
-$(HANDOFF_WORK)/grafton_trk.flat.v: $(HANDOFF_WORK)/trk_lane.pg.v $(HANDOFF_WORK)/grafton_trk.pg.v
-	{ echo "// grafton_trk and its partition trk_lane, from the powered netlists of both levels"; cat $^; } > $@.new
+$(HANDOFF_WORK)/$(TOP_LEVEL).flat.v: $(HANDOFF_WORK)/$(LANE_LEVEL).pg.v $(HANDOFF_WORK)/$(TOP_LEVEL).pg.v
+	{ echo "// $(TOP_LEVEL) and its partition $(LANE_LEVEL), from the powered netlists of both levels"; cat $^; } > $@.new
 	mv $@.new $@
 
 # PARASITICS
@@ -51,13 +58,13 @@ $(HANDOFF_WORK)/$(level).spef: $(HANDOFF_DEF_$(level)) scripts/flat/extract.tcl 
 # TOP MODELS
 # The top's abstract and timing views, one corner a session like the
 # partition's, with the partition's own views.
-HANDOFF_TOP_VIEWS := $(HANDOFF_WORK)/abstract/grafton_trk.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/abstract/grafton_trk_$(corner).lib)
-$(HANDOFF_TOP_VIEWS) &: $(HANDOFF_ODB_grafton_trk) flow/grafton_trk/abstract.tcl $(TOP_FLOW) constraints/grafton_trk.func.sdc \
+HANDOFF_TOP_VIEWS := $(HANDOFF_WORK)/abstract/$(TOP_LEVEL).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/abstract/$(TOP_LEVEL)_$(corner).lib)
+$(HANDOFF_TOP_VIEWS) &: $(HANDOFF_ODB_$(TOP_LEVEL)) flow/grafton_trk/abstract.tcl $(TOP_FLOW) constraints/grafton_trk.func.sdc \
   $(LANE_VIEWS)
 	@mkdir -p $(HANDOFF_WORK)/abstract
 	for corner in slow typical fast; do \
-	  CORNER=$$corner STAGE=$(FINAL_STAGE) OUT_DIR=$(HANDOFF_WORK)/abstract $(PNR) flow/grafton_trk/abstract.tcl \
+	  LEVEL=$(TOP_LEVEL) CORNER=$$corner STAGE=$(FINAL_STAGE) OUT_DIR=$(HANDOFF_WORK)/abstract $(PNR) flow/grafton_trk/abstract.tcl \
 	    > $(HANDOFF_WORK)/abstract/$$corner.log 2>&1 || { tail -20 $(HANDOFF_WORK)/abstract/$$corner.log; exit 1; }; \
 	done
 
@@ -65,14 +72,15 @@ $(HANDOFF_TOP_VIEWS) &: $(HANDOFF_ODB_grafton_trk) flow/grafton_trk/abstract.tcl
 # $(call handoff_constraints,LEVEL,MODE,CORNER) writes the stand-alone
 # constraints of a level, mode and corner from the routed layout, with the
 # worst slack at each port under the source constraints beside them.
+# The source constraints are the module's.
 define handoff_constraints
-$(HANDOFF_WORK)/sdc/$(1).$(2).$(3).sdc: $(HANDOFF_DEF_$(1)) $(HANDOFF_WORK)/$(1).spef constraints/$(1).$(2).sdc \
+$(HANDOFF_WORK)/sdc/$(1).$(2).$(3).sdc: $(HANDOFF_DEF_$(1)) $(HANDOFF_WORK)/$(1).spef constraints/$(HANDOFF_MODULE_$(1)).$(2).sdc \
   scripts/handoff/constraints.tcl scripts/handoff/open.tcl $(call HANDOFF_SEQ_LIBS,$(3)) \
-  $(if $(filter grafton_trk,$(1)),$(LANE)/abstract/trk_lane_$(3).lib $(LANE)/abstract/trk_lane.lef)
+  $(call HANDOFF_LANE_VIEW,$(1),$(LANE)/abstract,$(3)) $(filter %.lef,$(HANDOFF_LEFS_$(1)))
 	@mkdir -p $$(@D)
 	LEVEL=$(1) MODE=$(2) CORNER=$(3) MACROS="$(HANDOFF_MACROS_$(1))" MACRO_LEFS="$(HANDOFF_LEFS_$(1))" \
-	EXTRA_LIBS="$(if $(filter grafton_trk,$(1)),$(LANE)/abstract/trk_lane_$(3).lib)" SEQ_LIB_DIR=$(FLAT_DIR)/lib \
-	DEF=$(HANDOFF_DEF_$(1)) SPEF=$(HANDOFF_WORK)/$(1).spef SDC=constraints/$(1).$(2).sdc \
+	EXTRA_LIBS="$(call HANDOFF_LANE_VIEW,$(1),$(LANE)/abstract,$(3))" SEQ_LIB_DIR=$(FLAT_DIR)/lib \
+	DEF=$(HANDOFF_DEF_$(1)) SPEF=$(HANDOFF_WORK)/$(1).spef SDC=constraints/$(HANDOFF_MODULE_$(1)).$(2).sdc \
 	OUT=$$@ PORTS=$(HANDOFF_WORK)/sdc/$(1).$(2).$(3).ports.tsv \
 	$$(EXTRACT) scripts/handoff/constraints.tcl > $(HANDOFF_WORK)/sdc/$(1).$(2).$(3).log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/sdc/$(1).$(2).$(3).log; exit 1; }
@@ -84,36 +92,31 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 # Each view is copied under its final name. The manifest lists every file
 # with its sha256 and the commit of the checkout that built it.
 HANDOFF_FILES := \
-  $(HANDOFF)/gds/grafton_trk.gds $(HANDOFF)/gds/trk_lane.gds \
-  $(HANDOFF)/lef/grafton_trk.lef $(HANDOFF)/lef/trk_lane.lef \
+  $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/gds/$(level).gds $(HANDOFF)/lef/$(level).lef $(HANDOFF)/netlist/$(level).v) \
   $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(level)_$(corner).lib)) \
-  $(HANDOFF)/netlist/trk_lane.v $(HANDOFF)/netlist/grafton_trk.v $(HANDOFF)/netlist/grafton_trk.flat.v \
+  $(HANDOFF)/netlist/$(TOP_LEVEL).flat.v \
   $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$(level)_$(corner).spef)) \
   $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
     $(HANDOFF)/sdc/$(level).$(mode).$(corner).sdc)))
 
-$(HANDOFF)/gds/trk_lane.gds: $(LANE)/gds/trk_lane.gds
+$(foreach level,$(HANDOFF_LEVELS),$(eval \
+$(HANDOFF)/gds/$(level).gds: $(BUILD_DIR)/$(level)/gds/$(level).gds ; @mkdir -p $$(@D) ; cp $$< $$@))
+$(HANDOFF)/lef/$(LANE_LEVEL).lef: $(LANE)/abstract/$(LANE_LEVEL).lef
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF)/gds/grafton_trk.gds: $(TOP)/gds/grafton_trk.gds
+$(HANDOFF)/lef/$(TOP_LEVEL).lef: $(HANDOFF_WORK)/abstract/$(TOP_LEVEL).lef
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF)/lef/trk_lane.lef: $(LANE)/abstract/trk_lane.lef
+$(HANDOFF)/lib/$(LANE_LEVEL)_%.lib: $(LANE)/abstract/$(LANE_LEVEL)_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF)/lef/grafton_trk.lef: $(HANDOFF_WORK)/abstract/grafton_trk.lef
-	@mkdir -p $(@D)
-	cp $< $@
-$(HANDOFF)/lib/trk_lane_%.lib: $(LANE)/abstract/trk_lane_%.lib
-	@mkdir -p $(@D)
-	cp $< $@
-$(HANDOFF)/lib/grafton_trk_%.lib: $(HANDOFF_WORK)/abstract/grafton_trk_%.lib
+$(HANDOFF)/lib/$(TOP_LEVEL)_%.lib: $(HANDOFF_WORK)/abstract/$(TOP_LEVEL)_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 $(HANDOFF)/netlist/%.v: $(HANDOFF_WORK)/%.pg.v
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF)/netlist/grafton_trk.flat.v: $(HANDOFF_WORK)/grafton_trk.flat.v
+$(HANDOFF)/netlist/$(TOP_LEVEL).flat.v: $(HANDOFF_WORK)/$(TOP_LEVEL).flat.v
 	@mkdir -p $(@D)
 	cp $< $@
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval \
@@ -134,8 +137,8 @@ handoff-views: $(HANDOFF)/MANIFEST.tsv
 # model against the same budgets. Sign-off's figures come from its report
 # under the build folder, or from the report that HANDOFF_SIGNOFF_LEVEL names.
 HANDOFF_CHECK := $(HANDOFF_WORK)/check
-HANDOFF_SIGNOFF_trk_lane ?= $(BUILD_DIR)/signoff/trk_lane/report.json
-HANDOFF_SIGNOFF_grafton_trk ?= $(BUILD_DIR)/signoff/grafton_trk/report.json
+HANDOFF_SIGNOFF_$(LANE_LEVEL) ?= $(BUILD_DIR)/signoff/$(LANE_LEVEL)/report.json
+HANDOFF_SIGNOFF_$(TOP_LEVEL) ?= $(BUILD_DIR)/signoff/$(TOP_LEVEL)/report.json
 HANDOFF_CHECKER := python3 scripts/handoff/check_handoff.py
 
 # $(call handoff_read_back,LEVEL,MODE,CORNER,SDC,FIGURES) times a level in
@@ -144,7 +147,7 @@ HANDOFF_CHECKER := python3 scripts/handoff/check_handoff.py
 define handoff_read_back
 	@mkdir -p $(dir $(5))
 	LEVEL=$(1) MODE=$(2) CORNER=$(3) MACROS="$(HANDOFF_MACROS_$(1))" \
-	EXTRA_LIBS="$(if $(filter grafton_trk,$(1)),$(HANDOFF)/lib/trk_lane_$(3).lib)" SEQ_LIB_DIR=$(FLAT_DIR)/lib \
+	EXTRA_LIBS="$(call HANDOFF_LANE_VIEW,$(1),$(HANDOFF)/lib,$(3))" SEQ_LIB_DIR=$(FLAT_DIR)/lib \
 	NETLIST=$(HANDOFF)/netlist/$(1).v SPEF=$(HANDOFF)/spef/$(1)_$(3).spef SDC=$(4) FIGURES=$(5) \
 	$(STA) scripts/handoff/read_constraints.tcl > $(basename $(5)).log 2>&1 \
 	  || { tail -20 $(basename $(5)).log; exit 1; }
@@ -162,52 +165,80 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 # its clocks and ports.
 $(HANDOFF_CHECK)/model.%.tsv: $(HANDOFF)/MANIFEST.tsv scripts/handoff/read_model.tcl
 	@mkdir -p $(@D)
-	CORNER=$* MODEL=$(HANDOFF)/lib/grafton_trk_$*.lib NETLIST=$(HANDOFF)/netlist/grafton_trk.v \
-	SDC=$(HANDOFF)/sdc/grafton_trk.func.$*.sdc FIGURES=$@ WORK_DIR=$(HANDOFF_CHECK) \
+	CORNER=$* MODEL=$(HANDOFF)/lib/$(TOP_LEVEL)_$*.lib NETLIST=$(HANDOFF)/netlist/$(TOP_LEVEL).v \
+	SDC=$(HANDOFF)/sdc/$(TOP_LEVEL).func.$*.sdc FIGURES=$@ WORK_DIR=$(HANDOFF_CHECK) \
 	$(STA) scripts/handoff/read_model.tcl > $(HANDOFF_CHECK)/model.$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_CHECK)/model.$*.log; exit 1; }
 
 HANDOFF_READ_BACK := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(HANDOFF_CHECK)/$(level).$(mode).$(corner).tsv))) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/model.$(corner).tsv)
 
+# $(call handoff_outline,LEVEL,LEF,GDS) and $(call handoff_timing,RUN,FIGURES,
+# SIGN-OFF REPORT) are the checker's command lines for one level and one
+# timer run (LEVEL.MODE.CORNER).
+handoff_outline = $(HANDOFF_CHECKER) outline --level $(1) --cell $(HANDOFF_MODULE_$(1)) --def $(HANDOFF_DEF_$(1)) \
+  --lef $(2) --gds $(3)
+handoff_timing = $(HANDOFF_CHECKER) timing --run $(1) --source $(HANDOFF_WORK)/sdc/$(1).ports.tsv --figures $(2) \
+  --signoff $(3) --def $(HANDOFF_DEF_$(firstword $(subst ., ,$(1))))
+
 check-handoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j $(HANDOFF_JOBS) $(HANDOFF_READ_BACK) || status=1; \
 	$(HANDOFF_CHECKER) manifest $(HANDOFF) || status=1; \
-	for level in $(HANDOFF_LEVELS); do \
-	  def=$(BUILD_DIR)/$$level/$(FINAL_STAGE)/$$level.def; \
-	  $(HANDOFF_CHECKER) outline --level $$level --def $$def --lef $(HANDOFF)/lef/$$level.lef \
-	    --gds $(HANDOFF)/gds/$$level.gds || status=1; \
-	done; \
-	$(HANDOFF_CHECKER) merged --top $(HANDOFF)/gds/grafton_trk.gds --partition $(HANDOFF)/gds/trk_lane.gds || status=1; \
+	$(foreach level,$(HANDOFF_LEVELS),\
+	  $(call handoff_outline,$(level),$(HANDOFF)/lef/$(level).lef,$(HANDOFF)/gds/$(level).gds) || status=1; ) \
+	$(HANDOFF_CHECKER) merged --top $(HANDOFF)/gds/$(TOP_LEVEL).gds --partition $(HANDOFF)/gds/$(LANE_LEVEL).gds \
+	  || status=1; \
 	$(HANDOFF_CHECKER) standalone $(HANDOFF)/sdc/*.sdc || status=1; \
-	if python3 $(HANDOFF_PINS) | cmp -s - doc/integration_pins.rst; then echo "handoff: pin table: pass"; \
-	else echo "handoff: pin table: doc/integration_pins.rst differs from the DEF, run make integration-pins  MISS"; status=1; fi; \
-	for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	  run=$$level.$$mode.$$corner; \
-	  report=$$( [ $$level = trk_lane ] && echo $(HANDOFF_SIGNOFF_trk_lane) || echo $(HANDOFF_SIGNOFF_grafton_trk) ); \
-	  $(HANDOFF_CHECKER) timing --run $$run --source $(HANDOFF_WORK)/sdc/$$run.ports.tsv \
-	    --figures $(HANDOFF_CHECK)/$$run.tsv --signoff $$report --def $(BUILD_DIR)/$$level/$(FINAL_STAGE)/$$level.def \
-	    || status=1; \
-	done; done; done; \
+	if python3 $(HANDOFF_PINS) | cmp -s - $(HANDOFF_PIN_TABLE); then echo "handoff: pin table: pass"; \
+	else echo "handoff: pin table: $(HANDOFF_PIN_TABLE) differs from the DEF, run make integration-pins  MISS"; \
+	  status=1; fi; \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call handoff_timing,$(level).$(mode).$(corner),$(HANDOFF_CHECK)/$(level).$(mode).$(corner).tsv,\
+	    $(HANDOFF_SIGNOFF_$(level))) || status=1; ))) \
 	for corner in $(HANDOFF_CORNERS); do \
 	  $(HANDOFF_CHECKER) model --corner $$corner --model $(HANDOFF_CHECK)/model.$$corner.tsv \
-	    --figures $(HANDOFF_CHECK)/grafton_trk.func.$$corner.tsv --sdc $(HANDOFF)/sdc/grafton_trk.func.$$corner.sdc \
+	    --figures $(HANDOFF_CHECK)/$(TOP_LEVEL).func.$$corner.tsv --sdc $(HANDOFF)/sdc/$(TOP_LEVEL).func.$$corner.sdc \
 	    || status=1; \
 	done; \
-	echo "check-handoff: $$( [ $$status = 0 ] && echo every view read back || echo some check failed, see above)"; \
+	echo "check-handoff, $(LANE_LEVEL) and $(TOP_LEVEL): $$( [ $$status = 0 ] && echo every view read back || \
+	  echo some check failed, see above)"; \
 	exit $$status
 
-handoff:
+# make handoff-configuration gathers and reads back the views of the
+# configuration that ENGINES selects. make handoff does so for both, side by
+# side on HANDOFF_SHARE_JOBS each, with a log of each in the build folder.
+handoff-configuration:
 	+$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views
 	+$(MAKE) --no-print-directory check-handoff
 
+HANDOFF_BASE := $(patsubst %/engines$(ENGINES),%,$(BUILD_DIR))
+HANDOFF_SHARE_JOBS ?= 2
+handoff:
+	@mkdir -p $(HANDOFF_BASE)
+	@status=0; \
+	for engines in 3 4; do \
+	  $(MAKE) --no-print-directory ENGINES=$$engines BUILD_DIR=$(HANDOFF_BASE) HANDOFF_JOBS=$(HANDOFF_SHARE_JOBS) \
+	    handoff-configuration > $(HANDOFF_BASE)/handoff-engines$$engines.log 2>&1 & eval pid$$engines=$$!; \
+	done; \
+	wait $$pid3 || status=1; wait $$pid4 || status=1; \
+	for engines in 3 4; do \
+	  echo "== ENGINES=$$engines, $(HANDOFF_BASE)/handoff-engines$$engines.log"; \
+	  grep -E "^handoff: .*(MISS|pass)$$|^check-handoff" $(HANDOFF_BASE)/handoff-engines$$engines.log; \
+	done; \
+	echo "make handoff: $$( [ $$status = 0 ] && echo both configurations read back || echo some check failed, see above)"; \
+	exit $$status
+
 # PIN ORDER
 # The lane pin table of doc/integration.rst, written from the final DEF of
-# both levels. check-handoff fails when the committed table is stale.
-HANDOFF_PINS := scripts/handoff/pin_order.py $(HANDOFF_DEF_grafton_trk) $(HANDOFF_DEF_trk_lane) $(FINAL_STAGE)
-integration-pins: $(HANDOFF_DEF_grafton_trk) $(HANDOFF_DEF_trk_lane) scripts/handoff/pin_order.py
-	python3 $(HANDOFF_PINS) > doc/integration_pins.rst
+# both levels, one table a configuration. check-handoff fails when the
+# committed table is stale.
+HANDOFF_PIN_TABLE_grafton_trk := doc/integration_pins.rst
+HANDOFF_PIN_TABLE_grafton_trk_128 := doc/integration_pins_128.rst
+HANDOFF_PIN_TABLE := $(HANDOFF_PIN_TABLE_$(TOP_LEVEL))
+HANDOFF_PINS := scripts/handoff/pin_order.py $(HANDOFF_DEF_$(TOP_LEVEL)) $(HANDOFF_DEF_$(LANE_LEVEL)) $(FINAL_STAGE)
+integration-pins: $(HANDOFF_DEF_$(TOP_LEVEL)) $(HANDOFF_DEF_$(LANE_LEVEL)) scripts/handoff/pin_order.py
+	python3 $(HANDOFF_PINS) > $(HANDOFF_PIN_TABLE)
 
 # BAD INPUTS
 # Every read-back check must fail on a damaged copy of a view: a LEF one
@@ -217,35 +248,37 @@ integration-pins: $(HANDOFF_DEF_grafton_trk) $(HANDOFF_DEF_trk_lane) scripts/han
 # partition's source constraints with those procedures taken out), a model
 # timed against a link budget 50 ps off, a manifest with a changed and an
 # unlisted file, and a stale pin table. Each case must fail with its
-# expected line.
+# expected line. The cases damage the configuration's partition, and the
+# top's model.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
+HANDOFF_BAD_LANE := $(LANE_LEVEL).func.SS
 
-$(HANDOFF_BAD)/trk_lane.pin_clock.sdc: constraints/trk_lane.func.sdc
+$(HANDOFF_BAD)/$(LANE_LEVEL).pin_clock.sdc: constraints/trk_lane.func.sdc
 	@mkdir -p $(@D)
 	{ sed -e '/^source /d' -e 's/\[at_mean_arrival \([a-z_]*\)\]/[list -clock \1]/' $<; \
 	  echo "set_propagated_clock [all_clocks]"; } > $@
 
-$(HANDOFF_BAD)/trk_lane.pin_clock.tsv: $(HANDOFF_BAD)/trk_lane.pin_clock.sdc $(HANDOFF)/MANIFEST.tsv
-	$(call handoff_read_back,trk_lane,func,SS,$<,$@)
+$(HANDOFF_BAD)/$(LANE_LEVEL).pin_clock.tsv: $(HANDOFF_BAD)/$(LANE_LEVEL).pin_clock.sdc $(HANDOFF)/MANIFEST.tsv
+	$(call handoff_read_back,$(LANE_LEVEL),func,SS,$<,$@)
 
-$(HANDOFF_BAD)/grafton_trk.link_budget.sdc: $(HANDOFF)/MANIFEST.tsv
+$(HANDOFF_BAD)/$(TOP_LEVEL).link_budget.sdc: $(HANDOFF)/MANIFEST.tsv
 	@mkdir -p $(@D)
 	awk '/^set_input_delay -clock core_clk -max .*nav_in_valid/ { $$5 = $$5 + 50 } { print }' \
-	  $(HANDOFF)/sdc/grafton_trk.func.SS.sdc > $@
-	@! cmp -s $@ $(HANDOFF)/sdc/grafton_trk.func.SS.sdc || { echo "no link budget found to change"; exit 1; }
+	  $(HANDOFF)/sdc/$(TOP_LEVEL).func.SS.sdc > $@
+	@! cmp -s $@ $(HANDOFF)/sdc/$(TOP_LEVEL).func.SS.sdc || { echo "no link budget found to change"; exit 1; }
 
-$(HANDOFF_BAD)/model.SS.tsv: $(HANDOFF_BAD)/grafton_trk.link_budget.sdc scripts/handoff/read_model.tcl
-	CORNER=SS MODEL=$(HANDOFF)/lib/grafton_trk_SS.lib NETLIST=$(HANDOFF)/netlist/grafton_trk.v \
+$(HANDOFF_BAD)/model.SS.tsv: $(HANDOFF_BAD)/$(TOP_LEVEL).link_budget.sdc scripts/handoff/read_model.tcl
+	CORNER=SS MODEL=$(HANDOFF)/lib/$(TOP_LEVEL)_SS.lib NETLIST=$(HANDOFF)/netlist/$(TOP_LEVEL).v \
 	SDC=$< FIGURES=$@ WORK_DIR=$(HANDOFF_BAD) $(STA) scripts/handoff/read_model.tcl > $(HANDOFF_BAD)/model.SS.log 2>&1 \
 	  || { tail -20 $(HANDOFF_BAD)/model.SS.log; exit 1; }
 
 HANDOFF_BAD_CASES := lef gds standalone shifted missing pin_clock model manifest pins
-HANDOFF_BAD_MISS_lef := ^handoff: outline trk_lane: LEF .*MISS
-HANDOFF_BAD_MISS_gds := ^handoff: outline trk_lane: GDS .*MISS
+HANDOFF_BAD_MISS_lef := ^handoff: outline $(LANE_LEVEL): LEF .*MISS
+HANDOFF_BAD_MISS_gds := ^handoff: outline $(LANE_LEVEL): GDS .*MISS
 HANDOFF_BAD_MISS_standalone := ^handoff: stand-alone constraints: .* line 1: source .*MISS
-HANDOFF_BAD_MISS_shifted := ^handoff: timing trk_lane.func.SS: setup WNS .*MISS
-HANDOFF_BAD_MISS_missing := ^handoff: timing trk_lane.func.SS: sign-off has no hold_slack_func_SS_ns.*MISS
-HANDOFF_BAD_MISS_pin_clock := ^handoff: timing trk_lane.func.SS: dump_valid max: .*MISS
+HANDOFF_BAD_MISS_shifted := ^handoff: timing $(HANDOFF_BAD_LANE): setup WNS .*MISS
+HANDOFF_BAD_MISS_missing := ^handoff: timing $(HANDOFF_BAD_LANE): sign-off has no hold_slack_func_SS_ns.*MISS
+HANDOFF_BAD_MISS_pin_clock := ^handoff: timing $(HANDOFF_BAD_LANE): dump_valid max: .*MISS
 HANDOFF_BAD_MISS_model := ^handoff: model SS: nav_in_valid max: .*MISS
 HANDOFF_BAD_MISS_manifest := ^handoff: manifest: .*(differs from its listed|is not listed).*MISS
 HANDOFF_BAD_MISS_pins := ^handoff: pin table: .*MISS
@@ -261,33 +294,38 @@ define handoff_bad_verdict
 
 endef
 
-check-handoff-bad: $(HANDOFF_BAD)/trk_lane.pin_clock.tsv $(HANDOFF_BAD)/model.SS.tsv
+# The LEF is widened by one placement site (0.054 um) in its first SIZE.
+check-handoff-bad: $(HANDOFF_BAD)/$(LANE_LEVEL).pin_clock.tsv $(HANDOFF_BAD)/model.SS.tsv
 	@mkdir -p $(HANDOFF_BAD)/views
-	sed 's/^  SIZE 138.834 BY/  SIZE 138.888 BY/' $(HANDOFF)/lef/trk_lane.lef > $(HANDOFF_BAD)/views/trk_lane.lef
-	python3 tests/cases/handoff/shift_gds.py $(HANDOFF)/gds/trk_lane.gds $(HANDOFF_BAD)/views/trk_lane.gds 1.0
-	{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF)/sdc/trk_lane.func.SS.sdc; } > $(HANDOFF_BAD)/views/trk_lane.func.SS.sdc
-	python3 tests/cases/handoff/bad_signoff.py $(HANDOFF_SIGNOFF_trk_lane) $(HANDOFF_BAD)/shifted.json setup_slack_func_SS_ns 0.010
-	python3 tests/cases/handoff/bad_signoff.py $(HANDOFF_SIGNOFF_trk_lane) $(HANDOFF_BAD)/missing.json hold_slack_func_SS_ns
+	awk '!done && $$1 == "SIZE" { sub(/SIZE [0-9.]+/, sprintf("SIZE %.3f", $$2 + 0.054)); done = 1 } { print }' \
+	  $(HANDOFF)/lef/$(LANE_LEVEL).lef > $(HANDOFF_BAD)/views/$(LANE_LEVEL).lef
+	! cmp -s $(HANDOFF)/lef/$(LANE_LEVEL).lef $(HANDOFF_BAD)/views/$(LANE_LEVEL).lef
+	python3 tests/cases/handoff/shift_gds.py $(HANDOFF)/gds/$(LANE_LEVEL).gds $(HANDOFF_BAD)/views/$(LANE_LEVEL).gds 1.0
+	{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF)/sdc/$(HANDOFF_BAD_LANE).sdc; } \
+	  > $(HANDOFF_BAD)/views/$(HANDOFF_BAD_LANE).sdc
+	python3 tests/cases/handoff/bad_signoff.py $(HANDOFF_SIGNOFF_$(LANE_LEVEL)) $(HANDOFF_BAD)/shifted.json \
+	  setup_slack_func_SS_ns 0.010
+	python3 tests/cases/handoff/bad_signoff.py $(HANDOFF_SIGNOFF_$(LANE_LEVEL)) $(HANDOFF_BAD)/missing.json hold_slack_func_SS_ns
 	rm -rf $(HANDOFF_BAD)/handoff && cp -al $(HANDOFF) $(HANDOFF_BAD)/handoff
-	rm $(HANDOFF_BAD)/handoff/sdc/trk_lane.func.SS.sdc
-	{ cat $(HANDOFF)/sdc/trk_lane.func.SS.sdc; echo "set_load 12 [all_outputs]"; } > $(HANDOFF_BAD)/handoff/sdc/trk_lane.func.SS.sdc
+	rm $(HANDOFF_BAD)/handoff/sdc/$(HANDOFF_BAD_LANE).sdc
+	{ cat $(HANDOFF)/sdc/$(HANDOFF_BAD_LANE).sdc; echo "set_load 12 [all_outputs]"; } \
+	  > $(HANDOFF_BAD)/handoff/sdc/$(HANDOFF_BAD_LANE).sdc
 	echo scratch > $(HANDOFF_BAD)/handoff/notes.txt
 	python3 $(HANDOFF_PINS) | sed '0,/^     - [0-9]/s/^     - \([0-9]\)/     - 9\1/' > $(HANDOFF_BAD)/integration_pins.rst
-	@def=$(HANDOFF_DEF_trk_lane); run="--run trk_lane.func.SS --source $(HANDOFF_WORK)/sdc/trk_lane.func.SS.ports.tsv"; \
-	$(HANDOFF_CHECKER) outline --level trk_lane --def $$def --lef $(HANDOFF_BAD)/views/trk_lane.lef \
-	  --gds $(HANDOFF)/gds/trk_lane.gds > $(HANDOFF_BAD)/lef.out; echo $$? > $(HANDOFF_BAD)/lef.status; \
-	$(HANDOFF_CHECKER) outline --level trk_lane --def $$def --lef $(HANDOFF)/lef/trk_lane.lef \
-	  --gds $(HANDOFF_BAD)/views/trk_lane.gds > $(HANDOFF_BAD)/gds.out; echo $$? > $(HANDOFF_BAD)/gds.status; \
-	$(HANDOFF_CHECKER) standalone $(HANDOFF_BAD)/views/trk_lane.func.SS.sdc > $(HANDOFF_BAD)/standalone.out; \
+	@$(call handoff_outline,$(LANE_LEVEL),$(HANDOFF_BAD)/views/$(LANE_LEVEL).lef,$(HANDOFF)/gds/$(LANE_LEVEL).gds) \
+	  > $(HANDOFF_BAD)/lef.out; echo $$? > $(HANDOFF_BAD)/lef.status; \
+	$(call handoff_outline,$(LANE_LEVEL),$(HANDOFF)/lef/$(LANE_LEVEL).lef,$(HANDOFF_BAD)/views/$(LANE_LEVEL).gds) \
+	  > $(HANDOFF_BAD)/gds.out; echo $$? > $(HANDOFF_BAD)/gds.status; \
+	$(HANDOFF_CHECKER) standalone $(HANDOFF_BAD)/views/$(HANDOFF_BAD_LANE).sdc > $(HANDOFF_BAD)/standalone.out; \
 	  echo $$? > $(HANDOFF_BAD)/standalone.status; \
-	$(HANDOFF_CHECKER) timing $$run --figures $(HANDOFF_CHECK)/trk_lane.func.SS.tsv --signoff $(HANDOFF_BAD)/shifted.json \
-	  --def $$def > $(HANDOFF_BAD)/shifted.out; echo $$? > $(HANDOFF_BAD)/shifted.status; \
-	$(HANDOFF_CHECKER) timing $$run --figures $(HANDOFF_CHECK)/trk_lane.func.SS.tsv --signoff $(HANDOFF_BAD)/missing.json \
-	  --def $$def > $(HANDOFF_BAD)/missing.out; echo $$? > $(HANDOFF_BAD)/missing.status; \
-	$(HANDOFF_CHECKER) timing $$run --figures $(HANDOFF_BAD)/trk_lane.pin_clock.tsv --signoff $(HANDOFF_SIGNOFF_trk_lane) \
-	  --def $$def > $(HANDOFF_BAD)/pin_clock.out; echo $$? > $(HANDOFF_BAD)/pin_clock.status; \
-	$(HANDOFF_CHECKER) model --corner SS --model $(HANDOFF_BAD)/model.SS.tsv --figures $(HANDOFF_CHECK)/grafton_trk.func.SS.tsv \
-	  --sdc $(HANDOFF)/sdc/grafton_trk.func.SS.sdc > $(HANDOFF_BAD)/model.out; echo $$? > $(HANDOFF_BAD)/model.status; \
+	$(call handoff_timing,$(HANDOFF_BAD_LANE),$(HANDOFF_CHECK)/$(HANDOFF_BAD_LANE).tsv,$(HANDOFF_BAD)/shifted.json) \
+	  > $(HANDOFF_BAD)/shifted.out; echo $$? > $(HANDOFF_BAD)/shifted.status; \
+	$(call handoff_timing,$(HANDOFF_BAD_LANE),$(HANDOFF_CHECK)/$(HANDOFF_BAD_LANE).tsv,$(HANDOFF_BAD)/missing.json) \
+	  > $(HANDOFF_BAD)/missing.out; echo $$? > $(HANDOFF_BAD)/missing.status; \
+	$(call handoff_timing,$(HANDOFF_BAD_LANE),$(HANDOFF_BAD)/$(LANE_LEVEL).pin_clock.tsv,$(HANDOFF_SIGNOFF_$(LANE_LEVEL))) \
+	  > $(HANDOFF_BAD)/pin_clock.out; echo $$? > $(HANDOFF_BAD)/pin_clock.status; \
+	$(HANDOFF_CHECKER) model --corner SS --model $(HANDOFF_BAD)/model.SS.tsv --figures $(HANDOFF_CHECK)/$(TOP_LEVEL).func.SS.tsv \
+	  --sdc $(HANDOFF)/sdc/$(TOP_LEVEL).func.SS.sdc > $(HANDOFF_BAD)/model.out; echo $$? > $(HANDOFF_BAD)/model.status; \
 	$(HANDOFF_CHECKER) manifest $(HANDOFF_BAD)/handoff > $(HANDOFF_BAD)/manifest.out; echo $$? > $(HANDOFF_BAD)/manifest.status; \
 	if python3 $(HANDOFF_PINS) | cmp -s - $(HANDOFF_BAD)/integration_pins.rst; then echo "handoff: pin table: pass"; \
 	else echo "handoff: pin table: differs from the DEF  MISS"; false; fi > $(HANDOFF_BAD)/pins.out; \

@@ -101,11 +101,11 @@ def def_die(path):
     raise ValueError(f"no DIEAREA in {path}")
 
 
-def lef_outline(path, level):
+def lef_outline(path, cell):
     text = open(path).read()
-    macro = re.search(rf"MACRO {re.escape(level)}\n(.*?)\nEND {re.escape(level)}", text, re.S)
+    macro = re.search(rf"MACRO {re.escape(cell)}\n(.*?)\nEND {re.escape(cell)}", text, re.S)
     if not macro:
-        raise ValueError(f"no MACRO {level} in {path}")
+        raise ValueError(f"no MACRO {cell} in {path}")
     body = macro.group(1)
     size = re.search(r"SIZE ([\d.]+) BY ([\d.]+) ;", body)
     origin = re.search(r"ORIGIN (-?[\d.]+) (-?[\d.]+) ;", body)
@@ -116,14 +116,14 @@ def lef_outline(path, level):
     return [x0, y0, x0 + float(size.group(1)), y0 + float(size.group(2))]
 
 
-def gds_outline(path, level):
+def gds_outline(path, cell):
     import klayout.db as db
 
     layout = db.Layout()
     layout.read(path)
-    tops = [cell.name for cell in layout.top_cells()]
-    if tops != [level]:
-        raise ValueError(f"top cells {tops}, not {level}")
+    tops = [top.name for top in layout.top_cells()]
+    if tops != [cell]:
+        raise ValueError(f"top cells {tops}, not {cell}")
     box = layout.top_cell().dbbox()
     return [box.left, box.bottom, box.right, box.top]
 
@@ -134,8 +134,8 @@ def check_outline(args):
     verdict.line("DEF die %.3f %.3f %.3f %.3f um" % tuple(die))
     for label, reader, path in (("LEF", lef_outline, args.lef), ("GDS", gds_outline, args.gds)):
         try:
-            outline = reader(path, args.level)
-        except (OSError, ValueError, AttributeError) as error:
+            outline = reader(path, args.cell or args.level)
+        except (OSError, ValueError, AttributeError, RuntimeError) as error:
             verdict.line(f"{label} {path}: {error}", True)
             continue
         apart = max(abs(a - b) for a, b in zip(outline, die))
@@ -276,6 +276,7 @@ def main():
     command.add_argument("dir")
     command = commands.add_parser("outline")
     command.add_argument("--level", required=True)
+    command.add_argument("--cell", help="the level's module, if it is named otherwise")
     command.add_argument("--def", dest="def_file", required=True)
     command.add_argument("--lef", required=True)
     command.add_argument("--gds", required=True)

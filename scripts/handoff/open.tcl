@@ -25,8 +25,9 @@ foreach view $::env(EXTRA_LIBS) {
 # From the DEF, so that the partitions are blocks and no sinks of the clock
 # trees, as in sign-off, or else from the handed-off netlist.
 if {[info exists ::env(NETLIST)]} {
+  source [file join [file dirname [info script]] .. .. flow levels.tcl]
   read_verilog $::env(NETLIST)
-  link_design $level
+  link_design [level_module $level]
   read_spef $::env(SPEF)
   set sta_recovery_removal_checks_enabled 1
   set sta_gated_clock_checks_enabled 1
