@@ -16,7 +16,10 @@ Hand-off views
 --------------
 
 ``make handoff`` gathers every view from the build into ``build/handoff/``
-and then reads each one back (``make check-handoff``, runs/handoff.rst).
+and then reads each one back (``make check-handoff``, runs/handoff.rst). It
+does the same for the 128-channel configuration in ``build/engines4``
+(below), and ``make handoff-configuration`` serves the configuration that
+``ENGINES`` selects alone.
 ``MANIFEST.tsv`` lists every file with its sha256 and the commit of the
 checkout that built it. The netlists, parasitics, constraints and the top's
 models come from the last stage of both levels, which the make variable
@@ -300,3 +303,154 @@ the memories carry the specification's estimated powers:
 
 Sign-off's power at SS is 170.6 mW for the whole block, 33.3 mW of it in each
 partition, about three quarters of it the memories' estimated power.
+
+The 128-channel configuration
+-----------------------------
+
+The derivative is the same RTL at four engines a partition, 32 channels a
+lane and 128 in all, numbered 0 to 127 without gaps. It is built with
+``make ENGINES=4`` in ``build/engines4`` as two levels of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module (cell in every view)
+     - outline (um)
+     - instances
+   * - ``trk_lane_32``
+     - ``trk_lane``
+     - 142.344 x 93.420
+     - ``u_lane0`` to ``u_lane3``, all in R0
+   * - ``grafton_trk_128``
+     - ``grafton_trk``
+     - 625.536 x 195.750
+     - the hard macro
+
+The files are named after the level and the cells inside them after the
+module, so a view of the derivative holds cells of the same names as the
+released one. The two configurations must therefore never be read into one
+library. The ports, clocks, modes and port budgets are those of the released
+block above, and so are the supply grid, the bump pattern and the rules of
+the handed-off constraints.
+
+Unless a line names another run, the figures of this section come from a
+development build of commit 7dbb3c7 with the derivative floorplan of 67470f1
+(runs/own-checks-engines4.rst). The derivative's top floorplan is still being
+tuned, so they will be replaced by those of its release build.
+
+``make ENGINES=4 handoff-configuration`` gathers the views under
+``build/engines4/handoff`` and reads them back, and ``make handoff`` does the
+same for both configurations side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files under build/engines4/handoff
+   * - layout
+     - ``gds/grafton_trk_128.gds``, ``gds/trk_lane_32.gds``
+   * - abstracts
+     - ``lef/grafton_trk_128.lef``, ``lef/trk_lane_32.lef``
+   * - timing models
+     - ``lib/grafton_trk_128_{SS,TT,FF}.lib``, ``lib/trk_lane_32_{SS,TT,FF}.lib``
+   * - netlists
+     - ``netlist/grafton_trk_128.v``, ``netlist/trk_lane_32.v``, ``netlist/grafton_trk_128.flat.v``
+   * - parasitics
+     - ``spef/LEVEL_{SS,TT,FF}.spef``
+   * - constraints
+     - ``sdc/LEVEL.MODE.CORNER.sdc``, modes ``func`` and ``shift``
+
+The port budgets count from the mean clock arrival as in the released block,
+so the handed-off port delays carry these arrivals (functional mode):
+
+.. list-table:: Clock arrival added to the port budgets (ps, late / early)
+   :header-rows: 1
+
+   * - level
+     - clock
+     - SS
+     - TT
+     - FF
+   * - ``grafton_trk_128``
+     - ``core_clk``
+     - 420.6 / 370.1
+     - 311.3 / 274.6
+     - 249.2 / 219.6
+   * - ``grafton_trk_128``
+     - ``hclk``
+     - 123.8 / 106.2
+     - 91.9 / 79.3
+     - 74.2 / 64.4
+   * - ``trk_lane_32``
+     - ``core_clk``
+     - 241.8 / 208.0
+     - 179.1 / 154.7
+     - 143.4 / 124.2
+   * - ``trk_lane_32``
+     - ``lane_clk``
+     - 175.8 / 150.3
+     - 129.1 / 111.6
+     - 103.2 / 89.7
+
+Clocks as built (flat timing at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion and skew
+     - limit
+   * - ``core_clk``
+     - 410 to 452 ps from the pin to every register of the top and the partitions, 42 ps of skew
+     - 595 and 100 ps
+   * - ``lane_clk<k>``
+     - 248 to 251 ps from the top's pin, 183 to 184 ps from the partition's pin, 5 ps of skew
+     - 350 and 80 ps
+
+The scan chains keep their numbers and domains. Their lengths and the sense
+of their outputs change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - length
+     - output
+   * - 4k, 4k+1 (in ``u_lane<k>``)
+     - ``core_clk``
+     - 2,217 each
+     - inverted
+   * - 4k+2 (in ``u_lane<k>``)
+     - ``core_clk``
+     - 2,216
+     - as shifted in
+   * - 4k+3 (in ``u_lane<k>``)
+     - ``lane_clk<k>``
+     - 571
+     - inverted
+   * - 16, 17
+     - ``core_clk``
+     - 3,702 each
+     - as shifted in
+   * - 18
+     - ``hclk``
+     - 91
+     - inverted
+
+The chain report of each level's place stage gives the lengths and senses of
+the build at hand, and ``make ENGINES=4 scan-sim-LEVEL`` checks them on the
+final netlists.
+
+The PHY-side pins keep their order and pitch. They stand in the middle of
+each wider partition, so their x differs from the released block's:
+
+.. include:: integration_pins_128.rst
+
+Power is fed as in the released block. The bump rule gives the wider die a
+thirteenth column of ``VDD`` sites at x = 625 um, which is taken on the last
+``VDD`` strap at 615.08 um, so the top has 52 ``VDD`` and 48 ``VSS`` feed
+points. In a partition the top's M8 straps cross the taller M5 pins at 13
+heights for ``VDD`` and 12 for ``VSS`` (1,014 and 936 points). The drops of the
+derivative have not been measured yet.
