@@ -13,9 +13,9 @@ This record covers a development build of commit 7dbb3c7, whose flow and
 floorplans are those of 67470f1. ``make ENGINES=4 THREADS=4
 gds-grafton_trk_128`` built both derivative levels in 4 min 50 s, and ``make
 THREADS=2 gds-grafton_trk`` the released ones in 5 min 32 s, on a machine
-shared with other runs. The sign-off command was not run on either
-configuration, so the IR sum and the read-back's comparison with sign-off's
-slack could not be made (below).
+shared with other runs. Of the sign-off command only the slack and IR checks
+were run, on the derivative (``--only slack,ir``, below), so the IR sum and
+the read-back's comparison with sign-off's slack rest on those.
 
 A fix in the Makefile was needed for every recursive make at four engines
 and was applied in the working tree for these runs, not committed. The
@@ -41,6 +41,7 @@ scan shift, partition                  4 chains, 0 of 2,281 outputs wrong each
 scan shift, top with partitions        19 chains, 0 of 3,766 outputs wrong each
 four-state reset check                 4 of 4 pass, 859,878 checks each
 hand-off views                         31 files in ``build/engines4/handoff``, 16 min 35 s at -j 2
+hand-off read-back                     every view but the comparison with sign-off (below)
 =====================================  =========================================================
 
 Flat timing (``make ENGINES=4 flat-timing``, 9 min)::
@@ -77,6 +78,39 @@ check follows the chain report. The reset check started a channel on each of
 the four engine columns of every partition and saw 32 record words after the
 power-up resets, against 24 at three engines.
 
+``make ENGINES=4 check-handoff`` (8 min 14 s at -j 3) read the views back.
+The LEF, GDS and DEF outlines agree at both levels (142.344 x 93.420 and
+625.536 x 195.750 um), the merged stream holds four copies of ``trk_lane``
+with its 439,345 shapes, the 12 constraint files stand alone, the pin table
+matches, and the top's model reads within 6.6 ps (link) and 15.3 ps (AHB) of
+the netlist at SS. Every handed-off constraint file loaded without a warning
+and gave the same worst slack as the source constraints, and each port's
+slack within 0.01 ps of theirs (604 ports in the partition, 684 at the top):
+
+=========================  ==========  =========
+run                        setup (ps)  hold (ps)
+=========================  ==========  =========
+trk_lane_32 func SS        +24.36      +24.78
+trk_lane_32 func FF        +160.98     +9.11
+trk_lane_32 shift FF       +817.91     +9.11
+grafton_trk_128 func SS    +31.81      +40.59
+grafton_trk_128 func FF    +152.81     +15.74
+grafton_trk_128 shift FF   +562.95     +15.74
+=========================  ==========  =========
+
+The check compares them with sign-off's report, which did not exist yet
+when it ran, so all twelve timing comparisons failed with that as the reason:
+
+.. code-block:: text
+
+   handoff: timing trk_lane_32.func.SS: sign-off figures: [Errno 2] No such file or directory: 'build/engines4/signoff/trk_lane_32/report.json'  MISS
+
+Once ``signoff run signoff/trk_lane_32.toml --only slack,ir -j 4`` had
+written its report (17 min 27 s), the checker's six partition comparisons
+passed, the handed-off constraints within 0.01 ps of sign-off in every mode
+and corner (setup +24.36 ps and hold +24.78 ps at func SS against +24.36 and
++24.79 ps).
+
 Feed points
 -----------
 
@@ -87,9 +121,14 @@ and 48 ``VSS`` bump sites at the top. The wider die takes a thirteenth column
 of ``VDD`` sites at x = 625 um, 0.5 um inside the east edge, which moves onto
 the last ``VDD`` strap at 615.08 um. These agree with the rule in
 doc/spec.rst. The script now reads the partition's cell name from its
-abstract. The files were written to a scratch folder and not committed, and
-the committed ``signoff/*_32``, ``*_128`` sources files still hold the
-released points (760 and 760 in the partition, 48 and 48 at the top).
+abstract. For the sign-off runs of this record the files were written
+into ``signoff/`` by ``make ENGINES=4 ir-sources`` and left uncommitted, so
+the committed ``trk_lane_32`` and ``grafton_trk_128`` sources files still
+hold the released points (760 and 760 in the partition, 48 and 48 at the
+top). On the new points the partition's drop is within its share::
+
+    drop/VDD  0.59952 % (at most 0.75), 3.78 mV at g_engine[1].u_context.u_memory.u_macro (40.171, 46.656)
+    drop/VSS  0.56952 % (at most 0.75), 3.59 mV at g_engine[0].u_context.u_memory.u_macro (5.854, 46.656)
 
 Released configuration
 ----------------------
@@ -108,9 +147,12 @@ four-state reset check           4 of 4                          4 of 4
 pin table                        doc/integration_pins.rst        written again, identical
 ===============================  ==============================  ==============================
 
-Flat timing, the Gray buses and the clock trees were not run again at three
-engines in this build. Their scripts changed only in the names of the files
-they read, which are the same at three engines.
+``make gray-buses clock-skew`` at three engines gave the release build's
+figures: 136.5 ps (write) and 127.8 ps (read) at worst with 8.7 ps of spread
+at SS, ``core_clk`` to 27,780 registers in 433.8 ps with 34.6 ps of skew
+(269.8 ps and 35.4 ps at FF), and the lane clocks 206.3 ps from the
+partition pin with 7.2 ps of skew. ``flat-timing`` itself was not run again
+at three engines.
 
 Damaged inputs
 --------------
@@ -122,6 +164,14 @@ At four engines:
 * The partition's eco netlist with the scan input of
   ``g_engine[0].u_context.back_active_q`` left open, given as
   ``SCAN_NETLIST_trk_lane_32``: chain 1 failed, 65 of 2,281 outputs wrong.
+* ``make ENGINES=4 flat-damaged``: all four cases failed as they should
+  (9 min 41 s). The damaged ``u_lane2`` parasitics gave setup -2,910.4 ps
+  and hold -273.2 ps, a write bus of 2,811.8 ps, a read bus with 433.8 ps of
+  spread, ``core_clk`` skew of 125.6 ps and ``lane_clk2`` at 422.3 ps from
+  the partition pin. Without the flat exceptions each lane crossing had 25
+  endpoints without a max delay.
+* ``make ENGINES=4 check-handoff-bad``: all nine cases failed as they should,
+  on the partition's views and the partition's sign-off report of this run.
 * ``make ENGINES=4 xcheck-rtl xcheck-gates
   XCHECK_PATCH=tests/cases/xcheck/dump_full_no_reset.patch``: both failed, the
   RTL with no dump beats and the gate-like form with ``u_lane0.dump_valid is
@@ -130,13 +180,10 @@ At four engines:
 What failed or is open
 ----------------------
 
-* The sign-off command was not run on the derivative, so ``check-ir-sum`` and
-  the read-back's comparison with sign-off's slack have no report to read
-  and fail for that reason at four engines. The drops of the derivative are
-  unmeasured.
-* The damaged cases of flat timing and of the hand-off were not run at
-  four engines, and none of the damaged cases at three engines after the
-  change.
+* The sign-off command ran only its slack and IR checks, on feed points that
+  are not committed.
+* The hand-off was not gathered or read back at three engines in this build,
+  and neither were its damaged cases nor those of flat timing.
 * ``signoff-own`` lists ``check-targets`` but not ``check-floorplan``, so the
   pin sides and the outline aspect are judged only when the floorplan check
   is run on its own.
