@@ -164,6 +164,8 @@ At four engines:
 * The partition's eco netlist with the scan input of
   ``g_engine[0].u_context.back_active_q`` left open, given as
   ``SCAN_NETLIST_trk_lane_32``: chain 1 failed, 65 of 2,281 outputs wrong.
+  The top's with the scan input of ``u_loop.u_arbiter.channel_q[0]`` left
+  open: chain 17 failed, 65 of 3,766 outputs wrong.
 * ``make ENGINES=4 flat-damaged``: all four cases failed as they should
   (9 min 41 s). The damaged ``u_lane2`` parasitics gave setup -2,910.4 ps
   and hold -273.2 ps, a write bus of 2,811.8 ps, a read bus with 433.8 ps of
@@ -177,13 +179,17 @@ At four engines:
   RTL with no dump beats and the gate-like form with ``u_lane0.dump_valid is
   unknown`` at 120,448 ps.
 
+At three engines after the change, ``make check-bad-inputs`` caught all 22
+cases (2 min 37 s), and the reset check's patch failed ``xcheck-rtl`` and
+``xcheck-gates`` as before.
+
 What failed or is open
 ----------------------
 
 * The sign-off command ran only its slack and IR checks, on feed points that
   are not committed.
 * The hand-off was not gathered or read back at three engines in this build,
-  and neither were its damaged cases nor those of flat timing.
+  and neither were its damaged cases nor those of flat timing there.
 * ``signoff-own`` lists ``check-targets`` but not ``check-floorplan``, so the
   pin sides and the outline aspect are judged only when the floorplan check
   is run on its own.
