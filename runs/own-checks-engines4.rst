@@ -14,15 +14,16 @@ floorplans are those of 67470f1. ``make ENGINES=4 THREADS=4
 gds-grafton_trk_128`` built both derivative levels in 4 min 50 s, and ``make
 THREADS=2 gds-grafton_trk`` the released ones in 5 min 32 s, on a machine
 shared with other runs. Of the sign-off command only the slack and IR checks
-were run, on the derivative (``--only slack,ir``, below), so the IR sum and
-the read-back's comparison with sign-off's slack rest on those.
+were run, on the derivative's partition (``--only slack,ir``, below), so the
+read-back's comparison with sign-off rests on that run, and the IR sum has
+no top figure to add.
 
 A fix in the Makefile was needed for every recursive make at four engines
 and was applied in the working tree for these runs, not committed. The
 Makefile appends ``/engines4`` to ``BUILD_DIR`` and exports it, so a sub-make
 (``flat-all``, ``signoff-own``, ``check-handoff``) appended it a second time
-and looked for ``build/engines4/engines4``. The append is now made only when
-``BUILD_DIR`` does not already end in it.
+and looked for ``build/engines4/engines4``. In the working tree of these runs
+the append was made only when ``BUILD_DIR`` did not already end in it.
 
 Derivative
 ----------
@@ -145,7 +146,19 @@ floorplan checks                 (not in the record)             25 and 52 check
 scan shift                       0 of 1,770 and 3,718 wrong      0 of 1,770 and 3,718 wrong
 four-state reset check           4 of 4                          4 of 4
 pin table                        doc/integration_pins.rst        written again, identical
+hand-off views                   31 files                        the same 31 names, 14 min 50 s at -j 2
+read-back, setup and hold        runs/handoff.rst                the same to 0.01 ps in every run timed
+model against netlist, SS        6.2 ps (link), 17.6 ps (AHB)    6.17 ps, 17.60 ps
 ===============================  ==============================  ==============================
+
+The handed-off constraints carry the release's clock arrivals (407.54 and
+357.79 ps for ``core_clk`` at the top at SS, 239.33 and 206.22 ps in the
+partition), and ``make check-handoff`` passed its outline, merged-stream,
+stand-alone, pin-table and model checks. Its comparison with sign-off failed
+for want of a sign-off report at three engines in this build. The worst slacks
+it read (func SS setup +24.03 ps and hold +24.66 ps in the partition, +20.52
+and +43.20 ps at the top, shift FF hold +5.53 and +14.81 ps) are those that
+the release's read-back and sign-off gave.
 
 ``make gray-buses clock-skew`` at three engines gave the release build's
 figures: 136.5 ps (write) and 127.8 ps (read) at worst with 8.7 ps of spread
@@ -188,8 +201,8 @@ What failed or is open
 
 * The sign-off command ran only its slack and IR checks, on feed points that
   are not committed.
-* The hand-off was not gathered or read back at three engines in this build,
-  and neither were its damaged cases nor those of flat timing there.
+* At three engines the damaged cases of the hand-off and of flat timing, and
+  ``flat-timing`` itself, were not run again.
 * ``signoff-own`` lists ``check-targets`` but not ``check-floorplan``, so the
   pin sides and the outline aspect are judged only when the floorplan check
   is run on its own.
