@@ -453,6 +453,24 @@ thirteenth column of ``VDD`` sites at x = 625 um, which is taken on the last
 ``VDD`` strap at 615.08 um, so the top has 52 ``VDD`` and 48 ``VSS`` feed
 points. In a partition the top's M8 straps cross the taller M5 pins at 13
 heights for ``VDD`` and 12 for ``VSS`` (1,014 and 936 points). On those
-points the partition's own drop is 0.600% on ``VDD`` and 0.570% on ``VSS``,
-against its share of 0.75%, from sign-off's IR check alone. The top's drop
-and the sum of the two have not been measured yet.
+points sign-off's IR check alone gave these drops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - share
+   * - top (bump sites to the partition pins)
+     - 1.225%
+     - 0.796%
+     - 2.25%
+   * - partition (M8 crossings to its cells)
+     - 0.600%
+     - 0.570%
+     - 0.75%
+   * - sum
+     - 1.82%
+     - 1.37%
+     - 3%

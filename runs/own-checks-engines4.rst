@@ -14,9 +14,9 @@ floorplans are those of 67470f1. ``make ENGINES=4 THREADS=4
 gds-grafton_trk_128`` built both derivative levels in 4 min 50 s, and ``make
 THREADS=2 gds-grafton_trk`` the released ones in 5 min 32 s, on a machine
 shared with other runs. Of the sign-off command only the slack and IR checks
-were run, on the derivative's partition (``--only slack,ir``, below), so the
-read-back's comparison with sign-off rests on that run, and the IR sum has
-no top figure to add.
+were run, on both derivative levels (``--only slack,ir``, 17 min 27 s for the
+partition at -j 4 and 27 min for the top at -j 1), and the IR sum and the
+read-back's comparison with sign-off rest on those runs.
 
 A fix in the Makefile was needed for every recursive make at four engines
 and was applied in the working tree for these runs, not committed. The
@@ -106,11 +106,11 @@ when it ran, so all twelve timing comparisons failed with that as the reason:
 
    handoff: timing trk_lane_32.func.SS: sign-off figures: [Errno 2] No such file or directory: 'build/engines4/signoff/trk_lane_32/report.json'  MISS
 
-Once ``signoff run signoff/trk_lane_32.toml --only slack,ir -j 4`` had
-written its report (17 min 27 s), the checker's six partition comparisons
-passed, the handed-off constraints within 0.01 ps of sign-off in every mode
-and corner (setup +24.36 ps and hold +24.78 ps at func SS against +24.36 and
-+24.79 ps).
+Once the sign-off runs had written their reports, the checker's twelve
+comparisons passed, the handed-off constraints within 0.01 ps of sign-off in
+every mode and corner (at func SS setup +24.36 ps and hold +24.78 ps in the
+partition against +24.36 and +24.79 ps, +31.81 and +40.59 ps at the top
+against the same).
 
 Feed points
 -----------
@@ -126,10 +126,19 @@ abstract. For the sign-off runs of this record the files were written
 into ``signoff/`` by ``make ENGINES=4 ir-sources`` and left uncommitted, so
 the committed ``trk_lane_32`` and ``grafton_trk_128`` sources files still
 hold the released points (760 and 760 in the partition, 48 and 48 at the
-top). On the new points the partition's drop is within its share::
+top). On the new points both levels are within their shares, and ``make
+ENGINES=4 check-ir-sum`` passed::
 
     drop/VDD  0.59952 % (at most 0.75), 3.78 mV at g_engine[1].u_context.u_memory.u_macro (40.171, 46.656)
     drop/VSS  0.56952 % (at most 0.75), 3.59 mV at g_engine[0].u_context.u_memory.u_macro (5.854, 46.656)
+    drop/VDD  1.2254 % (at most 2.25), 7.72 mV at u_host.u_queue.u_memory.u_macro (298.588, 174.048)
+    drop/VSS  0.79635 % (at most 2.25), 5.02 mV at u_host.u_queue.u_memory.u_macro (298.588, 173.664)
+    check: PASS ir_sum VDD: top 1.2254 % + partition 0.5995 % = 1.8249 % (at most 3.0 %)
+    check: PASS ir_sum VSS: top 0.7964 % + partition 0.5695 % = 1.3659 % (at most 3.0 %)
+
+The top reads lower than the release's 1.823% and 1.577%, with its worst
+point at the queue memory rather than at a partition's pins. The sign-off
+command's power check was not run, so the cause was not looked into.
 
 Released configuration
 ----------------------
@@ -200,7 +209,7 @@ What failed or is open
 ----------------------
 
 * The sign-off command ran only its slack and IR checks, on feed points that
-  are not committed.
+  are not committed. Its slack checks passed, 36 of 36 items at each level.
 * At three engines the damaged cases of the hand-off and of flat timing, and
   ``flat-timing`` itself, were not run again.
 * ``signoff-own`` lists ``check-targets`` but not ``check-floorplan``, so the
