@@ -11,9 +11,11 @@ RTL_DIR ?= rtl
 # channels); at 4 they are the derivative's trk_lane_32 and grafton_trk_128
 # (128 channels), the same modules built in a folder of their own. ENGINES=5
 # is taken by synthesis and simulation alone, and the layout stages refuse it.
+# A sub-make inherits the configuration's folder, so it is not appended twice.
 ENGINES ?= 3
+BUILD_ROOT := $(patsubst %/engines$(ENGINES),%,$(BUILD_DIR))
 ifneq ($(ENGINES),3)
-override BUILD_DIR := $(BUILD_DIR)/engines$(ENGINES)
+override BUILD_DIR := $(BUILD_ROOT)/engines$(ENGINES)
 endif
 ifeq ($(ENGINES),4)
 LANE_LEVEL := trk_lane_32
@@ -321,6 +323,7 @@ signoff-$(TOP_LEVEL): gds-$(TOP_LEVEL)
 	  > $(BUILD_DIR)/signoff/$(TOP_LEVEL).log 2>&1; status=$$?; tail -40 $(BUILD_DIR)/signoff/$(TOP_LEVEL).log; exit $$status
 signoff-own: gds-$(LANE_LEVEL) gds-$(TOP_LEVEL)
 	$(MAKE) -k flat-all scan-sim-$(LANE_LEVEL) scan-sim-$(TOP_LEVEL) xcheck check-ir-sum \
+	  check-floorplan-$(LANE_LEVEL) check-floorplan-$(TOP_LEVEL) \
 	  check-targets-$(LANE_LEVEL) check-targets-$(TOP_LEVEL) TARGET_STAGE=$(FINAL_STAGE)
 signoff-configuration:
 	@mkdir -p $(BUILD_DIR)/signoff
@@ -334,14 +337,14 @@ signoff-configuration:
 SIGNOFF_SHARE_CORES ?= 7
 SIGNOFF_SHARE_THREADS ?= 4
 signoff:
-	@mkdir -p $(BUILD_DIR)
+	@mkdir -p $(BUILD_ROOT)
 	status=0; \
-	$(MAKE) ENGINES=3 SIGNOFF_CORES=$(SIGNOFF_SHARE_CORES) THREADS=$(SIGNOFF_SHARE_THREADS) signoff-configuration \
-	  > $(BUILD_DIR)/signoff-engines3.log 2>&1 & three=$$!; \
-	$(MAKE) ENGINES=4 SIGNOFF_CORES=$(SIGNOFF_SHARE_CORES) THREADS=$(SIGNOFF_SHARE_THREADS) signoff-configuration \
-	  > $(BUILD_DIR)/signoff-engines4.log 2>&1 & four=$$!; \
+	$(MAKE) ENGINES=3 BUILD_DIR=$(BUILD_ROOT) SIGNOFF_CORES=$(SIGNOFF_SHARE_CORES) THREADS=$(SIGNOFF_SHARE_THREADS) \
+	  signoff-configuration > $(BUILD_ROOT)/signoff-engines3.log 2>&1 & three=$$!; \
+	$(MAKE) ENGINES=4 BUILD_DIR=$(BUILD_ROOT) SIGNOFF_CORES=$(SIGNOFF_SHARE_CORES) THREADS=$(SIGNOFF_SHARE_THREADS) \
+	  signoff-configuration > $(BUILD_ROOT)/signoff-engines4.log 2>&1 & four=$$!; \
 	wait $$three || status=1; wait $$four || status=1; \
-	tail -5 $(BUILD_DIR)/signoff-engines3.log $(BUILD_DIR)/signoff-engines4.log; \
+	tail -5 $(BUILD_ROOT)/signoff-engines3.log $(BUILD_ROOT)/signoff-engines4.log; \
 	echo "make signoff: $$( [ $$status = 0 ] && echo all steps passed || echo some step failed, see above)"; \
 	exit $$status
 
