@@ -43,5 +43,7 @@ set mesh_pitch 7.2
 # Fed at single points at the bump sites, 1.6 um straps on both layers read
 # 2.84% on VDD and 4.50% on VSS with the partitions' own power, against 2.25%,
 # in the thin top metals, so the straps are 2.0 um on M8 and 4.0 um on M9.
+# The derivative's partitions draw 42.0 mW each against 33.3, and with those
+# straps its VSS read 2.30%. M8 is at its widest, so its M9 straps are 6.0 um.
 set mesh_m8_width 2.0
-set mesh_m9_width 4.0
+set mesh_m9_width [dict get {grafton_trk 4.0 grafton_trk_128 6.0} $level]
