@@ -74,6 +74,21 @@ $(UNIT_RUNS): unit-%:
 	  +seed=$(call unit_seed,$*) $(UNIT_ARGS_$(call unit_bench,$*)) > $(TEST_DIR)/unit/$*.log 2>&1; \
 	$(call record_result,unit-$*,$(TEST_DIR)/unit/$*.log)
 
+# LATENCY
+# The partition alone, with every sample timed from the lane pins into the
+# sample buffer at random lane phases (review case R1), at the configuration's
+# engine count.
+LATENCY_RTL := $(UNIT_RTL_trk_lane) trk_engine.sv
+
+.PHONY: test-latency
+test-latency:
+	@mkdir -p $(TEST_DIR)/latency
+	@timeout 600 $(call SIMULATE,trk_lane_latency_tb,1) $(call SIMULATE_DEFINES,TRK_ENGINES=$(ENGINES)) $(PACKAGE) \
+	  $(addprefix $(RTL_DIR)/,$(LATENCY_RTL)) $(CELL_MODELS) $(MACRO_MODELS) tb/latency/trk_lane_latency_tb.sv +seed=1 \
+	  > $(TEST_DIR)/latency/latency.log 2>&1; \
+	$(call record_result,latency,$(TEST_DIR)/latency/latency.log)
+	@grep -h "worst latency" $(TEST_DIR)/latency/latency.log || true
+
 # REFERENCE MODEL
 .PHONY: test-model
 test-model:
@@ -379,4 +394,4 @@ bench-align: $(ALIGN_RUNS)
 	$(call summarize,bench-align,$(ALIGN_RUNS))
 
 # CONTINUOUS INTEGRATION
-ci: test-units lint equiv-trk_lane xcheck
+ci: test-units test-latency lint equiv-trk_lane xcheck
