@@ -18,7 +18,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_m8_width -spacing [expr {$mesh_pitch / 2 - $mesh_m8_width}] -pitch $mesh_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width $mesh_m9_width -spacing [expr {$mesh_pitch - $mesh_m9_width}] -pitch [expr {2 * $mesh_pitch}] -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $mesh_m9_width -spacing [expr {$mesh_m9_pitch / 2 - $mesh_m9_width}] -pitch $mesh_m9_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The default via arrays up from M5 set their V6 cuts 34 nm apart, and the

@@ -44,6 +44,10 @@ set mesh_pitch 7.2
 # 2.84% on VDD and 4.50% on VSS with the partitions' own power, against 2.25%,
 # in the thin top metals, so the straps are 2.0 um on M8 and 4.0 um on M9.
 # The derivative's partitions draw 42.0 mW each against 33.3, and with those
-# straps its VSS read 2.30%. M8 is at its widest, so its M9 straps are 6.0 um.
+# straps its VSS read 2.30%. M8 is at its widest and M9 straps over 4.0 um
+# break M9.W.5, so the derivative's M9 straps of each net stand 10.4 um apart
+# rather than 14.4. The M8 pitch, and with it the partitions' feed points,
+# stays the same.
 set mesh_m8_width 2.0
-set mesh_m9_width [dict get {grafton_trk 4.0 grafton_trk_128 6.0} $level]
+set mesh_m9_width 4.0
+set mesh_m9_pitch [dict get {grafton_trk 14.4 grafton_trk_128 10.4} $level]
