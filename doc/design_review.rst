@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements alone before design work began,
 in three passes: ordinary operation, limits with errors and mode changes, and the
-budgets. A second reading of the plan added cases C1 to C5. Each row gives the
+budgets. A second reading of the plan added cases C1 to C5, and the review of
+the plan's 128-channel derivative added D1 to D5. Each row gives the
 failing case as found, its severity, what the design does about it and the test
 or run that covers it. The status column gives the result of that test on the
 design at the commit that last changed this table.
@@ -22,14 +23,14 @@ design at the commit that last changed this table.
      - Packing four samples before one buffer write makes the first sample of a word wait three more pops (56 ns against 30.09 ns).
      - high
      - Each popped sample is written at once into its 16-bit field through the write mask; a block is ready at its 64th sample.
-     - latency testbench (tb/latency), every sample position at random lane phases
+     - latency testbench (``make test-latency``), every sample position at random lane phases
      - passes: worst 17.86 ns against 30.09 ns
    * - R2
      - Capture register, separate FIFO write and two top register stages on the deskew path give about 34 ns.
      - high
      - Capture straight into the FIFO; status register, four-input AND across the top and pop register in one cycle; five core edges after the synchronizer phase (18.8 ns worst case).
-     - latency testbench; flat timing of the ``dsk_`` paths at SS
-     - passes: 17.86 ns; flat deskew status to pop +44.0 ps at SS (runs/signoff-4.rst)
+     - latency testbench (``make test-latency``); flat timing of the ``dsk_`` paths at SS
+     - passes: 17.86 ns at 3 and 4 engines; flat deskew status to pop +44.0 ps at SS at 3 engines and +141.3 ps at 4 (runs/signoff-5.rst)
    * - R3
      - A 32-chip window replaced whole correlates up to 80 samples against wrong chips at every window edge.
      - high
@@ -132,9 +133,27 @@ design at the commit that last changed this table.
      - None in the RTL. The stall is planned: the engine run grows to about 630 cycles and the last dump leaves by about cycle 710, inside the 831-cycle block.
      - bench case ``burst`` at 4 engines (128 epochs in one block, every record against the model, ``make ENGINES=4 test-dump-burst``); bench run ``workload`` at 4 engines
      - passes: no overrun, lost or discarded dump, 128 of 128 records equal to the model, engine run 627 cycles, last record 723 cycles after the block's last sample left the PHYs; ``workload`` gives ``FIGURE block_cycles 544`` (sign-off bench of grafton_trk_128, commit 4e6d62b)
+   * - D2
+     - The plan's outline at four engines was computed wrong: a 150 x 86 um partition gives a row of 654 x 186 um (3.5 to 1), and 1.27 times the released rule's area.
+     - medium
+     - Outline from the released rule at the four-engine synthesis, made taller: partition core 140.3 x 91.2 um (die 142.3 x 93.4 um), top die 625.5 x 195.8 um, 3.19 to 1.
+     - own floorplan and target checks on ``trk_lane_32`` and ``grafton_trk_128`` (aspect, utilization, channels)
+     - passes: partition 142.3 x 93.4 um at 54.2% routed utilization, top die 625.5 x 195.8 um, 3.20 to 1, channels 10.0 um (runs/signoff-5.rst)
+   * - D3
+     - The derivative's outline goal was left to its first full pass, although its size was known from synthesis.
+     - medium
+     - ``die_area_um2`` goals locked at 13,600 um2 and 125,000 um2.
+     - sign-off ``goals`` at ``trk_lane_32`` and ``grafton_trk_128``
+     - passes: 13,298 um2 (``trk_lane_32``) and 122,449 um2 (``grafton_trk_128``) (runs/signoff-5.rst)
    * - D4
      - The plan called the CORDIC iterative, about 16 cycles a vector, which cannot take a dump every 5 cycles.
      - low
      - Wording only: the specification and the RTL have a pipelined CORDIC that takes a vector each cycle.
      - bench case ``burst`` at 4 engines, with the link always ready
      - passes: 128 records in 650 cycles, one every 5.12 cycles and never closer than 5 (sign-off bench of grafton_trk_128, commit 4e6d62b)
+   * - D5
+     - The ``cells`` settings were read as a ceiling on placed cells, which the top (about 37,000 placed) would break at 32,000.
+     - none
+     - No fault: the sign-off command bounds the synthesized count at 1.5 times the setting.
+     - sign-off ``size`` at ``trk_lane_32`` and ``grafton_trk_128``
+     - passes: 32,457 synthesized cells against at most 72,000 (``trk_lane_32``) and 27,730 against at most 48,000 (``grafton_trk_128``) (runs/signoff-5.rst)

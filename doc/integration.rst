@@ -7,10 +7,12 @@ Grafton-TRK is handed to the chip as one hard macro, ``grafton_trk``, of
 each beside the PHY of its lane. Ports and registers are in doc/interface.rst,
 and the budgets behind the constraints are derived in doc/spec.rst.
 
-Unless a line names another run, the figures below come from the release
+Unless a line names another run, the figures below come from the release 1.0
 build, a clean checkout of commit adf999b that ran ``make signoff`` and then
 ``make handoff`` (runs/signoff-4.rst, runs/handoff.rst). In that run both
-levels ended SIGNOFF PASS and every check of the project's own passed.
+levels ended SIGNOFF PASS and every check of the project's own passed. The
+release 1.1 build (runs/signoff-5.rst) made the same layouts of both levels
+again, passed the same checks with the same figures and read every view back.
 
 Hand-off views
 --------------
@@ -334,10 +336,12 @@ library. The ports, clocks, modes and port budgets are those of the released
 block above, and so are the supply grid, the bump pattern and the rules of
 the handed-off constraints.
 
-Unless a line names another run, the figures of this section come from a
-development build of commit 7dbb3c7 with the derivative floorplan of 67470f1
-(runs/own-checks-engines4.rst). The derivative's top floorplan is still being
-tuned, so they will be replaced by those of its release build.
+Unless a line names another run, the figures of this section come from the
+release 1.1 build, the clean clone of runs/signoff-5.rst, with
+``grafton_trk_128`` at commit b7c038b. Both derivative levels ended SIGNOFF
+PASS there, and every own check of the configuration passed. Its hand-off
+views were gathered, but one stand-alone constraint run (``trk_lane_32``,
+shift, FF) did not finish, so they were not read back in that build.
 
 ``make ENGINES=4 handoff-configuration`` gathers the views under
 ``build/engines4/handoff`` and reads them back, and ``make handoff`` does the
@@ -374,19 +378,19 @@ so the handed-off port delays carry these arrivals (functional mode):
      - FF
    * - ``grafton_trk_128``
      - ``core_clk``
-     - 420.6 / 370.1
-     - 311.3 / 274.6
-     - 249.2 / 219.6
+     - 451.5 / 398.0
+     - 336.6 / 296.3
+     - 270.6 / 238.9
    * - ``grafton_trk_128``
      - ``hclk``
-     - 123.8 / 106.2
-     - 91.9 / 79.3
-     - 74.2 / 64.4
+     - 130.3 / 112.1
+     - 96.5 / 83.6
+     - 77.7 / 67.6
    * - ``trk_lane_32``
      - ``core_clk``
-     - 241.8 / 208.0
+     - 242.0 / 207.8
      - 179.1 / 154.7
-     - 143.4 / 124.2
+     - 143.3 / 124.3
    * - ``trk_lane_32``
      - ``lane_clk``
      - 175.8 / 150.3
@@ -402,10 +406,10 @@ Clocks as built (flat timing at SS):
      - insertion and skew
      - limit
    * - ``core_clk``
-     - 410 to 452 ps from the pin to every register of the top and the partitions, 42 ps of skew
+     - up to 458.2 ps from the pin to every register of the top and the partitions, 18.4 ps of skew
      - 595 and 100 ps
    * - ``lane_clk<k>``
-     - 248 to 251 ps from the top's pin, 183 to 184 ps from the partition's pin, 5 ps of skew
+     - 248.6 to 249.7 ps from the top's pin, 183.4 to 184.3 ps from the partition's pin, 5.3 ps of skew
      - 350 and 80 ps
 
 The scan chains keep their numbers and domains. Their lengths and the sense
@@ -448,12 +452,17 @@ each wider partition, so their x differs from the released block's:
 
 .. include:: integration_pins_128.rst
 
-Power is fed as in the released block. The bump rule gives the wider die a
-thirteenth column of ``VDD`` sites at x = 625 um, which is taken on the last
-``VDD`` strap at 615.08 um, so the top has 52 ``VDD`` and 48 ``VSS`` feed
-points. In a partition the top's M8 straps cross the taller M5 pins at 13
-heights for ``VDD`` and 12 for ``VSS`` (1,014 and 936 points). On those
-points sign-off's IR check alone gave these drops:
+Power is fed as in the released block, with one change: the partitions draw
+42.0 mW each against 33.3 mW, and through the released grid the top's VSS
+drop read 2.30% against its 2.25% share. The derivative's M9 straps of each
+net therefore stand 10.4 um apart instead of 14.4 (``flow/grafton_trk``,
+``setup.tcl``), with the same 4.0 um width and the same M8 straps, so the
+partitions' feed points are unchanged. The bump rule gives the wider die a
+thirteenth column of ``VDD`` sites, so the top has 52 ``VDD`` and 48 ``VSS``
+feed points, each moved onto the nearest M9 strap of its net. In a partition
+the top's M8 straps cross the taller M5 pins at 13 heights for ``VDD`` and 12
+for ``VSS`` (1,014 and 936 points). Sign-off gave these drops, at the
+workload's power:
 
 .. list-table::
    :header-rows: 1
@@ -463,14 +472,14 @@ points sign-off's IR check alone gave these drops:
      - VSS
      - share
    * - top (bump sites to the partition pins)
-     - 1.225%
-     - 0.796%
+     - 1.878%
+     - 2.116%
      - 2.25%
    * - partition (M8 crossings to its cells)
      - 0.600%
      - 0.570%
      - 0.75%
    * - sum
-     - 1.82%
-     - 1.37%
+     - 2.48%
+     - 2.69%
      - 3%

@@ -331,3 +331,14 @@ Records
   (review case R4) and the gated-engine bench (review case R9).
 * ``release-1.0.rst``: what release 1.0 signs off, its exit criteria and what
   is weak or was not run.
+* ``derivative-floorplan.rst``: the 128-channel derivative's outline, where the
+  top's units land, the deskew region and the moved memory row that were
+  tried and dropped, and the worst paths to ``u_lane0`` and ``u_lane3``.
+* ``bench-engines4.rst``: the testbench at four engines, review case D1, the
+  alignment run at four engines and the release's mutant survivors.
+* ``own-checks-engines4.rst``: the project's own checks and the hand-off at
+  four engines on a development build.
+* ``signoff-5.rst``: ``make signoff`` and ``make handoff`` of both
+  configurations from a clean checkout, the release 1.1 build.
+* ``release-1.1.rst``: what release 1.1 signs off and what is weak or was not
+  run.

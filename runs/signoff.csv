@@ -13,6 +13,20 @@ grafton_trk,setup_slack_ns,0.020517
 grafton_trk,synth_cells,27388
 grafton_trk,timed_endpoints,32651
 grafton_trk,wire_length_um,456751
+grafton_trk_128,bench_block_cycles,544
+grafton_trk_128,cell_area_um2,5648.1
+grafton_trk_128,core_area_um2,120679
+grafton_trk_128,die_area_um2,122449
+grafton_trk_128,excepted_endpoints,188
+grafton_trk_128,exceptions,22
+grafton_trk_128,hold_slack_ns,0.015919
+grafton_trk_128,max_delays_ns,0.85
+grafton_trk_128,period_ns,0.941
+grafton_trk_128,power_mw,205.126
+grafton_trk_128,setup_slack_ns,0.014184
+grafton_trk_128,synth_cells,27735
+grafton_trk_128,timed_endpoints,33035
+grafton_trk_128,wire_length_um,465728
 trk_lane,bench_block_cycles,544
 trk_lane,cell_area_um2,4488.51
 trk_lane,core_area_um2,10119.1
@@ -27,3 +41,17 @@ trk_lane,setup_slack_ns,0.024035
 trk_lane,synth_cells,25946
 trk_lane,timed_endpoints,24203
 trk_lane,wire_length_um,204951
+trk_lane_32,bench_block_cycles,544
+trk_lane_32,cell_area_um2,5709.51
+trk_lane_32,core_area_um2,12803
+trk_lane_32,die_area_um2,13297.8
+trk_lane_32,excepted_endpoints,70
+trk_lane_32,exceptions,16
+trk_lane_32,hold_slack_ns,0.009108
+trk_lane_32,max_delays_ns,0.85
+trk_lane_32,period_ns,0.941
+trk_lane_32,power_mw,42.029
+trk_lane_32,setup_slack_ns,0.024357
+trk_lane_32,synth_cells,32462
+trk_lane_32,timed_endpoints,30615
+trk_lane_32,wire_length_um,288865
