@@ -196,7 +196,20 @@ set out [open $::env(PORTS).partial w]
 foreach reference [lsort -unique $references] {
   puts $out "reference\t[join $reference \t]"
 }
+# Clock ports carry no data path, and the search from one walks the whole
+# clock network: from core_clk of the four-engine partition in shift mode at
+# FF it did not end in 15 minutes. They are left out here and in the
+# read-back.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 foreach port [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} [real_all_inputs]] {
+  if {[get_full_name $port] in $clock_ports} {
+    continue
+  }
   foreach side {max min} {
     set paths [find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
     set slack [expr {[llength $paths] ? [format %.2f [sta::time_sta_ui [lindex [lsort -real [lmap path $paths { $path slack }]] 0]]] : "none"}]

@@ -19,9 +19,19 @@ proc by_name {a b} {
   string compare [get_full_name $a] [get_full_name $b]
 }
 
+# Clock ports are left out, as in the source figures.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 set out [open $::env(FIGURES).partial w]
 foreach {direction ports option} [list input [all_inputs] -from output [all_outputs] -to] {
   foreach port [lsort -command by_name $ports] {
+    if {[get_full_name $port] in $clock_ports} {
+      continue
+    }
     foreach side {max min} {
       set paths [find_timing_paths $option $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
       puts $out "$direction\t[get_full_name $port]\t$side\t[worst $paths]"
