@@ -9,7 +9,8 @@ built and judged from commit 10c7e45 and ``grafton_trk_128`` from commit
 b7c038b, in one clean clone (``signoff-5.rst``). Between the two, 1e7e89b
 and b7c038b change the derivative top's grid and 6b53196 gives the latency
 testbench a make target; the commits after b7c038b change only documents, run
-records, the pictures, generated tables and ``runs/signoff.csv``.
+records, the pictures, generated tables and ``runs/signoff.csv``, except
+e09e8c2, which changes the hand-off's port figures (above).
 
 What changed from release 1.0
 -----------------------------
@@ -60,7 +61,10 @@ Weak or not run
 
 * The 128-channel hand-off is not read back: the stand-alone constraints of
   ``trk_lane_32`` in shift mode at FF did not finish in 15 minutes, twice,
-  where every other run took about a minute (``signoff-5.rst``).
+  where every other run took about a minute. The search from a clock port
+  walks the clock network; leaving clock ports out (e09e8c2) moved the hang
+  to ``lane_clk``, which shift mode does not define as a clock
+  (``signoff-5.rst``).
 * No single ``make signoff`` of the final commit was run. ``grafton_trk_128``
   failed its IR share in the clean run of 10c7e45, and a first fix (wider M9
   straps) failed DRC; it was rebuilt and judged again in the same clone after

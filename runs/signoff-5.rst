@@ -118,8 +118,12 @@ constraint file and then stayed in its timing of the input ports for 15
 minutes, twice, where the same step took about a minute at every other mode
 and corner and at three engines. The other 11 of its 12 constraint runs and
 the other views were written; the read-back of the 128-channel views was not
-reached in this build. The read-back of an earlier development layout of the
-derivative passed (``own-checks-engines4.rst``), so the cause is open.
+reached in this build. Tracing the session showed the search for the worst
+path from the clock port ``core_clk`` walking the clock network. Commit
+e09e8c2 leaves clock ports out of the port figures and their read-back, but a
+third try then stayed on ``lane_clk``, which is no clock source in shift mode,
+so the 128-channel read-back is still open. The read-back of an earlier
+development layout of the derivative passed (``own-checks-engines4.rst``).
 
 
 What was not run
