@@ -10,7 +10,7 @@ b7c038b, in one clean clone (``signoff-5.rst``). Between the two, 1e7e89b
 and b7c038b change the derivative top's grid and 6b53196 gives the latency
 testbench a make target; the commits after b7c038b change only documents, run
 records, the pictures, generated tables and ``runs/signoff.csv``, except
-e09e8c2, which changes the hand-off's port figures (above).
+e09e8c2, which changes the hand-off's port figures (see below).
 
 What changed from release 1.0
 -----------------------------
