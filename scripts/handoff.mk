@@ -27,6 +27,9 @@ HANDOFF_LEFS_$(LANE_LEVEL) := $(foreach macro,$(LANE_MACROS),$(PLATFORM_DIR)/lef
 HANDOFF_LEFS_$(TOP_LEVEL) := $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(LANE)/abstract/$(LANE_LEVEL).lef
 HANDOFF_SEQ_LIBS = $(foreach vt,R L SL,$(FLAT_DIR)/lib/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
 
+# The clock ports of a level's design file, left out of the port figures.
+HANDOFF_CLOCK_PORTS = $(shell python3 -c "import json, sys; print(' '.join(c['port'] for c in json.load(open(sys.argv[1]))['clocks']))" designs/$(1).json)
+
 # The partition's timing view of a corner, read wherever the top is timed.
 HANDOFF_LANE_VIEW = $(if $(filter $(TOP_LEVEL),$(1)),$(2)/$(LANE_LEVEL)_$(3).lib)
 
@@ -75,10 +78,11 @@ $(HANDOFF_TOP_VIEWS) &: $(HANDOFF_ODB_$(TOP_LEVEL)) flow/grafton_trk/abstract.tc
 # The source constraints are the module's.
 define handoff_constraints
 $(HANDOFF_WORK)/sdc/$(1).$(2).$(3).sdc: $(HANDOFF_DEF_$(1)) $(HANDOFF_WORK)/$(1).spef constraints/$(HANDOFF_MODULE_$(1)).$(2).sdc \
-  scripts/handoff/constraints.tcl scripts/handoff/open.tcl $(call HANDOFF_SEQ_LIBS,$(3)) \
+  scripts/handoff/constraints.tcl scripts/handoff/open.tcl designs/$(1).json $(call HANDOFF_SEQ_LIBS,$(3)) \
   $(call HANDOFF_LANE_VIEW,$(1),$(LANE)/abstract,$(3)) $(filter %.lef,$(HANDOFF_LEFS_$(1)))
 	@mkdir -p $$(@D)
 	LEVEL=$(1) MODE=$(2) CORNER=$(3) MACROS="$(HANDOFF_MACROS_$(1))" MACRO_LEFS="$(HANDOFF_LEFS_$(1))" \
+	CLOCK_PORTS="$(call HANDOFF_CLOCK_PORTS,$(1))" \
 	EXTRA_LIBS="$(call HANDOFF_LANE_VIEW,$(1),$(LANE)/abstract,$(3))" SEQ_LIB_DIR=$(FLAT_DIR)/lib \
 	DEF=$(HANDOFF_DEF_$(1)) SPEF=$(HANDOFF_WORK)/$(1).spef SDC=constraints/$(HANDOFF_MODULE_$(1)).$(2).sdc \
 	OUT=$$@ PORTS=$(HANDOFF_WORK)/sdc/$(1).$(2).$(3).ports.tsv \
@@ -146,7 +150,7 @@ HANDOFF_CHECKER := python3 scripts/handoff/check_handoff.py
 # constraints.
 define handoff_read_back
 	@mkdir -p $(dir $(5))
-	LEVEL=$(1) MODE=$(2) CORNER=$(3) MACROS="$(HANDOFF_MACROS_$(1))" \
+	LEVEL=$(1) MODE=$(2) CORNER=$(3) MACROS="$(HANDOFF_MACROS_$(1))" CLOCK_PORTS="$(call HANDOFF_CLOCK_PORTS,$(1))" \
 	EXTRA_LIBS="$(call HANDOFF_LANE_VIEW,$(1),$(HANDOFF)/lib,$(3))" SEQ_LIB_DIR=$(FLAT_DIR)/lib \
 	NETLIST=$(HANDOFF)/netlist/$(1).v SPEF=$(HANDOFF)/spef/$(1)_$(3).spef SDC=$(4) FIGURES=$(5) \
 	$(STA) scripts/handoff/read_constraints.tcl > $(basename $(5)).log 2>&1 \
@@ -155,7 +159,7 @@ define handoff_read_back
 endef
 
 define handoff_read_back_rule
-$(HANDOFF_CHECK)/$(1).$(2).$(3).tsv: $(HANDOFF)/MANIFEST.tsv scripts/handoff/read_constraints.tcl scripts/handoff/open.tcl
+$(HANDOFF_CHECK)/$(1).$(2).$(3).tsv: $(HANDOFF)/MANIFEST.tsv scripts/handoff/read_constraints.tcl scripts/handoff/open.tcl designs/$(1).json
 	$$(call handoff_read_back,$(1),$(2),$(3),$(HANDOFF)/sdc/$(1).$(2).$(3).sdc,$$@)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\

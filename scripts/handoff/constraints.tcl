@@ -196,18 +196,29 @@ set out [open $::env(PORTS).partial w]
 foreach reference [lsort -unique $references] {
   puts $out "reference\t[join $reference \t]"
 }
-# Clock ports carry no data path, and the search from one walks the whole
-# clock network: from core_clk of the four-engine partition in shift mode at
-# FF it did not end in 15 minutes. They are left out here and in the
-# read-back.
-set clock_ports {}
+# Clock ports and ports held by case analysis carry no data path, and the
+# search from one can walk the whole clock network without end. In the
+# four-engine partition's shift mode at FF, the searches from core_clk,
+# lane_clk and scan_mode each ran for over ten minutes. These ports are left
+# out here and in the read-back: the sources of this mode's clocks, the clock
+# ports of the level's design file (CLOCK_PORTS), which reach the clock
+# network in every mode, and the ports that set_case_analysis holds.
+set skipped_ports $::env(CLOCK_PORTS)
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
+    lappend skipped_ports [get_full_name $source]
+  }
+}
+foreach call $recorded {
+  lassign $call line command words
+  if {$command eq "set_case_analysis"} {
+    foreach object [lindex $words end] {
+      lappend skipped_ports [get_full_name $object]
+    }
   }
 }
 foreach port [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} [real_all_inputs]] {
-  if {[get_full_name $port] in $clock_ports} {
+  if {[get_full_name $port] in $skipped_ports} {
     continue
   }
   foreach side {max min} {

@@ -19,17 +19,27 @@ proc by_name {a b} {
   string compare [get_full_name $a] [get_full_name $b]
 }
 
-# Clock ports are left out, as in the source figures.
-set clock_ports {}
+# Clock ports and ports held by case analysis are left out, as in the source
+# figures.
+set skipped_ports $::env(CLOCK_PORTS)
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
+    lappend skipped_ports [get_full_name $source]
   }
 }
+set in [open $::env(SDC)]
+foreach line [split [read $in] \n] {
+  if {[regexp {^set_case_analysis\s+\S+\s+(\[.*\])$} [string trim $line] -> query]} {
+    foreach object [subst $query] {
+      lappend skipped_ports [get_full_name $object]
+    }
+  }
+}
+close $in
 set out [open $::env(FIGURES).partial w]
 foreach {direction ports option} [list input [all_inputs] -from output [all_outputs] -to] {
   foreach port [lsort -command by_name $ports] {
-    if {[get_full_name $port] in $clock_ports} {
+    if {[get_full_name $port] in $skipped_ports} {
       continue
     }
     foreach side {max min} {
