@@ -344,7 +344,7 @@ signoff:
 	$(MAKE) ENGINES=4 BUILD_DIR=$(BUILD_ROOT) SIGNOFF_CORES=$(SIGNOFF_SHARE_CORES) THREADS=$(SIGNOFF_SHARE_THREADS) \
 	  signoff-configuration > $(BUILD_ROOT)/signoff-engines4.log 2>&1 & four=$$!; \
 	wait $$three || status=1; wait $$four || status=1; \
-	tail -5 $(BUILD_ROOT)/signoff-engines3.log $(BUILD_ROOT)/signoff-engines4.log; \
+	tail -n 5 $(BUILD_ROOT)/signoff-engines3.log $(BUILD_ROOT)/signoff-engines4.log; \
 	echo "make signoff: $$( [ $$status = 0 ] && echo all steps passed || echo some step failed, see above)"; \
 	exit $$status
 
