@@ -211,13 +211,17 @@ b; only the first, partial integration after a start is affected.
 Dumps
 -----
 
-The dump of a slot leaves the engine at the end of the slot, tagged with the
-local channel, the run flag that the channel had when its context was read, the
-system bit and the invalid bit. A block is invalid when any of its samples was
-written while the lane was not joined. With the epoch at sample e of an invalid
-block, the dump is invalid if the context's invalid bit was set or e > 0, and the
-context's bit then becomes 1 for the new integration. In a block without an
-epoch the context's bit becomes its old value OR the block's.
+The dump of a slot leaves the engine at its epoch. The partition takes the
+accumulators into the engine's held dump on the sample that clears them,
+tagged with the local channel, the run flag that the channel had when its
+context was read, the system bit and the invalid bit. Held dumps are sent one
+at a time, each as soon as the partition has the credit.
+
+A block is invalid when any of its samples was written while the lane was not
+joined. With the epoch at sample e of an invalid block, the dump is invalid if
+the context's invalid bit was set or e > 0, and the context's bit then becomes
+1 for the new integration. In a block without an epoch the context's bit
+becomes its old value OR the block's.
 
 Each engine holds one dump. If an engine reaches a code epoch while its held
 dump has not yet left, the partition stalls all its engines until it leaves. A
