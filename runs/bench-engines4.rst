@@ -367,6 +367,127 @@ catches 28 of 30 (93.3%) and 18 of 20 in control logic (90%), as in release
 stuck at 1), for the reasons above. We did not run the mutants of
 trk_lane_32 again after the ``restart`` check.
 
+Partition survivors at four engines
+-----------------------------------
+
+We ran the mutants of trk_lane_32 again on the bench of commit 154cffe, which
+has the ``restart`` check:
+
+.. code-block:: text
+
+   signoff run signoff/trk_lane_32.toml --only mutants -j 2 --out build/signoff/trk_lane_32.mut
+   PASS  mutants      2 of 2 items passed, 1048 s
+   survivor 13 (all): rtl/trk_sync.sv:16: u_fifo.u_read_sync.rst_n stuck at 1 as the condition of 'if (!rst_n) begin', in the logic of u_fifo.u_read_sync.stage1_q
+   survivor 14 (all): rtl/trk_lane_sequencer.sv:105: '&block_cycles_q' stuck at 0, in the logic of u_sequencer.block_cycles_next
+   survivor 17 (all): rtl/trk_engine.sv:51: g_engine[3].u_engine.running_q stuck at 1
+   survivor 90 (control): rtl/trk_lane_context.sv:137: 'memory_write_address == memory_read_address' inverted, in the logic of g_engine[1].u_context.collision
+   survivor 96 (control): rtl/trk_lane_refill.sv:50: u_refill.request[1] stuck at 1 as the condition of 'if (request[e]) begin', in the logic of u_refill.block_q
+
+It caught 27 of 30 (90%) and 18 of 20 in control logic (90%), as before the
+``restart`` check, with the same five survivors.
+
+To see what each survivor changes at the partition's ports, we made copies of
+the RTL in the build folder in which ``trk_lane`` runs two partitions side by
+side on the same inputs, the unchanged one and one carrying the mutant. The
+mutant drives the outputs, and in every core cycle out of reset every output
+of the two is compared in four states, valid or not. A copy changes the
+module, so all four partitions carry the mutant. A probe in the mutated unit
+counts the cycles in which the mutant is active. Each copy ran the twelve runs
+of the bench list of designs/trk_lane_32.json in the four-state simulator at
+four engines, about 45 s a copy on two threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change in the copy
+     - outputs differing (cycles, 12 runs)
+     - bench
+     - probe, range over the runs
+   * - 17
+     - engine 3's ``running_q`` stuck at 1
+     - 0
+     - 12 pass
+     - the stuck value differs from the register's at 120 to 11,780 engine edges
+   * - 96
+     - engine 1's ``block_q`` loaded in every cycle
+     - 0
+     - 12 pass
+     - engine 1 waits behind engine 0 in 0 to 2,110 cycles; the loaded block differs from the held one in up to 1,070,052 cycles, and in none at a send
+   * - 96 in engine 3
+     - engine 3's ``block_q`` loaded in every cycle
+     - ``code_req_block`` in ``burst``
+     - ``burst`` fails
+     - 
+   * - 90
+     - engine 1's collision compare inverted
+     - 2,529, all in ``restart``
+     - 12 pass
+     - reads that meet a write: to their own word 0, to another word up to 3,712; longest prefetch 14 cycles (9 elsewhere)
+   * - 14
+     - block-cycle counter without its saturation
+     - 0
+     - 12 pass
+     - partition 0's longest engine run 609 cycles (``link``), 592 (``restart``), 584 (``burst``)
+
+The third row checks the method. Moved to engine 3, the same change fails the
+bench:
+
+.. code-block:: text
+
+   BENCH FAIL 59934.593 ns [burst]: record of channel 90 dump 1 is 5a1000013426099e 0000764f033335b9, expected 5a10000134260998 0000764f033335b8
+
+We conclude the following for each survivor.
+
+* 17 cannot be seen at the ports. The engine clock is gated to the
+  sequencer's steps, and after a reset the first engine edge is a start.
+  Inside a slot ``running_q`` is 1 anyway. Outside one the stuck bit only lets
+  ``cycle_q`` count on, at the last edge of a block and while the core reset
+  holds the gate open, and every start loads ``cycle_q`` again. The sample
+  valid flag is high only in cycles 1 to 64 of a slot, so the engine steps
+  exactly as before. Under reset ``done_q`` and the refill flag are held at 0,
+  and ``first_block_q`` is loaded in cycle 1 of each slot before it is read.
+  What remains is a refill flag inside the engine that a random ``cycle_q``
+  may raise at the first start after power-up, and the partition takes
+  refill requests only at the end of a slot, never at a start.
+* 96 cannot be seen at the ports. The held block is read only when the
+  request is sent. Requests are made at the edge that ends a slot, and the
+  engine's refill block register keeps the finished slot's value there,
+  because no sample is stepped between the last cycle and the start. It takes
+  the new context's value one engine edge later at the earliest. The port
+  sends the lowest engine first, one a cycle, so engine 1 goes out in the
+  first or second cycle after its request and still reads the finished slot's
+  block. Engines 2 and 3 can wait longer, which is why the third row fails.
+* 90 can be seen, and the earlier argument (above, and in tests.rst) missed
+  it. In ``restart`` a START for the channel of slot 5 of engine 1 in
+  partition 1 landed as slot 4 ended, with slot 5's context already
+  prefetched. Both copies read the context again, twice, because the START's
+  later writes marked it restarted again. In the mutant every read that met a
+  START write to another word of that channel was repeated, so slot 5 started
+  5 cycles later (52.716 us against 52.711 us) and the block ran 570 cycles
+  against 564. Two more blocks ran 6 cycles long the same way (partition 0
+  566 against 560, partition 2 558 against 552). Records keep their content
+  and leave a few cycles later. The bench misses this because the blocks with
+  these STARTs also stall on the first dumps of the new runs, and the
+  interface says that the prefetch is read again but not how long the slot
+  may wait for it. A check needs that bound in the interface (the command's
+  writes plus one read of the 8 words) and a run that lands a START in the
+  last cycles of the slot before its channel's, in a block without dumps,
+  where ``BLOCK_CYCLES`` would then have an exact limit. We did not add it in
+  this round.
+* 14 needs an engine run of more than 1023 cycles. Partition 0 ran at most
+  609 cycles here, and the longest run on record is the burst's 627 in the
+  sign-off bench (above). Engines wait only for a held dump or for a context read again after a
+  command. The loop engine takes a dump every 5 cycles and never waits for
+  the queue, a channel reaches at most one epoch in 1023 samples (16 blocks)
+  at one chip a sample, and the interface bounds even the burst of a dump
+  from every channel to 831 cycles. We have not proved that no pattern of
+  dumps and commands passes 1023 cycles.
+* 13 keeps the argument of the release (above).
+
+The copies, their probes and the mutants folder stay in the build folder. We
+added no check, so the mutants were not run again.
+
 Not checked
 -----------
 
@@ -384,6 +505,10 @@ Not checked
   cycles after the one before, which the interface does not state, and holds
   over a window of about 30 cycles at 3 engines.
 * The partition's survivors 13, 14, 90 and 107 (engine 1 alone) are still
-  not caught by the top-level bench, nor are 17 and 96 of trk_lane_32, which
-  we did not analyse. 13 at the top also survives. 95 is caught in the
-  sign-off bench, but not at 3 engines in the four-state simulator.
+  not caught by the top-level bench. At four engines 17 and 96 were shown to
+  change no output in any run, 90 changes the start of a slot after a START
+  and needs a bound that the interface does not give, and 14 was not proved
+  out of reach. 13 at the top also survives. 95 is caught in the sign-off
+  bench, but not at 3 engines in the four-state simulator.
+* The lockstep copies ran from unknown registers in four states only, and
+  the partition's mutants at three engines were not run again.

@@ -408,7 +408,9 @@ they escape the top-level bench are these.
   update that lands on the word being prefetched, and these writes arrive
   after their channel's slot, while its prefetch comes before the slot. A
   START that meets the prefetch makes the port read the whole context again,
-  with or without the mutant. With ``active_q`` stuck at 1 a disabled slot
+  with or without the mutant, but with 90 that read takes longer while the
+  START's writes go on, which delays the slot (bench-engines4.rst, partition
+  survivors at four engines). With ``active_q`` stuck at 1 a disabled slot
   runs, but its write-back and dump are dropped by the partition, and only a
   stall from its epoch could remain.
 * 14 needs a block of more than 1023 cycles. Engines stall only while a held
