@@ -485,6 +485,27 @@ We conclude the following for each survivor.
   dumps and commands passes 1023 cycles.
 * 13 keeps the argument of the release (above).
 
+We ran the copies of 17, 96 and 90 again on eight runs with other seeds
+(``workload`` 21, ``channels`` 21 and 22, ``restart`` 21 and 22, ``dropout``
+21, ``link`` 21, ``core_reset`` 21). 17 and 96 changed no output in any of
+them. 90 changed outputs in both ``restart`` runs (70 and 845 cycles, longest
+prefetch 16 and 17 cycles) and in no other, and every bench run passed, so
+it shows in ``restart`` at every seed we tried and is caught at none.
+
+``workload`` with seed 21 failed in all three copies, with no output
+differing, and it fails the same way on the unchanged RTL at 3 and 4 engines:
+
+.. code-block:: text
+
+   273633.300 ns [workload] 300 blocks, 0 records, block cycles 544
+   BENCH FAIL 273729.300 ns [workload]: no records in the workload
+
+The run draws each satellite's starting chip at random, and at seed 21 no
+channel reaches its code epoch within the 300 blocks (GPS chips at most 774,
+where 783 is needed, and Galileo chips at most 3718 of 4092). The design is
+not at fault. The run's check that records arrive rests on its seed, and seeds
+1, 2, 22 and 23 give 20 to 28 records. The listed seed 1 is not affected.
+
 The copies, their probes and the mutants folder stay in the build folder. We
 added no check, so the mutants were not run again.
 
@@ -512,3 +533,5 @@ Not checked
   bench, but not at 3 engines in the four-state simulator.
 * The lockstep copies ran from unknown registers in four states only, and
   the partition's mutants at three engines were not run again.
+* ``workload`` needs a seed whose random chips bring an epoch within its 300
+  blocks, which seed 21 does not.
