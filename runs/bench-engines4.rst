@@ -464,10 +464,11 @@ We conclude the following for each survivor.
   prefetched. Both copies read the context again, twice, because the START's
   later writes marked it restarted again. In the mutant every read that met a
   START write to another word of that channel was repeated, so slot 5 started
-  5 cycles later (52.716 us against 52.711 us) and the block ran 570 cycles
-  against 564. Two more blocks ran 6 cycles long the same way (partition 0
-  566 against 560, partition 2 558 against 552). Records keep their content
-  and leave a few cycles later. The bench misses this because the blocks with
+  5 cycles later (52.716 us against 52.711 us). That block still ran 592
+  cycles in both, because a dump stall later in it absorbed the delay, but
+  three other blocks of the run were 6 cycles longer with the mutant
+  (partition 1 570 against 564, partition 0 566 against 560, partition 2 558
+  against 552). Records keep their content and leave a few cycles later. The bench misses this because the blocks with
   these STARTs also stall on the first dumps of the new runs, and the
   interface says that the prefetch is read again but not how long the slot
   may wait for it. A check needs that bound in the interface (the command's
