@@ -137,8 +137,8 @@ input latency and the loop engine's own latency, and is an upper bound for the
 dump. Note that the last record comes 65 cycles later when the epochs sit on
 the last sample of their slot than when they sit on the first. A dump
 therefore leaves its engine at the epoch, not at the end of the slot as the
-specification (dumps) says. The block ends inside its 831 cycles in both
-cases.
+specification (dumps) said until commit 69dafb3, which brought it to the RTL.
+The block ends inside its 831 cycles in both cases.
 
 The workload at four engines still gives ``FIGURE block_cycles 544``
 (``bench_block_cycles`` above).
@@ -519,10 +519,6 @@ Not checked
 * The burst figures are taken at ``nav_out``. The cycle at which the last dump
   leaves its partition is not visible at the ports, and the printed figure
   bounds it from above.
-* The specification says that a dump leaves its engine at the end of the
-  slot. The burst runs show it leaving at the epoch (last record 708 and 773
-  cycles with every epoch on the first and on the last sample). The
-  specification was not changed here.
 * The discard check depends on the command unit taking a STOP about 45
   cycles after the one before, which the interface does not state, and holds
   over a window of about 30 cycles at 3 engines.
