@@ -403,7 +403,7 @@ Meetings on one resource
    * - a context write and the write-back in one cycle on one engine's memory
      - the context write goes ahead, the write-back word waits one cycle
    * - a START or STOP for a channel whose context has been prefetched but whose slot has not started
-     - the command's writes land at once and the prefetch is read again, so the slot runs the new context
+     - the command's writes land at once and the prefetch is read again, so the slot runs the new context. A read takes 11 cycles (one to see the write, one to begin, one for each of the 8 words and one for the last word's data) and runs to its end, and it is followed by one more if a context or control write for the channel landed during it. The 9 writes of a START fit within two reads, so its slot starts at most 22 cycles late
    * - a START or STOP for a channel whose slot is running or being written back
      - the command's writes land at once; that slot's write-back and dump are dropped
    * - a dump, update or fill that carries a run flag other than the channel's current one
