@@ -1954,18 +1954,21 @@ module grafton_trk_tb;
   // TEST: RESTART
 
   // GPS channels at the nominal code rate, far enough from the code end that none dumps in the run.
+  function automatic void plan_quiet_channel(int channel);
+    plan[channel].system = 1'b0;
+    plan[channel].boc = 1'b0;
+    plan[channel].prn = 6'(channel % 32);
+    plan[channel].spacing = 8'(random_range(32, 128));
+    plan[channel].chip = 12'(random_range(200, 900));
+    plan[channel].code_phase = random32();
+    plan[channel].code_frequency = NOMINAL_CODE_FREQUENCY + 32'(random_range(-170, 170));
+    plan[channel].carrier_frequency = 32'(random_range(-262000, 262000));
+    plan[channel].carrier_phase = random32();
+  endfunction
+
   function automatic void plan_quiet_channels();
-    for (int c = 0; c < CHANNEL_SPAN; c++) begin
-      plan[c].system = 1'b0;
-      plan[c].boc = 1'b0;
-      plan[c].prn = 6'(c % 32);
-      plan[c].spacing = 8'(random_range(32, 128));
-      plan[c].chip = 12'(random_range(200, 900));
-      plan[c].code_phase = random32();
-      plan[c].code_frequency = NOMINAL_CODE_FREQUENCY + 32'(random_range(-170, 170));
-      plan[c].carrier_frequency = 32'(random_range(-262000, 262000));
-      plan[c].carrier_phase = random32();
-    end
+    for (int c = 0; c < CHANNEL_SPAN; c++)
+      plan_quiet_channel(c);
   endfunction
 
   // Chip 0 with a phase below the code frequency puts the epoch on the channel's first sample, so the
@@ -2019,11 +2022,45 @@ module grafton_trk_tb;
       fail($sformatf("BLOCK_COUNT %0d while waiting for %0d %s", blocks, count, what));
   endtask
 
+  // A START that meets the prefetch of its channel delays the slot by two reads of the context at most.
+  // The landing time of a START is not specified, so engine 1 of partition 0 sweeps a window of send times
+  // around the end of the slot before.
+  localparam int PREFETCH_DELAY = 22;
+  localparam int PREFETCH_WINDOW = 16;
+  localparam int PREFETCH_LEAD = -6;      // core cycles from the block's last PHY word to the window, less the slots
+
+  // Restarts a quiet channel of the given slot so that the START reaches the partition near the end of the
+  // slot before, in a block of its own, and returns BLOCK_CYCLES of that block. BLOCK_CYCLES must have
+  // been cleared after the last block with a START.
+  task automatic land_start(input int channel, input int slot, input int offset, output logic [31:0] cycles);
+    longint block;
+    longint launched;
+    block = (current_sample() + 8) / BLOCK_SAMPLES;
+    for (int k = 0; k < 4; k++)
+      wait (phy_index[k] > phy_epoch_first[k] + (block + 1) * BLOCK_SAMPLES - 1);
+    launched = core_cycle;
+    core_cycles(PREFETCH_LEAD + slot * SLOT_CYCLES + offset);
+    plan_quiet_channel(channel);
+    queue_start(channel);
+    channel_switching[channel] = 1'b1;
+    send_commands();
+
+    // The read waits for twice the allowed delay, so that a longer block is still seen.
+    wait (core_cycle >= launched + STOP_DELAY + BLOCK_CYCLES + 2 * PREFETCH_DELAY);
+    ahb_read(REG_BLOCK_CYCLES, cycles);
+    ahb_write(REG_BLOCK_CYCLES, 32'h0);
+    note($sformatf("START for channel %0d at offset %0d: BLOCK_CYCLES %0d", channel, offset, cycles[9:0]));
+    if (cycles[9:0] > BLOCK_CYCLES + PREFETCH_DELAY)
+      fail($sformatf("BLOCK_CYCLES %0d with a START for channel %0d meeting its prefetch, expected at most %0d",
+                     cycles[9:0], channel, BLOCK_CYCLES + PREFETCH_DELAY));
+  endtask
+
   // STARTs for running channels land at random points of their slots. Then, in each partition in turn,
   // every engine dumps on the last sample of one slot and on the first sample of the next. That is five
   // cycles apart, and the single dump credit lets one held dump leave in that time, so the other engines
-  // must stall and BLOCK_CYCLES must show that partition's block. Last, every channel of each partition
-  // restarts at once.
+  // must stall and BLOCK_CYCLES must show that partition's block. Then single STARTs land just before
+  // their channel's slot, in blocks without dumps, and must not delay it beyond two reads of its context.
+  // Last, every channel of each partition restarts at once.
   task automatic test_restart();
     int offsets [4];
     logic [31:0] epoch_time;
@@ -2036,6 +2073,9 @@ module grafton_trk_tb;
     int stalled [4];
     int shortest;
     int longest;
+    int slot;
+    int peak;
+    int delayed;
 
     power_up();
     configure_loop(1'b0, 1'b1);
@@ -2114,6 +2154,38 @@ module grafton_trk_tb;
     if (longest - shortest > DUMP_INTERVAL - 1)
       fail($sformatf("stalled blocks of partitions 0 to 3 took %0d %0d %0d %0d cycles, more than a frame apart",
                      stalled[0], stalled[1], stalled[2], stalled[3]));
+
+    // STARTs that meet a prefetch. Engine 1 of partition 0 takes one START a block over a window of
+    // landing times, and every other engine then takes two just before the offset that delayed its slot most.
+    nav_in_gap_percent = 0;
+    ahb_write(REG_BLOCK_CYCLES, 32'h0);
+    longest = 0;
+    peak = 0;
+    for (int offset = 0; offset < PREFETCH_WINDOW; offset++) begin
+      slot = 1 + offset % (SLOTS - 1);
+      land_start(channel_of(0, SLOTS + slot), slot, offset, cycles);
+      if (int'(cycles[9:0]) > longest) begin
+        longest = int'(cycles[9:0]);
+        peak = offset;
+      end
+    end
+    note($sformatf("STARTs met the prefetch of engine 1 in partition 0: longest block %0d cycles, at offset %0d",
+                   longest, peak));
+    if (longest < BLOCK_CYCLES + PREFETCH_DELAY - 4)
+      fail($sformatf("no START met the prefetch in the last cycles before its slot: longest block %0d cycles", longest));
+    for (int p = 0; p < 4; p++)
+      for (int e = 0; e < ENGINES; e++) begin
+        if (p == 0 && e == 1)
+          continue;
+        delayed = 0;
+        for (int k = 0; k < 2; k++) begin
+          slot = 1 + (p + e + k) % (SLOTS - 1);
+          land_start(channel_of(p, SLOTS * e + slot), slot, peak - 1 - 2 * k, cycles);
+          delayed += int'(cycles[9:0] > BLOCK_CYCLES);
+        end
+        if (delayed == 0)
+          fail($sformatf("no START met the prefetch of engine %0d in partition %0d", e, p));
+      end
 
     // Every channel of each partition
     ahb_write(REG_BLOCK_CYCLES, 32'h0);
