@@ -468,14 +468,11 @@ We conclude the following for each survivor.
   cycles in both, because a dump stall later in it absorbed the delay, but
   three other blocks of the run were 6 cycles longer with the mutant
   (partition 1 570 against 564, partition 0 566 against 560, partition 2 558
-  against 552). Records keep their content and leave a few cycles later. The bench misses this because the blocks with
+  against 552). Records keep their content and leave a few cycles later. The bench missed this because the blocks with
   these STARTs also stall on the first dumps of the new runs, and the
-  interface says that the prefetch is read again but not how long the slot
-  may wait for it. A check needs that bound in the interface (the command's
-  writes plus one read of the 8 words) and a run that lands a START in the
-  last cycles of the slot before its channel's, in a block without dumps,
-  where ``BLOCK_CYCLES`` would then have an exact limit. We did not add it in
-  this round.
+  interface said that the prefetch is read again but not how long the slot
+  may wait for it. The interface now gives that bound, and ``restart``
+  catches 90 with it (below).
 * 14 needs an engine run of more than 1023 cycles. Partition 0 ran at most
   609 cycles here, and the longest run on record is the burst's 627 in the
   sign-off bench (above). Engines wait only for a held dump or for a context read again after a
@@ -508,7 +505,139 @@ not at fault. The run's check that records arrive rests on its seed, and seeds
 1, 2, 22 and 23 give 20 to 28 records. The listed seed 1 is not affected.
 
 The copies, their probes and the mutants folder stay in the build folder. We
-added no check, so the mutants were not run again.
+added no check in that round, so the mutants were not run again.
+
+Mutant 90 caught by ``restart``
+-------------------------------
+
+A probe on engine 1's context port shows what the slot waits for. When the
+first write of a START lands two cycles before the slot is due, the port
+sees the channel marked, reads the 8 words again (a cycle to begin, 8 reads,
+a cycle for the last word's data) and finds the channel marked again by the
+START's later writes, so it reads them once more. That is two reads of 11
+cycles, and the slot starts 22 cycles late. A bound of the START's 9 writes
+plus one read of the 8 words (about 17 cycles) would be too short, because
+the port reads twice. The interface (meetings on one resource) now states
+the read of 11 cycles, the second read and the limit of 22 cycles. With the
+mutant every read that meets one of the START's writes to another word
+waits, so the first read takes 6 cycles more.
+
+``restart`` now checks the limit after its stalled blocks. It restarts one
+quiet channel a block, so that no dump stalls the block, and sends the START
+at a chosen cycle after the block's last word leaves the PHYs. The landing
+time of a command is not specified, so engine 1 of partition 0 takes a
+sweep of 16 send times, one cycle apart, across the end of the slot before
+its channel's. The sweep must reach a block of at least 562 cycles, or the
+run fails. Every other engine of every partition then takes two STARTs, one
+and three cycles before the sweep's longest block, and at least one of them
+must delay its block. ``BLOCK_CYCLES`` is read and cleared after each block
+and must not exceed 566 (544 plus 22).
+
+We ran ``restart`` in the four-state simulator with the bench's files at
+``TRK_ENGINES=3`` and ``4``, on the RTL and on a copy in the build folder in
+which the compare of ``trk_lane_context`` is inverted for
+``dut.u_lane0.g_engine[1].u_context`` alone (the instance is picked by its
+hierarchical name), as sign-off applies it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - engines, seed
+     - RTL, longest block of the sweep
+     - RTL, other engines
+     - mutant
+   * - 4, 12
+     - pass, 566
+     - 562 to 566
+     - fail, 567
+   * - 4, 21
+     - pass, 566
+     - 562 to 565
+     - fail, 568
+   * - 4, 22
+     - pass, 565
+     - 563 to 566
+     - fail, 567
+   * - 4, 23
+     - pass, 565
+     - 560 to 564
+     - fail, 567
+   * - 3, 12
+     - pass, 566
+     - 562 to 566
+     - fail, 567
+   * - 3, 21
+     - pass, 566
+     - 564 to 566, and 544 for 7 STARTs that came after the slot had started
+     - fail, 567
+   * - 3, 22
+     - pass, 566
+     - 562 to 564
+     - fail, 568
+   * - 3, 23
+     - pass, 566
+     - 562 to 566
+     - fail, 567
+
+The first failure of the mutant at four engines, seed 12:
+
+.. code-block:: text
+
+   BENCH FAIL 119477.300 ns [restart]: BLOCK_CYCLES 567 with a START for channel 15 meeting its prefetch, expected at most 566
+
+With ``+keep_going`` the mutant's sweep at seed 12 gives blocks 6 cycles
+longer than the RTL's at every send time (561 to 572 at four engines, 560
+to 572 at three), and 7 and 6 of its 16 blocks exceed 566. On the RTL no
+block of any run exceeded 566. With the sweep moved 54 cycles earlier, where
+no START meets a prefetch, the run fails as it should:
+
+.. code-block:: text
+
+   BENCH FAIL 133553.300 ns [restart]: no START met the prefetch in the last cycles before its slot: longest block 544 cycles
+
+The sign-off bench passes at both partition levels and, as the same bench
+serves them, at both top levels:
+
+.. code-block:: text
+
+   signoff run signoff/trk_lane_32.toml --only bench -j 2 --out build/signoff/b4
+   PASS  bench        16 of 16 items passed, 130 s
+   signoff run signoff/trk_lane.toml --only bench -j 2 --out build/signoff/b3
+   PASS  bench        16 of 16 items passed, 137 s
+   signoff run signoff/grafton_trk.toml --only bench -j 2 --out build/signoff/top3
+   PASS  bench        20 of 20 items passed, 128 s
+   signoff run signoff/grafton_trk_128.toml --only bench -j 2 --out build/signoff/top4
+   PASS  bench        20 of 20 items passed, 122 s
+
+The sweep and its 46 blocks take ``restart`` from 128 to 200 us of
+simulated time at four engines and from 116 to 175 us at three. The totals
+that sign-off reports for its two parallel jobs differ by more than that
+explains: 59 s and 54 s for this bench at three engines against 44 s and
+35 s for the previous one, but 48 s against 51 s at four. We therefore ran
+the twelve compiled runs of trk_lane one at a time, old and new in turn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before
+     - after
+   * - ``restart``, three engines
+     - 1.64 s
+     - 2.36 s
+   * - all twelve, three engines
+     - 48.9 s
+     - 48.2 s
+   * - ``restart``, four engines, three runs each
+     - 1.8 to 1.9 s
+     - 2.6 to 3.2 s
+
+The check adds under a second and a half to ``restart``. The other runs
+are unchanged, and their spread of about a second hides the addition in the
+total, which was above 40 s on this machine before the change as well.
+
+Sign-off's mutants check was not run again, so survivor 90 stands in the
+last report until the next sign-off.
 
 Not checked
 -----------
@@ -522,12 +651,16 @@ Not checked
 * The discard check depends on the command unit taking a STOP about 45
   cycles after the one before, which the interface does not state, and holds
   over a window of about 30 cycles at 3 engines.
-* The partition's survivors 13, 14, 90 and 107 (engine 1 alone) are still
-  not caught by the top-level bench. At four engines 17 and 96 were shown to
-  change no output in any run, 90 changes the start of a slot after a START
-  and needs a bound that the interface does not give, and 14 was not proved
-  out of reach. 13 at the top also survives. 95 is caught in the sign-off
+* The partition's survivors 13, 14 and 107 (engine 1 alone) are still not
+  caught by the top-level bench. At four engines 17 and 96 were shown to
+  change no output in any run, and 14 was not proved out of reach. 90 is
+  caught by ``restart`` in a copy of the RTL, but the mutants check was not
+  run again. 13 at the top also survives. 95 is caught in the sign-off
   bench, but not at 3 engines in the four-state simulator.
+* The sign-off totals at three engines were 10 to 19 s higher with the
+  prefetch check in two pairs of runs, while the runs one at a time differ
+  only in ``restart`` (0.7 s). We put this down to the machine's load but
+  did not measure it on a free machine.
 * The lockstep copies ran from unknown registers in four states only, and
   the partition's mutants at three engines were not run again.
 * ``workload`` needs a seed whose random chips bring an epoch within its 300

@@ -391,7 +391,9 @@ of the new run of channel 4).
 
 Sign-off runs the top-level bench alone, so 4, 90, 107, 14 and 95 still
 count as survivors there, caught only by the unit testbenches. The reasons
-they escape the top-level bench are these.
+they escape the top-level bench are these. 90 is now caught by ``restart``
+in a copy of the RTL that carries it (bench-engines4.rst, mutant 90 caught
+by ``restart``), and the mutants check has not been run again since.
 
 * 4 needs a dump that the loop engine discards, and then a write. A dump is
   discarded only when its channel's START or STOP reaches the loop engine
@@ -410,7 +412,9 @@ they escape the top-level bench are these.
   START that meets the prefetch makes the port read the whole context again,
   with or without the mutant, but with 90 that read takes longer while the
   START's writes go on, which delays the slot (bench-engines4.rst, partition
-  survivors at four engines). With ``active_q`` stuck at 1 a disabled slot
+  survivors at four engines). The interface now limits that delay to 22
+  cycles, and ``restart`` lands STARTs just before their slots and fails 90
+  on the limit at 3 and 4 engines. With ``active_q`` stuck at 1 a disabled slot
   runs, but its write-back and dump are dropped by the partition, and only a
   stall from its epoch could remain.
 * 14 needs a block of more than 1023 cycles. Engines stall only while a held
