@@ -30,7 +30,7 @@ design at the commit that last changed this table.
      - high
      - Capture straight into the FIFO; status register, four-input AND across the top and pop register in one cycle; five core edges after the synchronizer phase (18.8 ns worst case).
      - latency testbench (``make test-latency``); flat timing of the ``dsk_`` paths at SS
-     - passes: 17.86 ns at 3 and 4 engines; flat deskew status to pop +44.0 ps at SS at 3 engines and +141.3 ps at 4 (runs/signoff-5.rst)
+     - passes: 17.86 ns at 3 and 4 engines; flat deskew status to pop +44.0 ps at SS at 3 engines and +141.3 ps at 4 (runs/signoff-6.rst)
    * - R3
      - A 32-chip window replaced whole correlates up to 80 samples against wrong chips at every window edge.
      - high
@@ -138,13 +138,13 @@ design at the commit that last changed this table.
      - medium
      - Outline from the released rule at the four-engine synthesis, made taller: partition core 140.3 x 91.2 um (die 142.3 x 93.4 um), top die 625.5 x 195.8 um, 3.19 to 1.
      - own floorplan and target checks on ``trk_lane_32`` and ``grafton_trk_128`` (aspect, utilization, channels)
-     - passes: partition 142.3 x 93.4 um at 54.2% routed utilization, top die 625.5 x 195.8 um, 3.20 to 1, channels 10.0 um (runs/signoff-5.rst)
+     - passes: partition 142.3 x 93.4 um at 54.2% routed utilization, top die 625.5 x 195.8 um, 3.20 to 1, channels 10.0 um (runs/signoff-6.rst)
    * - D3
      - The derivative's outline goal was left to its first full pass, although its size was known from synthesis.
      - medium
      - ``die_area_um2`` goals locked at 13,600 um2 and 125,000 um2.
      - sign-off ``goals`` at ``trk_lane_32`` and ``grafton_trk_128``
-     - passes: 13,298 um2 (``trk_lane_32``) and 122,449 um2 (``grafton_trk_128``) (runs/signoff-5.rst)
+     - passes: 13,298 um2 (``trk_lane_32``) and 122,449 um2 (``grafton_trk_128``) (runs/signoff-6.rst)
    * - D4
      - The plan called the CORDIC iterative, about 16 cycles a vector, which cannot take a dump every 5 cycles.
      - low
@@ -156,4 +156,4 @@ design at the commit that last changed this table.
      - none
      - No fault: the sign-off command bounds the synthesized count at 1.5 times the setting.
      - sign-off ``size`` at ``trk_lane_32`` and ``grafton_trk_128``
-     - passes: 32,457 synthesized cells against at most 72,000 (``trk_lane_32``) and 27,730 against at most 48,000 (``grafton_trk_128``) (runs/signoff-5.rst)
+     - passes: 32,457 synthesized cells against at most 72,000 (``trk_lane_32``) and 27,730 against at most 48,000 (``grafton_trk_128``) (runs/signoff-6.rst)

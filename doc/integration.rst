@@ -11,7 +11,7 @@ Unless a line names another run, the figures below come from the release 1.0
 build, a clean checkout of commit adf999b that ran ``make signoff`` and then
 ``make handoff`` (runs/signoff-4.rst, runs/handoff.rst). In that run both
 levels ended SIGNOFF PASS and every check of the project's own passed. The
-release 1.1 build (runs/signoff-5.rst) made the same layouts of both levels
+release 1.1 build (runs/signoff-6.rst) made the same layouts of both levels
 again, passed the same checks with the same figures and read every view back.
 
 Hand-off views
@@ -337,11 +337,15 @@ block above, and so are the supply grid, the bump pattern and the rules of
 the handed-off constraints.
 
 Unless a line names another run, the figures of this section come from the
-release 1.1 build, the clean clone of runs/signoff-5.rst, with
-``grafton_trk_128`` at commit b7c038b. Both derivative levels ended SIGNOFF
-PASS there, and every own check of the configuration passed. Its hand-off
-views were gathered, but one stand-alone constraint run (``trk_lane_32``,
-shift, FF) did not finish, so they were not read back in that build.
+release 1.1 build, the clean clone of commit 7582fb5 in runs/signoff-6.rst.
+Both derivative levels ended SIGNOFF PASS there, every own check of the
+configuration passed, and every hand-off view was read back except the
+top's timing model. At the processor-link ports that model reads as if
+``core_clk`` arrived about 11 ps earlier than in the netlist (up to 13.1 ps
+off against the check's 9.4 ps), which is optimistic for hold at the link
+inputs and for setup at the link outputs. Until its cause is found, time
+``grafton_trk_128`` from its netlist, parasitics and stand-alone
+constraints, which read back within 0.01 ps of sign-off.
 
 ``make ENGINES=4 handoff-configuration`` gathers the views under
 ``build/engines4/handoff`` and reads them back, and ``make handoff`` does the

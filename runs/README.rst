@@ -339,6 +339,10 @@ Records
 * ``own-checks-engines4.rst``: the project's own checks and the hand-off at
   four engines on a development build.
 * ``signoff-5.rst``: ``make signoff`` and ``make handoff`` of both
-  configurations from a clean checkout, the release 1.1 build.
+  configurations from a clean checkout of 10c7e45, and the derivative top's
+  grid fixes.
+* ``signoff-6.rst``: ``make signoff`` and ``make handoff`` of both
+  configurations from a clean checkout of the final commit, the release 1.1
+  build.
 * ``release-1.1.rst``: what release 1.1 signs off and what is weak or was not
   run.

@@ -111,6 +111,21 @@ The LEF and GDS outlines of both levels equal the DEF die exactly (138.834 x
 instances of ``trk_lane`` with the same 335,347 shapes as the partition's own
 stream. The lane pin table of doc/integration.rst matches the eco DEF.
 
+Ports left out of the port figures
+----------------------------------
+
+The release 1.1 build (``signoff-6.rst``, commit 7582fb5) leaves out of the
+port figures, on both sides of the comparison, the clock ports of the
+level's design file in every mode and the ports that ``set_case_analysis``
+holds. These have no data path, and the search for the worst path from them
+could walk the whole clock network. In the four-engine partition's shift
+mode at FF, the searches from ``core_clk``, ``lane_clk`` and ``scan_mode``
+each ran for over ten minutes, so that constraint run never ended. With them
+left out it takes about a minute like the rest. The figures now cover 596
+ports at either partition and 668 at either top, against 604 and 684 before.
+The released configuration's read-back passes as before, and so does the
+128-channel one, except the top's timing model (``signoff-6.rst``).
+
 First run in the release build
 ------------------------------
 
