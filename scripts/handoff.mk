@@ -60,14 +60,15 @@ $(HANDOFF_WORK)/$(level).spef: $(HANDOFF_DEF_$(level)) scripts/flat/extract.tcl 
 
 # TOP MODELS
 # The top's abstract and timing views, one corner a session like the
-# partition's, with the partition's own views.
+# partition's, with the partition's own views and the handed-off parasitics.
 HANDOFF_TOP_VIEWS := $(HANDOFF_WORK)/abstract/$(TOP_LEVEL).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/abstract/$(TOP_LEVEL)_$(corner).lib)
 $(HANDOFF_TOP_VIEWS) &: $(HANDOFF_ODB_$(TOP_LEVEL)) flow/grafton_trk/abstract.tcl $(TOP_FLOW) constraints/grafton_trk.func.sdc \
-  $(LANE_VIEWS)
+  $(LANE_VIEWS) $(HANDOFF_WORK)/$(TOP_LEVEL).spef
 	@mkdir -p $(HANDOFF_WORK)/abstract
 	for corner in slow typical fast; do \
-	  LEVEL=$(TOP_LEVEL) CORNER=$$corner STAGE=$(FINAL_STAGE) OUT_DIR=$(HANDOFF_WORK)/abstract $(PNR) flow/grafton_trk/abstract.tcl \
+	  LEVEL=$(TOP_LEVEL) CORNER=$$corner STAGE=$(FINAL_STAGE) OUT_DIR=$(HANDOFF_WORK)/abstract SPEF=$(HANDOFF_WORK)/$(TOP_LEVEL).spef \
+	  $(PNR) flow/grafton_trk/abstract.tcl \
 	    > $(HANDOFF_WORK)/abstract/$$corner.log 2>&1 || { tail -20 $(HANDOFF_WORK)/abstract/$$corner.log; exit 1; }; \
 	done
 

@@ -30,7 +30,11 @@ set_propagated_clock [all_clocks]
 set_wire_values
 
 # PARASITICS
-extract_parasitics {*}[tool_options extract_parasitics] -ext_model_file $platform_dir/rcx_patterns.rules
+# The handed-off extraction, so that the model times as the handed-off
+# netlist does. The router's own extraction gave the 128-channel top's
+# core_clk trunk 16 ps less delay, and the model then missed its read-back
+# by up to 13 ps at the link ports.
+read_spef $::env(SPEF)
 
 # VIEWS
 write_timing_model -library_name ${level}_$tag -cell_name [level_module $level] $out_dir/${level}_$tag.lib
