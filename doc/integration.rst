@@ -339,13 +339,8 @@ the handed-off constraints.
 Unless a line names another run, the figures of this section come from the
 release 1.1 build, the clean clone of commit 7582fb5 in runs/signoff-6.rst.
 Both derivative levels ended SIGNOFF PASS there, every own check of the
-configuration passed, and every hand-off view was read back except the
-top's timing model. At the processor-link ports that model reads as if
-``core_clk`` arrived about 11 ps earlier than in the netlist (up to 13.1 ps
-off against the check's 9.4 ps), which is optimistic for hold at the link
-inputs and for setup at the link outputs. Until its cause is found, time
-``grafton_trk_128`` from its netlist, parasitics and stand-alone
-constraints, which read back within 0.01 ps of sign-off.
+configuration passed, and every hand-off view was read back (the tops'
+models at commit 108f7d8).
 
 ``make ENGINES=4 handoff-configuration`` gathers the views under
 ``build/engines4/handoff`` and reads them back, and ``make handoff`` does the

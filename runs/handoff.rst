@@ -124,7 +124,10 @@ each ran for over ten minutes, so that constraint run never ended. With them
 left out it takes about a minute like the rest. The figures now cover 596
 ports at either partition and 668 at either top, against 604 and 684 before.
 The released configuration's read-back passes as before, and so does the
-128-channel one, except the top's timing model (``signoff-6.rst``).
+128-channel one. Since commit 108f7d8 the tops' timing models are written
+from the handed-off parasitics, since the router's own extraction had left
+the 128-channel top's model up to 13 ps off its netlist at the link ports
+(``signoff-6.rst``).
 
 First run in the release build
 ------------------------------

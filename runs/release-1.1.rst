@@ -4,9 +4,11 @@ Release 1.1
 Release 1.1 adds the 128-channel configuration to release 1.0: the frozen RTL
 at four engines, laid out and signed off as ``trk_lane_32`` and
 ``grafton_trk_128`` beside the released ``trk_lane`` and ``grafton_trk``,
-whose layouts are unchanged. It is commit 7582fb5, from which one clean clone
-ran ``make signoff`` and ``make handoff`` (``signoff-6.rst``). The commits
-after it change only documents, run records and ``runs/signoff.csv``.
+whose layouts are unchanged. It is commit 108f7d8. One clean clone of
+7582fb5 ran ``make signoff``, then pulled 108f7d8, which changes only how
+the hand-off writes the tops' timing models, and ran ``make handoff``
+(``signoff-6.rst``). The commits after 108f7d8 change only documents and run
+records.
 
 What changed from release 1.0
 -----------------------------
@@ -30,7 +32,8 @@ What changed from release 1.0
 * The project's own checks and the hand-off are named by level and run for
   both configurations; ``make signoff`` and ``make handoff`` do both side by
   side. The hand-off's port figures leave out clock ports and ports held by
-  case analysis, which have no data path.
+  case analysis, which have no data path, and the tops' timing models are
+  written from the handed-off parasitics.
 * Continuous integration adds the derivative's lock, design, testbench and
   early checks.
 
@@ -47,11 +50,7 @@ Signed off
   shift through all 19 chains of the top and 4 of the partition, the
   four-state reset check, the floorplan and target checks and the sum of both
   levels' IR drops.
-* The hand-off views of both configurations, each read back, except the
-  128-channel top's timing model (below).
-
-All of it comes from one ``make signoff`` and one ``make handoff`` in a clean
-clone of 7582fb5.
+* The hand-off views of both configurations, each read back.
 
 ``signoff/pending`` is empty.
 
@@ -63,14 +62,6 @@ checks.
 Weak or not run
 ---------------
 
-* The 128-channel top's timing model (``grafton_trk_128_{SS,TT,FF}.lib``)
-  misses the hand-off's model check at every corner. At the processor-link
-  ports it reads as if ``core_clk`` arrived about 11 ps earlier than in the
-  netlist (up to 13.1 ps off against a tolerance of 9.4 ps), which is
-  optimistic for hold at the link inputs and for setup at the link outputs.
-  The cause is not known. Integration should time that top from its netlist,
-  parasitics and stand-alone constraints, which read back within 0.01 ps of
-  sign-off (``signoff-6.rst``).
 * Mutants that survive at the partitions: 13, 14 and 107 at three engines,
   13, 14, 17 and 96 at four. 13 changes a register only under the reset that
   also holds its readers. 14 needs a block of over 1,023 cycles, which no run
@@ -78,6 +69,9 @@ Weak or not run
   and 96 were run in lockstep copies of the partition and changed no output
   in any bench run. 107 is caught only when every engine carries it
   (``bench-engines4.rst``).
+* The hand-off was read back on commit 108f7d8 in the clone that signed off
+  7582fb5, not in a clone of its own. The two differ only in the tops' model
+  script and its make rule.
 * The limit of 22 cycles on the slot delay after a START that meets its
   prefetch was measured on the RTL with a probe (two reads of 11 cycles) and
   then written into the interface. The RTL reaches it exactly, so the check
@@ -95,8 +89,8 @@ Weak or not run
 * DRC ran on the command's default sample of windows.
 * Flat timing reads the processor-link inputs worse than the tops' own
   sign-off, as in release 1.0 (``flat-timing.rst``).
-* The last landing's continuous integration, of commit 154cffe, passed in
-  858 s; CI was not timed again after the ``restart`` check.
+* Continuous integration of 7582fb5 passed in 13 min 36 s in a clean clone
+  while the hand-off used four cores; it was not timed on a free machine.
 * The deskew region and a memory row moved 100 um east were tried on the
   derivative's top and dropped (``derivative-floorplan.rst``); only one draw
   of placement was made at each level.

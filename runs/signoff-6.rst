@@ -12,9 +12,13 @@ in 13 min 36 s.
 
 All four levels ended SIGNOFF PASS, and every own check of both
 configurations passed. ``make handoff`` read back every view of the released
-configuration and every view of the 128-channel configuration but one: the
-timing model of ``grafton_trk_128`` missed its check at all three corners
-(below)::
+configuration and every view of the 128-channel configuration but the top's
+timing model, which missed its check at all three corners. Commit 108f7d8
+writes the top's models from the handed-off parasitics (below). The same
+clone pulled it and ran ``make handoff`` again, which rebuilt the tops'
+models and read every view of both configurations back in 7 min 33 s. That
+commit changes only the hand-off's top model script and its make rule, which
+no sign-off level reads, so the sign-off above stands for it::
 
     SIGNOFF PASS trk_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS grafton_trk: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
@@ -23,10 +27,8 @@ timing model of ``grafton_trk_128`` missed its check at all three corners
     make signoff, trk_lane and grafton_trk: all steps passed
     make signoff, trk_lane_32 and grafton_trk_128: all steps passed
     check-handoff, trk_lane and grafton_trk: every view read back
-    handoff: model SS: 177 misses  MISS
-    handoff: model TT: 103 misses  MISS
-    handoff: model FF: 35 misses  MISS
-    check-handoff, trk_lane_32 and grafton_trk_128: some check failed, see above
+    check-handoff, trk_lane_32 and grafton_trk_128: every view read back
+    make handoff: both configurations read back
 
 An earlier clean clone of commit f7582ad reached SIGNOFF PASS at both
 partitions with the same figures, the mutants aside. We stopped it during
@@ -109,27 +111,35 @@ level, mode and corner.
 
 The top's timing model is timed in a wrapper with the handed-off constraints
 and compared, port by port, with the netlist's slack, within 1% of the
-port's clock period. At the 128-channel top the processor-link ports miss
-that tolerance (9.4 ps) at every corner. Inputs read up to 12.7 ps less setup
-slack and up to 13.1 ps more hold slack in the model than in the netlist, and
-outputs the other way round, as if the model's ``core_clk`` arrived about
-11 ps earlier at the link registers. The model is therefore optimistic for
-hold at the link inputs and for setup at the link outputs. The AHB ports stay
-within their 40 ps. The released top's model reads at most 6.2 ps off, as in
-release 1.0.
+port's clock period. In the first ``make handoff`` the 128-channel top's
+processor-link ports missed that tolerance (9.4 ps) at every corner: 177,
+103 and 35 of 264 port figures at SS, TT and FF. Inputs read up to 12.7 ps
+less setup slack and up to 13.1 ps more hold slack in the model than in the
+netlist, and outputs the other way round, so the model was optimistic for
+hold at the link inputs and for setup at the link outputs.
 
-============  ===================  =====================  =====================
-corner        link ports missed    model - netlist, max   model - netlist, min
-============  ===================  =====================  =====================
-SS            177 of 264           -12.7 to +10.4 ps      -9.9 to +13.1 ps
-TT            103 of 264           -11.0 to +9.6 ps       +9.5 to +11.2 ps
-FF            35 of 264            -9.9 to -9.6 ps        +9.4 to +10.5 ps
-============  ===================  =====================  =====================
+The path from ``nav_in_data[50]`` showed the cause. In the session that
+writes the model, the clock reached ``u_host.u_nav_in_skid.out_data_q[50]``
+16 ps earlier than in the handed-off netlist, and the first four buffers of
+the ``core_clk`` trunk made most of it. That session took its parasitics
+from the router's own extraction, while the handed-off parasitics, which
+agree with sign-off, come from the open extractor. Read with the handed-off
+parasitics, the trunk's delays agree with the netlist's to 0.1 ps beyond its
+first buffer, whose input slew the constraints' driving cell sets. Commit
+108f7d8 writes both tops' models that way.
 
-The columns give the range over the missed ports only. The port's net and
-the model's clock pin are small (0.55 fF of wire and 1.69 fF of pin at the
-128-channel top, 0.15 and 1.32 fF at the released one), so the driving cell
-of the constraints does not explain the shift, and we have not found its
-cause. The 128-channel top's timing model is not signed off for integration
-until it is. The netlist, parasitics and stand-alone constraints of the same
-top read back within 0.01 ps of sign-off and can serve instead.
+=========================  =====================  =====================
+link ports, model          first run              after 108f7d8
+less netlist, worst
+=========================  =====================  =====================
+``grafton_trk_128`` SS     +13.1 ps (177 missed)  -1.5 ps
+``grafton_trk_128`` TT     +11.2 ps (103 missed)  -1.9 ps
+``grafton_trk_128`` FF     +10.5 ps (35 missed)   -0.4 ps
+``grafton_trk`` SS         -6.2 ps                -5.2 ps
+``grafton_trk`` TT         -3.0 ps                -3.5 ps
+``grafton_trk`` FF         -2.0 ps                -2.9 ps
+=========================  =====================  =====================
+
+The AHB ports stay within their 40 ps (at most -14.0 ps). The partitions'
+own timing views, which the tops' layouts and sign-off use, still come from
+the router's extraction, and sign-off's ``levels`` check passed on them.
