@@ -140,6 +140,9 @@ less netlist, worst
 ``grafton_trk`` FF         -2.0 ps                -2.9 ps
 =========================  =====================  =====================
 
-The AHB ports stay within their 40 ps (at most -14.0 ps). The partitions'
+The AHB ports stay within their 40 ps (at most -14.0 ps). ``make ENGINES=4
+check-handoff-bad`` then ran in the same clone on the new views, and each of
+its nine damaged inputs failed with its expected miss, the model timed
+against a link budget 50 ps off among them. The partitions'
 own timing views, which the tops' layouts and sign-off use, still come from
 the router's extraction, and sign-off's ``levels`` check passed on them.
