@@ -59,12 +59,14 @@ LANE_FLOW := $(FLOW_COMMON) flow/trk_lane/setup.tcl
 LANE_SDC := constraints/trk_lane.func.sdc constraints/trk_lane.shift.sdc
 
 $(LANE)/synth/inputs.sha256: $(RTL_FILES) $(LANE_SOURCES) constraints/trk_lane.func.sdc tools/synth.tcl
+ifeq ($(LAYOUT_TAKEN),)
 $(LANE)/synth/trk_lane.v: $(LANE)/synth/inputs.sha256
 	@mkdir -p $(@D)
 	DESIGN=trk_lane OUT_DIR=$(@D) SOURCES="$(LANE_SOURCES)" SDC_FILE=constraints/trk_lane.func.sdc \
 	MACROS="$(LANE_MACROS)" EXTRA_LIBS= BLACKBOXES= KEEP_MODULES=trk_lane_fifo DEFINES=TRK_ENGINES=$(ENGINES) \
 	$(SYNTH) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	$(call SYNTH_SUMMARY,$(@D))
+endif
 
 $(LANE)/floorplan/inputs.sha256: $(LANE)/synth/trk_lane.v flow/trk_lane/floorplan.tcl $(LANE_FLOW) $(LANE_SDC)
 $(LANE)/pdn/inputs.sha256: $(LANE)/floorplan/$(LANE_LEVEL).odb flow/trk_lane/pdn.tcl $(LANE_FLOW)
@@ -75,17 +77,21 @@ $(LANE)/route/inputs.sha256: $(LANE)/hold/$(LANE_LEVEL).odb flow/trk_lane/route.
 
 LANE_VIEWS := $(LANE)/abstract/$(LANE_LEVEL).lef $(foreach corner,SS TT FF,$(LANE)/abstract/$(LANE_LEVEL)_$(corner).lib)
 $(LANE)/abstract/inputs.sha256: $(LANE)/$(FINAL_STAGE)/$(LANE_LEVEL).odb flow/trk_lane/abstract.tcl $(LANE_FLOW) $(LANE_SDC)
+ifeq ($(LAYOUT_TAKEN),)
 $(LANE_VIEWS) &: $(LANE)/abstract/inputs.sha256
 	@mkdir -p $(LANE)/abstract
 	for corner in slow typical fast; do \
 	  LEVEL=$(LANE_LEVEL) CORNER=$$corner $(PNR) flow/trk_lane/abstract.tcl > $(LANE)/abstract/$$corner.log 2>&1 \
 	    || { tail -20 $(LANE)/abstract/$$corner.log; exit 1; }; \
 	done
+endif
 
 $(LANE)/gds/inputs.sha256: $(LANE)/$(FINAL_STAGE)/$(LANE_LEVEL).odb flow/gds.tcl tools/hooks/gds.tcl
+ifeq ($(LAYOUT_TAKEN),)
 $(LANE)/gds/$(LANE_LEVEL).gds: $(LANE)/gds/inputs.sha256
 	@mkdir -p $(@D)
 	LEVEL=$(LANE_LEVEL) $(PNR) flow/gds.tcl > $(@D)/stage.log 2>&1 || { tail -20 $(@D)/stage.log; exit 1; }
+endif
 
 $(LANE)/eco/inputs.sha256: $(LANE)/route/$(LANE_LEVEL).odb flow/trk_lane/eco.tcl $(LANE_FLOW) $(LANE_SDC)
 
@@ -121,12 +127,14 @@ endif
 
 $(TOP)/synth/inputs.sha256: $(RTL_FILES) $(TOP_SOURCES) constraints/grafton_trk.func.sdc tools/synth.tcl \
   $(TOP_LANE_VIEW)
+ifeq ($(LAYOUT_TAKEN),)
 $(TOP)/synth/grafton_trk.v: $(TOP)/synth/inputs.sha256
 	@mkdir -p $(@D)
 	DESIGN=grafton_trk OUT_DIR=$(@D) SOURCES="$(TOP_SOURCES)" SDC_FILE=constraints/grafton_trk.func.sdc \
 	MACROS="$(TOP_MACROS)" EXTRA_LIBS=$(TOP_LANE_VIEW) BLACKBOXES=trk_lane KEEP_MODULES= \
 	DEFINES=TRK_ENGINES=$(ENGINES) $(SYNTH) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	$(call SYNTH_SUMMARY,$(@D))
+endif
 
 $(TOP)/floorplan/inputs.sha256: $(TOP)/synth/grafton_trk.v flow/grafton_trk/floorplan.tcl $(TOP_FLOW) $(TOP_SDC) $(LANE_VIEWS)
 $(TOP)/pdn/inputs.sha256: $(TOP)/floorplan/$(TOP_LEVEL).odb flow/grafton_trk/pdn.tcl $(TOP_FLOW)
@@ -136,9 +144,11 @@ $(TOP)/hold/inputs.sha256: $(TOP)/clock/$(TOP_LEVEL).odb flow/grafton_trk/hold.t
 $(TOP)/route/inputs.sha256: $(TOP)/hold/$(TOP_LEVEL).odb flow/grafton_trk/route.tcl $(TOP_FLOW) $(TOP_SDC)
 
 $(TOP)/gds/inputs.sha256: $(TOP)/$(FINAL_STAGE)/$(TOP_LEVEL).odb $(LANE)/gds/$(LANE_LEVEL).gds flow/gds.tcl tools/hooks/gds.tcl
+ifeq ($(LAYOUT_TAKEN),)
 $(TOP)/gds/$(TOP_LEVEL).gds: $(TOP)/gds/inputs.sha256
 	@mkdir -p $(@D)
 	LEVEL=$(TOP_LEVEL) $(PNR) flow/gds.tcl > $(@D)/stage.log 2>&1 || { tail -20 $(@D)/stage.log; exit 1; }
+endif
 
 $(TOP)/eco/inputs.sha256: $(TOP)/route/$(TOP_LEVEL).odb flow/grafton_trk/eco.tcl $(TOP_FLOW) $(TOP_SDC)
 
@@ -173,6 +183,10 @@ endif
 
 LAYOUT_DATABASES := $(foreach stage,floorplan pdn place clock hold route eco,\
   $(LANE)/$(stage)/$(LANE_LEVEL).odb $(TOP)/$(stage)/$(TOP_LEVEL).odb)
+# LAYOUT_TAKEN=1 takes the layouts, views and netlists of the build folder as
+# they are and remakes none of them, for the checks of an ECO's folder, in
+# which they are the ECO's own or links to the released ones.
+ifeq ($(LAYOUT_TAKEN),)
 $(foreach database,$(LAYOUT_DATABASES),$(eval $(database): $(dir $(database))inputs.sha256))
 
 $(BUILD_DIR)/%.odb:
@@ -182,6 +196,7 @@ $(BUILD_DIR)/%.odb:
 	  || { tail -30 $(@D)/stage.log; exit 1; }
 	@grep -h -E "^(floorplan|pdn|place|clock|hold|route|check):" $(@D)/stage.log || true
 	@cat $(@D)/reports/summary.rpt 2>/dev/null || true
+endif
 
 # PICTURES
 # make picture-LEVEL draws the final level twice, at 0.1 um a pixel for the
@@ -287,8 +302,9 @@ ci: ci-signoff-$(TOP_LEVEL) ci-signoff-$(LANE_LEVEL) ci-early-$(LANE_LEVEL) ci-e
 
 # The derivative's runs, in the same job slots.
 .PHONY: ci-derivative
-ci-derivative:
-	+$(MAKE) ENGINES=4 ci-signoff-grafton_trk_128 ci-signoff-trk_lane_32 ci-early-trk_lane_32 ci-early-grafton_trk_128
+ci-derivative: eco1-sources
+	+$(MAKE) ENGINES=4 ci-signoff-grafton_trk_128 ci-signoff-trk_lane_32 ci-early-trk_lane_32 ci-early-grafton_trk_128 \
+	  ci-signoff-grafton_trk_128_eco1
 ifeq ($(ENGINES),3)
 ci: ci-derivative
 endif
@@ -296,18 +312,21 @@ endif
 # OWN CHECKS AND TESTS
 # Each group of the project's own checks keeps its targets in its own include.
 -include flow/scan.mk
+-include flow/eco1.mk
 -include scripts/checks.mk
 -include scripts/flat.mk
 -include scripts/handoff.mk
 -include scripts/tests.mk
 
 # SIGN-OFF
-# Every level of a configuration from its sources to GDS, then the sign-off
-# command at each level, partition first (the top's 'levels' check reads its
-# run), and the project's own checks on the same layouts. The runs write
-# their figures to runs/signoff.csv. Every step runs even when one before it
-# failed, and the target fails at the end if any did; the log of each is in
-# the configuration's build folder, under signoff/.
+# Every level of a configuration from its sources to GDS, ECO included, then
+# the sign-off command at each level, partition first (the tops' 'levels'
+# check reads its run), and the project's own checks on the same layouts. The
+# partition's run goes beside the tops' layouts, and the released top's and
+# the ECO top's runs and checks go side by side, on SIGNOFF_PAIR_CORES each.
+# The runs write their figures to runs/signoff.csv. Every step runs even when
+# one before it failed, and the target fails at the end if any did; the log of
+# each is in the configuration's build folder, under signoff/.
 # make signoff builds and judges both configurations side by side, each on
 # its share of the cores: SIGNOFF_CORES for the sign-off command and THREADS
 # for the layout tools, pinned so that runs repeat.
@@ -327,22 +346,31 @@ signoff-own: gds-$(LANE_LEVEL) gds-$(TOP_LEVEL)
 	  check-targets-$(LANE_LEVEL) check-targets-$(TOP_LEVEL) TARGET_STAGE=$(FINAL_STAGE)
 signoff-configuration:
 	@mkdir -p $(BUILD_DIR)/signoff
-	status=0; \
-	$(MAKE) signoff-$(LANE_LEVEL) || status=1; \
-	$(MAKE) signoff-$(TOP_LEVEL) || status=1; \
-	$(MAKE) signoff-own || status=1; \
-	echo "make signoff, $(LANE_LEVEL) and $(TOP_LEVEL): $$( [ $$status = 0 ] && echo all steps passed || echo some step failed, see above)"; \
+	status=0; steps=$(BUILD_DIR)/signoff/steps; \
+	$(MAKE) gds-$(LANE_LEVEL) abstract-$(LANE_LEVEL) || status=1; \
+	$(MAKE) signoff-$(LANE_LEVEL) > $$steps.lane.log 2>&1 & lane=$$!; \
+	$(MAKE) gds-$(TOP_LEVEL) gds-$(ECO1_LEVEL) > $$steps.layouts.log 2>&1 & layouts=$$!; \
+	wait $$lane || status=1; wait $$layouts || status=1; cat $$steps.lane.log $$steps.layouts.log; \
+	$(MAKE) SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES) signoff-$(TOP_LEVEL) > $$steps.top.log 2>&1 & top=$$!; \
+	$(MAKE) SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES) signoff-$(ECO1_LEVEL) > $$steps.eco.log 2>&1 & eco=$$!; \
+	wait $$top || status=1; wait $$eco || status=1; cat $$steps.top.log $$steps.eco.log; \
+	$(MAKE) signoff-own > $$steps.own.log 2>&1 & own=$$!; \
+	$(MAKE) signoff-own-$(ECO1_LEVEL) > $$steps.eco-own.log 2>&1 & eco_own=$$!; \
+	wait $$own || status=1; wait $$eco_own || status=1; cat $$steps.own.log $$steps.eco-own.log; \
+	echo "make signoff, $(LANE_LEVEL), $(TOP_LEVEL) and $(ECO1_LEVEL): $$( [ $$status = 0 ] && echo all steps passed || echo some step failed, see above)"; \
 	exit $$status
 
 SIGNOFF_SHARE_CORES ?= 7
+SIGNOFF_PAIR_CORES ?= 4
 SIGNOFF_SHARE_THREADS ?= 4
-signoff:
+# The patched sources of the ECO are made once, ahead of both configurations.
+signoff: eco1-sources
 	@mkdir -p $(BUILD_ROOT)
 	status=0; \
-	$(MAKE) ENGINES=3 BUILD_DIR=$(BUILD_ROOT) SIGNOFF_CORES=$(SIGNOFF_SHARE_CORES) THREADS=$(SIGNOFF_SHARE_THREADS) \
-	  signoff-configuration > $(BUILD_ROOT)/signoff-engines3.log 2>&1 & three=$$!; \
-	$(MAKE) ENGINES=4 BUILD_DIR=$(BUILD_ROOT) SIGNOFF_CORES=$(SIGNOFF_SHARE_CORES) THREADS=$(SIGNOFF_SHARE_THREADS) \
-	  signoff-configuration > $(BUILD_ROOT)/signoff-engines4.log 2>&1 & four=$$!; \
+	$(MAKE) ENGINES=3 BUILD_DIR=$(BUILD_ROOT) SIGNOFF_CORES=$(SIGNOFF_SHARE_CORES) SIGNOFF_PAIR_CORES=$(SIGNOFF_PAIR_CORES) \
+	  THREADS=$(SIGNOFF_SHARE_THREADS) signoff-configuration > $(BUILD_ROOT)/signoff-engines3.log 2>&1 & three=$$!; \
+	$(MAKE) ENGINES=4 BUILD_DIR=$(BUILD_ROOT) SIGNOFF_CORES=$(SIGNOFF_SHARE_CORES) SIGNOFF_PAIR_CORES=$(SIGNOFF_PAIR_CORES) \
+	  THREADS=$(SIGNOFF_SHARE_THREADS) signoff-configuration > $(BUILD_ROOT)/signoff-engines4.log 2>&1 & four=$$!; \
 	wait $$three || status=1; wait $$four || status=1; \
 	tail -n 5 $(BUILD_ROOT)/signoff-engines3.log $(BUILD_ROOT)/signoff-engines4.log; \
 	echo "make signoff: $$( [ $$status = 0 ] && echo all steps passed || echo some step failed, see above)"; \

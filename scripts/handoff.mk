@@ -212,19 +212,23 @@ check-handoff:
 
 # make handoff-configuration gathers and reads back the views of the
 # configuration that ENGINES selects. make handoff does so for both, side by
-# side on HANDOFF_SHARE_JOBS each, with a log of each in the build folder.
+# side on HANDOFF_SHARE_JOBS each, with a log of each in the build folder. It
+# gathers release 1.2, the ECO tops over the released partitions, in the
+# ECO's folder (flow/eco1.mk); HANDOFF_RELEASE=handoff-configuration gathers
+# the released tops of release 1.1 instead.
 handoff-configuration:
 	+$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views
 	+$(MAKE) --no-print-directory check-handoff
 
 HANDOFF_BASE := $(patsubst %/engines$(ENGINES),%,$(BUILD_DIR))
 HANDOFF_SHARE_JOBS ?= 2
-handoff:
+HANDOFF_RELEASE ?= handoff-configuration-eco1
+handoff: eco1-sources
 	@mkdir -p $(HANDOFF_BASE)
 	@status=0; \
 	for engines in 3 4; do \
 	  $(MAKE) --no-print-directory ENGINES=$$engines BUILD_DIR=$(HANDOFF_BASE) HANDOFF_JOBS=$(HANDOFF_SHARE_JOBS) \
-	    handoff-configuration > $(HANDOFF_BASE)/handoff-engines$$engines.log 2>&1 & eval pid$$engines=$$!; \
+	    $(HANDOFF_RELEASE) > $(HANDOFF_BASE)/handoff-engines$$engines.log 2>&1 & eval pid$$engines=$$!; \
 	done; \
 	wait $$pid3 || status=1; wait $$pid4 || status=1; \
 	for engines in 3 4; do \
