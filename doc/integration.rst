@@ -210,6 +210,57 @@ synchronously, so a reset takes effect only on clock edges:
 ``nav_in_ready`` and ``nav_out_valid`` stay low while the core is in reset
 and in the first cycle after it.
 
+Event counters in the driver
+----------------------------
+
+Release 1.2 changes what a write does to ``LOST_RECORDS``, ``DISCARDED_DUMPS``
+and ``BLOCK_CYCLES`` (Grafton-TRK interface, Event counters). A driver reads
+``ID`` at 0x0000 once at start-up and takes the rule from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ID``
+     - release
+     - write of V to ``LOST_RECORDS`` or ``DISCARDED_DUMPS``
+     - write of V to ``BLOCK_CYCLES``
+   * - 0x4754_5201
+     - 1.0 and 1.1
+     - clears it
+     - clears it
+   * - 0x4754_5202
+     - 1.2
+     - subtracts V, down to zero
+     - clears it unless it holds more than V
+
+Under release 1.1 the driver reads a counter, adds the value to its own total
+(or, for ``BLOCK_CYCLES``, keeps the larger of the two) and then writes the
+counter to clear it. Events that arrive between the read and the write are
+lost, up to about ten records a poll with the link stalled, so the total is a
+lower bound.
+
+Under release 1.2 the driver writes back exactly the value it read:
+
+* ``LOST_RECORDS`` and ``DISCARDED_DUMPS``: read V, add V to the total, write
+  V. The total is exact, because the write removes only the events read and an
+  event in the cycle of the write is still counted.
+* ``BLOCK_CYCLES``: read V, keep the larger of V and the driver's maximum,
+  write V. A longer run that ended after the read stays in the register for
+  the next poll. A run not longer than V that ended in between is cleared
+  without being read, but V already bounds it, so the maximum is still right.
+
+A driver written for release 1.1 must not clear by writing 0 under release
+1.2. Such a write leaves the counter as it is, and the next read counts the
+same events again. A write of 0xFFFF_FFFF clears all three counters under
+either rule.
+
+Only one driver should write back a given counter, since two write-backs of
+one read subtract it twice. If ``hresetn`` or ``core_rst_n`` falls between a
+read and its write-back, the driver drops that write-back, reads the counter
+again and writes back the new value. The error is then bounded by the value
+of the dropped write-back. A core reset also restarts the counters from 0,
+while the driver keeps its totals.
+
 Test
 ----
 
