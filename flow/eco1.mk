@@ -135,6 +135,21 @@ signoff-own-$(ECO1_LEVEL): gds-$(ECO1_LEVEL) eco1-links
 handoff-configuration-eco1: gds-$(ECO1_LEVEL) eco1-links
 	+$(ECO1_FOLDER_MAKE) --no-print-directory handoff-configuration
 
+# ENDPOINTS
+# The worst slack of every endpoint near a miss, on the released top and on
+# the ECO top, each with its own final extraction, for the ECO record
+# (scripts/eco1_compare.py lists what the reroute moved).
+.PHONY: eco1-endpoints
+eco1-endpoints: $(ECO1)/$(FINAL_STAGE)/$(TOP_LEVEL).odb flow/eco1/endpoints.tcl | eco1-links
+	LEVEL=$(TOP_LEVEL) STAGE=$(FINAL_STAGE) SPEF=$(TOP)/$(FINAL_STAGE)/reports/after.spef \
+	  OUT=$(ECO1)/$(FINAL_STAGE)/reports/released_endpoints.tsv $(PNR) flow/eco1/endpoints.tcl \
+	  > $(ECO1)/$(FINAL_STAGE)/released_endpoints.log 2>&1 || { tail -20 $(ECO1)/$(FINAL_STAGE)/released_endpoints.log; exit 1; }
+	$(ECO1_SESSION) STAGE=$(FINAL_STAGE) SPEF=$(ECO1)/$(FINAL_STAGE)/reports/after.spef \
+	  OUT=$(ECO1)/$(FINAL_STAGE)/reports/endpoints.tsv $(PNR) flow/eco1/endpoints.tcl \
+	  > $(ECO1)/$(FINAL_STAGE)/endpoints.log 2>&1 || { tail -20 $(ECO1)/$(FINAL_STAGE)/endpoints.log; exit 1; }
+	python3 scripts/eco1_compare.py $(BUILD_DIR)/signoff/$(TOP_LEVEL)/report.json $(BUILD_DIR)/signoff/$(ECO1_LEVEL)/report.json \
+	  $(ECO1)/$(FINAL_STAGE)/reports/released_endpoints.tsv $(ECO1)/$(FINAL_STAGE)/reports/endpoints.tsv
+
 # PICTURE
 # The ECO top at 0.25 um a pixel, with its new cells and spare clusters
 # marked, reduced to 760 pixels across for doc/.

@@ -20,8 +20,9 @@ lib = { slow = "build/engines4/trk_lane_32/abstract/trk_lane_32_SS.lib", typical
 report = "build/engines4/signoff/trk_lane_32/report.json"
 
 # ECO TARGETS
-# No released cell moves. The cells added and removed stay within the plan's
-# estimate of the ECO: 350 to 550 logic cells and about 370 spare cells.
+# No released cell moves, and the cells added and removed stay within the
+# plan's estimate of the ECO: 350 to 550 logic cells and about 370 spare
+# cells, 900 cells at most, and no more removed than the new logic.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -29,3 +30,7 @@ max = 0
 [[goal]]
 figure = "cells_added"
 max = 900
+
+[[goal]]
+figure = "cells_removed"
+max = 550

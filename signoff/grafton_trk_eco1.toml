@@ -19,8 +19,9 @@ gds = "build/trk_lane/gds/trk_lane.gds"
 lib = { slow = "build/trk_lane/abstract/trk_lane_SS.lib", typical = "build/trk_lane/abstract/trk_lane_TT.lib", fast = "build/trk_lane/abstract/trk_lane_FF.lib" }
 
 # ECO TARGETS
-# No released cell moves. The cells added and removed stay within the plan's
-# estimate of the ECO: 350 to 550 logic cells and about 370 spare cells.
+# No released cell moves, and the cells added and removed stay within the
+# plan's estimate of the ECO: 350 to 550 logic cells and about 370 spare
+# cells, 900 cells at most, and no more removed than the new logic.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -28,3 +29,7 @@ max = 0
 [[goal]]
 figure = "cells_added"
 max = 900
+
+[[goal]]
+figure = "cells_removed"
+max = 550

@@ -683,6 +683,55 @@ proc seed_locations {insts} {
   }
 }
 
+# The seeds then settle: each new cell moves, in turns, to the mean of one
+# point a net, the driver of each input and the mean of the loads of each
+# output, so that the cones' gates gather between their ends rather than
+# spreading along the wires to far registers.
+proc relax_locations {insts turns} {
+  for {set turn 0} {$turn < $turns} {incr turn} {
+    set moves {}
+    foreach inst $insts {
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+          continue
+        }
+        set input [$iterm isInputSignal]
+        set net_xs {}
+        set net_ys {}
+        foreach other [$net getITerms] {
+          if {[$other getInst] eq $inst || ($input && ![$other isOutputSignal]) || (!$input && ![$other isInputSignal])} {
+            continue
+          }
+          set place [pin_place $other]
+          if {[llength $place]} {
+            lappend net_xs [lindex $place 0]
+            lappend net_ys [lindex $place 1]
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          set box [$bterm getBBox]
+          lappend net_xs [expr {([$box xMin] + [$box xMax]) / 2}]
+          lappend net_ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {[llength $net_xs]} {
+          lappend xs [expr {[tcl::mathop::+ {*}$net_xs] / double([llength $net_xs])}]
+          lappend ys [expr {[tcl::mathop::+ {*}$net_ys] / double([llength $net_ys])}]
+        }
+      }
+      if {[llength $xs]} {
+        lappend moves $inst [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+          [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      }
+    }
+    foreach {inst x y} $moves {
+      $inst setLocation $x $y
+    }
+  }
+}
+
 # SPARE CELLS
 # The clusters go where the top's own cells are densest: the logic region is
 # cut into a grid, and the cells of the fullest squares give the clusters'

@@ -117,9 +117,11 @@ foreach name [dict keys $released_places] {
 
 # PLACEMENT OF THE NEW CELLS
 # Each new gate starts at the mean place of what it connects to, found from
-# the boundary inwards, and detailed placement then takes free sites nearest
-# to it. Every released cell is locked.
+# the boundary inwards, and settles between its cone's ends. Detailed
+# placement then takes the free sites nearest to it. Every released cell is
+# locked.
 seed_locations $new_cells
+relax_locations $new_cells 40
 set new_area [cell_area $new_cells]
 
 puts [format "patch: host region %.1f x %.1f um at (%.1f, %.1f) holds %.1f um2 of free sites for %.1f um2 of new cells" \
@@ -139,7 +141,7 @@ set held_nets [hold_released_nets eco1_]
 set before [instance_states]
 estimate_parasitics -placement
 repair_design {*}[tool_options repair_design]
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
