@@ -90,9 +90,38 @@ foreach launch $clocks {
 }
 
 # COVERAGE
+# The spare flip-flops of an ECO have their clocks tied low on purpose, so
+# they are left out of the unclocked registers and counted apart. Every other
+# unclocked register or unconstrained endpoint is a miss.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock
-set gaps [string trim [sta::redirect_string_end]]
+set report [string trim [sta::redirect_string_end]]
+set gaps {}
+set spares 0
+set heading {}
+set items {}
+set removed 0
+foreach line [concat [split $report "\n"] {{}}] {
+  if {[regexp {^\s+spare_\d+_dffhqn_\d+/CLK$} $line]} {
+    incr spares
+    incr removed
+    continue
+  }
+  if {[string match " *" $line]} {
+    lappend items $line
+    continue
+  }
+  if {$heading ne "" && ([llength $items] || !$removed)} {
+    lappend gaps $heading {*}$items
+  }
+  set heading $line
+  set items {}
+  set removed 0
+}
+set gaps [join $gaps "\n"]
+if {$spares} {
+  puts "flat: $run spare flip-flops with their clocks tied low, left out of the unclocked registers: $spares"
+}
 set verdict [expr {$gaps eq "" ? "pass" : "MISS"}]
 puts "flat: $run unconstrained endpoints and unclocked registers: [expr {$gaps eq "" ? "none" : "see below"}]  $verdict"
 if {$gaps ne ""} {
