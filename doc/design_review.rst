@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements alone before design work began,
 in three passes: ordinary operation, limits with errors and mode changes, and the
 budgets. A second reading of the plan added cases C1 to C5, and the review of
-the plan's 128-channel derivative added D1 to D5. Each row gives the
+the plan's 128-channel derivative added D1 to D5, and that of functional ECO 1
+(release 1.2) E1 to E5. Each row gives the
 failing case as found, its severity, what the design does about it and the test
 or run that covers it. The status column gives the result of that test on the
 design at the commit that last changed this table.
@@ -157,3 +158,33 @@ design at the commit that last changed this table.
      - No fault: the sign-off command bounds the synthesized count at 1.5 times the setting.
      - sign-off ``size`` at ``trk_lane_32`` and ``grafton_trk_128``
      - passes: 32,457 synthesized cells against at most 72,000 (``trk_lane_32``) and 27,730 against at most 48,000 (``grafton_trk_128``) (runs/signoff-6.rst)
+   * - E1
+     - A driver written for release 1.1 clears ``LOST_RECORDS`` by writing 0. Under the new rule it reads 10, writes 0, two more records drop and the next read gives 12, so it counts 22 lost records for 12. A write of 0 to ``BLOCK_CYCLES`` keeps the longest run since reset.
+     - high
+     - ``ID`` reads 0x4754_5202 from release 1.2. The interface (Event counters) and the integration notes (Event counters in the driver) give the new rule and how a driver tells the two apart. The released bench's checks of the old rule change with the patch.
+     - ECO bench: a write of 0 that leaves each counter, a write of 0xFFFF_FFFF that clears it, the new ``ID``
+     - STATUS_E1
+   * - E2
+     - ``BLOCK_CYCLES`` reads 610, a 600-cycle run ends before the write-back of 610, the write clears and the 600-cycle run is never reported. About 5% of polls are exposed at 128 channels.
+     - medium
+     - No new register, since it would add clock sinks and scan flip-flops to the ECO. The interface states the outcome: a run not longer than the value read that ends between the read and its write-back is bounded by that value and is not reported again.
+     - ECO bench: such a run between a read and its write-back, and a longer one that must be kept
+     - STATUS_E2
+   * - E3
+     - The frozen check keeps the clock tree but counts every added flip-flop, so the spare flip-flops fail it. A released ECO stage that repairs and legalizes the whole top can shift a released cell by one site and fail the placement check.
+     - medium
+     - The spare flip-flops and the removed gates are listed under the frozen table's exceptions with the reason (signoff/LEVEL.frozen.toml, written by the patch stage). From the cone copy to the end of the released ECO stage every released cell is locked and held by dont_touch; the patch stage fails if one moved or changed size.
+     - sign-off ``frozen`` at ``grafton_trk_eco1`` and ``grafton_trk_128_eco1``
+     - STATUS_E3
+   * - E4
+     - A write-back in flight at an ``hresetn`` may or may not land, and software cannot tell. A core reset between a read and its write-back leaves a fresh count that the late write-back reduces by up to the value written.
+     - medium
+     - The interface's resets table states both outcomes, with the error bounded by the value written, and that software reads again after either reset before it writes back.
+     - ECO bench: an ``hresetn`` and a core reset each between a read and its write-back, in mid-traffic
+     - STATUS_E4
+   * - E5
+     - The size was understated: spares at 1% are about 370 cells alone, and each counter's subtractor, floor and incrementer take 150 to 250 cells.
+     - low
+     - Restated as about 350 to 550 logic cells and about 370 spares, 2% to 2.5% of either top. The host region's free sites are checked against the new cells at the first ECO placement, and the ECO levels' goals hold the frozen check's cells added and removed to that estimate.
+     - the ECO record: cells added and removed from the frozen check's figures, the host region's free sites from the patch stage
+     - STATUS_E5
