@@ -9,12 +9,18 @@ set misses 0
 # of the pin is included. Insertion and skew are judged on the late arrivals.
 # The spread from the earliest early arrival to the latest late one, which
 # adds the derates, is printed beside them.
+set spare_flops 0
 foreach pin [all_registers -clock_pins -edge_triggered] {
   set cell [get_cells -of_objects $pin]
   if {[get_property [get_property $cell liberty_cell] is_memory]} {
     continue
   }
   set clocks [get_property $pin clocks]
+  # An ECO's spare flip-flops have their clocks tied low on purpose.
+  if {[llength $clocks] == 0 && [regexp {^spare_\d+_dffhqn_\d+/CLK$} [get_full_name $pin]]} {
+    incr spare_flops
+    continue
+  }
   if {[llength $clocks] != 1} {
     puts "clock: [get_full_name $pin] has [llength $clocks] clocks"
     incr misses
@@ -24,6 +30,9 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
   set level [expr {[regexp {^(u_lane\d)/} $name -> lane] ? $lane : "top"}]
   lappend latency([get_name $clocks],$level) [get_property $pin arrival_max_rise]
   lappend early([get_name $clocks],$level) [get_property $pin arrival_min_rise]
+}
+if {$spare_flops} {
+  puts "clock: $spare_flops spare flip-flops with their clocks tied low, left out"
 }
 
 # The late arrival at the output that drives a partition's pin from the top.
