@@ -21,6 +21,8 @@ EQUIVALENCE = eqcheck
 # $(call SIMULATE,TOP,SEED) runs in four states and is followed by the files
 # and plusargs. Netlists run with the cell models' specify blocks off.
 SIMULATE = $(SIMULATOR) sim --top $(1) --seed $(2)
+# The same on one simulation thread and one build thread, for runs side by side.
+SIMULATE_SERIAL = $(SIMULATOR) sim --threads 1 --build-threads 1 --top $(1) --seed $(2)
 SIMULATE_NETLIST = $(SIMULATOR) sim -nospecify --top $(1) --seed $(2)
 
 # $(call SIMULATE_DEFINES,NAME=VALUE ...) sets macros for the sources, such as
