@@ -317,6 +317,7 @@ endif
 -include scripts/flat.mk
 -include scripts/handoff.mk
 -include scripts/tests.mk
+-include scripts/eco.mk
 
 # SIGN-OFF
 # Every level of a configuration from its sources to GDS, ECO included, then
