@@ -393,5 +393,31 @@ bench-align: $(ALIGN_RUNS)
 	@echo "$$(cat $(addprefix $(ALIGN_DIR)/,$(addsuffix .log,$(ALIGN_SEEDS))) | grep -c "sample written in core cycle") alignments at $(ENGINES) engines"
 	$(call summarize,bench-align,$(ALIGN_RUNS))
 
+# SUSTAINED WORKLOAD ACROSS SEEDS
+# The top testbench's workload run with several seeds. Every channel must give
+# records within the run and BLOCK_CYCLES must stay at 544. ENGINES=4 runs it
+# at four engines, into that count's build folder. WORKLOAD_BENCH names another
+# testbench file, such as a damaged copy.
+WORKLOAD_DIR := $(TEST_DIR)/workload
+WORKLOAD_SEEDS ?= 21 22 23 24 25 26 27 28
+WORKLOAD_RUNS := $(addprefix workload-,$(WORKLOAD_SEEDS))
+WORKLOAD_BENCH ?= tb/grafton_trk_tb.sv
+
+.PHONY: bench-workload-seeds $(WORKLOAD_RUNS)
+$(WORKLOAD_RUNS): workload-%:
+	@mkdir -p $(WORKLOAD_DIR)
+	@($(ENGINE_LIMITS) $(call SIMULATE,grafton_trk_tb,$*) $(ENGINE_DEFINES) $(filter-out tb/grafton_trk_tb.sv,$(BENCH_FILES)) \
+	  $(WORKLOAD_BENCH) +test=workload +seed=$* > $(WORKLOAD_DIR)/$*.log 2>&1) \
+	  && grep -q -x "BENCH PASS" $(WORKLOAD_DIR)/$*.log; \
+	$(call record_result,workload-$*,$(WORKLOAD_DIR)/$*.log)
+
+bench-workload-seeds: $(WORKLOAD_RUNS)
+	@for seed in $(WORKLOAD_SEEDS); do \
+	  echo "seed $$seed: $$(grep -h -o -E "[0-9]+ records, [0-9]+ of [0-9]+ channels dumped, block cycles [0-9]+" \
+	    $(WORKLOAD_DIR)/$$seed.log || echo "no result line")"; \
+	  grep -h "BENCH FAIL" $(WORKLOAD_DIR)/$$seed.log | head -3; \
+	done
+	$(call summarize,bench-workload-seeds at $(ENGINES) engines,$(WORKLOAD_RUNS))
+
 # CONTINUOUS INTEGRATION
 ci: test-units test-latency lint equiv-trk_lane xcheck

@@ -1139,23 +1139,45 @@ module grafton_trk_tb;
   task automatic test_workload();
     int blocks;
     int offsets [4];
-    int satellite_chip [LANE_CHANNELS];
+    int stretch;
+    int order [LANE_CHANNELS];
+    int pick;
+    int swap;
+    longint satellite_epoch [LANE_CHANNELS];
     logic [31:0] satellite_code [LANE_CHANNELS];
     logic [31:0] satellite_carrier [LANE_CHANNELS];
+    longint position;
     logic [31:0] epoch_time;
     logic [31:0] data;
     logic [31:0] block_count;
     logic [31:0] block_cycles;
+    int dumped;
     int c;
 
     blocks = 300;
     void'($value$plusargs("blocks=%d", blocks));
+    stretch = (blocks - 16) / LANE_CHANNELS;
+    if (stretch < 4)
+      fail($sformatf("%0d blocks leave no room for an epoch of each of %0d satellites", blocks, LANE_CHANNELS));
     power_up();
     configure_loop(1'b0, 1'b0);
 
-    // Satellites seen by all four antennas, three of every eight Galileo
+    // Satellites seen by all four antennas, three of every eight Galileo. Each satellite gets its first
+    // epoch in a stretch of the run of its own, in random order, so that every channel dumps once and a
+    // partition never has two dumps in one block. The antennas see a satellite up to 40 samples apart.
+    // The code phase at the epoch sample is random too. With a phase of zero there, an epoch on the last
+    // sample of a block is found again in the next block once the loop raises the code frequency.
+    for (int s = 0; s < LANE_CHANNELS; s++)
+      order[s] = s;
+    for (int s = LANE_CHANNELS - 1; s > 0; s--) begin
+      pick = random_range(0, s);
+      swap = order[s];
+      order[s] = order[pick];
+      order[pick] = swap;
+    end
     for (int s = 0; s < LANE_CHANNELS; s++) begin
-      satellite_chip[s] = random_range(0, (s % 8 >= 5 ? GAL_CHIPS : GPS_CHIPS) - 1);
+      satellite_epoch[s] = longint'(4 + order[s] * stretch + random_range(0, stretch - 3)) * BLOCK_SAMPLES
+                           + longint'(random_range(0, BLOCK_SAMPLES - 1));
       satellite_code[s] = NOMINAL_CODE_FREQUENCY + 32'(random_range(-170, 170));
       satellite_carrier[s] = 32'(random_range(-262000, 262000));
     end
@@ -1166,10 +1188,13 @@ module grafton_trk_tb;
         plan[c].boc = plan[c].system;
         plan[c].prn = plan[c].system ? 6'(s % 16) : 6'(s % 32);
         plan[c].spacing = plan[c].system ? 8'd38 : 8'd128;
-        plan[c].chip = 12'(satellite_chip[s]);
-        plan[c].code_phase = random32();
-        plan[c].carrier_phase = random32();
         plan[c].code_frequency = satellite_code[s];
+        position = (longint'(code_length(c)) << 32)
+                   - (satellite_epoch[s] + longint'(random_range(0, 40))) * longint'(plan[c].code_frequency)
+                   + longint'(random32() % plan[c].code_frequency);
+        plan[c].chip = 12'(position >> 32);
+        plan[c].code_phase = position[31:0];
+        plan[c].carrier_phase = random32();
         plan[c].carrier_frequency = satellite_carrier[s] + 32'(random_range(-50, 50));
       end
     end
@@ -1203,7 +1228,12 @@ module grafton_trk_tb;
     ahb_read(REG_BLOCK_COUNT, block_count);
     ahb_read(REG_BLOCK_CYCLES, block_cycles);
     $display("FIGURE block_cycles %0d", block_cycles[9:0]);
-    note($sformatf("%0d blocks, %0d records, block cycles %0d", block_count, records_total, block_cycles[9:0]));
+    dumped = 0;
+    for (int ch = 0; ch < CHANNEL_SPAN; ch++)
+      if (channel_exists(ch) && channel_records[ch] > 0)
+        dumped++;
+    note($sformatf("%0d blocks, %0d records, %0d of %0d channels dumped, block cycles %0d", block_count, records_total,
+                   dumped, existing_channels(), block_cycles[9:0]));
     if (block_cycles[9:0] == 0 || block_cycles[9:0] > BLOCK_CYCLES)
       fail($sformatf("BLOCK_CYCLES %0d, expected 1 to %0d", block_cycles[9:0], BLOCK_CYCLES));
     if (block_count < blocks - 2 || block_count > blocks + 2)
@@ -1212,8 +1242,9 @@ module grafton_trk_tb;
     expect_register_zero(REG_LOST_RECORDS, "LOST_RECORDS");
     expect_register_zero(REG_DISCARDED_DUMPS, "DISCARDED_DUMPS");
     check_record_counts(longint'(block_count), 4'b1111);
-    if (records_total == 0)
-      fail("no records in the workload");
+    for (int ch = 0; ch < CHANNEL_SPAN; ch++)
+      if (channel_exists(ch) && channel_records[ch] == 0)
+        fail($sformatf("no record of channel %0d in the workload (chip %0d)", ch, plan[ch].chip));
   endtask
 
   // TEST: ALIGN
@@ -1813,6 +1844,8 @@ module grafton_trk_tb;
     logic [31:0] data;
     int previous [CHANNEL_SPAN];
     logic [31:0] discarded;
+    logic [31:0] discarded_before;
+    int held_records;
     int stopped_slot;
     longint block;
     longint dump_block;
@@ -1879,6 +1912,7 @@ module grafton_trk_tb;
       end
     end
     send_valid_commands($sformatf("STARTs of slot %0d and STOPs of slot %0d", stopped_slot - 1, stopped_slot));
+    ahb_read(REG_DISCARDED_DUMPS, discarded_before);
 
     wait_slot_end(dump_block, stopped_slot - 1);
     for (int e = ENGINES - 1; e >= 0; e--)
@@ -1888,8 +1922,21 @@ module grafton_trk_tb;
         channel_stopped[c] = 1'b1;
       end
     send_valid_commands($sformatf("STOPs after the dumps of slot %0d in block %0d", stopped_slot - 1, dump_block));
+
+    // The STOPs landed after the write-back, so each of these dumps either gave its record or was discarded,
+    // whatever the pace of the command unit.
+    core_cycles(200);
     ahb_read(REG_DISCARDED_DUMPS, discarded);
-    note($sformatf("%0d dumps of slot %0d in block %0d discarded by the STOPs", discarded, stopped_slot - 1, dump_block));
+    discarded -= discarded_before;
+    held_records = 0;
+    for (int lane = 0; lane < 4; lane++)
+      for (int e = 0; e < ENGINES; e++)
+        held_records += channel_records[channel_of(lane, e * SLOTS + stopped_slot - 1)];
+    note($sformatf("%0d dumps of slot %0d in block %0d: %0d records, %0d discarded by the STOPs", 4 * ENGINES,
+                   stopped_slot - 1, dump_block, held_records, discarded));
+    if (held_records + int'(discarded) != 4 * ENGINES)
+      fail($sformatf("%0d records and %0d discarded of the %0d dumps of slot %0d in block %0d", held_records, discarded,
+                     4 * ENGINES, stopped_slot - 1, dump_block));
     if (discarded == 0)
       fail($sformatf("no dump of slot %0d discarded by the STOPs that followed them", stopped_slot - 1));
     wait_slot_end(dump_block + 1, SLOTS - 1);
