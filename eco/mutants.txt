@@ -7,12 +7,12 @@ id-release	rtl/trk_host_ahb.sv	ID_VALUE = 32'h4754_5202	ID_VALUE = 32'h4754_5201
 longest-pair-inverted	rtl/trk_host_registers.sv	assign block_cycles_longest = (block_pair_q[0] > block_pair_q[1])	assign block_cycles_longest = (block_pair_q[0] <= block_pair_q[1])
 longest-pair-stuck0	rtl/trk_host_registers.sv	assign block_cycles_longest = (block_pair_q[0] > block_pair_q[1])	assign block_cycles_longest = (1'b0)
 longest-pair-stuck1	rtl/trk_host_registers.sv	assign block_cycles_longest = (block_pair_q[0] > block_pair_q[1])	assign block_cycles_longest = (1'b1)
-longest-kept0-inverted	rtl/trk_host_registers.sv	(block_pair_q[0] > block_cycles_max_q)	(block_pair_q[0] <= block_cycles_max_q)
-longest-kept0-stuck0	rtl/trk_host_registers.sv	(block_pair_q[0] > block_cycles_max_q)	(1'b0)
-longest-kept0-stuck1	rtl/trk_host_registers.sv	(block_pair_q[0] > block_cycles_max_q)	(1'b1)
-longest-kept1-inverted	rtl/trk_host_registers.sv	(block_pair_q[1] > block_cycles_max_q)	(block_pair_q[1] <= block_cycles_max_q)
-longest-kept1-stuck0	rtl/trk_host_registers.sv	(block_pair_q[1] > block_cycles_max_q)	(1'b0)
-longest-kept1-stuck1	rtl/trk_host_registers.sv	(block_pair_q[1] > block_cycles_max_q)	(1'b1)
+longest-kept0-inverted	rtl/trk_host_registers.sv	block_pair_q[0] > block_cycles_max_q;	block_pair_q[0] <= block_cycles_max_q;
+longest-kept0-stuck0	rtl/trk_host_registers.sv	block_pair_q[0] > block_cycles_max_q;	1'b0;
+longest-kept0-stuck1	rtl/trk_host_registers.sv	block_pair_q[0] > block_cycles_max_q;	1'b1;
+longest-kept1-inverted	rtl/trk_host_registers.sv	block_pair_q[1] > block_cycles_max_q;	block_pair_q[1] <= block_cycles_max_q;
+longest-kept1-stuck0	rtl/trk_host_registers.sv	block_pair_q[1] > block_cycles_max_q;	1'b0;
+longest-kept1-stuck1	rtl/trk_host_registers.sv	block_pair_q[1] > block_cycles_max_q;	1'b1;
 # BLOCK_CYCLES CLEAR
 clear-write-stuck1	rtl/trk_host_registers.sv	block_cycles_write && ({22'd0, block_cycles_max_q} <= access_write_data)	1'b1 && ({22'd0, block_cycles_max_q} <= access_write_data)
 clear-compare-stuck1	rtl/trk_host_registers.sv	block_cycles_write && ({22'd0, block_cycles_max_q} <= access_write_data)	block_cycles_write && (1'b1)
