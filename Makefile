@@ -323,8 +323,10 @@ endif
 # Every level of a configuration from its sources to GDS, ECO included, then
 # the sign-off command at each level, partition first (the tops' 'levels'
 # check reads its run), and the project's own checks on the same layouts. The
-# partition's run goes beside the tops' layouts, and the released top's and
-# the ECO top's runs and checks go side by side, on SIGNOFF_PAIR_CORES each.
+# partition's run goes beside the tops' layouts. The released top's and the
+# ECO top's runs go one after the other, since four top runs at once, two in
+# each configuration, took more than the machine's 47 GB and one was killed.
+# Their own checks go side by side.
 # The runs write their figures to runs/signoff.csv. Every step runs even when
 # one before it failed, and the target fails at the end if any did; the log of
 # each is in the configuration's build folder, under signoff/.
@@ -352,9 +354,8 @@ signoff-configuration:
 	$(MAKE) signoff-$(LANE_LEVEL) > $$steps.lane.log 2>&1 & lane=$$!; \
 	$(MAKE) gds-$(TOP_LEVEL) gds-$(ECO1_LEVEL) > $$steps.layouts.log 2>&1 & layouts=$$!; \
 	wait $$lane || status=1; wait $$layouts || status=1; cat $$steps.lane.log $$steps.layouts.log; \
-	$(MAKE) SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES) signoff-$(TOP_LEVEL) > $$steps.top.log 2>&1 & top=$$!; \
-	$(MAKE) SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES) signoff-$(ECO1_LEVEL) > $$steps.eco.log 2>&1 & eco=$$!; \
-	wait $$top || status=1; wait $$eco || status=1; cat $$steps.top.log $$steps.eco.log; \
+	$(MAKE) signoff-$(TOP_LEVEL) > $$steps.top.log 2>&1 || status=1; cat $$steps.top.log; \
+	$(MAKE) signoff-$(ECO1_LEVEL) > $$steps.eco.log 2>&1 || status=1; cat $$steps.eco.log; \
 	$(MAKE) signoff-own > $$steps.own.log 2>&1 & own=$$!; \
 	$(MAKE) signoff-own-$(ECO1_LEVEL) > $$steps.eco-own.log 2>&1 & eco_own=$$!; \
 	wait $$own || status=1; wait $$eco_own || status=1; cat $$steps.own.log $$steps.eco-own.log; \
@@ -362,15 +363,14 @@ signoff-configuration:
 	exit $$status
 
 SIGNOFF_SHARE_CORES ?= 7
-SIGNOFF_PAIR_CORES ?= 4
 SIGNOFF_SHARE_THREADS ?= 4
 # The patched sources of the ECO are made once, ahead of both configurations.
 signoff: eco1-sources
 	@mkdir -p $(BUILD_ROOT)
 	status=0; \
-	$(MAKE) ENGINES=3 BUILD_DIR=$(BUILD_ROOT) SIGNOFF_CORES=$(SIGNOFF_SHARE_CORES) SIGNOFF_PAIR_CORES=$(SIGNOFF_PAIR_CORES) \
+	$(MAKE) ENGINES=3 BUILD_DIR=$(BUILD_ROOT) SIGNOFF_CORES=$(SIGNOFF_SHARE_CORES) \
 	  THREADS=$(SIGNOFF_SHARE_THREADS) signoff-configuration > $(BUILD_ROOT)/signoff-engines3.log 2>&1 & three=$$!; \
-	$(MAKE) ENGINES=4 BUILD_DIR=$(BUILD_ROOT) SIGNOFF_CORES=$(SIGNOFF_SHARE_CORES) SIGNOFF_PAIR_CORES=$(SIGNOFF_PAIR_CORES) \
+	$(MAKE) ENGINES=4 BUILD_DIR=$(BUILD_ROOT) SIGNOFF_CORES=$(SIGNOFF_SHARE_CORES) \
 	  THREADS=$(SIGNOFF_SHARE_THREADS) signoff-configuration > $(BUILD_ROOT)/signoff-engines4.log 2>&1 & four=$$!; \
 	wait $$three || status=1; wait $$four || status=1; \
 	tail -n 5 $(BUILD_ROOT)/signoff-engines3.log $(BUILD_ROOT)/signoff-engines4.log; \
