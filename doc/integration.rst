@@ -14,14 +14,25 @@ levels ended SIGNOFF PASS and every check of the project's own passed. The
 release 1.1 build (runs/signoff-6.rst) made the same layouts of both levels
 again, passed the same checks with the same figures and read every view back.
 
+Release 1.2 hands over the ECO tops ``grafton_trk_eco1`` and
+``grafton_trk_128_eco1`` in place of the released tops. Each is the released
+top with the event counters' new write rule (Event counters in the driver,
+below): the same module name, outline, ports, pins, pin order, partitions,
+clock tree and placement of every released cell, with new cells and 31 spare
+clusters in its free sites (runs/eco1.rst). The partitions' views are the
+released ones. Its build is a clean checkout of commit 823c1a2
+(runs/signoff-7.rst).
+
 Hand-off views
 --------------
 
-``make handoff`` gathers every view from the build into ``build/handoff/``
-and then reads each one back (``make check-handoff``, runs/handoff.rst). It
-does the same for the 128-channel configuration in ``build/engines4``
-(below), and ``make handoff-configuration`` serves the configuration that
-``ENGINES`` selects alone.
+``make handoff`` gathers every view of release 1.2 from the ECO's build
+folder into ``build/eco1/handoff/`` (``build/eco1/engines4/handoff/`` for the
+128-channel configuration) and then reads each one back (``make
+check-handoff``, runs/handoff.rst); ``make handoff-configuration-eco1``
+serves the configuration that ``ENGINES`` selects alone. ``make handoff
+HANDOFF_RELEASE=handoff-configuration`` gathers the released tops of release
+1.1 into ``build/handoff/`` and ``build/engines4/handoff/`` as before.
 ``MANIFEST.tsv`` lists every file with its sha256 and the commit of the
 checkout that built it. The netlists, parasitics, constraints and the top's
 models come from the last stage of both levels, which the make variable

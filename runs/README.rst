@@ -283,6 +283,22 @@ cell instead of the RTL's written mux (see ``clock-mux.rst``).
      - 
      - 0
      - 56875 (52.9%)
+   * - eco1, grafton_trk_eco1
+     - patch, ECO stage
+     - +17.9
+     - 0
+     - 16.8
+     - 
+     - 0
+     - 57035 (53.1%)
+   * - eco1, grafton_trk_128_eco1
+     - patch, ECO stage
+     - +9.9
+     - 0
+     - 17.5
+     - 
+     - 0
+     - 67990 (56.3%)
 
 Records
 -------
@@ -346,3 +362,10 @@ Records
   build.
 * ``release-1.1.rst``: what release 1.1 signs off and what is weak or was not
   run.
+* ``eco1.rst``: functional ECO 1 on both released tops, how the patch stage
+  copies the changed registers' cones, the development runs from the first
+  patch to timing closure, and the figures of the clean run.
+* ``signoff-7.rst``: ``make signoff`` and ``make handoff`` of all six levels
+  from a clean checkout of one commit, the release 1.2 build.
+* ``release-1.2.rst``: what release 1.2 changes and signs off, and what is
+  weak or was not run.

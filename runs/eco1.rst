@@ -112,3 +112,194 @@ then seven threads, before the clean run below. Setup is the worst
      - +17.9 / +9.9
      - sign-off slack, frozen, equivalence, LVS and routing passed on this
        layout at both levels
+
+The clean run
+-------------
+
+``make signoff`` in a clean clone of 823c1a2 (``signoff-7.rst``) rebuilt both
+ECO tops with four threads. The patch and ECO stages printed the same figures
+as run eco1-f:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``grafton_trk_eco1``
+     - ``grafton_trk_128_eco1``
+   * - gates in the 76 registers' fan-in cones (patched synthesis)
+     - 978
+     - 1,007
+   * - taken from the routed database / copied
+     - 140 / 838
+     - 141 / 866
+   * - dead gates removed
+     - 295
+     - 302
+   * - spare cells (31 clusters, with their tie cells)
+     - 403
+     - 403
+   * - host region (box of the register block's cells), free sites against new gates
+     - 287.7 x 78.8 um, 9,675 um2 free for 89.6 um2
+     - 334.9 x 79.1 um, 12,426 um2 free for 90.6 um2
+   * - cells added, moved or resized by the released ECO stage
+     - 215
+     - 286
+   * - sign-off ``frozen``: cells added / removed / resized / moved
+     - 1,933 / 295 / 0 / 0
+     - 2,015 / 302 / 0 / 0
+   * - nets rerouted
+     - 2,533
+     - 2,682
+
+The host region is the box of every cell of the register block, which runs
+along the north side of the memories, so its free sites are far more than
+the new gates need; legalization still moved about 500 new gates more than 12
+rows from their seeds, because the seeds gather where the counters and the
+bridge's registers stand and the released cells fill those rows.
+
+Cells added against the estimate. The goal of 900 cells is missed at both
+levels and stands in signoff/pending. Of the 1,933 cells added at 96
+channels, 838 are the copied cone gates, 403 the spares and their ties, and
+the rest buffers, resized copies and remapped gates from the patch stage's
+repair and the released ECO stage. The plan estimated 150 to 250 cells a
+counter; the patched synthesis gives the cones of the two counters, the
+compare and ``hrdata_q`` about 980 gates, against 371 in the released
+synthesis. Taking the released gates that the new cones share was tried by
+matching the released synthesis's signals by their logic (``signal
+identities``): it found two more gates, since synthesis restructured every
+cone around the new operators.
+
+Timing of the released top and the ECO top, from sign-off (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - ``grafton_trk``
+     - ``grafton_trk_eco1``
+     - ``grafton_trk_128``
+     - ``grafton_trk_128_eco1``
+   * - func SS, setup
+     - +0.0205
+     - +0.0204
+     - +0.0142
+     - +0.0135
+   * - func FF, setup
+     - +0.1595
+     - +0.1595
+     - +0.1462
+     - +0.1459
+   * - shift SS, setup
+     - +0.3571
+     - +0.3567
+     - +0.2978
+     - +0.2973
+   * - func FF, hold
+     - +0.0148
+     - +0.0149
+     - +0.0159
+     - +0.0159
+   * - shift FF, hold
+     - +0.0148
+     - +0.0149
+     - +0.0159
+     - +0.0159
+   * - func SS, hold
+     - +0.0432
+     - +0.0432
+     - +0.0407
+     - +0.0407
+
+The worst path through the new cells at SS is the one of
+``block_cycles_max_q`` at both levels: from ``block_pair_q`` by the
+partitions, through the released wire and the released ``block_max`` compare,
+then the kept compare of the pair against the count and the clear select
+(+18.7 ps at 96 channels and +9.9 ps at 128 on the router's extraction).
+
+The released endpoints whose worst slack moved (``make eco1-endpoints``, on
+each top's own final extraction, endpoints within 150 ps of a setup miss or
+60 ps of a hold miss). At 128 channels 279 of 14,829 moved by 2 ps or more;
+the largest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - endpoint
+     - released (ps)
+     - ECO (ps)
+   * - setup
+     - ``u_loop.u_engine.gain_q[13]``
+     - 143.3
+     - 52.3
+   * - setup
+     - ``u_host.u_registers.lost_records_q[29]``
+     - 133.2
+     - 58.9
+   * - setup
+     - ``u_host.u_registers.block_cycles_max_q[7]``
+     - 76.0
+     - 10.0
+   * - setup
+     - ``u_host.u_registers.epoch_time_q[46]`` (and its neighbours)
+     - 137.8
+     - 73.6
+   * - hold
+     - ``u_host.u_registers.cycle_count_q[7]`` (scan input)
+     - 21.6
+     - 58.2
+
+The setup losses on released paths come from the new loads that the cones
+put on the bridge's address and write-data registers and on the counters'
+outputs, and from rerouted wires beside the new cells; none comes near a
+miss. The same list at 96 channels waits for the released top's report (runs/signoff-7.rst).
+
+The frozen table check (``make check-eco1-frozen``) passed on the clean
+build at both levels, and was seen to fail when one removed gate was taken
+out of the committed table::
+
+    signoff/grafton_trk_eco1.frozen.toml differs from the build's, run make eco1-frozen
+    9a10
+    >   "_33580_",
+
+Tests, failing first
+--------------------
+
+The exact-count checks of the patch's testbench were run first on the released
+RTL, where they fail (Verilator, ``+keep_going``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - engines
+     - ``LOST_RECORDS``: written back plus left, against the bench's count
+     - ``DISCARDED_DUMPS``
+   * - 3, released RTL
+     - 24 against 129
+     - 2 against 8
+   * - 4, released RTL
+     - 79 against 217
+     - 6 against 16
+   * - 3, patched RTL
+     - 129 = 129
+     - 8 = 8
+   * - 4, patched RTL
+     - 217 = 217
+     - 16 = 16
+
+The new checks sit in the existing runs, so the bench keeps twelve: the
+polling write-backs and the discard count in ``link``, the ``ID``, the
+``BLOCK_CYCLES`` boundary and the floor at zero in ``registers``, the stale
+and late ``BLOCK_CYCLES`` write-backs in ``restart``, an ``hresetn`` and a core
+reset between a read and its write-back in ``core_reset``.
+
+Mutants of the changed lines (``make eco-mutants``, eco/mutants.txt, in the
+simulator at 3 and 4 engines): 37 of 41 caught. The four survivors each need
+an event in the same core cycle as a write, where both outcomes look the
+same at the ports unless the bench knows the write's exact cycle:
+``update-run-at-clear-lost``, ``lost-floor-event-lost``,
+``discarded-floor-event-lost`` and ``discarded-write-event-lost`` (discards
+come one or two at a time, and the last is caught for ``LOST_RECORDS``). The
+target therefore fails, and the survivors are listed in runs/release-1.2.rst.
+It was seen to fail on the released testbench, whose seven runs that pass on
+the patched RTL miss all five mutants tried.

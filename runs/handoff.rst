@@ -196,6 +196,38 @@ constraint sessions failed while writing, and left their port tables cut
 short beside constraint files that make took as built. Every session now writes under a
 temporary name and renames its outputs last.
 
+Release 1.2
+-----------
+
+Release 1.2 hands over the ECO tops with the released partitions. ``make
+handoff`` now gathers them in the ECO's build folder (``build/eco1/handoff``,
+and ``build/eco1/engines4/handoff``), where the ECO top stands under its
+base level's name beside a link to the released partition, so the views, the
+read-back and every check are those of the released configurations. In the
+release 1.2 build (runs/signoff-7.rst) the two configurations ran as ``make
+handoff-configuration-eco1`` one after the other in the same clone, since the
+first could start while the second's sign-off still ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - time
+     - result
+   * - 96 channels, ``grafton_trk_eco1`` over ``trk_lane``
+     - 16 min 20 s
+     - every view read back: 21 checks pass; the model within 5.2 ps of the
+       netlist at the processor-link ports (SS), and the top's read-back SS
+       setup +20.38 ps against sign-off's +20.38 ps
+   * - 128 channels, ``grafton_trk_128_eco1`` over ``trk_lane_32``
+     - 21 min 7 s
+     - every view read back: 21 checks pass; the model within 1.5 ps of the
+       netlist at the processor-link ports (SS), and the top's read-back SS
+       setup +13.47 ps against sign-off's +13.46 ps
+
+The damaged inputs of ``make check-handoff-bad`` were not run again on the
+ECO views.
+
 Not checked
 -----------
 

@@ -22,11 +22,39 @@ grafton_trk_128,exceptions,22
 grafton_trk_128,hold_slack_ns,0.015919
 grafton_trk_128,max_delays_ns,0.85
 grafton_trk_128,period_ns,0.941
-grafton_trk_128,power_mw,205.126
+grafton_trk_128,power_mw,205.209
 grafton_trk_128,setup_slack_ns,0.014184
 grafton_trk_128,synth_cells,27735
 grafton_trk_128,timed_endpoints,33035
 grafton_trk_128,wire_length_um,465728
+grafton_trk_128_eco1,bench_block_cycles,544
+grafton_trk_128_eco1,cell_area_um2,5816.37
+grafton_trk_128_eco1,core_area_um2,120679
+grafton_trk_128_eco1,die_area_um2,122449
+grafton_trk_128_eco1,excepted_endpoints,188
+grafton_trk_128_eco1,exceptions,22
+grafton_trk_128_eco1,hold_slack_ns,0.015903
+grafton_trk_128_eco1,max_delays_ns,0.85
+grafton_trk_128_eco1,period_ns,0.941
+grafton_trk_128_eco1,power_mw,205.284
+grafton_trk_128_eco1,setup_slack_ns,0.013463
+grafton_trk_128_eco1,synth_cells,28519
+grafton_trk_128_eco1,timed_endpoints,33035
+grafton_trk_128_eco1,wire_length_um,491649
+grafton_trk_eco1,bench_block_cycles,544
+grafton_trk_eco1,cell_area_um2,5787.37
+grafton_trk_eco1,core_area_um2,107432
+grafton_trk_eco1,die_area_um2,109134
+grafton_trk_eco1,excepted_endpoints,188
+grafton_trk_eco1,exceptions,22
+grafton_trk_eco1,hold_slack_ns,0.014897
+grafton_trk_eco1,max_delays_ns,0.85
+grafton_trk_eco1,period_ns,0.941
+grafton_trk_eco1,power_mw,170.19
+grafton_trk_eco1,setup_slack_ns,0.020378
+grafton_trk_eco1,synth_cells,27743
+grafton_trk_eco1,timed_endpoints,32651
+grafton_trk_eco1,wire_length_um,480246
 trk_lane,bench_block_cycles,544
 trk_lane,cell_area_um2,4488.51
 trk_lane,core_area_um2,10119.1
@@ -36,7 +64,7 @@ trk_lane,exceptions,16
 trk_lane,hold_slack_ns,0.005528
 trk_lane,max_delays_ns,0.85
 trk_lane,period_ns,0.941
-trk_lane,power_mw,33.3287
+trk_lane,power_mw,33.2585
 trk_lane,setup_slack_ns,0.024035
 trk_lane,synth_cells,25946
 trk_lane,timed_endpoints,24203
@@ -50,7 +78,7 @@ trk_lane_32,exceptions,16
 trk_lane_32,hold_slack_ns,0.009108
 trk_lane_32,max_delays_ns,0.85
 trk_lane_32,period_ns,0.941
-trk_lane_32,power_mw,42.029
+trk_lane_32,power_mw,42.0388
 trk_lane_32,setup_slack_ns,0.024357
 trk_lane_32,synth_cells,32462
 trk_lane_32,timed_endpoints,30615
