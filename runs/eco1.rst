@@ -252,7 +252,11 @@ the largest:
 The setup losses on released paths come from the new loads that the cones
 put on the bridge's address and write-data registers and on the counters'
 outputs, and from rerouted wires beside the new cells; none comes near a
-miss. The same list at 96 channels waits for the released top's report (runs/signoff-7.rst).
+miss. At 96 channels 253 of 14,715 moved by 2 ps or more; the largest losses are
+the changed ``block_cycles_max_q`` bits themselves (from about 104 ps to 21
+to 49 ps), then ``discarded_dumps_q[28]`` (131.6 to 85.9 ps), and the largest
+gains ``discarded_dumps_q[29:31]`` and the scan inputs of the bridge's
+write-data register (hold +24 to +30 ps).
 
 The frozen table check (``make check-eco1-frozen``) passed on the clean
 build at both levels, and was seen to fail when one removed gate was taken

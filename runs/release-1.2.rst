@@ -37,7 +37,7 @@ Signed off
 
 * ``trk_lane``: SIGNOFF PASS, 28 checks; ``trk_lane_32``: SIGNOFF PASS, 28
   checks; ``grafton_trk_128``: SIGNOFF PASS, 29 checks. ``grafton_trk``:
-  its run in ``make signoff`` was killed for want of memory; run again alone in the same clone, 25 checks had passed and DRC and mutants were still running when this record was written. The layouts of these four levels are byte-identical to release
+  SIGNOFF PASS, 29 checks, in a run made again alone in the same clone and build after its run in ``make signoff`` was killed for want of memory. The layouts of these four levels are byte-identical to release
   1.1's.
 * ``grafton_trk_eco1`` and ``grafton_trk_128_eco1``: SIGNOFF OPEN, 29 checks
   pass at each, ``frozen`` (no released cell moved, the removed gates and

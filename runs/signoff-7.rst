@@ -22,8 +22,8 @@ Verdicts
      - SIGNOFF PASS
      - 28 passed
    * - ``grafton_trk``
-     - see below
-     - run again alone: 25 checks passed at 20:05, DRC and mutants still running when this record was written
+     - SIGNOFF PASS
+     - 29 passed, in its run again alone (below)
    * - ``grafton_trk_128``
      - SIGNOFF PASS
      - 29 passed
@@ -43,7 +43,7 @@ at four engines and three other top runs shared the machine's 47 GB::
 
 So ``make signoff`` ended with a failed step. The same clone and build then
 ran ``make SIGNOFF_CORES=3 signoff-grafton_trk`` alone, on the same layout,
-which gave the verdict above. The top's layout is the released one (its GDS
+which gave SIGNOFF PASS with 29 checks (18:29 to 20:28), the same slack figures as release 1.1 (setup +20.5 ps, hold +14.8 ps), and ``make check-ir-sum`` then passed on its report (2.41% VDD, 2.15% VSS). The top's layout is the released one (its GDS
 and DEF are byte-identical to release 1.1's, below). The Makefile now runs
 the released top's and the ECO top's sign-off one after the other in each
 configuration (commit after 823c1a2, not yet run whole).
@@ -152,7 +152,7 @@ run (below).
      - 52, 7 checks
      - 52, 7 checks
    * - IR sum, VDD / VSS (limit 3%)
-     - not run on the rerun's report yet
+     - 2.41% / 2.15%
      - 2.41% / 2.15%
      - 2.48% / 2.69%
      - 2.48% / 2.69%

@@ -8,7 +8,7 @@ grafton_trk,exceptions,22
 grafton_trk,hold_slack_ns,0.014814
 grafton_trk,max_delays_ns,0.85
 grafton_trk,period_ns,0.941
-grafton_trk,power_mw,170.56
+grafton_trk,power_mw,170.141
 grafton_trk,setup_slack_ns,0.020517
 grafton_trk,synth_cells,27388
 grafton_trk,timed_endpoints,32651
