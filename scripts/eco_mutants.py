@@ -4,6 +4,7 @@ import concurrent.futures
 import glob
 import json
 import os
+import re
 import shlex
 import shutil
 import subprocess
@@ -11,13 +12,17 @@ import sys
 import time
 
 parser = argparse.ArgumentParser(
-    description="Runs the top testbench on mutants of the lines that an ECO changed. Each line of the list holds a "
-                "name, a file, a text that occurs exactly once in that file and its replacement, separated by tabs.")
+    description="Runs the top testbench, and unit testbenches if given, on mutants of the lines that an ECO changed. "
+                "Each line of the list holds a name, a file, a text that occurs exactly once in that file and its "
+                "replacement, separated by tabs.")
 parser.add_argument("mutants", help="the list of mutants")
 parser.add_argument("--simulate", required=True, help="simulator command up to the sources")
 parser.add_argument("--config", nargs=2, action="append", required=True, metavar=("NAME", "DEFINES"),
                     help="a configuration and the simulator's defines for it")
 parser.add_argument("--design", default="designs/grafton_trk.json")
+parser.add_argument("--unit-run", nargs=2, action="append", default=[], metavar=("SIMULATE", "PLUSARGS"),
+                    help="a unit testbench run: simulator command up to the sources, and its plusargs")
+parser.add_argument("--unit-files", default="", help="sources of the unit testbench runs, in the copy")
 parser.add_argument("--patch", action="append", default=[], help="applied to the copy of the sources first")
 parser.add_argument("--out", required=True)
 parser.add_argument("--jobs", type=int, default=3)
@@ -57,10 +62,19 @@ def make_copy(source, folder):
     os.symlink(os.path.join(root, "tests"), os.path.join(folder, "tests"))
 
 
-def simulate(folder, config, plusargs, log):
-    files = [*design["files"], *sorted(glob.glob("tb/cells/*.v", root_dir=folder)),
-             *sorted(glob.glob("tb/macros/*.v", root_dir=folder)), *design["bench"]["files"]]
-    command = [*shlex.split(args.simulate), *shlex.split(dict(args.config)[config]), *files, *plusargs.split()]
+# A run is the top testbench with plusargs from the design description, or a
+# unit testbench run given by its number in --unit-run. A unit testbench
+# passes on exit 0 with its count of checks and none failed.
+def simulate(folder, config, run, log):
+    kind, plusargs = run
+    if kind == "top":
+        files = [*design["files"], *sorted(glob.glob("tb/cells/*.v", root_dir=folder)),
+                 *sorted(glob.glob("tb/macros/*.v", root_dir=folder)), *design["bench"]["files"]]
+        simulator = args.simulate
+    else:
+        files = args.unit_files.split()
+        simulator = args.unit_run[kind][0]
+    command = [*shlex.split(simulator), *shlex.split(dict(args.config)[config]), *files, *plusargs.split()]
     started = time.time()
     with open(log, "w") as output:
         output.write(" ".join(command) + "\n")
@@ -71,18 +85,28 @@ def simulate(folder, config, plusargs, log):
         except subprocess.TimeoutExpired:
             return "time-out", time.time() - started
     text = open(log, errors="replace").read()
-    verdicts = [line for line in text.splitlines() if line.startswith("BENCH ")]
-    passed = status == 0 and verdicts and verdicts[-1] == "BENCH PASS" and "BENCH FAIL" not in text
+    if kind == "top":
+        verdicts = [line for line in text.splitlines() if line.startswith("BENCH ")]
+        passed = status == 0 and verdicts and verdicts[-1] == "BENCH PASS" and "BENCH FAIL" not in text
+    else:
+        counts = [re.fullmatch(r"([0-9]+) passed, ([0-9]+) failed", line.strip()) for line in text.splitlines()]
+        counts = [match for match in counts if match]
+        passed = status == 0 and len(counts) == 1 and int(counts[0][1]) > 0 and int(counts[0][2]) == 0
     return ("pass" if passed else "fail"), time.time() - started
+
+
+def run_name(run):
+    kind, plusargs = run
+    return plusargs if kind == "top" else f"unit {plusargs}"
 
 
 def run_all(folder, tasks):
     jobs = {}
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-        for number, (config, plusargs) in enumerate(tasks):
+        for number, (config, run) in enumerate(tasks):
             os.makedirs(os.path.join(folder, "logs", config), exist_ok=True)
-            log = os.path.join(folder, "logs", config, f"run{number}.log")
-            jobs[(config, plusargs)] = pool.submit(simulate, folder, config, plusargs, log)
+            log = os.path.join(folder, "logs", config, f"{'run' if run[0] == 'top' else 'unit'}{number}.log")
+            jobs[(config, run)] = pool.submit(simulate, folder, config, run, log)
     return {key: job.result() for key, job in jobs.items()}
 
 
@@ -119,13 +143,20 @@ for mutant in mutants:
     if count != 1:
         sys.exit(f"mutant {mutant['name']}: its text occurs {count} times in {mutant['file']}")
 
-baseline = run_all(source, [(config, plusargs) for config in configs for plusargs in runs])
+if args.unit_run and not args.unit_files:
+    sys.exit("--unit-run needs --unit-files")
+for path in args.unit_files.split():
+    if not os.path.isfile(os.path.join(source, path)):
+        sys.exit(f"no unit testbench source {path} in the copy")
+all_runs = [*[("top", plusargs) for plusargs in runs],
+            *[(number, plusargs) for number, (_, plusargs) in enumerate(args.unit_run)]]
+baseline = run_all(source, [(config, run) for config in configs for run in all_runs])
 kept = {config: [] for config in configs}
 failed = False
-for (config, plusargs), (verdict, seconds) in baseline.items():
-    say(f"baseline  {config}  {plusargs:32s}  {verdict}  {seconds:.1f} s")
+for (config, run), (verdict, seconds) in baseline.items():
+    say(f"baseline  {config}  {run_name(run):32s}  {verdict}  {seconds:.1f} s")
     if verdict == "pass":
-        kept[config].append(plusargs)
+        kept[config].append(run)
     elif not args.drop_failing_runs:
         failed = True
 if failed:
@@ -140,14 +171,14 @@ for mutant in mutants:
     path = os.path.join(folder, mutant["file"])
     text = open(path).read()
     open(path, "w").write(text.replace(mutant["text"], mutant["replacement"]))
-    results = run_all(folder, [(config, plusargs) for config in configs for plusargs in kept[config]])
+    results = run_all(folder, [(config, run) for config in configs for run in kept[config]])
     for config in configs:
-        caught = [plusargs for (run_config, plusargs), (verdict, _) in results.items()
+        caught = [run for (run_config, run), (verdict, _) in results.items()
                   if run_config == config and verdict != "pass"]
-        hung = [plusargs for (run_config, plusargs), (verdict, _) in results.items()
+        hung = [run for (run_config, run), (verdict, _) in results.items()
                 if run_config == config and verdict == "time-out"]
         if caught:
-            names = ", ".join(f"{plusargs}{' (time-out)' if plusargs in hung else ''}" for plusargs in caught)
+            names = ", ".join(f"{run_name(run)}{' (time-out)' if run in hung else ''}" for run in caught)
             say(f"caught    {config}  {mutant['name']}: {names}")
         else:
             say(f"SURVIVED  {config}  {mutant['name']}")
