@@ -307,3 +307,69 @@ come one or two at a time, and the last is caught for ``LOST_RECORDS``). The
 target therefore fails, and the survivors are listed in runs/release-1.2.rst.
 It was seen to fail on the released testbench, whose seven runs that pass on
 the patched RTL miss all five mutants tried.
+
+Event and write in one core cycle
+---------------------------------
+
+The top testbench cannot tell those four apart from the patched RTL. A write
+reaches the register block as a one-cycle pulse through the bridge's
+synchronizer, with about 4.25 core cycles to each ``hclk`` cycle, and the
+bench sees only the transfer's end some 12 ``hclk`` cycles later. A dropped record or a discarded
+dump is raised by the loop engine and the queue in a cycle that shows at the
+ports only as a missing record. A floored write removes whatever the count
+held in its own cycle, so no sum of the values written can account for an
+event in that cycle, and a run that ends in the cycle of a ``BLOCK_CYCLES``
+write sits in the block's pair for that one cycle of 544. A calibrated
+timing would be a prediction of two internal latencies that the bench cannot
+confirm without reaching inside the design, which sign-off does not allow.
+
+We therefore added a unit testbench of the register block to the patch
+(``trk_host_registers_tb``). It drives the access and event inputs cycle by
+cycle and checks every counter read against its own model of the interface's
+rule. The directed part covers a write of 0, 1, 17, 39, 40, 41, 1000 and
+0xFFFF_FFFF over a count of 40 with an event in the write's cycle, in the
+cycles around it, of the other counter or none, writes over 0, and
+``BLOCK_CYCLES`` writes on both sides of 300 (whole 32-bit values included)
+with a run in the pair at the write, one cycle earlier or one cycle later. The
+random part then meets each kind of write with an event at least 20 times
+(at seed 1, 248 and 202 floored writes and 352 and 372 others for the two
+counters, 469 clears and 167 keeps with a run).
+
+``make eco-mutants`` now runs it at three seeds beside the top testbench's
+twelve runs, and ``make test-eco1-units`` runs it with the host's other two
+patched unit testbenches in continuous integration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - top testbench
+     - unit testbench, first failure
+   * - ``update-run-at-clear-lost``
+     - passes
+     - write of 300 over 300 with a run of 1: reads 0, expected 1
+   * - ``lost-floor-event-lost``
+     - passes
+     - write of 41 over 40 with an event: reads 0, expected 1
+   * - ``discarded-floor-event-lost``
+     - passes
+     - write of 41 over 40 with an event: reads 0, expected 1
+   * - ``discarded-write-event-lost``
+     - passes
+     - write of 0 over 40 with an event: reads 39, expected 41
+   * - release 1.1 clear rule
+     - fails (exact counts)
+     - write of 0 over 40 with an event: reads 1, expected 41
+
+All 37 mutants of ``trk_host_registers.sv`` fail the unit testbench, and
+``make ECO_JOBS=3 eco-mutants`` gave 41 of 41 caught at 3 and 4 engines in 8
+min 10 s. The four above are caught by the unit testbench alone. It was seen
+to fail on a scratch list with a mutant that swaps the operands of one compare
+(``SURVIVED`` at both engine counts, exit 1).
+
+The core reset case now also checks exact values. The link is held after the
+reset until more records have dropped than the value read before it, and the
+count must equal the records the bench missed. The stale write-back must then
+leave exactly the difference. At seed 5 that is 93 dropped against 88 read at
+3 engines and 119 against 116 at 4 engines in Verilator, and the released
+clear rule fails it (reads 0, expected 5).
