@@ -12,8 +12,6 @@ ECO1_SOURCES := $(BUILD_ROOT)/eco1/src
 ECO1_BUILD := $(BUILD_ROOT)/eco1$(if $(filter 4,$(ENGINES)),/engines4)
 ECO1 := $(ECO1_BUILD)/$(TOP_LEVEL)
 ECO1_LEVEL := $(TOP_LEVEL)_eco1
-ECO1_REGISTERS := u_host.u_registers.lost_records_q* u_host.u_registers.discarded_dumps_q* \
-  u_host.u_registers.block_cycles_max_q* u_host.u_ahb.hrdata_q[0] u_host.u_ahb.hrdata_q[1]
 
 # PATCHED SOURCES
 # The stamp of the copy is the sum of the patch and of the files it applies
@@ -33,8 +31,8 @@ eco1-sources: $(ECO1_SOURCES)/patched.sha256
 
 ifneq ($(ENGINES),5)
 # PATCHED SYNTHESIS
-# The patched top, synthesized as the released one is, gives the cones that
-# the patch stage copies, and sign-off proves the ECO top equal to it.
+# The patched top, synthesized as the released one is. Sign-off proves the
+# ECO top equal to it.
 $(ECO1)/synth/inputs.sha256: $(ECO1_SOURCES)/patched.sha256 constraints/grafton_trk.func.sdc tools/synth.tcl \
   $(TOP_LANE_VIEW)
 $(ECO1)/synth/grafton_trk.v: $(ECO1)/synth/inputs.sha256
@@ -43,6 +41,16 @@ $(ECO1)/synth/grafton_trk.v: $(ECO1)/synth/inputs.sha256
 	SOURCES="$(ECO1_SOURCES)/rtl/trk_pkg.sv $(ECO1_SOURCES)/rtl/grafton_trk.sv" SDC_FILE=constraints/grafton_trk.func.sdc \
 	MACROS="$(TOP_MACROS)" EXTRA_LIBS=$(TOP_LANE_VIEW) BLACKBOXES=trk_lane KEEP_MODULES= \
 	DEFINES=TRK_ENGINES=$(ENGINES) $(SYNTH) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	$(call SYNTH_SUMMARY,$(@D))
+
+# PATCH LOGIC
+# The logic that the patch stage places in front of the changed registers,
+# synthesized on its own from eco/eco1_rectify.sv.
+$(ECO1)/rectify/inputs.sha256: eco/eco1_rectify.sv constraints/eco1_rectify.sdc tools/synth.tcl
+$(ECO1)/rectify/eco1_rectify.v: $(ECO1)/rectify/inputs.sha256
+	@mkdir -p $(@D)
+	DESIGN=eco1_rectify OUT_DIR=$(@D) RTL_DIR=eco SOURCES=eco/eco1_rectify.sv SDC_FILE=constraints/eco1_rectify.sdc \
+	MACROS= EXTRA_LIBS= BLACKBOXES= KEEP_MODULES= $(SYNTH) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	$(call SYNTH_SUMMARY,$(@D))
 
 # RELEASED LAYOUT
@@ -61,17 +69,18 @@ eco1-links:
 	ln -sfn $(abspath $(BUILD_DIR)/signoff/$(ECO1_LEVEL)) $(ECO1_BUILD)/signoff/$(TOP_LEVEL)
 
 # PATCH, ECO AND STREAM
-# The patch stage copies the changed registers' fan-in cones, sweeps the dead
-# gates, adds the spare cells and routes the changed nets. The released ECO
+# The patch stage places the patch logic in front of the changed registers,
+# sweeps any gate left driving nothing, adds the spare cells and routes the
+# changed nets. The released ECO
 # stage and stream follow, on the ECO's folder.
 ECO1_SESSION = LEVEL=$(TOP_LEVEL) BUILD_DIR=$(ECO1_BUILD)
 
-$(ECO1)/route/inputs.sha256: $(ECO1)/start/$(TOP_LEVEL).odb $(ECO1)/synth/grafton_trk.v $(TOP)/synth/grafton_trk.v \
+$(ECO1)/route/inputs.sha256: $(ECO1)/start/$(TOP_LEVEL).odb $(ECO1)/rectify/eco1_rectify.v \
   flow/eco1/patch.tcl \
   flow/eco1/netlist.tcl $(TOP_FLOW) $(TOP_SDC) $(LANE_VIEWS)
 $(ECO1)/route/$(TOP_LEVEL).odb: $(ECO1)/route/inputs.sha256 | eco1-links
 	@mkdir -p $(@D)
-	$(ECO1_SESSION) CHANGED_REGISTERS="$(ECO1_REGISTERS)" RELEASED_NETLIST=$(TOP)/synth/grafton_trk.v $(PNR) flow/eco1/patch.tcl > $(@D)/stage.log 2>&1 \
+	$(ECO1_SESSION) $(PNR) flow/eco1/patch.tcl > $(@D)/stage.log 2>&1 \
 	  || { tail -30 $(@D)/stage.log; exit 1; }
 	@grep -h "^patch:" $(@D)/stage.log
 
@@ -91,7 +100,7 @@ $(ECO1)/gds/$(TOP_LEVEL).gds: $(ECO1)/gds/inputs.sha256 | eco1-links
 synth-$(ECO1_LEVEL): $(ECO1)/synth/grafton_trk.v
 route-$(ECO1_LEVEL): $(ECO1)/route/$(TOP_LEVEL).odb
 eco-$(ECO1_LEVEL): $(ECO1)/eco/$(TOP_LEVEL).odb
-gds-$(ECO1_LEVEL): $(ECO1)/gds/$(TOP_LEVEL).gds
+gds-$(ECO1_LEVEL): $(ECO1)/gds/$(TOP_LEVEL).gds $(ECO1)/synth/grafton_trk.v
 $(ECO1_LEVEL): gds-$(ECO1_LEVEL)
 
 # FROZEN TABLE

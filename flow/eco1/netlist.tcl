@@ -134,73 +134,6 @@ proc input_pins {master_name} {
   return $pins
 }
 
-# FAN-IN CONES
-# The gates between the D inputs of the named registers and the registers,
-# memories, partitions and ports that feed them. Names are matched with * as
-# the only wildcard.
-proc matches_any {name patterns} {
-  foreach pattern $patterns {
-    if {[string match [string map {[ \\[ ] \\]} $pattern] $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc fan_in_cones {netlist patterns} {
-  set cells [dict get $netlist cells]
-  set drivers [dict get $netlist drivers]
-  set registers {}
-  dict for {name cell} $cells {
-    if {[ends_cone [dict get $cell master]] && [matches_any [register_name $name] $patterns]} {
-      lappend registers $name
-    }
-  }
-  foreach pattern $patterns {
-    set found 0
-    foreach name $registers {
-      if {[matches_any [register_name $name] [list $pattern]]} {
-        set found 1
-      }
-    }
-    if {!$found} {
-      error "no register of the patched netlist matches $pattern"
-    }
-  }
-  set cone {}
-  set boundary {}
-  set seen {}
-  set queue {}
-  foreach name $registers {
-    lappend queue [dict get $cells $name pins D]
-  }
-  while {[llength $queue]} {
-    set net [lindex $queue end]
-    set queue [lrange $queue 0 end-1]
-    if {[dict exists $seen $net]} {
-      continue
-    }
-    dict set seen $net 1
-    if {![dict exists $drivers $net]} {
-      error "net $net of the patched netlist has no driver"
-    }
-    set driver [dict get $drivers $net]
-    if {[lindex $driver 0] eq "port" || [ends_cone [dict get $cells [lindex $driver 1] master]]} {
-      dict set boundary $net $driver
-      continue
-    }
-    set name [lindex $driver 1]
-    dict set cone $name 1
-    foreach pin [input_pins [dict get $cells $name master]] {
-      if {![dict exists $cells $name pins $pin]} {
-        error "input $pin of $name is not connected in the patched netlist"
-      }
-      lappend queue [dict get $cells $name pins $pin]
-    }
-  }
-  return [dict create registers $registers cells [lsort [dict keys $cone]] boundary $boundary]
-}
-
 # COPY INTO THE DATABASE
 # The database escapes the brackets of bus bits in instance names.
 proc plain_name {name} {
@@ -258,291 +191,101 @@ proc cell_function {master_name} {
   return $function
 }
 
-# The net that a signal starts on, before the buffers that repair added.
-proc root_net {net} {
-  for {set depth 0} {$depth < 50} {incr depth} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
+# PATCH LOGIC
+# The patch logic's ports name the routed nets that they join: a register's
+# output pin, the net on a register's D input as the released layout has it,
+# or a top port. Each output takes over the D input of its register.
+proc patch_connections {table} {
+  set inputs {}
+  set outputs {}
+  foreach {bus kind target pin width} $table {
+    set names {}
+    if {$width == 0} {
+      lappend names $bus $target
     }
-    if {$driver eq "NULL" || [cell_function [[$driver getMaster] getName]] ni {BUF HB1 HB2 HB3 HB4}} {
-      return $net
+    for {set bit 0} {$bit < $width} {incr bit} {
+      lappend names "$bus\[$bit\]" "$target\[$bit\]"
     }
-    set input NULL
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set input [$iterm getNet]
-      }
-    }
-    if {$input eq "NULL"} {
-      return $net
-    }
-    set net $input
-  }
-  return $net
-}
-
-# Released gates by function and inputs, so that a cone gate that the
-# routed database already holds is used rather than copied.
-proc gate_key {function pins} {
-  set key [list $function]
-  foreach pin [lsort [dict keys $pins]] {
-    lappend key $pin [dict get $pins $pin]
-  }
-  return $key
-}
-
-proc released_gates {} {
-  set gates {}
-  foreach inst [[block] getInsts] {
-    set master [$inst getMaster]
-    set name [$master getName]
-    if {[$master isBlock] || [ends_cone $name] || [$master getType] ne "CORE" || [string match TIE* $name]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-          set pins {}
-          break
+    foreach {net name} $names {
+      switch $kind {
+        register {
+          set iterm [[routed_instance $name] findITerm $pin]
+          if {$iterm eq "NULL"} {
+            error "$name has no pin $pin"
+          }
+          if {[$iterm getNet] eq "NULL"} {
+            $iterm connect [new_net eco1_]
+          }
+          dict set inputs $net [$iterm getNet]
         }
-        dict set pins [[$iterm getMTerm] getName] [[root_net $net] getName]
-      }
-    }
-    if {[dict size $pins]} {
-      dict set gates [gate_key [cell_function $name] $pins] $inst
-    }
-  }
-  return $gates
-}
-
-# SIGNAL IDENTITIES
-# Every net of a netlist gets a number that stands for the logic behind it:
-# ports and register, memory and partition outputs by name, and a gate's
-# output by its function, pin and the numbers of its inputs. Both netlists
-# share one table, so a net of the patched netlist and a net of the released
-# synthesis with one number carry the same logic. The routed database keeps
-# the released synthesis's net names where repair left them.
-proc signal_identities {netlist} {
-  set cells [dict get $netlist cells]
-  set drivers [dict get $netlist drivers]
-  set identity {}
-  foreach net [dict keys $drivers] {
-    if {[dict exists $identity $net]} {
-      continue
-    }
-    set stack [list $net]
-    while {[llength $stack]} {
-      set current [lindex $stack end]
-      if {[dict exists $identity $current]} {
-        set stack [lrange $stack 0 end-1]
-        continue
-      }
-      if {![dict exists $drivers $current]} {
-        dict set identity $current [intern_signal "undriven $current"]
-        set stack [lrange $stack 0 end-1]
-        continue
-      }
-      set driver [dict get $drivers $current]
-      if {[lindex $driver 0] eq "port"} {
-        dict set identity $current [intern_signal "port [lindex $driver 1]"]
-        set stack [lrange $stack 0 end-1]
-        continue
-      }
-      lassign $driver kind name pin
-      set master [dict get $cells $name master]
-      if {[ends_cone $master]} {
-        dict set identity $current [intern_signal "register [register_name $name] $pin"]
-        set stack [lrange $stack 0 end-1]
-        continue
-      }
-      set key [list [cell_function $master] $pin]
-      set waiting 0
-      foreach input [lsort [input_pins $master]] {
-        set input_net [dict get $cells $name pins $input]
-        if {![dict exists $identity $input_net]} {
-          lappend stack $input_net
-          set waiting 1
-        } else {
-          lappend key $input [dict get $identity $input_net]
+        data {
+          set routed [[[routed_instance $name] findITerm D] getNet]
+          if {$routed eq "NULL"} {
+            error "the D input of $name has no net"
+          }
+          dict set inputs $net $routed
+        }
+        port {
+          set bterm [[block] findBTerm $name]
+          if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            error "port $name has no net in the routed database"
+          }
+          dict set inputs $net [buffered_net [$bterm getNet]]
+        }
+        next {
+          dict set outputs $net [routed_instance $name]
+        }
+        default {
+          error "unknown kind $kind of patch port $bus"
         }
       }
-      if {!$waiting} {
-        dict set identity $current [intern_signal $key]
-        set stack [lrange $stack 0 end-1]
-      }
     }
   }
-  return $identity
+  return [list $inputs $outputs]
 }
 
-proc intern_signal {key} {
-  if {![dict exists $::signal_numbers $key]} {
-    dict set ::signal_numbers $key [dict size $::signal_numbers]
-  }
-  return [dict get $::signal_numbers $key]
-}
-set ::signal_numbers {}
-
-# Net names of the released synthesis by identity.
-proc released_signals {netlist} {
-  set by_identity {}
-  dict for {net number} [signal_identities $netlist] {
-    dict set by_identity $number $net
-  }
-  return $by_identity
-}
-
-# Ties the cones into the routed database, gate by gate from the boundary
-# inwards. A gate whose function and inputs a released gate already has is
-# taken from the database; any other is made anew, with a new name. Each
-# changed register's D input then moves to its new cone. Returns the new
-# cells, the count of gates taken from the database, the released nets that
-# gained or lost a pin, and the D nets that the registers left.
-proc copy_cones {netlist cones prefix released} {
-  set cells [dict get $netlist cells]
+# Copies every cell of the patch logic under a new name, ties its inputs to
+# the routed nets and moves each register's D input to its output. Returns
+# the new cells, the routed nets that gained or lost a pin, and the D nets
+# that the registers left.
+proc copy_patch {netlist inputs outputs prefix} {
   set db [ord::get_db]
-  set net_map {}
-  set routed_nets {}
+  set drivers [dict get $netlist drivers]
+  set net_map $inputs
   set touched {}
-  dict for {net driver} [dict get $cones boundary] {
-    if {[lindex $driver 0] eq "port"} {
-      set bterm [[block] findBTerm [lindex $driver 1]]
-      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-        error "port [lindex $driver 1] of the patched netlist has no net in the routed database"
-      }
-      set routed [buffered_net [$bterm getNet]]
-    } else {
-      set inst [routed_instance [lindex $driver 1]]
-      set iterm [$inst findITerm [lindex $driver 2]]
-      if {$iterm eq "NULL"} {
-        error "[$inst getName] has no pin [lindex $driver 2]"
-      }
-      set routed [$iterm getNet]
-      if {$routed eq "NULL"} {
-        set routed [new_net $prefix]
-        $iterm connect $routed
-      }
-    }
-    dict set net_map $net $routed
-    dict set routed_nets $net 1
+  dict for {net routed} $inputs {
     dict set touched [$routed getName] $routed
   }
-
-  set gates [released_gates]
-  set identity [signal_identities $netlist]
-  set pending [dict get $cones cells]
+  dict for {net driver} $drivers {
+    if {[lindex $driver 0] eq "port" && ![dict exists $inputs $net]} {
+      error "input $net of the patch logic joins no routed net"
+    }
+  }
   set made {}
-  set reused 0
-  while {[llength $pending]} {
-    set next {}
-    foreach name $pending {
-      set master [$db findMaster [dict get $cells $name master]]
-      set inputs {}
-      set ready 1
-      set existing 1
-      foreach pin [input_pins [$master getName]] {
-        set net [dict get $cells $name pins $pin]
-        if {![dict exists $net_map $net]} {
-          set ready 0
-          break
-        }
-        if {![dict exists $routed_nets $net]} {
-          set existing 0
-        } else {
-          dict set inputs $pin [[root_net [dict get $net_map $net]] getName]
-        }
+  dict for {name cell} [dict get $netlist cells] {
+    set master [$db findMaster [dict get $cell master]]
+    set inst [odb::dbInst_create [block] $master [format "%s%d" $prefix [incr ::eco_cell_count]]]
+    lappend made $inst
+    dict for {pin net} [dict get $cell pins] {
+      if {![dict exists $net_map $net]} {
+        dict set net_map $net [new_net $prefix]
       }
-      if {!$ready} {
-        lappend next $name
-        continue
-      }
-      # A gate whose every output the released synthesis has under a net name
-      # that the routed database still drives is taken from there.
-      set found {}
-      foreach {pin net} [dict get $cells $name pins] {
-        if {[[$master findMTerm $pin] getIoType] ne "OUTPUT"} {
-          continue
-        }
-        set routed NULL
-        set number [dict get $identity $net]
-        if {[dict exists $released $number]} {
-          set routed [[block] findNet [dict get $released $number]]
-        }
-        if {$routed eq "NULL" || [$routed isDoNotTouch] || [llength [$routed getITerms]] == 0} {
-          set found {}
-          break
-        }
-        lappend found $net $routed
-      }
-      if {[llength $found]} {
-        foreach {net routed} $found {
-          dict set net_map $net $routed
-          dict set routed_nets $net 1
-          dict set touched [$routed getName] $routed
-        }
-        incr reused
-        continue
-      }
-      set key [gate_key [cell_function [$master getName]] $inputs]
-      if {$existing && ![string match TIE* [$master getName]] && [dict exists $gates $key]} {
-        set inst [dict get $gates $key]
-        dict for {pin net} [dict get $cells $name pins] {
-          if {[[$master findMTerm $pin] getIoType] eq "OUTPUT"} {
-            set routed [[$inst findITerm $pin] getNet]
-            if {$routed eq "NULL"} {
-              set routed [new_net $prefix]
-              [$inst findITerm $pin] connect $routed
-            }
-            dict set net_map $net $routed
-            dict set routed_nets $net 1
-            dict set touched [$routed getName] $routed
-          }
-        }
-        incr reused
-        continue
-      }
-      set inst [odb::dbInst_create [block] $master [format "%s%d" $prefix [incr ::eco_cell_count]]]
-      lappend made $inst
-      dict for {pin net} [dict get $cells $name pins] {
-        if {[[$master findMTerm $pin] getIoType] eq "OUTPUT"} {
-          dict set net_map $net [new_net $prefix]
-        }
-      }
-      dict for {pin net} [dict get $cells $name pins] {
-        if {[[$master findMTerm $pin] getIoType] ne "OUTPUT"} {
-          [$inst findITerm $pin] connect [dict get $net_map $net]
-        }
-      }
-      dict for {pin net} [dict get $cells $name pins] {
-        if {[[$master findMTerm $pin] getIoType] eq "OUTPUT"} {
-          [$inst findITerm $pin] connect [dict get $net_map $net]
-        }
-      }
+      [$inst findITerm $pin] connect [dict get $net_map $net]
     }
-    if {[llength $next] == [llength $pending]} {
-      error "[llength $pending] cone gates wait on each other: a loop in the patched netlist"
-    }
-    set pending $next
   }
-
   set left {}
-  foreach name [dict get $cones registers] {
-    set inst [routed_instance $name]
-    set data [$inst findITerm D]
-    set old [$data getNet]
-    if {$old ne "NULL"} {
-      dict set left [$old getName] $old
-      dict set touched [$old getName] $old
+  dict for {net register} $outputs {
+    if {![dict exists $drivers $net] || [lindex [dict get $drivers $net] 0] ne "cell"} {
+      error "output $net of the patch logic is driven by no cell"
     }
+    set data [$register findITerm D]
+    set old [$data getNet]
+    dict set left [$old getName] $old
+    dict set touched [$old getName] $old
     $data disconnect
-    $data connect [dict get $net_map [dict get $cells $name pins D]]
+    $data connect [dict get $net_map $net]
   }
-  return [dict create cells $made reused $reused nets [dict values $touched] released [dict values $left]]
+  return [dict create cells $made nets [dict values $touched] released [dict values $left]]
 }
 
 # DEAD GATES
@@ -735,7 +478,8 @@ proc relax_locations {insts turns} {
 # SPARE CELLS
 # The clusters go where the top's own cells are densest: the logic region is
 # cut into a grid, and the cells of the fullest squares give the clusters'
-# centres. Each cluster has its own tie cell.
+# centres. Each cluster has its own tie cell, which counts toward the one
+# cell in a hundred.
 proc add_spare_clusters {kinds columns rows released prefix} {
   set logic {}
   foreach inst $released {
@@ -745,7 +489,7 @@ proc add_spare_clusters {kinds columns rows released prefix} {
     }
     lappend logic $inst
   }
-  set per_cluster [tcl::mathop::+ {*}[dict values $kinds]]
+  set per_cluster [expr {[tcl::mathop::+ {*}[dict values $kinds]] + 1}]
   set clusters [expr {int(ceil(0.01 * [llength $logic] / $per_cluster))}]
   lassign [box_of $logic] x0 y0 x1 y1
   set step_x [expr {($x1 - $x0) / double($columns)}]

@@ -87,25 +87,52 @@ set spares [add_spare_clusters $spare_kinds 16 8 $released spare_]
 puts [format "patch: %d spare cells in %d clusters" [llength $spares] [llength [dict get $::spare_clusters centers]]]
 set spare_area [cell_area $spares]
 
-# PATCHED NETLIST
-set patched [read_netlist $build_dir/$level/synth/grafton_trk.v]
-set changed_registers [split $::env(CHANGED_REGISTERS)]
-set cones [fan_in_cones $patched $changed_registers]
-puts [format "patch: %d registers changed, %d cells in their fan-in cones, %d boundary signals" \
-  [llength [dict get $cones registers]] [llength [dict get $cones cells]] [llength [dict get $cones boundary]]]
-
-# COPY OF THE CONES
-# Register names match between the netlists; gate and net names don't, so
-# each copied gate and net takes a new name with the ECO's prefix. Gates of
-# the cones that the routed database already holds, with the same function on
-# the same signals, are used where they stand.
-set released_synthesis [released_signals [read_netlist $::env(RELEASED_NETLIST)]]
-set touched_nets [copy_cones $patched $cones eco1_ $released_synthesis]
+# PATCH LOGIC
+# The new write rule is placed in front of the changed registers' D inputs.
+# Under a write of BLOCK_CYCLES the released next value is the longest run of
+# the pair, and a read of ID differs in its two low bits. The patch logic takes
+# those released D nets, the registers' outputs and the AHB ports, and its
+# gates are copied under new names with the ECO's prefix. Sign-off proves the
+# result equal to the patched synthesis.
+set patch_ports {
+  lost_records_qn      register u_host.u_registers.lost_records_q      QN 32
+  discarded_dumps_qn   register u_host.u_registers.discarded_dumps_q   QN 32
+  block_cycles_qn      register u_host.u_registers.block_cycles_max_q  QN 10
+  block_pair_qn        register u_host.u_registers.block_pair_q        QN 20
+  write_data_qn        register u_host.u_bridge.access_write_data_q    QN 32
+  valid_qn             register u_host.u_bridge.access_valid_q         QN 0
+  write_qn             register u_host.u_bridge.access_write_q         QN 0
+  address_qn           register u_host.u_bridge.access_address_q       QN 14
+  core_reset_qn        register top_rst_n_q                            QN 0
+  lost_event_qn        register u_host.u_queue.record_lost_q           QN 0
+  discarded_event_qn   register u_loop.u_engine.discarded              QN 0
+  lost_records_d       data     u_host.u_registers.lost_records_q      D  32
+  discarded_dumps_d    data     u_host.u_registers.discarded_dumps_q   D  32
+  block_cycles_d       data     u_host.u_registers.block_cycles_max_q  D  10
+  lost_records_next    next     u_host.u_registers.lost_records_q      D  32
+  discarded_dumps_next next     u_host.u_registers.discarded_dumps_q   D  32
+  block_cycles_next    next     u_host.u_registers.block_cycles_max_q  D  10
+  ahb_hsel             port     ahb_hsel                               -  0
+  ahb_hready           port     ahb_hready                             -  0
+  ahb_htrans           port     ahb_htrans                             -  2
+  ahb_hwrite           port     ahb_hwrite                             -  0
+  ahb_hsize            port     ahb_hsize                              -  3
+  ahb_haddr            port     ahb_haddr                              -  16
+  state_qn             register u_host.u_ahb.state_q                   QN 3
+  hreadyout_qn         register u_host.u_ahb.hreadyout_q               QN 0
+  ahb_reset_qn         register u_host.u_hreset_sync.stage2_q          QN 0
+  hrdata_d             data     u_host.u_ahb.hrdata_q                  D  2
+  hrdata_next          next     u_host.u_ahb.hrdata_q                  D  2
+  scan_mode            port     scan_mode                              -  0
+}
+set patch [read_netlist $build_dir/$level/rectify/eco1_rectify.v]
+lassign [patch_connections $patch_ports] patch_inputs patch_outputs
+set touched_nets [copy_patch $patch $patch_inputs $patch_outputs eco1_]
 set new_cells [dict get $touched_nets cells]
 set ::eco_unrouted [lmap net [dict get $touched_nets nets] { $net getName }]
 set removed [sweep_dead_gates [dict get $touched_nets released]]
-puts [format "patch: %d cone gates taken from the database, %d cells added for the rest, %d dead cells removed" \
-  [dict get $touched_nets reused] [llength $new_cells] [llength $removed]]
+puts [format "patch: %d registers changed, %d cells of patch logic added, %d dead cells removed" \
+  [dict size $patch_outputs] [llength $new_cells] [llength $removed]]
 
 # The released cells that stay are held by dont_touch from here on.
 foreach name [dict keys $released_places] {
@@ -122,6 +149,13 @@ foreach name [dict keys $released_places] {
 # locked.
 seed_locations $new_cells
 relax_locations $new_cells 40
+foreach inst $spares {
+  $inst setPlacementStatus LOCKED
+}
+global_placement -incremental -density 0.6
+foreach inst $spares {
+  $inst setPlacementStatus PLACED
+}
 set new_area [cell_area $new_cells]
 
 puts [format "patch: host region %.1f x %.1f um at (%.1f, %.1f) holds %.1f um2 of free sites for %.1f um2 of new cells" \
@@ -135,20 +169,19 @@ check_placement
 # REPAIR OF THE NEW CELLS
 # The released cells are held by dont_touch, and so are the nets that join
 # released cells alone, so the repairs size and buffer the new cells and
-# their nets alone. The nets are let go again after the repairs.
+# their nets alone. The nets stay held through the released ECO stage, whose
+# repairs would otherwise buffer released nets that the reroute left near a
+# margin, and are let go at its end.
 set new_names [lmap inst $new_cells { $inst getName }]
 set held_nets [hold_released_nets eco1_]
 set before [instance_states]
 estimate_parasitics -placement
 repair_design {*}[tool_options repair_design]
-repair_timing -setup -setup_margin 30
+repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
 check_released_places $released_places
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
 
 # ROUTE
 # The nets of every new, sized or moved cell and every net that lost a pin
@@ -171,6 +204,11 @@ save_stage $level route
 # RECORDS
 write_cell_list [report_path $level route added.txt] $new_names
 write_cell_list [report_path $level route spares.txt] [lmap inst $spares { $inst getName }]
+set out [open [report_path $level route held_nets.txt] w]
+foreach net $held_nets {
+  puts $out [$net getName]
+}
+close $out
 set out [open [report_path $level route removed.txt] w]
 foreach entry $removed {
   puts $out [join $entry "\t"]
