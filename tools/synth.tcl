@@ -1,6 +1,6 @@
 # Settings come from the Makefile through the environment:
 # DESIGN, SOURCES, RTL_DIR, SDC_FILE, OUT_DIR, MACROS, BLACKBOXES, EXTRA_LIBS,
-# KEEP_MODULES, PLATFORM_DIR, THREADS and, if set, DEFINES.
+# KEEP_MODULES, PLATFORM_DIR, THREADS and, if set, DEFINES and SYNTH_GOAL.
 set design $::env(DESIGN)
 set out_dir $::env(OUT_DIR)
 set platform $::env(PLATFORM_DIR)
@@ -76,7 +76,13 @@ foreach clock [get_clocks *] {
 }
 
 # SYNTHESIS
-synthesize -stages $out_dir/stages
+# A block that is not timed in its own place, such as an ECO's patch logic,
+# can ask for the least area (SYNTH_GOAL).
+set goal {}
+if {[info exists ::env(SYNTH_GOAL)] && $::env(SYNTH_GOAL) ne ""} {
+  set goal [list -goal $::env(SYNTH_GOAL)]
+}
+synthesize -stages $out_dir/stages {*}$goal
 
 # REPORTS
 report_results > $out_dir/results.txt
