@@ -50,7 +50,7 @@ $(ECO1)/rectify/inputs.sha256: eco/eco1_rectify.sv constraints/eco1_rectify.sdc 
 $(ECO1)/rectify/eco1_rectify.v: $(ECO1)/rectify/inputs.sha256
 	@mkdir -p $(@D)
 	DESIGN=eco1_rectify OUT_DIR=$(@D) RTL_DIR=eco SOURCES=eco/eco1_rectify.sv SDC_FILE=constraints/eco1_rectify.sdc \
-	MACROS= EXTRA_LIBS= BLACKBOXES= KEEP_MODULES= $(SYNTH) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	MACROS= EXTRA_LIBS= BLACKBOXES= KEEP_MODULES= SYNTH_GOAL=area $(SYNTH) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	$(call SYNTH_SUMMARY,$(@D))
 
 # RELEASED LAYOUT

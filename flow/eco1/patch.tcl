@@ -176,7 +176,7 @@ set new_names [lmap inst $new_cells { $inst getName }]
 set held_nets [hold_released_nets eco1_]
 set before [instance_states]
 estimate_parasitics -placement
-repair_design {*}[tool_options repair_design]
+repair_design {*}[tool_options repair_design] -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 detailed_placement
