@@ -191,10 +191,49 @@ proc cell_function {master_name} {
   return $function
 }
 
+# A port that the released buffers carry across the die is taken from the
+# branch of its buffer tree whose buffer stands nearest to a given cell.
+proc nearest_branch {net target} {
+  lassign [$target getLocation] x y
+  set best [buffered_net $net]
+  set best_distance 1e18
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [cell_function [[$inst getMaster] getName]] ne "BUF"} {
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          set branch [$other getNet]
+          lappend queue $branch
+          lassign [$inst getLocation] bx by
+          set distance [expr {abs($bx - $x) + abs($by - $y)}]
+          if {![$branch isDoNotTouch] && $distance < $best_distance} {
+            set best $branch
+            set best_distance $distance
+          }
+        }
+      }
+    }
+  }
+  return $best
+}
+
 # PATCH LOGIC
 # The patch logic's ports name the routed nets that they join: a register's
 # output pin, the net on a register's D input as the released layout has it,
-# or a top port. Each output takes over the D input of its register.
+# or a top port, taken from the branch of its buffer tree nearest to a named
+# cell where one is given. Each output takes over the D input of its
+# register.
 proc patch_connections {table} {
   set inputs {}
   set outputs {}
@@ -230,7 +269,11 @@ proc patch_connections {table} {
           if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
             error "port $name has no net in the routed database"
           }
-          dict set inputs $net [buffered_net [$bterm getNet]]
+          if {$pin eq "-"} {
+            dict set inputs $net [buffered_net [$bterm getNet]]
+          } else {
+            dict set inputs $net [nearest_branch [$bterm getNet] [routed_instance $pin]]
+          }
         }
         next {
           dict set outputs $net [routed_instance $name]

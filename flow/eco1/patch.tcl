@@ -123,7 +123,7 @@ set patch_ports {
   ahb_reset_qn         register u_host.u_hreset_sync.stage2_q          QN 0
   hrdata_d             data     u_host.u_ahb.hrdata_q                  D  2
   hrdata_next          next     u_host.u_ahb.hrdata_q                  D  2
-  scan_mode            port     scan_mode                              -  0
+  scan_mode            port     scan_mode   u_host.u_hreset_sync.stage2_q  0
 }
 set patch [read_netlist $build_dir/$level/rectify/eco1_rectify.v]
 lassign [patch_connections $patch_ports] patch_inputs patch_outputs
@@ -177,7 +177,7 @@ set held_nets [hold_released_nets eco1_]
 set before [instance_states]
 estimate_parasitics -placement
 repair_design {*}[tool_options repair_design] -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
