@@ -231,9 +231,9 @@ proc nearest_branch {net target} {
 # PATCH LOGIC
 # The patch logic's ports name the routed nets that they join: a register's
 # output pin, the net on a register's D input as the released layout has it,
-# or a top port, taken from the branch of its buffer tree nearest to a named
-# cell where one is given. Each output takes over the D input of its
-# register.
+# or a top port. A port, or a register named in ::register_taps, is taken from
+# the branch of its buffer tree nearest to a named cell. Each output takes
+# over the D input of its register.
 proc patch_connections {table} {
   set inputs {}
   set outputs {}
@@ -255,7 +255,11 @@ proc patch_connections {table} {
           if {[$iterm getNet] eq "NULL"} {
             $iterm connect [new_net eco1_]
           }
-          dict set inputs $net [$iterm getNet]
+          if {[info exists ::register_taps($target)]} {
+            dict set inputs $net [nearest_branch [$iterm getNet] [routed_instance $::register_taps($target)]]
+          } else {
+            dict set inputs $net [$iterm getNet]
+          }
         }
         data {
           set routed [[[routed_instance $name] findITerm D] getNet]

@@ -125,6 +125,11 @@ set patch_ports {
   hrdata_next          next     u_host.u_ahb.hrdata_q                  D  2
   scan_mode            port     scan_mode   u_host.u_hreset_sync.stage2_q  0
 }
+# The bridge's write data and the block pair reach far across the host
+# region through released buffers, so the patch takes them from the branch
+# nearest to the counters and to the kept run.
+set ::register_taps(u_host.u_bridge.access_write_data_q) {u_host.u_registers.lost_records_q[16]}
+set ::register_taps(u_host.u_registers.block_pair_q) {u_host.u_registers.block_cycles_max_q[5]}
 set patch [read_netlist $build_dir/$level/rectify/eco1_rectify.v]
 lassign [patch_connections $patch_ports] patch_inputs patch_outputs
 set touched_nets [copy_patch $patch $patch_inputs $patch_outputs eco1_]
