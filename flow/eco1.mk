@@ -55,7 +55,10 @@ $(ECO1)/rectify/eco1_rectify.v: $(ECO1)/rectify/inputs.sha256
 
 # RELEASED LAYOUT
 # The released top's final database is the patch stage's start, and the
-# released partition and placement are linked in.
+# released partition and placement are linked in. The placement's files are
+# linked one by one, so that the ECO folder's own checks write their reports
+# beside them and not into the released stage, whose checks run at the same
+# time.
 $(ECO1)/start/$(TOP_LEVEL).odb: $(TOP)/$(FINAL_STAGE)/$(TOP_LEVEL).odb
 	@mkdir -p $(@D)
 	cp $< $@
@@ -64,7 +67,10 @@ $(ECO1)/start/$(TOP_LEVEL).odb: $(TOP)/$(FINAL_STAGE)/$(TOP_LEVEL).odb
 eco1-links:
 	@mkdir -p $(ECO1) $(ECO1_BUILD)/signoff $(BUILD_DIR)/signoff
 	ln -sfn $(abspath $(LANE)) $(ECO1_BUILD)/$(LANE_LEVEL)
-	ln -sfn $(abspath $(TOP)/place) $(ECO1)/place
+	@if [ -L $(ECO1)/place ]; then rm $(ECO1)/place; fi
+	@mkdir -p $(ECO1)/place/reports
+	for file in $(TOP_LEVEL).odb $(TOP_LEVEL).def $(TOP_LEVEL).v reports/scan_chains.rpt; do \
+	  ln -sfn $(abspath $(TOP)/place)/$$file $(ECO1)/place/$$file; done
 	ln -sfn $(abspath $(BUILD_DIR)/signoff/$(LANE_LEVEL)) $(ECO1_BUILD)/signoff/$(LANE_LEVEL)
 	ln -sfn $(abspath $(BUILD_DIR)/signoff/$(ECO1_LEVEL)) $(ECO1_BUILD)/signoff/$(TOP_LEVEL)
 
