@@ -163,28 +163,28 @@ design at the commit that last changed this table.
      - high
      - ``ID`` reads 0x4754_5202 from release 1.2. The interface (Event counters) and the integration notes (Event counters in the driver) give the new rule and how a driver tells the two apart. The released bench's checks of the old rule change with the patch.
      - ECO bench: a write of 0 that leaves each counter, a write of 0xFFFF_FFFF that clears it, the new ``ID``
-     - passes: a write of 0 leaves each counter, a write of 0xFFFF_FFFF clears it, ``ID`` reads 0x4754_5202, and the exact-count checks give 129 = 129 and 217 = 217 lost records (24 against 129 and 79 against 217 on the released RTL) (sign-off bench of both ECO levels, commit 823c1a2, runs/eco1.rst)
+     - passes: a write of 0 leaves each counter, a write of 0xFFFF_FFFF clears it, ``ID`` reads 0x4754_5202, and the exact-count checks give 129 = 129 and 217 = 217 lost records (24 against 129 and 79 against 217 on the released RTL) (sign-off bench of both ECO levels, commit 118c616, runs/eco1.rst)
    * - E2
      - ``BLOCK_CYCLES`` reads 610, a 600-cycle run ends before the write-back of 610, the write clears and the 600-cycle run is never reported. About 5% of polls are exposed at 128 channels.
      - medium
      - No new register, since it would add clock sinks and scan flip-flops to the ECO. The interface states the outcome: a run not longer than the value read that ends between the read and its write-back is bounded by that value and is not reported again.
      - ECO bench: such a run between a read and its write-back, and a longer one that must be kept
-     - passes: a stale write-back keeps the longer stalled run, shorter runs do not replace it, and 544-cycle runs between the read and the write-back are not reported again (run ``restart``, sign-off bench of both ECO levels, commit 823c1a2)
+     - passes: a stale write-back keeps the longer stalled run, shorter runs do not replace it, and 544-cycle runs between the read and the write-back are not reported again (run ``restart``, sign-off bench of both ECO levels, commit 118c616)
    * - E3
      - The frozen check keeps the clock tree but counts every added flip-flop, so the spare flip-flops fail it. A released ECO stage that repairs and legalizes the whole top can shift a released cell by one site and fail the placement check.
      - medium
-     - The spare flip-flops and the removed gates are listed under the frozen table's exceptions with the reason (signoff/LEVEL.frozen.toml, written by the patch stage). From the cone copy to the end of the released ECO stage every released cell is locked and held by dont_touch; the patch stage fails if one moved or changed size.
+     - The spare flip-flops, and any gate that the patch leaves driving nothing (none in this build), are listed under the frozen table's exceptions with the reason (signoff/LEVEL.frozen.toml, written from the patch stage's records). From the patch to the end of the released ECO stage every released cell, and every net that joins released cells alone, is locked or held by dont_touch; the patch stage fails if a released cell moved or changed size.
      - sign-off ``frozen`` at ``grafton_trk_eco1`` and ``grafton_trk_128_eco1``
-     - passes: ``frozen`` 7 of 7 at both levels, 0 cells moved, the 295 and 302 removed gates and the 31 spare flip-flops as listed exceptions (runs/signoff-7.rst)
+     - passes: ``frozen`` 7 of 7 at both levels, 0 cells moved, resized or removed, the 29 spare flip-flops as listed exceptions (runs/signoff-8.rst)
    * - E4
      - A write-back in flight at an ``hresetn`` may or may not land, and software cannot tell. A core reset between a read and its write-back leaves a fresh count that the late write-back reduces by up to the value written.
      - medium
      - The interface's resets table states both outcomes, with the error bounded by the value written, and that software reads again after either reset before it writes back.
      - ECO bench: an ``hresetn`` and a core reset each between a read and its write-back, in mid-traffic
-     - passes, with two limits: after the core reset only the floor at zero is checked, and the write-back cut by ``hresetn`` landed in every run (run ``core_reset``, sign-off bench of both ECO levels, commit 823c1a2)
+     - passes, with one limit: the write-back cut by ``hresetn`` landed in every run. After the core reset the bench checks the fresh count against the records it missed and the exact count that the stale write-back leaves (93 dropped against 88 read at 3 engines, 119 against 116 at 4, seed 5 in Verilator) (run ``core_reset``, sign-off bench of both ECO levels, commit 118c616, runs/eco1.rst)
    * - E5
      - The size was understated: spares at 1% are about 370 cells alone, and each counter's subtractor, floor and incrementer take 150 to 250 cells.
      - low
      - Restated as about 350 to 550 logic cells and about 370 spares, 2% to 2.5% of either top. The host region's free sites are checked against the new cells at the first ECO placement, and the ECO levels' goals hold the frozen check's cells added and removed to that estimate.
      - the ECO record: cells added and removed from the frozen check's figures, the host region's free sites from the patch stage
-     - misses: 1,933 and 2,015 cells added against 900 (signoff/pending); the host region held 9,675 and 12,426 um2 of free sites for 89.6 and 90.6 um2 of new gates (runs/eco1.rst)
+     - misses: 977 and 974 cells added against 900 (signoff/pending), of which the patch logic is 433 cells and the spares 377; the host region held 9,675 and 12,426 um2 of free sites for 45.4 um2 of patch logic (runs/eco1.rst, runs/signoff-8.rst)

@@ -18,10 +18,10 @@ Release 1.2 hands over the ECO tops ``grafton_trk_eco1`` and
 ``grafton_trk_128_eco1`` in place of the released tops. Each is the released
 top with the event counters' new write rule (Event counters in the driver,
 below): the same module name, outline, ports, pins, pin order, partitions,
-clock tree and placement of every released cell, with new cells and 31 spare
-clusters in its free sites (runs/eco1.rst). The partitions' views are the
-released ones. Its build is a clean checkout of commit 823c1a2
-(runs/signoff-7.rst).
+clock tree and placement of every released cell, with the patch logic and 29
+spare clusters in its free sites (runs/eco1.rst). The partitions' views are the
+released ones. Its build is a clean checkout of commit 118c616
+(runs/signoff-8.rst).
 
 Hand-off views
 --------------

@@ -363,9 +363,14 @@ Records
 * ``release-1.1.rst``: what release 1.1 signs off and what is weak or was not
   run.
 * ``eco1.rst``: functional ECO 1 on both released tops, how the patch stage
-  copies the changed registers' cones, the development runs from the first
-  patch to timing closure, and the figures of the clean run.
+  places the patch logic in front of the changed registers, the development
+  runs of the first method (copied cones) and of the patch logic, and the
+  figures of the clean run.
 * ``signoff-7.rst``: ``make signoff`` and ``make handoff`` of all six levels
-  from a clean checkout of one commit, the release 1.2 build.
+  from a clean checkout of 823c1a2, the first build of release 1.2 (copied
+  cones).
+* ``signoff-8.rst``: ``make signoff`` and ``make handoff``, each as one
+  command, of all six levels from a clean checkout of 118c616, the release
+  1.2 build (patch logic).
 * ``release-1.2.rst``: what release 1.2 changes and signs off, and what is
   weak or was not run.

@@ -204,26 +204,29 @@ handoff`` now gathers them in the ECO's build folder (``build/eco1/handoff``,
 and ``build/eco1/engines4/handoff``), where the ECO top stands under its
 base level's name beside a link to the released partition, so the views, the
 read-back and every check are those of the released configurations. In the
-release 1.2 build (runs/signoff-7.rst) the two configurations ran as ``make
-handoff-configuration-eco1`` one after the other in the same clone, since the
-first could start while the second's sign-off still ran:
+release 1.2 build of 118c616 (runs/signoff-8.rst) ``make handoff`` ran both
+configurations side by side in the clone that had just run ``make signoff``,
+in 15 min 48 s:
 
 .. list-table::
    :header-rows: 1
 
    * - configuration
-     - time
      - result
    * - 96 channels, ``grafton_trk_eco1`` over ``trk_lane``
-     - 16 min 20 s
      - every view read back: 21 checks pass; the model within 5.2 ps of the
        netlist at the processor-link ports (SS), and the top's read-back SS
-       setup +20.38 ps against sign-off's +20.38 ps
+       setup +20.71 ps against sign-off's +20.71 ps
    * - 128 channels, ``grafton_trk_128_eco1`` over ``trk_lane_32``
-     - 21 min 7 s
      - every view read back: 21 checks pass; the model within 1.5 ps of the
        netlist at the processor-link ports (SS), and the top's read-back SS
-       setup +13.47 ps against sign-off's +13.46 ps
+       setup +13.27 ps against sign-off's +13.27 ps
+
+The manifest names the commit as ``118c616...+modified``, since ``make
+signoff`` records its figures in runs/signoff.csv of the clone, the only file
+that differed from the commit. The earlier build of 823c1a2
+(runs/signoff-7.rst) ran the two configurations as ``make
+handoff-configuration-eco1`` one after the other.
 
 The damaged inputs of ``make check-handoff-bad`` were not run again on the
 ECO views.

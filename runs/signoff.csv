@@ -28,33 +28,33 @@ grafton_trk_128,synth_cells,27735
 grafton_trk_128,timed_endpoints,33035
 grafton_trk_128,wire_length_um,465728
 grafton_trk_128_eco1,bench_block_cycles,544
-grafton_trk_128_eco1,cell_area_um2,5816.37
+grafton_trk_128_eco1,cell_area_um2,5748.09
 grafton_trk_128_eco1,core_area_um2,120679
 grafton_trk_128_eco1,die_area_um2,122449
 grafton_trk_128_eco1,excepted_endpoints,188
 grafton_trk_128_eco1,exceptions,22
-grafton_trk_128_eco1,hold_slack_ns,0.015903
+grafton_trk_128_eco1,hold_slack_ns,0.015922
 grafton_trk_128_eco1,max_delays_ns,0.85
 grafton_trk_128_eco1,period_ns,0.941
-grafton_trk_128_eco1,power_mw,205.284
-grafton_trk_128_eco1,setup_slack_ns,0.013463
+grafton_trk_128_eco1,power_mw,205.236
+grafton_trk_128_eco1,setup_slack_ns,0.013272
 grafton_trk_128_eco1,synth_cells,28519
 grafton_trk_128_eco1,timed_endpoints,33035
-grafton_trk_128_eco1,wire_length_um,491649
+grafton_trk_128_eco1,wire_length_um,474583
 grafton_trk_eco1,bench_block_cycles,544
-grafton_trk_eco1,cell_area_um2,5787.37
+grafton_trk_eco1,cell_area_um2,5726.79
 grafton_trk_eco1,core_area_um2,107432
 grafton_trk_eco1,die_area_um2,109134
 grafton_trk_eco1,excepted_endpoints,188
 grafton_trk_eco1,exceptions,22
-grafton_trk_eco1,hold_slack_ns,0.014897
+grafton_trk_eco1,hold_slack_ns,0.014852
 grafton_trk_eco1,max_delays_ns,0.85
 grafton_trk_eco1,period_ns,0.941
-grafton_trk_eco1,power_mw,170.19
-grafton_trk_eco1,setup_slack_ns,0.020378
+grafton_trk_eco1,power_mw,170.168
+grafton_trk_eco1,setup_slack_ns,0.020715
 grafton_trk_eco1,synth_cells,27743
 grafton_trk_eco1,timed_endpoints,32651
-grafton_trk_eco1,wire_length_um,480246
+grafton_trk_eco1,wire_length_um,464825
 trk_lane,bench_block_cycles,544
 trk_lane,cell_area_um2,4488.51
 trk_lane,core_area_um2,10119.1
