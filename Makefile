@@ -302,9 +302,8 @@ ci: ci-signoff-$(TOP_LEVEL) ci-signoff-$(LANE_LEVEL) ci-early-$(LANE_LEVEL) ci-e
 
 # The derivative's runs, in the same job slots.
 .PHONY: ci-derivative
-ci-derivative: eco1-sources
-	+$(MAKE) ENGINES=4 ci-signoff-grafton_trk_128 ci-signoff-trk_lane_32 ci-early-trk_lane_32 ci-early-grafton_trk_128 \
-	  ci-signoff-grafton_trk_128_eco1
+ci-derivative:
+	+$(MAKE) ENGINES=4 ci-signoff-grafton_trk_128 ci-signoff-trk_lane_32 ci-early-trk_lane_32 ci-early-grafton_trk_128
 ifeq ($(ENGINES),3)
 ci: ci-derivative
 endif
@@ -312,7 +311,6 @@ endif
 # OWN CHECKS AND TESTS
 # Each group of the project's own checks keeps its targets in its own include.
 -include flow/scan.mk
--include flow/eco1.mk
 -include scripts/checks.mk
 -include scripts/flat.mk
 -include scripts/handoff.mk
@@ -320,13 +318,11 @@ endif
 -include scripts/eco.mk
 
 # SIGN-OFF
-# Every level of a configuration from its sources to GDS, ECO included, then
-# the sign-off command at each level, partition first (the tops' 'levels'
-# check reads its run), and the project's own checks on the same layouts. The
-# partition's run goes beside the tops' layouts. The released top's and the
-# ECO top's runs go one after the other, since four top runs at once, two in
-# each configuration, took more than the machine's 47 GB and one was killed.
-# Their own checks go side by side.
+# Every level of a configuration from its sources to GDS, then the sign-off
+# command at each level, partition first (the top's 'levels' check reads its
+# run), and the project's own checks on the same layouts. The partition's run
+# goes beside the top's layout. Two top runs at once, one in each
+# configuration, stay within the machine's 47 GB; four did not.
 # The runs write their figures to runs/signoff.csv. Every step runs even when
 # one before it failed, and the target fails at the end if any did; the log of
 # each is in the configuration's build folder, under signoff/.
@@ -352,20 +348,16 @@ signoff-configuration:
 	status=0; steps=$(BUILD_DIR)/signoff/steps; \
 	$(MAKE) gds-$(LANE_LEVEL) abstract-$(LANE_LEVEL) || status=1; \
 	$(MAKE) signoff-$(LANE_LEVEL) > $$steps.lane.log 2>&1 & lane=$$!; \
-	$(MAKE) gds-$(TOP_LEVEL) gds-$(ECO1_LEVEL) > $$steps.layouts.log 2>&1 & layouts=$$!; \
+	$(MAKE) gds-$(TOP_LEVEL) > $$steps.layouts.log 2>&1 & layouts=$$!; \
 	wait $$lane || status=1; wait $$layouts || status=1; cat $$steps.lane.log $$steps.layouts.log; \
 	$(MAKE) signoff-$(TOP_LEVEL) > $$steps.top.log 2>&1 || status=1; cat $$steps.top.log; \
-	$(MAKE) signoff-$(ECO1_LEVEL) > $$steps.eco.log 2>&1 || status=1; cat $$steps.eco.log; \
-	$(MAKE) signoff-own > $$steps.own.log 2>&1 & own=$$!; \
-	$(MAKE) signoff-own-$(ECO1_LEVEL) > $$steps.eco-own.log 2>&1 & eco_own=$$!; \
-	wait $$own || status=1; wait $$eco_own || status=1; cat $$steps.own.log $$steps.eco-own.log; \
-	echo "make signoff, $(LANE_LEVEL), $(TOP_LEVEL) and $(ECO1_LEVEL): $$( [ $$status = 0 ] && echo all steps passed || echo some step failed, see above)"; \
+	$(MAKE) signoff-own > $$steps.own.log 2>&1 || status=1; cat $$steps.own.log; \
+	echo "make signoff, $(LANE_LEVEL) and $(TOP_LEVEL): $$( [ $$status = 0 ] && echo all steps passed || echo some step failed, see above)"; \
 	exit $$status
 
 SIGNOFF_SHARE_CORES ?= 7
 SIGNOFF_SHARE_THREADS ?= 4
-# The patched sources of the ECO are made once, ahead of both configurations.
-signoff: eco1-sources
+signoff:
 	@mkdir -p $(BUILD_ROOT)
 	status=0; \
 	$(MAKE) ENGINES=3 BUILD_DIR=$(BUILD_ROOT) SIGNOFF_CORES=$(SIGNOFF_SHARE_CORES) \

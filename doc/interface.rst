@@ -339,7 +339,7 @@ as zero and ignore writes, with an OKAY response.
 =======  ======================  ====  =============  ========================================================
 address  name                    acc   reset          fields
 =======  ======================  ====  =============  ========================================================
-0x0000   ``ID``                  R     0x4754_5201    constant
+0x0000   ``ID``                  R     0x4754_5202    constant, the release 1.2 value
 0x0004   ``BRIDGE``              R     0              [0] core ready, as seen in ``hclk``
 0x0100   ``CTRL``                RW    0              [0] loop open: records are written but no frequency update is sent
 0x0104   ``STATUS``              R     0              [3:0] lanes joined, [7:4] lanes up, [8] alignment open, [9] command error (sticky, write 1 to 0x0104 bit 9 clears)
@@ -350,9 +350,9 @@ address  name                    acc   reset          fields
 0x0118   ``PLL_GAL``             RW    0              as ``PLL_GPS``
 0x011C   ``DLL_GPS``             RW    0              as ``PLL_GPS``
 0x0120   ``DLL_GAL``             RW    0              as ``PLL_GPS``
-0x0124   ``LOST_RECORDS``        R     0              records dropped on a full queue; a write clears it
-0x0128   ``DISCARDED_DUMPS``     R     0              dumps of a stopped or restarted channel; a write clears it
-0x012C   ``BLOCK_CYCLES``        R     0              [9:0] longest engine run of a block, any partition; a write clears it
+0x0124   ``LOST_RECORDS``        R     0              records dropped on a full queue, less the values written (event counters, below)
+0x0128   ``DISCARDED_DUMPS``     R     0              dumps of a stopped or restarted channel, less the values written
+0x012C   ``BLOCK_CYCLES``        R     0              [9:0] longest engine run of a block, any partition, since the last write that cleared it
 0x0130   ``BLOCK_COUNT``         R     0              blocks run by partition 0
 0x0134   ``CYCLE_COUNT``         R     0              free-running core cycle count, low 32 bits
 0x0140   ``EPOCH_TIME0``..3      R     0              ``CYCLE_COUNT`` at the last epoch sample write of lane k (0x0140 + 4k)
@@ -366,6 +366,24 @@ address  name                    acc   reset          fields
 epoch sample happens, so joined lanes show equal values. A code command waits
 for a cycle in which the code memories are free of refills, which takes at most
 a few cycles; the response is given after the access.
+
+Event counters
+~~~~~~~~~~~~~~
+
+Software reads an event counter and writes the value it read back to the same
+address. In release 1.2 that write removes only what was read, so events that
+arrive between the read and the write-back stay in the count:
+
+* A write of V to ``LOST_RECORDS`` or ``DISCARDED_DUMPS`` subtracts V, down to
+  zero. A write of 0xFFFF_FFFF clears the counter.
+* A write of V to ``BLOCK_CYCLES`` clears it unless it holds more than V, with
+  V taken as the whole 32-bit write value. A longer run recorded after the
+  read is kept.
+
+Releases 1.0 and 1.1 cleared all three counters on any write, and their ``ID``
+reads 0x4754_5201. Note that a write of 0 now leaves a counter as it is. The
+integration notes (Event counters in the driver) show how a driver tells the
+two rules apart.
 
 Code loading
 ~~~~~~~~~~~~
@@ -418,6 +436,12 @@ Meetings on one resource
      - the refill goes first; the command takes the next free cycle
    * - a measurement record with fewer than two free queue words (link stalled)
      - the whole record is dropped and ``LOST_RECORDS`` counts it; the loop engine never waits for the queue
+   * - a write to ``LOST_RECORDS`` or ``DISCARDED_DUMPS`` and an event of that counter in the same cycle
+     - the write subtracts first, down to zero, and the event is then counted. Writing back the value read therefore removes exactly the events that were read
+   * - a write to ``BLOCK_CYCLES`` and the end of an engine run in the same cycle
+     - the write is applied first, and the run is then taken against what is left
+   * - a ``BLOCK_CYCLES`` run that ends between the read and its write-back
+     - a run not longer than the value written is cleared with it and is not reported again, since that value already bounds it. A longer run is kept and read at the next poll
    * - an AHB access to a core-side address while the core is in reset
      - two-cycle ERROR response, also for an access already waiting on the bridge when the reset arrives
    * - a START for a channel that is running
@@ -437,8 +461,8 @@ cleared.
    * - reset
      - effect, also in mid-traffic
    * - ``core_rst_n``
-     - every channel stops (enable flags cleared), dumps, updates, fills and records in flight are lost, the measurement queue is emptied, the deskew controller forgets the alignment, and all lane FIFOs are emptied on their core side. ``nav_in_ready`` and ``nav_out_valid`` stay low. AHB accesses to core-side registers end with ERROR until the synchronized core-ready bit is set again; the AHB bus state is kept. Code memories keep their contents. After the reset the channels must be started again.
+     - every channel stops (enable flags cleared), dumps, updates, fills and records in flight are lost, the measurement queue is emptied, the deskew controller forgets the alignment, and all lane FIFOs are emptied on their core side. ``nav_in_ready`` and ``nav_out_valid`` stay low. AHB accesses to core-side registers end with ERROR until the synchronized core-ready bit is set again; the AHB bus state is kept. Code memories keep their contents. After the reset the channels must be started again. The event counters restart from 0, so a write-back of a value read before the reset reduces the fresh count by up to the value written (for ``BLOCK_CYCLES``, clears a new run not longer than it). Software reads a counter again after the reset before it writes one back.
    * - ``lane_rst_n<k>``
      - lane k's FIFO is emptied on both sides and ``dsk_up`` falls; the deskew controller takes the lane out of the joined set without an error flag. The other lanes run on. When the reset ends the lane drops words until its epoch word and joins at the next common epoch. Blocks written while the lane is not joined are marked invalid.
    * - ``hresetn``
-     - the AHB slave and the hclk side of the bridge return to idle; a core-side access in flight completes on the core side but its response is discarded. Core registers keep their values.
+     - the AHB slave and the hclk side of the bridge return to idle; a core-side access in flight completes on the core side but its response is discarded. Core registers keep their values. A write-back to an event counter that is in flight at the reset may or may not land, and software cannot tell which, so the count it reads next can be off by up to the value written. Software reads the counter again after the reset before it writes one back.

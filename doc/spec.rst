@@ -330,6 +330,27 @@ joined. It counts common pops since the last common epoch, 0 to 81,839.
   the overflow flag and sends the lane to seek. A lane whose ``dsk_up`` falls
   goes down without a flag.
 
+Event counters
+--------------
+
+The top counts three kinds of event for software: records dropped on a full
+measurement queue (``LOST_RECORDS``), dumps discarded for their run flag or a
+disabled channel (``DISCARDED_DUMPS``), and the longest engine run of a block
+in any partition (``BLOCK_CYCLES``, 10 bits). Software reads a counter and
+writes the value back. A read through the register bridge takes about 51 core
+cycles, and the write-back lands 40 or more cycles after the read was taken.
+With the link stalled a record can be dropped every 5 cycles, so a counter
+that any write clears loses about ten records a poll.
+
+In release 1.2 a write therefore removes only what was read. A write of V
+subtracts V from ``LOST_RECORDS`` or ``DISCARDED_DUMPS``, down to zero, and an
+event in the cycle of the write is counted after the subtraction. A write of V
+clears ``BLOCK_CYCLES`` unless it holds more than V, and a run that ends in the
+cycle of the write is taken after the clear. ``ID`` reads 0x4754_5202, so that
+a driver can tell this rule from the release 1.1 rule, which cleared on any
+write. The interface gives the outcomes of a run that ends before its
+write-back and of a reset between a read and its write-back.
+
 Latency budget
 --------------
 
@@ -419,3 +440,8 @@ The whole sign-off of both levels, the flat timing, the scan shift and the
 four-state reset check ran on it with no call for an RTL change. From here an
 RTL change needs a reason from a report, a review case or a failing test, and
 its commit message gives that reason.
+
+Release 1.2 changes the RTL after the freeze for the event counters and the
+``ID`` value, in the top's core-side register block alone. No register is
+added, renamed or removed and the partitions do not change, so the change is
+placed as a functional ECO on the routed databases of both released tops.

@@ -25,7 +25,7 @@ module trk_host_ahb import trk_pkg::*; (
   input  logic [31:0] response_read_data
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4754_5201;
+  localparam logic [31:0] ID_VALUE = 32'h4754_5202;
   localparam logic [13:0] ADDRESS_ID = 14'h0000;
   localparam logic [13:0] ADDRESS_BRIDGE = 14'h0001;
   localparam logic [1:0]  HTRANS_NONSEQ = 2'b10;

@@ -108,7 +108,14 @@ module trk_host_registers import trk_pkg::*; (
   logic [31:0]      read_value;
   logic [1:0][9:0]  block_pair;
   logic [9:0]       block_max;
-  logic [9:0]       block_cycles_kept;
+  (* keep *) logic [9:0] block_cycles_longest;
+  (* keep *) logic       block_first_longer;
+  (* keep *) logic       block_second_longer;
+  logic             block_cycles_clear;
+  logic             lost_records_floor;
+  logic             discarded_dumps_floor;
+  logic [31:0]      lost_records_remaining;
+  logic [31:0]      discarded_dumps_remaining;
 
   assign write_access = access_valid && access_write;
   assign status_write = write_access && (access_address == STATUS_ADDRESS[15:2]);
@@ -179,7 +186,23 @@ module trk_host_registers import trk_pkg::*; (
   end
 
   assign block_max = (block_pair_q[0] > block_pair_q[1]) ? block_pair_q[0] : block_pair_q[1];
-  assign block_cycles_kept = block_cycles_write ? 10'd0 : block_cycles_max_q;
+  // The longest of the pair and the kept value takes three compares side by
+  // side, so that a path from block_pair_q passes one compare only. The two
+  // compares against the kept value are kept as nets, because synthesis would
+  // otherwise fold them into one compare behind block_max. The result is kept
+  // too, or synthesis would give block_cycles_max_q an enable and change its
+  // kind from the released netlist.
+  assign block_first_longer = block_pair_q[0] > block_cycles_max_q;
+  assign block_second_longer = block_pair_q[1] > block_cycles_max_q;
+  assign block_cycles_longest = (block_pair_q[0] > block_pair_q[1])
+                                ? (block_first_longer ? block_pair_q[0] : block_cycles_max_q)
+                                : (block_second_longer ? block_pair_q[1] : block_cycles_max_q);
+
+  // A write clears the longest run unless it holds more than the value
+  // written. A longer run was recorded after software read the register and is
+  // kept for the next read. The clear is selected last, so that its compare
+  // runs beside the others.
+  assign block_cycles_clear = block_cycles_write && ({22'd0, block_cycles_max_q} <= access_write_data);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -187,12 +210,24 @@ module trk_host_registers import trk_pkg::*; (
       block_cycles_max_q <= '0;
     end else begin
       block_pair_q <= block_pair;
-      block_cycles_max_q <= (block_max > block_cycles_kept) ? block_max : block_cycles_kept;
+      block_cycles_max_q <= block_cycles_clear ? block_max : block_cycles_longest;
     end
   end
 
   // COUNTERS
-  // A clearing write and an event in one cycle leave the count at one.
+  // A write subtracts its value, down to zero, so that writing back the value
+  // read removes only the events read. An event in the cycle of the write is
+  // counted after the subtraction. The floor comes from its own compare, and
+  // the event is added to q - V in one carry-save step (1 + event is
+  // {event, !event}), so that the write branch is one adder deep. The write
+  // is selected last.
+  assign lost_records_floor = (lost_records_q < access_write_data);
+  assign discarded_dumps_floor = (discarded_dumps_q < access_write_data);
+  assign lost_records_remaining = lost_records_floor ? 32'(record_lost)
+                                  : lost_records_q + ~access_write_data + {30'd0, record_lost, !record_lost};
+  assign discarded_dumps_remaining = discarded_dumps_floor ? 32'(discarded)
+                                     : discarded_dumps_q + ~access_write_data + {30'd0, discarded, !discarded};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lost_records_q <= '0;
@@ -201,12 +236,12 @@ module trk_host_registers import trk_pkg::*; (
       cycle_count_q <= '0;
     end else begin
       if (lost_records_write) begin
-        lost_records_q <= 32'(record_lost);
+        lost_records_q <= lost_records_remaining;
       end else if (record_lost) begin
         lost_records_q <= lost_records_q + 32'd1;
       end
       if (discarded_dumps_write) begin
-        discarded_dumps_q <= 32'(discarded);
+        discarded_dumps_q <= discarded_dumps_remaining;
       end else if (discarded) begin
         discarded_dumps_q <= discarded_dumps_q + 32'd1;
       end

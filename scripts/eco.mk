@@ -1,13 +1,13 @@
 # ECO MUTANTS
 # Each line of ECO_MUTANTS changes one operator, condition or constant bit of
 # a line that the ECO changed. The script applies each to a copy of the
-# sources, with the ECO's patches applied first, runs every top testbench run
-# of the design description and the unit testbench of the core-side registers
-# at 3 and at 4 engines, and fails when a mutant passes all the runs of either
-# engine count. A hang counts as caught. With the patches already applied to
-# the sources, ECO_PATCHES must be empty.
+# sources, with any patches in ECO_PATCHES applied first, runs every top
+# testbench run of the design description and the unit testbench of the
+# core-side registers at 3 and at 4 engines, and fails when a mutant passes all
+# the runs of either engine count. A hang counts as caught. The event counter
+# change is in the sources, so no patch is applied by default.
 ECO_MUTANTS ?= eco/mutants.txt
-ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_PATCHES ?=
 ECO_JOBS ?= 3
 ECO_MUTANT_DIR ?= $(BUILD_ROOT)/eco-mutants
 

@@ -212,18 +212,15 @@ check-handoff:
 
 # make handoff-configuration gathers and reads back the views of the
 # configuration that ENGINES selects. make handoff does so for both, side by
-# side on HANDOFF_SHARE_JOBS each, with a log of each in the build folder. It
-# gathers release 1.2, the ECO tops over the released partitions, in the
-# ECO's folder (flow/eco1.mk); HANDOFF_RELEASE=handoff-configuration gathers
-# the released tops of release 1.1 instead.
+# side on HANDOFF_SHARE_JOBS each, with a log of each in the build folder.
 handoff-configuration:
 	+$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views
 	+$(MAKE) --no-print-directory check-handoff
 
 HANDOFF_BASE := $(patsubst %/engines$(ENGINES),%,$(BUILD_DIR))
 HANDOFF_SHARE_JOBS ?= 2
-HANDOFF_RELEASE ?= handoff-configuration-eco1
-handoff: eco1-sources
+HANDOFF_RELEASE ?= handoff-configuration
+handoff:
 	@mkdir -p $(HANDOFF_BASE)
 	@status=0; \
 	for engines in 3 4; do \

@@ -33,7 +33,7 @@ endef
 # cell and memory models. The partition testbench takes the stub engine in
 # place of the real one.
 UNIT_BENCHES := trk_engine trk_lane_fifo trk_lane trk_mem trk_loop trk_host_ahb trk_host_link \
-                trk_deskew trk_code_fetch trk_command trk_lane_gate
+                trk_host_registers trk_deskew trk_code_fetch trk_command trk_lane_gate
 
 SYNC_RTL := trk_sync.sv trk_reset_sync.sv
 HOST_RTL := trk_host.sv trk_host_ahb.sv trk_host_bridge.sv trk_host_queue.sv trk_host_registers.sv \
@@ -50,6 +50,7 @@ UNIT_RTL_trk_loop := trk_loop.sv trk_loop_engine.sv trk_loop_weight.sv trk_dump_
                      trk_multiplier.sv trk_mem_sp128.sv
 UNIT_RTL_trk_host_ahb := $(HOST_RTL)
 UNIT_RTL_trk_host_link := $(HOST_RTL)
+UNIT_RTL_trk_host_registers := trk_host_registers.sv
 UNIT_RTL_trk_deskew := trk_deskew.sv
 UNIT_RTL_trk_code_fetch := trk_code_fetch.sv trk_mem_sp128.sv trk_mem_sp256.sv trk_top_fifo.sv
 UNIT_RTL_trk_command := trk_command.sv trk_top_merge.sv trk_top_fifo.sv
@@ -73,30 +74,6 @@ $(UNIT_RUNS): unit-%:
 	@$(call SIMULATE,$(call unit_bench,$*)_tb,$(call unit_seed,$*)) $(call unit_files,$(call unit_bench,$*)) \
 	  +seed=$(call unit_seed,$*) $(UNIT_ARGS_$(call unit_bench,$*)) > $(TEST_DIR)/unit/$*.log 2>&1; \
 	$(call record_result,unit-$*,$(TEST_DIR)/unit/$*.log)
-
-# ECO UNIT TESTBENCHES
-# The host's unit testbenches as the ECO's patch leaves them, on the patched
-# RTL in the copy that make eco1-sources writes, among them the register
-# block's own for a write and an event in one core cycle. Runs are named
-# eco1-unit-BENCH-SEED.
-ECO1_UNIT_BENCHES := trk_host_ahb trk_host_link trk_host_registers
-UNIT_RTL_trk_host_registers := trk_host_registers.sv
-ECO1_UNIT_DIR := $(TEST_DIR)/eco1-unit
-
-eco1_unit_files = $(ECO1_SOURCES)/rtl/trk_pkg.sv $(addprefix $(ECO1_SOURCES)/rtl/,$(UNIT_RTL_$(1))) $(CELL_MODELS) \
-                  $(MACRO_MODELS) $(ECO1_SOURCES)/tb/unit/$(1)_tb.sv
-
-ECO1_UNIT_RUNS := $(foreach bench,$(ECO1_UNIT_BENCHES),$(foreach seed,$(TEST_SEEDS),eco1-unit-$(bench)-$(seed)))
-
-.PHONY: test-eco1-units $(ECO1_UNIT_RUNS)
-$(ECO1_UNIT_RUNS): eco1-unit-%: $(ECO1_SOURCES)/patched.sha256
-	@mkdir -p $(ECO1_UNIT_DIR)
-	@$(call SIMULATE,$(call unit_bench,$*)_tb,$(call unit_seed,$*)) $(call eco1_unit_files,$(call unit_bench,$*)) \
-	  +seed=$(call unit_seed,$*) > $(ECO1_UNIT_DIR)/$*.log 2>&1; \
-	$(call record_result,eco1-unit-$*,$(ECO1_UNIT_DIR)/$*.log)
-
-test-eco1-units: $(ECO1_UNIT_RUNS)
-	$(call summarize,test-eco1-units,$(ECO1_UNIT_RUNS))
 
 # LATENCY
 # The partition alone, with every sample timed from the lane pins into the
@@ -444,4 +421,4 @@ bench-workload-seeds: $(WORKLOAD_RUNS)
 	$(call summarize,bench-workload-seeds at $(ENGINES) engines,$(WORKLOAD_RUNS))
 
 # CONTINUOUS INTEGRATION
-ci: test-units test-eco1-units test-latency lint equiv-trk_lane xcheck
+ci: test-units test-latency lint equiv-trk_lane xcheck

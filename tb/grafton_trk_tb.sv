@@ -24,7 +24,7 @@ module grafton_trk_tb;
   localparam logic [15:0] REG_CODE_SELECT     = 16'h0200;
   localparam logic [15:0] REG_CODE_COMMAND    = 16'h0204;
   localparam logic [15:0] REG_CODE_DATA0      = 16'h0220;
-  localparam logic [31:0] ID_VALUE            = 32'h4754_5201;
+  localparam logic [31:0] ID_VALUE            = 32'h4754_5202;
 
   // TIMING
   localparam real HCLK_PERIOD  = 4.0;
@@ -583,6 +583,7 @@ module grafton_trk_tb;
   int            records_invalid = 0;
   bit            records_exact_frequencies = 1'b0;   // loop gains zero: word B holds the START frequencies
   bit            records_case_mode = 1'b0;
+  bit            records_may_drop = 1'b0;       // a dropped record leaves a gap in its channel's dump counts
   bit            channel_switching [CHANNEL_SPAN];      // restarted: records of the old run may still come
   bit            channel_stopped [CHANNEL_SPAN];
   bit            stops_settled = 1'b0;          // no record of a stopped channel may come now
@@ -884,7 +885,7 @@ module grafton_trk_tb;
     if (a[55] !== plan[channel].system)
       fail($sformatf("record of channel %0d has system %b", channel, a[55]));
     expected_count = (channel_last_count[channel] + 1) % 65536;
-    if (count != expected_count)
+    if (count != expected_count && !(records_may_drop && count > expected_count))
       fail($sformatf("record of channel %0d has dump count %0d, expected %0d", channel, count, expected_count));
     channel_last_count[channel] = count;
     if (a[52] !== 1'(channel_starts[channel] % 2))
@@ -1525,7 +1526,6 @@ module grafton_trk_tb;
     int offsets [4];
     logic [31:0] epoch_time;
     logic [31:0] data;
-    logic [31:0] block_count;
     bit error;
     bit [CHANNEL_SPAN-1:0] restarted;
     int reset_cycles;
@@ -1548,6 +1548,7 @@ module grafton_trk_tb;
     random_offsets(offsets, 1'b0);
     align_lanes(offsets, epoch_time);
     expect_lane_progress(4'b1111, 8.0, "before the core reset");
+    check_hresetn_write_back();
 
     // Reset in mid-traffic: a read is waiting on the bridge when it arrives.
     fork
@@ -1598,6 +1599,7 @@ module grafton_trk_tb;
     ahb_expect(REG_WEIGHTS, 32'h0000_8080, 32'h0000_FFFF, "WEIGHTS after the core reset");
     ahb_expect(REG_FALLBACK, 32'h0000_4000, 32'h0000_FFFF, "FALLBACK after the core reset");
     ahb_expect(REG_BLOCK_COUNT, 32'h0, 32'hFFFF_FFFF, "BLOCK_COUNT after the core reset");
+    check_core_reset_write_back();
     check_epoch_reset();
     send_valid_commands("STARTs offered across the core reset");
     if (words_received % 2 != 0)
@@ -1612,14 +1614,10 @@ module grafton_trk_tb;
     check_epoch_times(4'b1111, 0, epoch_time);
     expect_lane_progress(4'b1111, 16.0, "after the core reset");
 
-    // AHB resets while the lanes run
+    // AHB resets while the lanes run, then fresh drops under the stale write-back
     check_ahb_resets();
     wait_blocks(2.0);
-    stop_lanes();
-    core_cycles(3000);
-    wait_records_quiet(1500, 20000);
-    ahb_read(REG_BLOCK_COUNT, block_count);
-    check_record_counts(longint'(block_count), 4'b1111);
+    check_fresh_count_write_back();
     expect_register_zero(REG_LANE_ERROR, "LANE_ERROR");
     expect_register_zero(REG_LOST_RECORDS, "LOST_RECORDS");
     note($sformatf("%0d records from %0d restarted channels after the reset", records_total, $countones(restarted)));
@@ -1872,7 +1870,7 @@ module grafton_trk_tb;
     align_lanes(offsets, epoch_time);
 
     // Identical lanes
-    ahb_write(REG_BLOCK_CYCLES, 32'h0);
+    ahb_write(REG_BLOCK_CYCLES, 32'hFFFF_FFFF);
     wait_blocks(real'(LANE_CHANNELS + 4));
     ahb_expect(REG_BLOCK_CYCLES, BLOCK_CYCLES, 32'h0000_03FF, "BLOCK_CYCLES without stalls");
     for (int c = 0; c < CHANNEL_SPAN; c++)
@@ -1969,13 +1967,12 @@ module grafton_trk_tb;
     for (int c = 0; c < CHANNEL_SPAN; c++)
       if (channel_exists(c) && !channel_stopped[c] && channel_records[c] == previous[c])
         fail($sformatf("no record of %s channel %0d after the STOPs", local_of(c) % 3 == 1 ? "restarted" : "running", c));
-    // Only a dump in flight when its channel's command landed may be discarded, and a write clears the count.
+    // Only a dump in flight when its channel's command landed may be discarded, and a write subtracts.
     ahb_read(REG_DISCARDED_DUMPS, data);
     note($sformatf("%0d dumps discarded around the STOPs and restarts", data));
     if (data > 32'(2 * existing_channels() / 3 + 4 * ENGINES + 4))
       fail($sformatf("DISCARDED_DUMPS %0d after the STOPs and restarts", data));
-    ahb_write(REG_DISCARDED_DUMPS, 32'h0);
-    expect_register_zero(REG_DISCARDED_DUMPS, "DISCARDED_DUMPS after a write");
+    check_counter_writes(REG_DISCARDED_DUMPS, "DISCARDED_DUMPS", 1'b0);
 
     // Lane 0 down: its partition writes zeros and marks every block invalid.
     compare_lanes = 4'b1110;
@@ -2095,7 +2092,7 @@ module grafton_trk_tb;
     // The read waits for twice the allowed delay, so that a longer block is still seen.
     wait (core_cycle >= launched + STOP_DELAY + BLOCK_CYCLES + 2 * PREFETCH_DELAY);
     ahb_read(REG_BLOCK_CYCLES, cycles);
-    ahb_write(REG_BLOCK_CYCLES, 32'h0);
+    ahb_write(REG_BLOCK_CYCLES, cycles);
     note($sformatf("START for channel %0d at offset %0d: BLOCK_CYCLES %0d", channel, offset, cycles[9:0]));
     if (cycles[9:0] > BLOCK_CYCLES + PREFETCH_DELAY)
       fail($sformatf("BLOCK_CYCLES %0d with a START for channel %0d meeting its prefetch, expected at most %0d",
@@ -2176,7 +2173,7 @@ module grafton_trk_tb;
       if (longint'(cycles) > block - 2)
         fail($sformatf("BLOCK_COUNT %0d before the dumps of partition %0d planned in block %0d", cycles, p, block));
       wait_block_count(block - 2, $sformatf("before the dumps of partition %0d", p));
-      ahb_write(REG_BLOCK_CYCLES, 32'h0);
+      ahb_write(REG_BLOCK_CYCLES, 32'hFFFF_FFFF);
       wait_block_count(block, $sformatf("before the dumps of partition %0d", p));
       ahb_expect(REG_BLOCK_CYCLES, BLOCK_CYCLES, 32'h0000_03FF, "BLOCK_CYCLES with no dumps");
       wait_block_count(block + 2, $sformatf("after the dumps of partition %0d", p));
@@ -2205,7 +2202,7 @@ module grafton_trk_tb;
     // STARTs that meet a prefetch. Engine 1 of partition 0 takes one START a block over a window of
     // landing times, and every other engine then takes two just before the offset that delayed its slot most.
     nav_in_gap_percent = 0;
-    ahb_write(REG_BLOCK_CYCLES, 32'h0);
+    ahb_write(REG_BLOCK_CYCLES, 32'hFFFF_FFFF);
     longest = 0;
     peak = 0;
     for (int offset = 0; offset < PREFETCH_WINDOW; offset++) begin
@@ -2235,7 +2232,7 @@ module grafton_trk_tb;
       end
 
     // Every channel of each partition
-    ahb_write(REG_BLOCK_CYCLES, 32'h0);
+    ahb_write(REG_BLOCK_CYCLES, 32'hFFFF_FFFF);
     for (int p = 0; p < 4; p++) begin
       for (int slot = 0; slot < SLOTS; slot++)
         for (int e = 0; e < ENGINES; e++)
@@ -2246,6 +2243,7 @@ module grafton_trk_tb;
     end
     ahb_read(REG_BLOCK_CYCLES, cycles);
     note($sformatf("every partition restarted whole: BLOCK_CYCLES %0d", cycles[9:0]));
+    check_block_cycles_write_back();
     stop_lanes();
     core_cycles(3000);
     wait_records_quiet(1500, 20000);
@@ -2417,8 +2415,9 @@ module grafton_trk_tb;
         fail($sformatf("channel %0d gave %0d records from one dump", c, channel_records[c]));
     if (words_received % 2 != 0)
       fail("a half record came out of the link");
-    ahb_write(REG_LOST_RECORDS, 32'h1);
-    expect_register_zero(REG_LOST_RECORDS, "LOST_RECORDS after a write");
+    check_counter_writes(REG_LOST_RECORDS, "LOST_RECORDS", 1'b1);
+    count_lost_records();
+    count_discarded_dumps();
 
     // Back-to-back command words that set the command error, then a clean burst of STOPs
     nav_in_gap_percent = 0;
@@ -2643,7 +2642,7 @@ module grafton_trk_tb;
     ahb_write(REG_LANE_ERROR, 32'h0000_0400);
     ahb_expect(REG_LANE_ERROR, 32'h0000_0000, 32'h0000_FFFF, "LANE_ERROR after clearing bit 10");
 
-    // Counters that a write clears, with the blocks stopped
+    // Counter writes, with the blocks stopped
     stop_lanes();
     core_cycles(1500);
     ahb_read(REG_BLOCK_CYCLES, data);
@@ -2652,10 +2651,9 @@ module grafton_trk_tb;
     ahb_read(REG_BLOCK_COUNT, data);
     if (data == 0)
       fail("BLOCK_COUNT still 0 after blocks ran");
-    ahb_write(REG_BLOCK_CYCLES, 32'h0);
-    ahb_expect(REG_BLOCK_CYCLES, 32'h0, 32'h0000_03FF, "BLOCK_CYCLES after a write");
-    ahb_write(REG_DISCARDED_DUMPS, 32'h0);
-    ahb_expect(REG_DISCARDED_DUMPS, 32'h0, 32'hFFFF_FFFF, "DISCARDED_DUMPS after a write");
+    check_block_cycles_writes();
+    check_counter_floor(REG_LOST_RECORDS, "LOST_RECORDS");
+    check_counter_floor(REG_DISCARDED_DUMPS, "DISCARDED_DUMPS");
   endtask
 
   // TEST: AHB RESET
@@ -2742,6 +2740,8 @@ module grafton_trk_tb;
     expect_register_zero(REG_LANE_ERROR, "LANE_ERROR");
   endtask
 
+  `include "grafton_trk_counter_tasks.svh"
+
   // MAIN
 
   initial begin : main
@@ -2792,7 +2792,7 @@ module grafton_trk_tb;
     void'($value$plusargs("blocks=%d", blocks));
     case (test_name)
       "workload":   limit_us = 300.0 + real'(blocks) * 0.8;
-      "core_reset": limit_us = 1300.0;
+      "core_reset": limit_us = 2600.0;
       "lanes":      limit_us = 1400.0;
       default:      limit_us = 600.0;
     endcase

@@ -438,7 +438,7 @@ module trk_host_ahb_tb;
 
   // TESTS
   task automatic test_reset_values();
-    read_expect(ID, 32'h4754_5201);
+    read_expect(ID, 32'h4754_5202);
     read_expect(BRIDGE, 32'd1);
     read_expect(CTRL, 32'd0);
     read_expect(STATUS, {22'd0, 1'b0, alignment_open, lanes_up, lanes_joined});
@@ -497,7 +497,7 @@ module trk_host_ahb_tb;
 
     // read-only and unlisted addresses
     write_okay(ID, 32'h1234_5678);
-    read_expect(ID, 32'h4754_5201);
+    read_expect(ID, 32'h4754_5202);
     write_okay(16'h0008, 32'hFFFF_FFFF);
     read_expect(16'h0008, 32'd0);
     write_okay(16'h0138, 32'hFFFF_FFFF);
@@ -542,12 +542,12 @@ module trk_host_ahb_tb;
     add_transfer(16'h0010, 1'b0, '0);
     add_transfer(DLL_GAL, 1'b0, '0);
     run_burst();
-    expect_equal("burst ID", burst[0].read_data, 32'h4754_5201);
+    expect_equal("burst ID", burst[0].read_data, 32'h4754_5202);
     expect_equal("burst PLL_GAL", burst[1].read_data, 32'hA5A5_0001);
     expect_equal("burst BRIDGE", burst[3].read_data, 32'd1);
     expect_equal("burst DLL_GAL", burst[4].read_data, 32'h5A5A_0002);
     expect_equal("burst size error", {31'd0, burst[5].error}, 32'd1);
-    expect_equal("burst ID after error", burst[6].read_data, 32'h4754_5201);
+    expect_equal("burst ID after error", burst[6].read_data, 32'h4754_5202);
     expect_equal("burst unlisted", burst[7].read_data, 32'd0);
     expect_equal("burst DLL_GAL again", burst[8].read_data, 32'h5A5A_0002);
     foreach (burst[i]) begin
@@ -612,6 +612,10 @@ module trk_host_ahb_tb;
     repeat (5) core_pulse(5, '0);
     read_expect(DISCARDED_DUMPS, 32'd5);
     write_okay(DISCARDED_DUMPS, 32'd0);
+    read_expect(DISCARDED_DUMPS, 32'd5);
+    write_okay(DISCARDED_DUMPS, 32'd2);
+    read_expect(DISCARDED_DUMPS, 32'd3);
+    write_okay(DISCARDED_DUMPS, 32'hFFFF_FFFF);
     read_expect(DISCARDED_DUMPS, 32'd0);
     core_pulse(5, '0);
     read_expect(DISCARDED_DUMPS, 32'd1);
@@ -631,6 +635,10 @@ module trk_host_ahb_tb;
     read_expect(BLOCK_CYCLES, 32'd600);
     read_expect(BLOCK_COUNT, count + 2);
     write_okay(BLOCK_CYCLES, 32'd0);
+    read_expect(BLOCK_CYCLES, 32'd600);
+    write_okay(BLOCK_CYCLES, 32'd599);
+    read_expect(BLOCK_CYCLES, 32'd600);
+    write_okay(BLOCK_CYCLES, 32'd600);
     read_expect(BLOCK_CYCLES, 32'd0);
     core_pulse(7, 4'b1000);
     read_expect(BLOCK_CYCLES, 32'd700);
@@ -768,7 +776,7 @@ module trk_host_ahb_tb;
     expect_equal("read in core reset", {31'd0, error}, 32'd1);
     ahb_write(CODE_COMMAND, 32'd1, error);
     expect_equal("code write in core reset", {31'd0, error}, 32'd1);
-    read_expect(ID, 32'h4754_5201);
+    read_expect(ID, 32'h4754_5202);
     read_expect(BRIDGE, 32'd0);
     expect_equal("nav_in_ready in core reset", {31'd0, nav_in_ready}, 32'd0);
 

@@ -423,6 +423,9 @@ module trk_host_link_tb;
     drain();
     check_lost_records();
     ahb_write(LOST_RECORDS, 32'd5, error);
+    records_lost = records_lost > 5 ? records_lost - 5 : 0;
+    check_lost_records();
+    ahb_write(LOST_RECORDS, 32'hFFFF_FFFF, error);
     records_lost = 0;
     check_lost_records();
 
