@@ -561,6 +561,45 @@ proc unroute_changed {before} {
   return $count
 }
 
+# SECOND ECO ROUND
+# Buffers that the ECO's repair puts on long wires can come out slower once
+# they are routed. Where the extracted functional mode still misses setup or
+# hold, the repair runs once more on those wires and the changed nets are
+# routed again. Returns the name of the extraction that stands.
+proc worst_slack_of {side} {
+  set worst 0.0
+  set groups [lmap clock [all_clocks] { get_name $clock }]
+  foreach group [concat $groups {{path delay}}] {
+    foreach path [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 1] {
+      set worst [expr {min($worst, [$path slack])}]
+    }
+  }
+  return $worst
+}
+
+proc second_eco_round {level top_layer} {
+  if {[worst_slack_of max] >= 0.0 && [worst_slack_of min] >= 0.0} {
+    return after
+  }
+  set before [instance_states]
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 10
+  repair_timing -hold -hold_margin 5
+  detailed_placement
+  check_placement
+  puts [format "eco: second round, %d cells added, moved or resized" [unroute_changed $before]]
+  global_route -end_incremental
+  detailed_route -output_drc [report_path $level eco drc.rpt] -bottom_routing_layer M2 -top_routing_layer $top_layer
+  filler_placement [filler_cells]
+  global_connect
+  check_placement
+  save_stage $level eco
+  read_extraction $level second
+  report_stage_mode $level second.func
+  return second
+}
+
 # TIMING REPORTS
 # The worst setup and hold paths of each clock and of the bounded crossings.
 proc report_paths {level stage} {

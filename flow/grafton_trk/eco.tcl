@@ -41,8 +41,9 @@ save_stage $level eco
 # AFTER
 read_extraction $level after
 report_stage_mode $level after.func
+set extraction [second_eco_round $level M7]
 report_summary [report_path $level eco summary.rpt]
 report_paths $level eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_path $level eco electrical.rpt]
-time_mode shift $shift_sdc after
+time_mode shift $shift_sdc $extraction
 report_stage_mode $level after.shift shift
