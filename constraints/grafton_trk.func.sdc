@@ -42,8 +42,11 @@ foreach lane {0 1 2 3} {
 }
 
 # AHB-LITE
+# hresetn is the bus's reset, which AHB-Lite releases in step with hclk, so it
+# is timed as a bus input and reaches the hclk registers without a
+# synchronizer.
 set ahb_outside [at_mean_arrival hclk]
-set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready hresetn}]
 set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
 set_input_delay {*}$ahb_outside -max 2000 $ahb_inputs
 set_input_delay {*}$ahb_outside -min 0 $ahb_inputs
@@ -96,11 +99,6 @@ set_output_delay {*}$ahb_outside -min 0 [get_ports {scan_out[18]}]
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_max_delay 850 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-
-# hresetn enters only the AHB reset synchronizer, in the same way.
-set_input_delay -clock hclk 0 [get_ports hresetn]
-set_max_delay 850 -ignore_clock_latency -from [get_ports hresetn]
-set_false_path -hold -from [get_ports hresetn]
 
 foreach lane {0 1 2 3} {
   # Each lane reset enters only the reset synchronizers of its partition.

@@ -57,9 +57,9 @@ set_output_delay {*}$outside -max 2000 $other_outputs
 set_output_delay {*}$outside -min 0 $other_outputs
 
 # RESETS
-# The resets stay asynchronous in test and enter only synchronizers, whose
-# outputs scan_mode holds released. The input delays only give the timer an
-# arrival to start from.
+# The resets stay asynchronous in test, and scan_mode holds every reset
+# released behind its port. The input delays only give the timer an arrival to
+# start from.
 set resets [get_ports {core_rst_n hresetn lane_rst_n*}]
 set_input_delay {*}$outside 0 $resets
 set_max_delay 850 -ignore_clock_latency -from $resets

@@ -101,7 +101,7 @@
     {
       "port": "hresetn",
       "active": "low",
-      "sync": false
+      "sync": true
     }
   ],
   "bench": {

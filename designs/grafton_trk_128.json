@@ -104,7 +104,7 @@
     {
       "port": "hresetn",
       "active": "low",
-      "sync": false
+      "sync": true
     }
   ],
   "bench": {

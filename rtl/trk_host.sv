@@ -4,7 +4,7 @@ module trk_host import trk_pkg::*; (
   input  logic             core_clk,
   input  logic             core_rst_n,         // synchronized by the top
   input  logic             hclk,
-  input  logic             hresetn,            // raw
+  input  logic             hresetn,            // synchronous to hclk
   input  logic             scan_mode,
 
   // AHB-LITE
@@ -102,12 +102,9 @@ module trk_host import trk_pkg::*; (
     .clk            (ahb_clk)
   );
 
-  trk_reset_sync u_hreset_sync (
-    .clk       (ahb_clk),
-    .raw_rst_n (hresetn),
-    .scan_mode (scan_mode),
-    .rst_n     (ahb_rst_n)
-  );
+  // hresetn needs no synchronizer, because AHB-Lite releases it in step with
+  // hclk. scan_mode holds it released during shift.
+  assign ahb_rst_n = hresetn | scan_mode;
 
   // AHB-LITE SLAVE
   trk_host_ahb u_ahb (
@@ -137,7 +134,6 @@ module trk_host import trk_pkg::*; (
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_n),
     .hclk               (ahb_clk),
-    .hclk_rst_n         (ahb_rst_n),
     .request            (request),
     .request_write      (request_write),
     .request_address    (request_address),

@@ -56,8 +56,8 @@ module trk_host_ahb import trk_pkg::*; (
 
   // ADDRESS PHASE
   assign address = ahb_haddr[15:2];
-  assign take = ahb_hsel && ahb_hready && (ahb_htrans == HTRANS_NONSEQ || ahb_htrans == HTRANS_SEQ)
-                && hreadyout_q;
+  assign take = rst_n && ahb_hsel && ahb_hready && hreadyout_q
+                && (ahb_htrans == HTRANS_NONSEQ || ahb_htrans == HTRANS_SEQ);
   assign size_error = (ahb_hsize != 3'd2) || (ahb_haddr[1:0] != 2'd0);
   assign core_side = (ahb_haddr[15:8] != 8'd0);
 
@@ -70,13 +70,10 @@ module trk_host_ahb import trk_pkg::*; (
   end
 
   // TRANSFER CONTROL
-  // hreadyout is low during reset and in the first cycle after it. The reset
-  // synchronizer releases the slave two edges after hresetn rises, and a
-  // transfer started in that window must wait rather than end unseen.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= IDLE;
-      hreadyout_q <= 1'b0;
+      hreadyout_q <= 1'b1;
       hresp_q <= 1'b0;
       hrdata_q <= '0;
       request_q <= 1'b0;

@@ -3,7 +3,6 @@ module trk_host_bridge import trk_pkg::*; (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        hclk,
-  input  logic        hclk_rst_n,
 
   // HCLK SIDE
   input  logic        request,               // level, held until the acknowledge is seen
@@ -56,16 +55,19 @@ module trk_host_bridge import trk_pkg::*; (
     .q     (request_sync)
   );
 
+  // The hclk side keeps following the acknowledge and the ready bit through
+  // hresetn. A transfer in the first cycle after hresetn then sees the core's
+  // real state, and a new request waits for an old acknowledge to fall.
   trk_sync #(.WIDTH(1)) u_acknowledge_sync (
     .clk   (hclk),
-    .rst_n (hclk_rst_n),
+    .rst_n (1'b1),
     .d     (acknowledge_q),
     .q     (acknowledge_sync)
   );
 
   trk_sync #(.WIDTH(1)) u_ready_sync (
     .clk   (hclk),
-    .rst_n (hclk_rst_n),
+    .rst_n (1'b1),
     .d     (core_ready_q),
     .q     (core_ready_sync)
   );

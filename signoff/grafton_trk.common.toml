@@ -39,12 +39,6 @@ reason = "register bridge handshake: request, acknowledge and core-ready levels,
 
 [[crossing]]
 scheme = "reset"
-from = ["hresetn"]
-modes = ["func"]
-reason = "AHB reset from the fabric, synchronized to hclk"
-
-[[crossing]]
-scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "core reset from the chip, synchronized to core_clk"
