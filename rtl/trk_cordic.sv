@@ -28,6 +28,17 @@ module trk_cordic
     return (stage < SINGLE_STAGES) ? 1 : 2;
   endfunction
 
+  function automatic logic [15:0] table_sum();
+    logic [15:0] sum;
+    sum = '0;
+    for (int i = 0; i < 16; i++) begin
+      sum += ARCTANGENT[i];
+    end
+    return sum;
+  endfunction
+
+  localparam logic [15:0] TABLE_SUM = table_sum();
+
   // Before iteration i the residual angle is below 2^(1-i) radian, so |y| < 1.65 * 2^23.5 * 2^(1-i),
   // which needs 27 - i bits. One more bit covers the rounding of the shifts with a wide margin.
   function automatic int y_width(input int iteration);
@@ -40,6 +51,7 @@ module trk_cordic
   logic signed [23:0] x_negated;
   logic signed [23:0] y_negated;
   logic               turned;
+  logic               zero_vector;
   logic        [24:0] x_start_q;
   logic signed [25:0] y_start_q;
   logic        [15:0] z_start_q;
@@ -47,11 +59,20 @@ module trk_cordic
   assign x_negated = negate ? -x_in : x_in;
   assign y_negated = negate ? -y_in : y_in;
   assign turned = x_negated[23];
+  assign zero_vector = (x_in == 24'sd0) && (y_in == 24'sd0);
 
+  // The vector (0, 0) keeps y at 0 and so turns the same way at every step, adding the whole
+  // table. Its angle starts at minus that sum to end at 0, away from the iterations' paths.
   always_ff @(posedge clk) begin
     x_start_q <= 25'(turned ? -26'(x_negated) : 26'(x_negated));
     y_start_q <= turned ? -26'(y_negated) : 26'(y_negated);
-    z_start_q <= (four_quadrant && turned) ? 16'h8000 : 16'h0000;
+    if (zero_vector) begin
+      z_start_q <= -TABLE_SUM;
+    end else if (four_quadrant && turned) begin
+      z_start_q <= 16'h8000;
+    end else begin
+      z_start_q <= 16'h0000;
+    end
   end
 
   // ITERATIONS

@@ -255,11 +255,13 @@ module trk_loop_engine
   logic signed [25:0] magnitude;
   logic signed [25:0] magnitude_d1;
   logic signed [25:0] magnitude_d2;
-  logic signed [25:0] magnitude_d3;
   logic        [15:0] angle;
   logic        [15:0] angle_d1;
   logic signed [26:0] code_sum;
   logic signed [26:0] code_difference;
+  logic signed [26:0] code_difference_rounded;
+  logic signed [23:0] code_x_q;
+  logic signed [23:0] code_y_q;
   logic signed [23:0] cordic_x;
   logic signed [23:0] cordic_y;
 
@@ -277,13 +279,22 @@ module trk_loop_engine
 
   assign pilot_wipe = SECONDARY_CHIPS[early_index_q];
 
-  // Early and late left the CORDIC three and two cycles before the code error goes in.
-  assign code_sum = 27'(magnitude_d3) + 27'(magnitude_d2);
-  assign code_difference = 27'(magnitude_d3) - 27'(magnitude_d2);
+  // CODE PAIR
+  // Early and late leave the CORDIC three and two cycles before the code error goes in, and
+  // the pair is formed in the cycle before. y = (E - L) / 8 is rounded toward zero rather
+  // than down, so that |y| never exceeds x = (E + L) >>> 3.
+  assign code_sum = 27'(magnitude_d2) + 27'(magnitude_d1);
+  assign code_difference = 27'(magnitude_d2) - 27'(magnitude_d1);
+  assign code_difference_rounded = code_difference + (code_difference[26] ? 27'sd7 : 27'sd0);
+
+  always_ff @(posedge clk) begin
+    code_x_q <= 24'(code_sum >>> 3);
+    code_y_q <= 24'(code_difference_rounded >>> 3);
+  end
 
   assign vector_select = {phase_q[3] || phase_q[4], phase_q[1] || phase_q[4]};
-  assign cordic_x = phase_q[2] ? 24'(code_sum >>> 3) : vector[23:0];
-  assign cordic_y = phase_q[2] ? 24'(code_difference >>> 3) : vector[47:24];
+  assign cordic_x = phase_q[2] ? code_x_q : vector[23:0];
+  assign cordic_y = phase_q[2] ? code_y_q : vector[47:24];
 
   trk_cordic u_cordic (
     .clk           (clk),
@@ -298,7 +309,6 @@ module trk_loop_engine
   always_ff @(posedge clk) begin
     magnitude_d1 <= magnitude;
     magnitude_d2 <= magnitude_d1;
-    magnitude_d3 <= magnitude_d2;
     angle_d1 <= angle;
   end
 
@@ -425,6 +435,7 @@ module trk_loop_engine
   logic [31:0]        code_gains;
   logic signed [15:0] multiplier_a;
   logic        [15:0] gain_q;
+  logic        [15:0] proportional_gain_q;              // KP, taken with KI
   logic signed [31:0] product;
   logic        [31:0] step_value;
 
@@ -433,15 +444,26 @@ module trk_loop_engine
   assign carrier_gains = carrier_system ? pll_gal : pll_gps;
   assign code_gains = code_system ? dll_gal : dll_gps;
 
-  // The gain of each product is picked a cycle early, so the static gain registers in the
-  // host unit see a plain register here.
+  // Each gain register is read once a dump, when its KI is picked, and KP is held from
+  // that cycle, because the register may be written between the two products. The gain of
+  // each product is picked a cycle early, so the gain registers in the host unit see a
+  // plain register here.
   always_ff @(posedge clk) begin
     case (1'b1)
-      phase_q[2]: gain_q <= carrier_gains[31:16];
-      phase_q[3]: gain_q <= carrier_gains[15:0];
-      phase_q[0]: gain_q <= code_gains[31:16];
-      default:    gain_q <= code_gains[15:0];
+      phase_q[2]: gain_q <= carrier_gains[31:16];          // carrier KI
+      phase_q[3]: gain_q <= proportional_gain_q;            // carrier KP
+      phase_q[0]: gain_q <= code_gains[31:16];              // code KI
+      default:    gain_q <= proportional_gain_q;            // code KP
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase_q[2]) begin
+      proportional_gain_q <= carrier_gains[15:0];
+    end
+    if (phase_q[0]) begin
+      proportional_gain_q <= code_gains[15:0];
+    end
   end
 
   always_comb begin

@@ -16,6 +16,10 @@ module trk_loop_weight (
   logic        [2:0]  step_q;
   logic        [2:0]  gamma_digit_q;
   logic        [2:0]  kappa_digit_q;
+  logic        [7:0]  gamma_q;
+  logic        [7:0]  kappa_q;
+  logic        [7:0]  gamma_taken;
+  logic        [7:0]  kappa_taken;
 
   function automatic logic [2:0] digit_bits(input logic [7:0] weight, input logic [2:0] index);
     logic [16:0] extended;
@@ -37,11 +41,23 @@ module trk_loop_weight (
     return {negative ? ~magnitude : magnitude, negative};
   endfunction
 
-  // The digits of the static weights are picked a cycle early, off the adder's path.
+  // The weights are taken in the cycle before step 0 and held for the other steps, because
+  // the register may be written during a sum. The digits are picked a cycle early, off the
+  // adder's path.
+  assign gamma_taken = (next_step == 3'd0) ? gamma : gamma_q;
+  assign kappa_taken = (next_step == 3'd0) ? kappa : kappa_q;
+
+  always_ff @(posedge clk) begin
+    if (next_step == 3'd0) begin
+      gamma_q <= gamma;
+      kappa_q <= kappa;
+    end
+  end
+
   always_ff @(posedge clk) begin
     step_q <= next_step;
-    gamma_digit_q <= digit_bits(gamma, next_step);
-    kappa_digit_q <= digit_bits(kappa, next_step);
+    gamma_digit_q <= digit_bits(gamma_taken, next_step);
+    kappa_digit_q <= digit_bits(kappa_taken, next_step);
   end
 
   logic [18:0] data_term;
