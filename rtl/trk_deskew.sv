@@ -38,6 +38,8 @@ module trk_deskew
 
   lane_state_t [LANES-1:0]  state_q;
   logic [LANES-1:0]         member_q;          // joined, or ready and joining at this epoch
+  logic [LANES-1:0]         join_q;            // members whose next pop writes their sample
+  logic                     emptied_q;         // the members ran out since the last pop
   logic [LANES-1:0]         seek_q;
   logic                     pop_enable_q;
   logic [POSITION_BITS-1:0] position_q;        // count of the next common pop
@@ -61,7 +63,7 @@ module trk_deskew
     end
   end
 
-  assign dsk_join = member_q;
+  assign dsk_join = join_q;
 
   // STATUS OF THE LAST CYCLE
   // The lane states follow one cycle behind the status registers, so that
@@ -122,9 +124,9 @@ module trk_deskew
   assign late_member_full = |(member_seen_q & ready_q & level_high_q);
 
   // LANE STATES
-  // A ready lane that reaches the drop level before the common epoch leads
-  // the joined lanes by more than the deskew range, so it seeks again
-  // without a flag and its epoch word is dropped.
+  // A ready lane that is not a member and reaches the drop level cannot wait
+  // for the common epoch. It gives up with the overflow flag and seeks again,
+  // which drops its epoch word.
   lane_state_t [LANES-1:0] state_next;
   logic [LANES-1:0]        epoch_mismatch;
   logic [LANES-1:0]        overflow;
@@ -154,6 +156,7 @@ module trk_deskew
         state_next[lane] = LANE_JOINED;
       end else if (state_q[lane] == LANE_READY && !member_q[lane] && !opening && level_high_q[lane]) begin
         state_next[lane] = LANE_SEEK;
+        overflow[lane]   = 1'b1;
       end else if (state_q[lane] == LANE_SEEK && ready_q[lane] && epoch_q[lane] && !level_high_q[lane]) begin
         state_next[lane] = LANE_READY;
       end else if (state_q[lane] == LANE_READY && closing) begin
@@ -203,6 +206,8 @@ module trk_deskew
   logic [LANES-1:0] seek_next;
   logic [LANES-1:0] member_next;
   logic             hold_next;
+  logic             emptying;
+  logic             emptied_next;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -214,11 +219,23 @@ module trk_deskew
     hold_next = position_zero_next & |seek_next & ~|(member_next & level_high_q);
   end
 
+  // EMPTY JOINED SET
+  // While no lane is a member there are no pops, and the block then open in
+  // the partitions is finished with samples from after the gap. The first pop
+  // after the gap therefore goes out with every dsk_join low. The members
+  // still take their words, but every partition writes a zero for that sample
+  // and marks its block invalid. dsk_join stays low for one more cycle, which
+  // has no pop.
+  assign emptying = |member_q & ~|member_next;
+  assign emptied_next = emptying | (emptied_q & ~pop);
+
   // REGISTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q         <= {LANES{LANE_DOWN}};
       member_q        <= '0;
+      join_q          <= '0;
+      emptied_q       <= 1'b0;
       seek_q          <= '0;
       pop_enable_q    <= 1'b0;
       position_q      <= '0;
@@ -227,6 +244,8 @@ module trk_deskew
     end else begin
       state_q         <= state_next;
       member_q        <= member_next;
+      join_q          <= member_next & ~{LANES{emptied_q}};
+      emptied_q       <= emptied_next;
       seek_q          <= seek_next;
       pop_enable_q    <= |member_next & ~hold_next;
       position_q      <= position_next;

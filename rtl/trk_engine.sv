@@ -81,11 +81,13 @@ module trk_engine
   logic [5:0]  prn_q;
   logic [7:0]  spacing_q;
   logic [63:0] window_q;
-  logic [2:0]  spare_q;                               // word 2 [31:29], written back as 0 after an active slot
+  logic        stepped_q;
+  logic        spare_q;                               // word 2 [31], written back as 0 after an active slot
 
   always_ff @(posedge clk) begin
     if (start) begin
-      spare_q <= active_in ? 3'b000 : control_word[31:29];
+      stepped_q <= active_in || control_word[CTL_STEPPED];
+      spare_q <= active_in ? 1'b0 : control_word[31];
       carrier_frequency_q <= frequency_word[31:0];
       code_frequency_q <= frequency_word[63:32];
       system_q <= control_word[CTL_SYSTEM];
@@ -100,6 +102,8 @@ module trk_engine
   logic [31:0] carrier_phase_q;
   logic [31:0] code_phase_q;
   logic [11:0] chip_q;
+  logic        carry_q;                               // the step into this sample carried
+  logic        fresh_q;                               // first sample after a start, with no step behind it
   logic [31:0] code_phase_next;
   logic        code_carry;
   logic [11:0] last_chip;
@@ -115,14 +119,21 @@ module trk_engine
   assign chip_before = chip_at_zero ? last_chip : chip_q - 12'd1;
   assign {code_carry, code_phase_next} = {1'b0, code_phase_q} + {1'b0, code_frequency_q};
 
+  // The carry into the first sample of a block comes from the last step of
+  // the block before, and is kept in the context because an update may have
+  // changed the code frequency since.
   always_ff @(posedge clk) begin
     if (start) begin
       carrier_phase_q <= phase_word[31:0];
       code_phase_q <= phase_word[63:32];
       chip_q <= control_word[CTL_CHIP_LSB +: 12];
+      carry_q <= control_word[CTL_CARRY];
+      fresh_q <= active_in && !control_word[CTL_STEPPED];
     end else if (step) begin
       carrier_phase_q <= carrier_phase_q + carrier_frequency_q;
       code_phase_q <= code_phase_next;
+      carry_q <= code_carry;
+      fresh_q <= 1'b0;
       if (code_carry) begin
         chip_q <= chip_after;
       end
@@ -137,13 +148,16 @@ module trk_engine
   // verilator lint_on UNUSEDSIGNAL
   logic [11:0] late_chip;
   logic [4:0]  early_index;
+  logic        carried;
   logic        epoch;
 
   assign early_sum = {1'b0, code_phase_q[31:24]} + {1'b0, spacing_q};
   assign late_difference = {1'b0, code_phase_q[31:24]} - {1'b0, spacing_q};
   assign late_chip = late_difference[8] ? chip_before : chip_q;
   assign early_index = early_sum[8] ? chip_after[4:0] : chip_q[4:0];
-  assign epoch = chip_at_zero && code_phase_q < code_frequency_q;
+  // A start has no step behind it, so its first sample counts as carried when its phase is below its frequency.
+  assign carried = fresh_q ? code_phase_q < code_frequency_q : carry_q;
+  assign epoch = chip_at_zero && carried;
 
   // STAGE 1: SAMPLE AND NCO TAPS
   // Data registers of stages 1 and 2 load in every cycle. Stage 3 is cleared when idle, so the accumulators then add zero and need no hold multiplexer.
@@ -346,7 +360,7 @@ module trk_engine
 
   assign control_out = {
     accumulator_q[1][7:0], accumulator_q[0],
-    spare_q, spacing_q, prn_q, invalid_q, boc_q, system_q, chip_q
+    spare_q, carry_q, stepped_q, spacing_q, prn_q, invalid_q, boc_q, system_q, chip_q
   };
   assign context_out = {
     window_q,

@@ -61,6 +61,8 @@ package trk_pkg;
   parameter int CTL_INVALID = 14;
   parameter int CTL_PRN_LSB = 15;                  // [20:15]
   parameter int CTL_SPACING_LSB = 21;              // [28:21] half early-late spacing, 1/256 chip
+  parameter int CTL_STEPPED = 29;                  // the code NCO has stepped since the start
+  parameter int CTL_CARRY = 30;                    // the last code step carried into the chip number
 
   // accumulator order in a dump and in words 2 to 6
   parameter int ACC_COUNT = 12;
