@@ -23,7 +23,7 @@ repair_timing -hold -hold_margin 5
 time_mode func $func_sdc
 report_stage_mode $level before.func
 repair_design {*}[tool_options repair_design]
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
