@@ -23,6 +23,40 @@ repair_timing -hold -hold_margin 5
 time_mode func $func_sdc
 report_stage_mode $level before.func
 repair_design {*}[tool_options repair_design]
+
+# HOLD PADS ON TIGHT INPUT PATHS
+# The hold stage pads the link inputs with its 20 ps margin, and at the slow
+# corner three such pads left the paths into the skid buffers under the setup
+# margin. On each path from an input port that is under it, the hold buffers
+# come out, with the wires of their nets, and the hold repair below pads them
+# again to its own 5 ps margin.
+set pads {}
+foreach end [find_timing_paths -path_delay max -group_path_count 500 -slack_max 15] {
+  set pins [[$end path] pins]
+  if {![llength [get_ports -quiet [get_full_name [lindex $pins end]]]]} {
+    continue
+  }
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    if {[string match hold*/* $name]} {
+      lappend pads [lindex [split $name /] 0]
+    }
+  }
+}
+set pads [lsort -unique $pads]
+puts [format "eco: %d hold buffers taken off input paths under the setup margin" [llength $pads]]
+if {[llength $pads]} {
+  foreach name $pads {
+    foreach iterm [[[block] findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  remove_buffers {*}$pads
+}
+
 repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 5
 detailed_placement
