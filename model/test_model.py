@@ -112,6 +112,35 @@ class CordicTest(unittest.TestCase):
             self.assertLess(magnitude, 2**25)
             self.assertGreater(magnitude, 2**24)
 
+    def test_zero_vector_has_angle_zero(self):
+        for four_quadrant in (False, True):
+            self.assertEqual(model.cordic(0, 0, four_quadrant), (0, 0))
+
+    def test_code_pair_rounds_toward_zero(self):
+        self.assertEqual(model.code_pair(0, 0), (0, 0))
+        self.assertEqual(model.code_pair(2, 5), (0, 0))
+        self.assertEqual(model.code_pair(5, 2), (0, 0))
+        self.assertEqual(model.code_pair(3, 12), (1, -1))
+        self.assertEqual(model.code_pair(100, 3), (12, 12))
+        self.assertEqual(model.code_pair(3, 100), (12, -12))
+        generator = random.Random(5)
+        for _ in range(5000):
+            early = generator.choice((generator.randrange(64), generator.randrange(2**25)))
+            late = generator.choice((generator.randrange(64), generator.randrange(2**25)))
+            x, y = model.code_pair(early, late)
+            self.assertLessEqual(abs(y), x, (early, late))
+            self.assertEqual(abs(y), abs(early - late) // 8)
+
+    def test_code_error_bound(self):
+        # |y| <= x keeps the angle near +-8192; the CORDIC's rounding adds at most 332 for the
+        # smallest pairs, and (14, 14) reaches it.
+        worst = 0
+        for x in range(0, 400):
+            for y in range(-x, x + 1):
+                worst = max(worst, abs(model.cordic(x, y & MASK24, True)[0]))
+        self.assertEqual(worst, 8524)
+        self.assertEqual(model.cordic(14, 14, True)[0], 8524)
+
     def test_negative_x_starts_at_half_cycle(self):
         four_quadrant, _ = model.cordic(-2**22 & MASK24, 0, True)
         two_quadrant, _ = model.cordic(-2**22 & MASK24, 0, False)
@@ -249,6 +278,38 @@ class EngineSlotTest(unittest.TestCase):
         self.assertEqual(result["dump"], (before, 0))
         self.assertEqual(model.Context(result["words"]).invalid, 1)
 
+    def test_epoch_needs_the_step_that_led_to_the_sample(self):
+        # chip 0 at the first sample, after a step that carried
+        words = model.context_words(chip=0, code_phase=100, code_frequency=CODE_STEP + 500,
+                                    stepped=1, carried=1)
+        self.assertEqual(model.engine_slot(words, [0] * 64, 0)["epoch"], 0)
+        # the step that led here did not carry, although the phase is below the frequency
+        words = model.context_words(chip=0, code_phase=100, code_frequency=CODE_STEP + 500,
+                                    stepped=1, carried=0)
+        self.assertIsNone(model.engine_slot(words, [0] * 64, 0)["dump"])
+        # a carry with the phase above the new, lower frequency
+        words = model.context_words(chip=0, code_phase=CODE_STEP - 10, code_frequency=CODE_STEP - 500,
+                                    stepped=1, carried=1)
+        self.assertEqual(model.engine_slot(words, [0] * 64, 0)["epoch"], 0)
+        # before the first step the phase is held against the frequency
+        for phase, epoch in ((CODE_STEP - 1, 0), (CODE_STEP, None)):
+            words = model.context_words(chip=0, code_phase=phase, code_frequency=CODE_STEP, carried=1)
+            self.assertEqual(model.engine_slot(words, [0] * 64, 0)["epoch"], epoch)
+
+    def test_epoch_on_last_sample_then_faster_code(self):
+        # GPS at the nominal rate from chip 1022: chip 0 at sample 63 with a phase of 37. The update that
+        # follows raises the code frequency by more than that, and the next block must not dump at once.
+        nominal = round(2**32 * 1.023e6 / 81.84e6)
+        words = model.context_words(chip=1022, code_phase=2**32 - 63 * nominal + 37, code_frequency=nominal)
+        first = model.engine_slot(words, [0] * 64, 0)
+        self.assertEqual(first["epoch"], 63)
+        context = model.Context(first["words"])
+        self.assertEqual((context.stepped, context.carried), (1, 0))
+        words = list(first["words"])
+        words[1] = (nominal + 256) << 32
+        second = model.engine_slot(words, [0] * 64, 0)
+        self.assertIsNone(second["dump"])
+
     def test_no_epoch_at_phase_equal_to_frequency(self):
         words = model.context_words(chip=0, code_phase=CODE_STEP, code_frequency=CODE_STEP)
         self.assertIsNone(model.engine_slot(words, [0] * 64, 0)["dump"])
@@ -319,15 +380,16 @@ class EngineSlotTest(unittest.TestCase):
         result = model.engine_slot(words, [sample_word(1, 0)] * 64, 0)
         self.assertEqual(accumulators_of(result["words"])[0], 960 - 101)
 
-    def test_words_kept_and_spare_bits_cleared(self):
+    def test_words_kept_and_code_step_bits(self):
         words = model.context_words(chip=300, prn=37, spacing=200, boc=1, system=GALILEO,
                                     carrier_frequency=0x12345678, code_frequency=0x9ABCDEF0,
                                     data_window=0x13579BDF, pilot_window=0x2468ACE0)
-        words[2] |= 0b111 << 29
+        words[2] |= 0b100 << 29
         result = model.engine_slot(words, [0] * 64, 0)
         self.assertEqual(result["words"][1], words[1])
         self.assertEqual(result["words"][7], words[7])
-        self.assertEqual((result["words"][2] >> 29) & 0b111, 0)
+        last_carry = (63 * 0x9ABCDEF0) % 2**32 + 0x9ABCDEF0 >= 2**32
+        self.assertEqual((result["words"][2] >> 29) & 0b111, 0b001 | last_carry << 1)
         context = model.Context(result["words"])
         self.assertEqual((context.prn, context.spacing, context.boc, context.system),
                          (37, 200, 1, GALILEO))
@@ -373,6 +435,21 @@ class LoopEngineTest(unittest.TestCase):
         state = model.LoopState(new_state)
         self.assertEqual((state.carrier_integrator, state.code_integrator), (carrier[0], code[0]))
         self.assertEqual((state.count, state.secondary_index), (1, 0))
+
+    def test_empty_dump_keeps_the_loops(self):
+        config = model.LoopConfig(pll_gps=0x0040_0800, dll_gps=0x0010_0080, pll_gal=0x0040_0800,
+                                  dll_gal=0x0010_0080, loop_open=False)
+        for system in (GPS, GALILEO):
+            state = model.start_state(system, 0x0123_4567, CODE_STEP)
+            if system == GALILEO:
+                state = model.secondary_state(state, 7)
+            dump = model.Dump(64, [0] * 12, system=system, run=1)
+            new_state, (word_a, word_b), update = model.loop_dump(state, dump, config)
+            self.assertEqual(word_a & 0xFFFF_FFFF, 0)
+            self.assertEqual((word_a >> 54) & 1, 0)
+            self.assertEqual(word_b, 0x0123_4567 << 32 | CODE_STEP)
+            self.assertEqual(update, CODE_STEP << 32 | 0x0123_4567)
+            self.assertEqual(model.LoopState(new_state).pilot_error, 0)
 
     def test_loop_open_sends_no_update(self):
         config = model.LoopConfig(pll_gps=0x00100200, loop_open=True)

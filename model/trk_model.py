@@ -106,6 +106,8 @@ class Context:
         self.invalid = field(words[2], 14, 1)
         self.prn = field(words[2], 15, 6)
         self.spacing = field(words[2], 21, 8)
+        self.stepped = field(words[2], 29, 1)
+        self.carried = field(words[2], 30, 1)
         accumulator_bits = field(words[2], 32, 32)
         for index in range(4):
             accumulator_bits |= (words[3 + index] & MASK64) << (32 + 64 * index)
@@ -125,6 +127,8 @@ class Context:
                  | self.invalid << 14
                  | self.prn << 15
                  | self.spacing << 21
+                 | self.stepped << 29
+                 | self.carried << 30
                  | (accumulator_bits & MASK32) << 32)
         words = list(self.words)
         words[0] = self.carrier_phase | self.code_phase << 32
@@ -137,8 +141,11 @@ class Context:
 def context_words(carrier_phase=0, code_phase=0, carrier_frequency=0,
                   code_frequency=0, chip=0, system=GPS, boc=0, invalid=0,
                   prn=0, spacing=0, data_window=0, pilot_window=0,
-                  accumulators=None):
-    """Eight context words from field values (accumulators default to 0)."""
+                  accumulators=None, stepped=0, carried=0):
+    """Eight context words from field values (accumulators default to 0).
+
+    The defaults are those of a START, whose code NCO has not stepped yet.
+    """
     accumulator_bits = 0
     for i, value in enumerate(accumulators or [0] * 12):
         accumulator_bits |= (value & MASK24) << (24 * i)
@@ -146,7 +153,7 @@ def context_words(carrier_phase=0, code_phase=0, carrier_frequency=0,
         (carrier_phase & MASK32) | (code_phase & MASK32) << 32,
         (carrier_frequency & MASK32) | (code_frequency & MASK32) << 32,
         (chip | system << 12 | boc << 13 | invalid << 14 | prn << 15
-         | spacing << 21 | (accumulator_bits & MASK32) << 32),
+         | spacing << 21 | stepped << 29 | carried << 30 | (accumulator_bits & MASK32) << 32),
         (accumulator_bits >> 32) & MASK64,
         (accumulator_bits >> 96) & MASK64,
         (accumulator_bits >> 160) & MASK64,
@@ -181,6 +188,13 @@ def engine_slot(words, samples, block_invalid, active=True):
     ("dump": None or (12 accumulators, invalid bit)), the fill block that the
     slot requests ("refill": None or the block number) and the index of the
     epoch sample in the block ("epoch": None or 0 to 63).
+
+    A sample is the code epoch if its chip is 0 and the code step that led to
+    it carried into the chip number. Context word 2 keeps that carry across
+    blocks (bit 30) with a bit that the code NCO has stepped since the START
+    (bit 29), so a frequency update between two blocks does not change the
+    test. Before the first step the test is a phase below the code frequency,
+    so a START with chip 0 and such a phase dumps at its first sample.
 
     The invalid rule is read as follows. With the epoch at sample e of the
     block, the dump is invalid if the context was, or if the block is invalid
@@ -222,7 +236,8 @@ def engine_slot(words, samples, block_invalid, active=True):
                 bits.append(bit)
 
         # epoch
-        if context.chip == 0 and context.code_phase < context.code_frequency:
+        carried = context.carried if context.stepped else context.code_phase < context.code_frequency
+        if context.chip == 0 and carried:
             assert dump is None, "two code epochs in one slot"
             dump_invalid = context.invalid | (block_invalid if index > 0 else 0)
             dump = (list(accumulators), dump_invalid)
@@ -240,6 +255,8 @@ def engine_slot(words, samples, block_invalid, active=True):
         context.carrier_phase = (context.carrier_phase + context.carrier_frequency) & MASK32
         code_sum = context.code_phase + context.code_frequency
         context.code_phase = code_sum & MASK32
+        context.stepped = 1
+        context.carried = int(code_sum > MASK32)
         if code_sum > MASK32:
             context.chip = (context.chip + 1) % length
 
@@ -263,10 +280,13 @@ def cordic(x, y, four_quadrant):
     """Vector a pair of signed 24-bit values to (angle, magnitude).
 
     The angle is returned as a signed 16-bit value (2^16 per cycle), the
-    magnitude as the final x of the 26-bit datapath.
+    magnitude as the final x of the 26-bit datapath. The pair (0, 0) has
+    angle 0, so that a dump of no samples moves no loop.
     """
     x = signed(x, 24)
     y = signed(y, 24)
+    if x == 0 and y == 0:
+        return 0, 0
     angle = 0
     if x < 0:
         x, y = -x, -y
@@ -358,6 +378,18 @@ def secondary_state(words, index):
     return state.pack()
 
 
+def code_pair(early, late):
+    """CORDIC input of the code error: ((E + L) >>> 3, (E - L) / 8 rounded toward zero).
+
+    Rounding the difference toward zero keeps |y| <= x, so the code error
+    stays within +-8192 up to the CORDIC's rounding, which reaches 8524 for
+    the pair (14, 14).
+    """
+    difference = early - late
+    eighth = difference >> 3 if difference >= 0 else -(-difference >> 3)
+    return (early + late) >> 3, eighth
+
+
 def loop_filter(integrator, error, gains):
     proportional = gains & 0xFFFF
     integral = gains >> 16
@@ -412,7 +444,7 @@ def loop_dump(state_words, dump, config):
                     carrier_error = pilot_error
                     fallback = 1
 
-        code_error, _ = cordic((early + late) >> 3, (early - late) >> 3, True)
+        code_error, _ = cordic(*code_pair(early, late), True)
 
         state.carrier_integrator, state.carrier_frequency = loop_filter(
             state.carrier_integrator, carrier_error, config.pll[system])

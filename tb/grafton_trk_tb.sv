@@ -43,7 +43,10 @@ module grafton_trk_tb;
   localparam int STOP_DELAY = 30;             // PHY word to sample buffer, and a write-back, in core cycles
   localparam logic [31:0] NOMINAL_CODE_FREQUENCY = 32'd53687091;   // 1.023 Mchip/s at 81.84 MS/s
   localparam logic [31:0] FAST_CODE_FREQUENCY = 32'd644245094;      // 0.15 chip a sample
-  localparam logic [31:0] ZERO_DUMP_ERRORS = 32'h4706_4706;         // both CORDIC angles of a zero vector: the sum of the step angles
+  localparam logic [31:0] ZERO_DUMP_ERRORS = 32'h0000_0000;         // both CORDIC angles of a zero vector
+  // The code error's pair has |y| <= x, so its angle is within +-8192 up to the CORDIC's rounding, which
+  // reaches 8524 for the pair (14, 14).
+  localparam int CODE_ERROR_LIMIT = 8524;
 
   // CLOCKS, RESETS AND PINS
 
@@ -81,8 +84,18 @@ module grafton_trk_tb;
 
   logic [18:0] scan_out;
 
-  // A single slave: HREADY is its own HREADYOUT.
-  assign ahb_hready = ahb_hreadyout;
+  // HREADY comes from the slave of the data phase. When this slave was not selected in the last address
+  // phase, the bus's default slave drives it high, as on a bus with other slaves.
+  logic ahb_data_phase_selected = 1'b0;
+
+  assign ahb_hready = ahb_data_phase_selected ? ahb_hreadyout : 1'b1;
+
+  always @(posedge hclk) begin
+    if (hresetn !== 1'b1)
+      ahb_data_phase_selected <= 1'b0;
+    else if (ahb_hready)
+      ahb_data_phase_selected <= ahb_hsel && ahb_htrans[1];
+  end
 
   grafton_trk dut (
     .core_clk      (core_clk),
@@ -133,6 +146,7 @@ module grafton_trk_tb;
   logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
   int          failures = 0;
   bit          keep_going = 1'b0;
+  int          failure_lines = 20;
   string       test_name = "workload";
 
   function automatic logic [31:0] random32();
@@ -156,7 +170,7 @@ module grafton_trk_tb;
     if (failures > 0 && !keep_going)
       return;
     failures++;
-    if (failures <= 20)
+    if (failures <= failure_lines)
       $display("BENCH FAIL %0.3f ns [%s]: %s", $realtime, test_name, message);
     if (!keep_going)
       $finish;
@@ -194,6 +208,20 @@ module grafton_trk_tb;
     end
   end
 
+  // HREADYOUT is high while hresetn is low, from the first hclk edge of the reset on. One failure a reset.
+  logic hresetn_at_edge = 1'b1;
+  bit   hreadyout_reset_failed = 1'b0;
+
+  always @(posedge hclk) begin
+    if (hresetn === 1'b0 && hresetn_at_edge === 1'b0 && ahb_hreadyout !== 1'b1 && !hreadyout_reset_failed) begin
+      hreadyout_reset_failed = 1'b1;
+      fail($sformatf("HREADYOUT %b while hresetn is low", ahb_hreadyout));
+    end
+    if (hresetn === 1'b1)
+      hreadyout_reset_failed = 1'b0;
+    hresetn_at_edge <= hresetn;
+  end
+
   task automatic core_cycles(input int count);
     repeat (count) @(core_drive);
   endtask
@@ -216,6 +244,7 @@ module grafton_trk_tb;
   longint      phy_epoch_first [4] = '{4{NEVER}};      // word index of the first epoch flag
   longint      phy_drop_index [4] = '{4{NEVER}};       // epoch flag left out here
   longint      phy_spurious_index [4] = '{4{NEVER}};   // epoch flag added here
+  longint      phy_spurious_next [4] = '{4{NEVER}};    // and a second one here
   longint      phy_file_origin [4] = '{4{64'd0}};
   logic [31:0] phy_noise [4] = '{32'h1234_5678, 32'h2345_6789, 32'h3456_789A, 32'h4567_89AB};
   bit          phy_file_mode = 1'b0;
@@ -251,7 +280,7 @@ module grafton_trk_tb;
       word[16] = index >= phy_epoch_first[lane] && (index - phy_epoch_first[lane]) % EPOCH_POPS == 0;
       if (index == phy_drop_index[lane])
         word[16] = 1'b0;
-      if (index == phy_spurious_index[lane])
+      if (index == phy_spurious_index[lane] || index == phy_spurious_next[lane])
         word[16] = 1'b1;
     end
     lane_epoch[lane] = word[16];
@@ -339,11 +368,11 @@ module grafton_trk_tb;
     ahb_drive_address(ahb_queue.size() > 0 ? ahb_queue[0] : '0, ahb_queue.size() > 0);
     while (next < ahb_queue.size() || data_phase >= 0) begin
       ahb_wait_sample();
-      ready = ahb_hreadyout;
+      ready = ahb_hready;
       response = ahb_hresp;
       read_data = ahb_hrdata;
       if (hresetn === 1'b1 && $realtime - hresetn_rise_time > 4.0 * HCLK_PERIOD && ($isunknown(ready) || $isunknown(response)))
-        fail("AHB HREADYOUT or HRESP unknown after reset");
+        fail("AHB HREADY or HRESP unknown after reset");
       if (ahb_abort) begin
         ahb_aborted = 1'b1;
         break;
@@ -370,7 +399,7 @@ module grafton_trk_tb;
           if (waits > ahb_wait_limit)
             fail($sformatf("AHB transfer to 0x%04h not done after %0d cycles", ahb_queue[data_phase].address, waits));
         end else begin
-          fail("AHB HREADYOUT unknown in a data phase");
+          fail("AHB HREADY unknown in a data phase");
         end
       end
       accepted = next < ahb_queue.size() && ready === 1'b1;
@@ -875,13 +904,19 @@ module grafton_trk_tb;
       invalid_by_channel[channel]++;
     lane_records[partition_of(channel)]++;
     channel_records[channel]++;
+    // A dump of no samples is valid with errors 0, so it leaves both loops at the START's frequencies.
     if (expect_zero_dump[channel]) begin
       expect_zero_dump[channel] = 1'b0;
       zero_dumps++;
-      if (a[31:0] !== ZERO_DUMP_ERRORS)
-        fail($sformatf("first record of channel %0d after its restart has errors %h, expected %h from cleared accumulators",
-                       channel, a[31:0], ZERO_DUMP_ERRORS));
+      if (a[54] !== 1'b0 || a[31:0] !== ZERO_DUMP_ERRORS)
+        fail($sformatf("first record of channel %0d after its restart has invalid %b and errors %h, expected a valid one with %h from cleared accumulators",
+                       channel, a[54], a[31:0], ZERO_DUMP_ERRORS));
+      if (b !== {plan[channel].carrier_frequency, plan[channel].code_frequency})
+        fail($sformatf("first record of channel %0d after its restart, of no samples, has word B %h, expected the START's %h",
+                       channel, b, {plan[channel].carrier_frequency, plan[channel].code_frequency}));
     end
+    if ($signed(a[15:0]) > CODE_ERROR_LIMIT || $signed(a[15:0]) < -CODE_ERROR_LIMIT)
+      fail($sformatf("record of channel %0d has code error %0d", channel, $signed(a[15:0])));
     if (a[55] !== plan[channel].system)
       fail($sformatf("record of channel %0d has system %b", channel, a[55]));
     expected_count = (channel_last_count[channel] + 1) % 65536;
@@ -1166,8 +1201,7 @@ module grafton_trk_tb;
     // Satellites seen by all four antennas, three of every eight Galileo. Each satellite gets its first
     // epoch in a stretch of the run of its own, in random order, so that every channel dumps once and a
     // partition never has two dumps in one block. The antennas see a satellite up to 40 samples apart.
-    // The code phase at the epoch sample is random too. With a phase of zero there, an epoch on the last
-    // sample of a block is found again in the next block once the loop raises the code frequency.
+    // The code phase at the epoch sample is random too.
     for (int s = 0; s < LANE_CHANNELS; s++)
       order[s] = s;
     for (int s = LANE_CHANNELS - 1; s > 0; s--) begin
@@ -2099,6 +2133,43 @@ module grafton_trk_tb;
                      cycles[9:0], channel, BLOCK_CYCLES + PREFETCH_DELAY));
   endtask
 
+  // Every channel restarts at the nominal code rate with chip 1022 and a phase that puts chip 0 on sample 63
+  // of its first block, with a phase below 200 there. DLL_GPS has KP 0xFFFF and KI 0, so where that dump's
+  // code error is positive its update raises the code frequency by more than that phase for the next block.
+  // No code step wraps the chip number into sample 0 of that block, so every channel gives one record only
+  // until its next code period.
+  localparam logic [31:0] LAST_SAMPLE_PHASE = 32'd912680563;   // 2^32 less 63 nominal code steps
+
+  task automatic check_epoch_on_last_sample();
+    int repeated;
+    ahb_write(REG_PLL_GPS, 32'h0);
+    ahb_write(REG_DLL_GPS, 32'h0000_FFFF);
+    records_exact_frequencies = 1'b0;
+    nav_in_gap_percent = 0;
+    for (int c = 0; c < CHANNEL_SPAN; c++)
+      if (channel_exists(c)) begin
+        plan[c].system = 1'b0;
+        plan[c].boc = 1'b0;
+        plan[c].chip = 12'd1022;
+        plan[c].code_phase = LAST_SAMPLE_PHASE + 32'(random_range(0, 199));
+        plan[c].code_frequency = NOMINAL_CODE_FREQUENCY;
+        queue_start(c);
+        channel_switching[c] = 1'b1;
+      end
+    send_valid_commands("STARTs with the epoch on the last sample of the first block");
+    wait_blocks(6.0);
+    repeated = 0;
+    for (int c = 0; c < CHANNEL_SPAN; c++)
+      if (channel_exists(c) && channel_records[c] != 1) begin
+        repeated++;
+        fail($sformatf("channel %0d gave %0d records after its START with the epoch on the last sample of the first block, expected 1",
+                       c, channel_records[c]));
+      end
+    note($sformatf("epoch on the last sample of the first block: %0d of %0d channels gave other than one record",
+                   repeated, existing_channels()));
+    configure_loop(1'b0, 1'b0);
+  endtask
+
   // STARTs for running channels land at random points of their slots. Then, in each partition in turn,
   // every engine dumps on the last sample of one slot and on the first sample of the next. That is five
   // cycles apart, and the single dump credit lets one held dump leave in that time, so the other engines
@@ -2122,7 +2193,7 @@ module grafton_trk_tb;
     int delayed;
 
     power_up();
-    configure_loop(1'b0, 1'b1);
+    configure_loop(1'b0, 1'b0);
     plan_quiet_channels();
     for (int c = 0; c < CHANNEL_SPAN; c++)
       if (stall_channel(c)) begin
@@ -2243,6 +2314,7 @@ module grafton_trk_tb;
     end
     ahb_read(REG_BLOCK_CYCLES, cycles);
     note($sformatf("every partition restarted whole: BLOCK_CYCLES %0d", cycles[9:0]));
+    check_epoch_on_last_sample();
     check_block_cycles_write_back();
     stop_lanes();
     core_cycles(3000);
@@ -2279,9 +2351,10 @@ module grafton_trk_tb;
   endfunction
 
   // Lane 0 drops out between the first and second dumps of every channel, and lanes 1 to 3 follow a
-  // little later, so that all four align again at once. Lane 0's second dumps are invalid and must
-  // still count and advance the secondary index. With FALLBACK at 0 the carrier error is the pilot
-  // angle, whose sign follows the index, so the third dumps of every lane must agree.
+  // little later, so that all four align again at once. No lane is joined for a while, so every second
+  // dump spans that time and is invalid, in every partition, and must still count and advance the
+  // secondary index. With FALLBACK at 0 the carrier error is the pilot angle, whose sign follows the
+  // index, so the third dumps of every lane must agree.
   task automatic test_dropout();
     int offsets [4];
     int index [SLOTS];
@@ -2321,7 +2394,7 @@ module grafton_trk_tb;
         fail($sformatf("channel %0d gave %0d records before the dropout, expected 1", c, channel_records[c]));
 
     // Lane 0 out for about two blocks, then the others
-    for (int c = 0; c < CHANNEL_STRIDE; c++)
+    for (int c = 0; c < CHANNEL_SPAN; c++)
       channel_may_be_invalid[c] = 1'b1;
     lane_rst_n[0] = 1'b0;
     #(LANE_PERIOD * 150.0);
@@ -2343,15 +2416,17 @@ module grafton_trk_tb;
         continue;
       if (channel_records[c] != 3)
         fail($sformatf("channel %0d gave %0d records, expected 3", c, channel_records[c]));
-      if (invalid_by_channel[c] != (partition_of(c) == 0 ? 1 : 0))
-        fail($sformatf("channel %0d gave %0d invalid records, expected %0d", c, invalid_by_channel[c], partition_of(c) == 0 ? 1 : 0));
+      if (invalid_by_channel[c] != 1)
+        fail($sformatf("channel %0d gave %0d invalid records across the time with no lane joined, expected 1", c,
+                       invalid_by_channel[c]));
     end
     stop_lanes();
     core_cycles(3000);
     wait_records_quiet(1500, 20000);
     note($sformatf("%0d records, %0d invalid, %0d compared across lanes and engines", records_total, records_invalid,
                    lane_comparisons));
-    if (lane_comparisons < 2 * existing_channels())
+    // The first and third records of a slot are compared, each against the first of them to arrive.
+    if (lane_comparisons < 2 * (existing_channels() - SLOTS))
       fail($sformatf("only %0d records compared across lanes and engines", lane_comparisons));
     expect_register_zero(REG_LOST_RECORDS, "LOST_RECORDS");
     expect_register_zero(REG_DISCARDED_DUMPS, "DISCARDED_DUMPS");
@@ -2465,6 +2540,7 @@ module grafton_trk_tb;
     ahb_expect(REG_BRIDGE, 32'd0, 32'd1, "BRIDGE with the core in reset");
     ahb_expect_error(1'b0, REG_STATUS, 3'd2, "read with the core in reset");
     ahb_expect_error(1'b1, REG_CTRL, 3'd2, "write with the core in reset");
+    check_first_cycles(1'b0);
 
     core_cycles(5);
     #0.2;
@@ -2623,7 +2699,9 @@ module grafton_trk_tb;
     end
     send_valid_commands("four STARTs");
 
-    // Lanes up, then joined, then faults for the W1C bits
+    // Lanes up, then joined, then faults for the W1C bits. Lane 1 gets a false epoch flag, so it seeks, and
+    // a second one three words later, at which it waits for the common epoch until it gives up with the
+    // overflow flag.
     for (int k = 0; k < 4; k++)
       lane_rst_n[k] = 1'b1;
     core_cycles(100);
@@ -2632,15 +2710,18 @@ module grafton_trk_tb;
     align_lanes(offsets, epoch_time);
     ahb_expect(REG_STATUS, 32'h0000_00FF, 32'h0000_03FF, "STATUS with the lanes joined");
     phy_spurious_index[1] = phy_index[1] + 10;
+    phy_spurious_next[1] = phy_index[1] + 13;
     lane_running[2] = 1'b0;
     wait_blocks(2.0);
-    ahb_expect(REG_LANE_ERROR, 32'h0000_0402, 32'h0000_FFFF, "LANE_ERROR after two faults");
+    ahb_expect(REG_LANE_ERROR, 32'h0000_0422, 32'h0000_FFFF, "LANE_ERROR after three faults");
     ahb_write(REG_LANE_ERROR, 32'h0000_0000);
-    ahb_expect(REG_LANE_ERROR, 32'h0000_0402, 32'h0000_FFFF, "LANE_ERROR after writing 0");
+    ahb_expect(REG_LANE_ERROR, 32'h0000_0422, 32'h0000_FFFF, "LANE_ERROR after writing 0");
     ahb_write(REG_LANE_ERROR, 32'h0000_0002);
-    ahb_expect(REG_LANE_ERROR, 32'h0000_0400, 32'h0000_FFFF, "LANE_ERROR after clearing bit 1");
+    ahb_expect(REG_LANE_ERROR, 32'h0000_0420, 32'h0000_FFFF, "LANE_ERROR after clearing bit 1");
     ahb_write(REG_LANE_ERROR, 32'h0000_0400);
-    ahb_expect(REG_LANE_ERROR, 32'h0000_0000, 32'h0000_FFFF, "LANE_ERROR after clearing bit 10");
+    ahb_expect(REG_LANE_ERROR, 32'h0000_0020, 32'h0000_FFFF, "LANE_ERROR after clearing bit 10");
+    ahb_write(REG_LANE_ERROR, 32'h0000_0020);
+    ahb_expect(REG_LANE_ERROR, 32'h0000_0000, 32'h0000_FFFF, "LANE_ERROR after clearing bit 5");
 
     // Counter writes, with the blocks stopped
     stop_lanes();
@@ -2685,6 +2766,105 @@ module grafton_trk_tb;
     @(posedge hclk);
   endtask
 
+  // hresetn falls, stays low for four hclk edges and rises just after the last of them. The master leaves
+  // reset with it and drives its next address phase in the following cycle, so that phase is sampled at the
+  // first hclk edge after the release, or at the second with late set.
+  task automatic pulse_hresetn(input bit late);
+    wait (!ahb_busy);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (4) @(posedge hclk);
+    #(real'(random_range(100, 1500)) / 1000.0);
+    hresetn = 1'b1;
+    hresetn_rise_time = $realtime;
+    if (late)
+      @(negedge hclk);
+  endtask
+
+  // Transfers whose address phase is sampled at the first and at the second edge after hresetn rises. With
+  // the core running, writes land and reads return the register. With it in reset, a core-side access ends
+  // with ERROR. The registers used feed no GPS channel.
+  task automatic check_first_cycles(input bit core_ready);
+    logic [31:0] value;
+    logic [31:0] data;
+    bit error;
+    string which;
+    for (int late = 0; late < 2; late++) begin
+      which = late ? "second" : "first";
+      pulse_hresetn(late);
+      ahb_access(1'b0, REG_ID, 32'h0, 3'd2, data, error);
+      if (error || data !== ID_VALUE)
+        fail($sformatf("read of ID at the %s hclk edge after hresetn ended %s with 0x%08h", which,
+                       error ? "ERROR" : "OKAY", data));
+      if (!core_ready) begin
+        pulse_hresetn(late);
+        ahb_access(1'b0, REG_STATUS, 32'h0, 3'd2, data, error);
+        if (!error)
+          fail($sformatf("read of STATUS at the %s hclk edge after hresetn, core in reset, ended OKAY with 0x%08h",
+                         which, data));
+        pulse_hresetn(late);
+        ahb_access(1'b1, REG_CTRL, 32'h1, 3'd2, data, error);
+        if (!error)
+          fail($sformatf("write of CTRL at the %s hclk edge after hresetn, core in reset, ended OKAY", which));
+        continue;
+      end
+
+      value = random32();
+      ahb_write(REG_PLL_GAL, ~value);
+      pulse_hresetn(late);
+      ahb_access(1'b1, REG_PLL_GAL, value, 3'd2, data, error);
+      if (error)
+        fail($sformatf("write of PLL_GAL at the %s hclk edge after hresetn ended with ERROR", which));
+      ahb_expect(REG_PLL_GAL, value, 32'hFFFF_FFFF, $sformatf("PLL_GAL written at the %s hclk edge after hresetn", which));
+      pulse_hresetn(late);
+      ahb_access(1'b0, REG_PLL_GAL, 32'h0, 3'd2, data, error);
+      if (error || data !== value)
+        fail($sformatf("read of PLL_GAL at the %s hclk edge after hresetn ended %s with 0x%08h, expected 0x%08h", which,
+                       error ? "ERROR" : "OKAY", data, value));
+
+      // The loop stays closed in the run, so CTRL goes back to 0 at once.
+      pulse_hresetn(late);
+      ahb_access(1'b1, REG_CTRL, 32'h1, 3'd2, data, error);
+      if (error)
+        fail($sformatf("write of CTRL at the %s hclk edge after hresetn ended with ERROR", which));
+      ahb_read(REG_CTRL, data);
+      ahb_write(REG_CTRL, 32'h0);
+      if (data[0] !== 1'b1)
+        fail($sformatf("CTRL reads 0x%08h after a write of 1 at the %s hclk edge after hresetn", data, which));
+    end
+  endtask
+
+  // hresetn falls between the address phase of a write and its data phase. The master is reset with it and
+  // never drives the write data, so HWDATA keeps the idle bus value. The address phase was sampled with
+  // hresetn low, so the register keeps its value.
+  task automatic check_reset_meets_address();
+    logic [15:0] addresses [2];
+    string names [2];
+    logic [31:0] kept;
+    addresses = '{16'(REG_CODE_DATA0 + 4), REG_PLL_GAL};
+    names = '{"CODE_DATA1", "PLL_GAL"};
+    foreach (addresses[i]) begin
+      kept = i == 0 ? 32'hF6DC_A39C : random32();
+      ahb_write(addresses[i], kept);
+      wait (!ahb_busy);
+      ahb_busy = 1'b1;
+      ahb_hwdata = i == 0 ? 32'h0302_2A30 : random32();
+      @(negedge hclk);
+      ahb_drive_address({1'b1, 3'd2, addresses[i], 32'h0}, 1'b1);
+      #(real'(random_range(100, 1900)) / 1000.0);
+      hresetn = 1'b0;
+      @(negedge hclk);
+      ahb_drive_address('0, 1'b0);
+      repeat (4) @(posedge hclk);
+      #(real'(random_range(100, 1500)) / 1000.0);
+      hresetn = 1'b1;
+      hresetn_rise_time = $realtime;
+      ahb_busy = 1'b0;
+      wait_core_ready();
+      ahb_expect(addresses[i], kept, 32'hFFFF_FFFF, $sformatf("%s after a write whose address phase met hresetn", names[i]));
+    end
+  endtask
+
   // Three AHB resets in mid-traffic, each with an access in flight and one in the first cycle after.
   task automatic check_ahb_resets();
     ahb_write(REG_FALLBACK, 32'h0000_2468);
@@ -2705,6 +2885,9 @@ module grafton_trk_tb;
     interrupt_access(1'b0, REG_CYCLE_COUNT, 32'h0);
     ahb_write(REG_DLL_GAL, 32'hCAFE_0123);
     ahb_expect(REG_DLL_GAL, 32'hCAFE_0123, 32'hFFFF_FFFF, "DLL_GAL written in the first cycle after hresetn");
+
+    check_first_cycles(1'b1);
+    check_reset_meets_address();
   endtask
 
   task automatic test_ahb_reset();
@@ -2750,6 +2933,7 @@ module grafton_trk_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     keep_going = $test$plusargs("keep_going");
+    void'($value$plusargs("failure_lines=%d", failure_lines));
     random_state = random_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
     repeat (8)
       void'(random32());

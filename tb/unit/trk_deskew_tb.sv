@@ -76,6 +76,7 @@ module trk_deskew_tb;
   int     words_lost [LANES];
   int     max_level [LANES];
   longint expect_join [LANES];                    // epoch sample at which the lane must write
+  longint zero_epoch [LANES];                     // epoch sample that the first pop after a gap takes unwritten
   bit     join_seen [LANES];
   bit     healthy [LANES];                        // must never leave the joined set once in it
   bit     was_joined [LANES];
@@ -128,6 +129,8 @@ module trk_deskew_tb;
         if (dsk_take[lane] && ready_q[lane] && up_q[lane]) begin
           word_t head;
           head = fifo[lane].pop_front();
+          if (dsk_pop[lane] && dsk_join[lane] && head.sample == zero_epoch[lane])
+            fail($sformatf("lane %0d writes epoch sample %0d, the first pop after no lane was joined", lane, head.sample));
           if (dsk_pop[lane] && dsk_join[lane]) begin
             wrote[lane] = 1'b1;
             write_sample[lane] = head.sample;
@@ -226,6 +229,7 @@ module trk_deskew_tb;
       healthy[lane] = !down[lane];
       was_joined[lane] = 1'b0;
       expect_join[lane] = down[lane] ? -1 : ((start_sample + 40) / EPOCH_LENGTH + 1) * EPOCH_LENGTH;
+      zero_epoch[lane] = -1;
     end
     last_valid = 1'b0;
     scenario_errors = errors;
@@ -350,8 +354,8 @@ module trk_deskew_tb;
   endtask
 
   // A lane that seeks after a lost epoch flag meets a false one in mid
-  // millisecond. It waits as ready until the drop level and seeks again
-  // without an overflow.
+  // millisecond. It waits as ready until the give-up level, sets its
+  // overflow flag and seeks again.
   task automatic scenario_false_ready(string name, int lane);
     longint leads [LANES] = '{0, 0, 0, 0};
     start(leads);
@@ -363,7 +367,43 @@ module trk_deskew_tb;
     expect_join[lane] = missing_epoch[lane] + EPOCH_LENGTH;
     join_seen[lane] = 1'b0;
     run_samples(3 * EPOCH_LENGTH);
-    expect_result(name, lane, 1, 0, 0, 1'b1);
+    expect_result(name, lane, 1, 1, 0, 1'b1);
+  endtask
+
+  // A joined lane's epoch flag comes three words late. At the common epoch
+  // its head flag is 0, so it is flagged misplaced and seeks, finds the late
+  // flag with the count past 0 and waits as ready. At the give-up level it
+  // sets its overflow flag, seeks again and joins at the next epoch.
+  task automatic scenario_late_flag(string name, int lane);
+    longint leads [LANES] = '{0, 0, 0, 0};
+    start(leads);
+    run_samples(EPOCH_LENGTH + 200);
+    run_to_mid_epoch();
+    healthy[lane] = 1'b0;
+    missing_epoch[lane] = next_epoch_after(sample_now() + 20);
+    spurious_epoch[lane] = missing_epoch[lane] + 3;
+    expect_join[lane] = missing_epoch[lane] + EPOCH_LENGTH;
+    join_seen[lane] = 1'b0;
+    run_samples(3 * EPOCH_LENGTH);
+    expect_result(name, lane, 1, 1, 0, 1'b1);
+  endtask
+
+  // At the opening one lane lags the others by more than the alignment
+  // waits for. It is ready only with the count past 0, so it gives up with
+  // the overflow flag at every epoch and never joins.
+  task automatic scenario_lagging_lane(string name, int lane, longint lag);
+    longint leads [LANES] = '{0, 0, 0, 0};
+    int epochs;
+    leads[lane] = -lag;
+    start(leads);
+    healthy[lane] = 1'b0;
+    expect_join[lane] = -1;
+    epochs = 3;
+    run_samples(epochs * EPOCH_LENGTH);
+    expect_result(name, lane, 0, -1, 0, 1'b0);
+    if (count_overflow[lane] < epochs - 1)
+      fail($sformatf("%s: lane %0d gave up %0d times in %0d epochs", name, lane, count_overflow[lane], epochs));
+    if (lanes_joined[lane]) fail($sformatf("%s: lane %0d joined", name, lane));
   endtask
 
   // A lane that is up but silent at the opening: the others close the
@@ -384,7 +424,9 @@ module trk_deskew_tb;
   endtask
 
   // A lone joined lane whose status stalls fills its FIFO, which is the one
-  // way to reach the overflow level past the drop and hold rules.
+  // way to reach the overflow level past the drop and hold rules. No lane is
+  // joined then, so the first pop after the lane realigns takes its epoch
+  // word but writes zeros, and its writes start at the sample after it.
   task automatic scenario_overflow(string name);
     longint leads [LANES] = '{0, 0, 0, 0};
     start(leads, 4'b1110);
@@ -394,7 +436,8 @@ module trk_deskew_tb;
     frozen[0] = 1'b1;
     run_samples(50);
     frozen[0] = 1'b0;
-    expect_join[0] = next_epoch_after(sample_now() + 20);
+    zero_epoch[0] = next_epoch_after(sample_now() + 20);
+    expect_join[0] = zero_epoch[0] + 1;
     join_seen[0] = 1'b0;
     run_samples(2 * EPOCH_LENGTH);
     expect_result(name, 0, 0, -1, 0, 1'b1);
@@ -453,6 +496,7 @@ module trk_deskew_tb;
       missing_epoch[lane] = -1;
       spurious_epoch[lane] = -1;
       expect_join[lane] = -1;
+      zero_epoch[lane] = -1;
     end
 
     if (EPOCH_LENGTH == EPOCH_POPS) begin
@@ -477,6 +521,9 @@ module trk_deskew_tb;
       scenario_late_lane("lane 3 down at the opening", 3);
       scenario_overflow("lone lane overflows");
       scenario_false_ready("false flag while seeking, lane 2", 2);
+      scenario_late_flag("epoch flag three words late, lane 3", 3);
+      scenario_lagging_lane("lane 0 lags by 60 at the opening", 0, 60);
+      scenario_lagging_lane("lane 2 lags by 45 at the opening", 2, 45);
       scenario_silent_lane("lane 1 silent at the opening", 1);
       scenario_random("random faults");
     end

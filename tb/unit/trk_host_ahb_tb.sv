@@ -45,6 +45,7 @@ module trk_host_ahb_tb;
   logic             ahb_hwrite = 1'b0;
   logic [2:0]       ahb_hsize = WORD;
   logic [31:0]      ahb_hwdata = '0;
+  logic             ahb_hready;
   logic [31:0]      ahb_hrdata;
   logic             ahb_hreadyout;
   logic             ahb_hresp;
@@ -100,7 +101,7 @@ module trk_host_ahb_tb;
     .ahb_hwrite            (ahb_hwrite),
     .ahb_hsize             (ahb_hsize),
     .ahb_hwdata            (ahb_hwdata),
-    .ahb_hready            (ahb_hreadyout),
+    .ahb_hready            (ahb_hready),
     .ahb_hrdata            (ahb_hrdata),
     .ahb_hreadyout         (ahb_hreadyout),
     .ahb_hresp             (ahb_hresp),
@@ -161,6 +162,21 @@ module trk_host_ahb_tb;
     end
   end
 
+  // BUS
+  // HREADY comes from the slave of the data phase. When this slave was not
+  // selected in the last address phase, the default slave drives it high.
+  logic data_phase_selected = 1'b0;
+
+  assign ahb_hready = data_phase_selected ? ahb_hreadyout : 1'b1;
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      data_phase_selected <= 1'b0;
+    end else if (ahb_hready) begin
+      data_phase_selected <= ahb_hsel && ahb_htrans[1];
+    end
+  end
+
   // CHECKING
   task automatic expect_equal(input string what, input logic [31:0] seen, input logic [31:0] wanted);
     checks++;
@@ -185,7 +201,7 @@ module trk_host_ahb_tb;
   logic previous_hreadyout = 1'b1;
 
   always @(posedge hclk) begin
-    if (dut.ahb_rst_n) begin
+    if (hresetn) begin
       if (ahb_hresp && ahb_hreadyout && !(previous_hresp && !previous_hreadyout)) begin
         errors++;
         $error("ERROR response without its first cycle");
@@ -197,6 +213,20 @@ module trk_host_ahb_tb;
     end
     previous_hresp <= ahb_hresp;
     previous_hreadyout <= ahb_hreadyout;
+  end
+
+  // HREADYOUT stays high while hresetn is low, from the first edge of the reset on.
+  logic hresetn_at_edge = 1'b1;
+
+  always @(posedge hclk) begin
+    if (!hresetn && !hresetn_at_edge) begin
+      checks++;
+      if (ahb_hreadyout !== 1'b1) begin
+        errors++;
+        $error("HREADYOUT %b while hresetn is low", ahb_hreadyout);
+      end
+    end
+    hresetn_at_edge <= hresetn;
   end
 
   // AHB MASTER
@@ -245,7 +275,7 @@ module trk_host_ahb_tb;
     drive_address(0);
     forever begin
       @(posedge hclk);
-      if (ahb_hreadyout) begin
+      if (ahb_hready) begin
         waited = 0;
         if (data_index >= 0) begin
           burst[data_index].read_data = ahb_hrdata;
@@ -854,7 +884,7 @@ module trk_host_ahb_tb;
       join
       drive_idle();
       repeat ($urandom_range(3, 5)) @(negedge hclk);
-      expect_equal("hreadyout in hclk reset", {31'd0, ahb_hreadyout}, 32'd0);
+      expect_equal("hreadyout in hclk reset", {31'd0, ahb_hreadyout}, 32'd1);
 
       // the first cycle after hresetn rises
       hresetn = 1'b1;
@@ -908,6 +938,119 @@ module trk_host_ahb_tb;
     fetch_latency = 3;
   endtask
 
+  // FIRST CYCLES AFTER HRESETN
+  // hresetn falls, stays low for four edges and rises just after the last of
+  // them. The master leaves reset with it, so the first address phase is
+  // driven in the next cycle and sampled at the first edge after the release,
+  // or one cycle later with late set.
+  task automatic release_hresetn(input bit late);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (4) @(posedge hclk);
+    #($urandom_range(100, 1500));
+    hresetn = 1'b1;
+    if (late) begin
+      @(negedge hclk);
+    end
+  endtask
+
+  task automatic first_write(input bit late, input logic [15:0] address, input logic [31:0] data,
+                             output logic error);
+    release_hresetn(late);
+    ahb_write(address, data, error);
+  endtask
+
+  task automatic first_read(input bit late, input logic [15:0] address, output logic [31:0] data,
+                            output logic error);
+    release_hresetn(late);
+    ahb_read(address, data, error);
+  endtask
+
+  task automatic test_first_cycles();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic error;
+    string which;
+    for (int late = 0; late < 2; late++) begin
+      which = late ? "second" : "first";
+
+      // a core-side write lands
+      value = $urandom();
+      write_okay(PLL_GPS, ~value);
+      first_write(late, PLL_GPS, value, error);
+      expect_equal($sformatf("write of PLL_GPS at the %s edge after hresetn, response", which), {31'd0, error}, 32'd0);
+      read_value(PLL_GPS, data);
+      expect_equal($sformatf("PLL_GPS after its write at the %s edge after hresetn", which), data, value);
+
+      write_okay(CTRL, 32'd0);
+      first_write(late, CTRL, 32'd1, error);
+      expect_equal($sformatf("write of CTRL at the %s edge after hresetn, response", which), {31'd0, error}, 32'd0);
+      read_value(CTRL, data);
+      expect_equal($sformatf("CTRL after its write at the %s edge after hresetn", which), data, 32'd1);
+      write_okay(CTRL, 32'd0);
+
+      // reads return the register
+      first_read(late, ID, data, error);
+      expect_equal($sformatf("read of ID at the %s edge after hresetn, response", which), {31'd0, error}, 32'd0);
+      expect_equal($sformatf("read of ID at the %s edge after hresetn", which), data, 32'h4754_5202);
+      first_read(late, PLL_GPS, data, error);
+      expect_equal($sformatf("read of PLL_GPS at the %s edge after hresetn, response", which), {31'd0, error}, 32'd0);
+      expect_equal($sformatf("read of PLL_GPS at the %s edge after hresetn", which), data, value);
+
+      // with the core in reset, a core-side access ends with ERROR
+      @(posedge core_clk);
+      core_rst_n <= 1'b0;
+      first_read(late, PLL_GPS, data, error);
+      expect_equal($sformatf("read of PLL_GPS at the %s edge after hresetn, core in reset", which),
+                   {31'd0, error}, 32'd1);
+      first_write(late, DLL_GPS, value, error);
+      expect_equal($sformatf("write of DLL_GPS at the %s edge after hresetn, core in reset", which),
+                   {31'd0, error}, 32'd1);
+      read_expect(ID, 32'h4754_5202);
+      @(posedge core_clk);
+      core_rst_n <= 1'b1;
+      wait_core_ready();
+      read_expect(PLL_GPS, 32'd0);
+      read_expect(DLL_GPS, 32'd0);
+    end
+  endtask
+
+  // hresetn falls between the address phase of a write and its data phase.
+  // The master is reset with it and never drives the data, so HWDATA keeps
+  // the idle bus value. The address phase was sampled with hresetn low, so
+  // nothing may be written.
+  task automatic test_reset_meets_address(input int rounds);
+    logic [15:0] addresses [2];
+    string names [2];
+    logic [31:0] kept;
+    logic [31:0] data;
+    addresses = '{CODE_DATA + 16'd4, PLL_GPS};
+    names = '{"CODE_DATA1", "PLL_GPS"};
+    for (int round = 0; round < rounds; round++) begin
+      foreach (addresses[i]) begin
+        kept = round == 0 ? 32'hF6DC_A39C : $urandom();
+        write_okay(addresses[i], kept);
+        ahb_hwdata = round == 0 ? 32'h0302_2A30 : $urandom();
+        @(negedge hclk);
+        ahb_hsel = 1'b1;
+        ahb_htrans = NONSEQ;
+        ahb_haddr = addresses[i];
+        ahb_hwrite = 1'b1;
+        ahb_hsize = WORD;
+        #($urandom_range(100, 1900));
+        hresetn = 1'b0;
+        @(negedge hclk);
+        drive_idle();
+        repeat (4) @(posedge hclk);
+        #($urandom_range(100, 1500));
+        hresetn = 1'b1;
+        wait_core_ready();
+        read_value(addresses[i], data);
+        expect_equal($sformatf("%s after a write whose address phase met hresetn", names[i]), data, kept);
+      end
+    end
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -937,6 +1080,8 @@ module trk_host_ahb_tb;
     test_core_reset_in_flight(40);
     test_hreset(30);
     test_hreset_stale(30);
+    test_first_cycles();
+    test_reset_meets_address(6);
     test_configuration();
     test_latency();
 

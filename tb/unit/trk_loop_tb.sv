@@ -2,7 +2,7 @@
 module trk_loop_tb;
   import trk_pkg::*;
 
-  localparam int VECTOR_WORDS = 1 << 15;
+  localparam int VECTOR_WORDS = 1 << 16;
   localparam int CREDIT_LATENCY = 6;         // credit pulse to the next first beat, through the top's registers
   localparam int DRAIN_CYCLES = 40;          // an entry leaves the loop engine 30 cycles after its frame
   localparam int TIMEOUT_CYCLES = 20000;
@@ -16,6 +16,8 @@ module trk_loop_tb;
   localparam logic [7:0] STEP_DRAIN = 8'd6;
   localparam logic [7:0] STEP_RESET = 8'd7;
   localparam logic [7:0] STEP_WAIT = 8'd8;
+  localparam logic [7:0] STEP_TOGGLE = 8'd9;
+  localparam logic [7:0] STEP_EITHER = 8'd10;
 
   logic                                clk;
   logic                                rst_n = 1'b0;
@@ -121,6 +123,11 @@ module trk_loop_tb;
     logic [63:0] a;
     logic [63:0] b;
     logic [63:0] update;
+    logic        either;                     // or the second outcome, of the other register value
+    logic        has_update2;
+    logic [63:0] a2;
+    logic [63:0] b2;
+    logic [63:0] update2;
   } expect_t;
 
   dump_t    dump_queue [LANES][$];
@@ -248,6 +255,39 @@ module trk_loop_tb;
     end
   end
 
+  // REGISTER SWITCHING
+  // While a burst runs, one register switches between two values every few cycles.
+  int          toggle_register = -1;
+  int          toggle_period;
+  int          toggle_phase;
+  int          toggle_switches;
+  logic        toggle_second;
+  logic [31:0] toggle_values [2];
+
+  task automatic set_register(input int register, input logic [31:0] value);
+    case (register)
+      0: pll_gps = value;
+      1: pll_gal = value;
+      2: dll_gps = value;
+      3: dll_gal = value;
+      4: {kappa, gamma} = value[15:0];
+      5: fallback_threshold = value[15:0];
+      default: loop_open = value[0];
+    endcase
+  endtask
+
+  always @(negedge clk) begin
+    if (toggle_register >= 0) begin
+      toggle_phase++;
+      if (toggle_phase >= toggle_period) begin
+        toggle_phase = 0;
+        toggle_second = !toggle_second;
+        toggle_switches++;
+        set_register(toggle_register, toggle_values[toggle_second]);
+      end
+    end
+  end
+
   // LOCK CHECK
   // Read from the record alone, so that it holds even where the expected record is wrong.
   function automatic int magnitude(input logic [15:0] value);
@@ -294,7 +334,20 @@ module trk_loop_tb;
           int errors_before;
           errors_before = errors;
           want = expected[channel].pop_front();
-          if (record_a !== want.a || record_b !== want.b) begin
+          if (want.either) begin
+            logic first;
+            logic second;
+            first = record_a === want.a && record_b === want.b && upd_valid === want.has_update
+                    && (!want.has_update || upd_data === want.update);
+            second = record_a === want.a2 && record_b === want.b2 && upd_valid === want.has_update2
+                     && (!want.has_update2 || upd_data === want.update2);
+            if (!first && !second) begin
+              fail($sformatf("channel %0d record %h %h update %b %h follows neither register value: %h %h or %h %h",
+                             channel, record_a, record_b, upd_valid, upd_data, want.a, want.b, want.a2, want.b2));
+            end
+            want.has_update = upd_valid;
+            want.update = upd_data;
+          end else if (record_a !== want.a || record_b !== want.b) begin
             fail($sformatf("channel %0d record %h %h, expected %h %h", channel, record_a, record_b, want.a, want.b));
           end
           if (want.in_lock) begin
@@ -385,6 +438,13 @@ module trk_loop_tb;
       if (last_credit - first_credit > int'(step[31:16])) begin
         fail("burst too slow");
       end
+    end
+    if (toggle_register >= 0) begin
+      if (toggle_switches == 0) begin
+        fail("the register never switched during the burst");
+      end
+      set_register(toggle_register, toggle_values[0]);
+      toggle_register = -1;
     end
     if (errors == errors_before) begin
       passed++;
@@ -496,8 +556,43 @@ module trk_loop_tb;
           want.a = vectors[index+1];
           want.b = vectors[index+2];
           want.update = vectors[index+3];
+          want.either = 1'b0;
+          want.has_update2 = 1'b0;
+          want.a2 = '0;
+          want.b2 = '0;
+          want.update2 = '0;
           expected[want.a[63:56]].push_back(want);
           index += 4;
+        end
+        STEP_EITHER: begin
+          expect_t want;
+          want.has_update = step[0];
+          want.has_update2 = step[1];
+          want.in_lock = 1'b0;
+          want.carrier_limit = '0;
+          want.code_limit = '0;
+          want.either = 1'b1;
+          want.a = vectors[index+1];
+          want.b = vectors[index+2];
+          want.update = vectors[index+3];
+          want.a2 = vectors[index+4];
+          want.b2 = vectors[index+5];
+          want.update2 = vectors[index+6];
+          if (want.a[63:56] !== want.a2[63:56]) begin
+            $fatal(1, "outcomes of two channels at word %0d", index);
+          end
+          expected[want.a[63:56]].push_back(want);
+          index += 7;
+        end
+        STEP_TOGGLE: begin
+          toggle_values[0] = vectors[index+1][31:0];
+          toggle_values[1] = vectors[index+2][31:0];
+          toggle_period = int'(step[31:16]);
+          toggle_phase = 0;
+          toggle_second = 1'b0;
+          toggle_switches = 0;
+          toggle_register = int'(step[3:0]);
+          index += 3;
         end
         STEP_SYNC: begin
           synchronize(step);

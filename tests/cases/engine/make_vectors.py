@@ -15,6 +15,7 @@ arguments = argparse.ArgumentParser()
 arguments.add_argument("--output", default=os.path.join(HERE, "engine_slots.hex"))
 OUTPUT = arguments.parse_args().output
 RECORD_WORDS = 39
+MASK32 = (1 << 32) - 1
 MASK64 = (1 << 64) - 1
 
 # nominal code step, 1.023 Mchip/s at 81.84 MS/s
@@ -145,6 +146,7 @@ tracking_run(GPS, 20, 14, 255, 0, 6, samples=extreme_samples)
 tracking_run(GAL, 15, 2045, 200, 1, 6, samples=extreme_samples)
 
 
+
 # RANDOM SLOTS
 
 def random_context():
@@ -171,7 +173,7 @@ def random_context():
         spacing=rng.choice((0, 1, 128, 255, rng.getrandbits(8))),
         data_window=rng.getrandbits(32), pilot_window=rng.getrandbits(32),
         accumulators=accumulators)
-    # unused bits of word 2 are not written back
+    # bits 29 and 30 of word 2 hold the code step state, and bit 31 is not written back
     words[2] |= rng.getrandbits(3) << 29
     return words
 
@@ -187,6 +189,36 @@ for reset_cycle, idle in ((30, 1), (66, 0)):
     add_record(random_context(), random_samples(), idle=idle)
 
 
+# A frequency update between two slots. The first slot's steps reach chip 0 with the given phase after
+# the given number of steps (63: at its last sample, 64: at the next slot's first), and the second slot
+# runs at the new code frequency. The epoch test takes the carry of the step that led to the sample.
+def updated_run(system, prn, steps, phase, new_step):
+    length = model.CODE_LENGTH[system]
+    total = (length << 32) - steps * CODE_STEP + phase
+    chip = total >> 32
+    words = model.context_words(
+        carrier_phase=rng.getrandbits(32), code_phase=total & MASK32,
+        carrier_frequency=rng.getrandbits(32), code_frequency=CODE_STEP,
+        chip=chip, system=system, boc=system, prn=prn, spacing=128)
+    words[7] = model.start_window(memories, system, prn, chip)
+    result = add_record(words, noise_samples())
+    words = list(result["words"])
+    if result["refill"] is not None:
+        block = result["refill"]
+        words[7] = model.write_fill(words[7], block, *model.fill_block(memories, system, prn, block))
+    words[1] = new_step << 32 | (words[1] & MASK32)
+    result = add_record(words, noise_samples())
+    count("epoch after an update", result["epoch"] == 0)
+    count("no epoch after an update", result["dump"] is None)
+
+
+# a raise beyond the phase left at the next first sample, and a fall below the phase of a carry
+updated_run(GPS, 6, 63, 37, CODE_STEP + 4000)
+updated_run(GAL, 2, 63, 150, CODE_STEP + 200)
+updated_run(GPS, 9, 64, CODE_STEP - 1000, CODE_STEP - 5000)
+updated_run(GAL, 13, 64, CODE_STEP - 20, CODE_STEP - 40)
+
+
 # COVERAGE
 for name, least in (("gps boc 0", 1), ("gps boc 1", 1), ("galileo boc 0", 1),
                     ("galileo boc 1", 1), ("gps wrap", 2), ("galileo wrap", 2),
@@ -194,7 +226,8 @@ for name, least in (("gps boc 0", 1), ("gps boc 1", 1), ("galileo boc 0", 1),
                     ("epoch at sample 0", 3), ("epoch mid-slot", 10), ("refill", 20),
                     ("inactive", 3), ("invalid dump", 3), ("invalid block", 10),
                     ("spacing 0", 3), ("spacing 1", 3), ("spacing 128", 3),
-                    ("spacing 255", 3), ("reset", 2)):
+                    ("spacing 255", 3), ("reset", 2), ("epoch after an update", 2),
+                    ("no epoch after an update", 2)):
     assert tally.get(name, 0) >= least, f"too few slots with {name}: {tally.get(name, 0)}"
 
 with open(OUTPUT, "w") as output:

@@ -3,6 +3,7 @@
 # The file is generated: change this script and run it again instead of editing it.
 
 import argparse
+import copy
 import math
 import os
 import random
@@ -43,10 +44,15 @@ SYNC = 5
 DRAIN = 6
 RESET = 7
 WAIT = 8
+TOGGLE = 9
+EITHER = 10
 
 START = 1
 STOP = 2
 SECONDARY = 3
+
+# registers that a TOGGLE step switches, by number
+TOGGLED = ("pll_gps", "pll_gal", "dll_gps", "dll_gal", "weights", "fallback_threshold", "loop_open")
 
 rng = random.Random(0x100B)
 tally = {}
@@ -63,6 +69,7 @@ class Channel:
         self.enabled = False
         self.run = 0
         self.system = GPS
+        self.known = True                      # loop state known; false after a dump of two outcomes
 
 
 class Script:
@@ -74,6 +81,7 @@ class Script:
         self.config = model.LoopConfig()
         self.discards = 0
         self.last_driver = {}
+        self.toggled = None
 
     def step(self, code, fields, *words):
         self.lines.append([code << 56 | fields] + list(words))
@@ -124,6 +132,7 @@ class Script:
             channel.enabled = True
             channel.run = run
             channel.system = system
+            channel.known = True
             count("start")
         elif kind == STOP:
             channel.enabled = False
@@ -161,6 +170,7 @@ class Script:
             self.discards += 1
             count("discarded")
             return
+        assert channel.known, f"dump of channel {number}, whose loop state has two outcomes"
         dump = model.Dump(number, accumulators, invalid=invalid, system=system, run=run)
         before = model.LoopState(channel.words)
         channel.words, (record_a, record_b), update = model.loop_dump(channel.words, dump, self.config)
@@ -175,6 +185,63 @@ class Script:
               and not record_a >> 53 & 1)
         count("pilot wipe", system == GALILEO and before.secondary_valid
               and model.CS25[before.secondary_index] == "1")
+
+
+    def toggle(self, register, value, period):
+        """Switch a register between its value and another every period cycles until the next sync."""
+        self.toggled = (register, value)
+        self.step(TOGGLE, period << 16 | TOGGLED.index(register), self.register(self.config, register), value)
+
+    @staticmethod
+    def register(config, name):
+        if name == "weights":
+            return config.kappa << 8 | config.gamma
+        if name in ("pll_gps", "pll_gal"):
+            return config.pll[name == "pll_gal"]
+        if name in ("dll_gps", "dll_gal"):
+            return config.dll[name == "dll_gal"]
+        return int(getattr(config, name))
+
+    def toggled_config(self):
+        register, value = self.toggled
+        config = copy.deepcopy(self.config)
+        if register == "weights":
+            config.gamma, config.kappa = value & 0xFF, value >> 8
+        elif register in ("pll_gps", "pll_gal"):
+            pll = list(config.pll)
+            pll[register == "pll_gal"] = value
+            config.pll = tuple(pll)
+        elif register in ("dll_gps", "dll_gal"):
+            dll = list(config.dll)
+            dll[register == "dll_gal"] = value
+            config.dll = tuple(dll)
+        else:
+            setattr(config, register, type(getattr(config, register))(value))
+        return config
+
+    def dump_either(self, number, accumulators):
+        """A dump while a register toggles: its record follows the one value or the other."""
+        channel = self.channels[number]
+        partition, local = divmod(number, STRIDE)
+        self.order(number, partition)
+        packed = 0
+        for i, value in enumerate(accumulators):
+            packed |= (value & MASK24) << (24 * i)
+        self.step(DUMP, channel.system << 18 | channel.run << 16 | local << 8 | partition,
+                  *[(packed >> (64 * w)) & ((1 << 64) - 1) for w in range(5)])
+        dump = model.Dump(number, accumulators, system=channel.system, run=channel.run)
+        outcomes = [model.loop_dump(channel.words, dump, config)
+                    for config in (self.config, self.toggled_config())]
+        words = []
+        fields = 0
+        for index, (_, (record_a, record_b), update) in enumerate(outcomes):
+            fields |= int(update is not None) << index
+            words += [record_a, record_b, update or 0]
+        self.step(EITHER, fields, *words)
+        channel.known = outcomes[0][0] == outcomes[1][0]
+        channel.words = outcomes[0][0]
+        count("record")
+        count("record of two outcomes", outcomes[0][1:] != outcomes[1][1:])
 
 
 # ACCUMULATORS
@@ -454,6 +521,58 @@ def case_reset(script):
     script.sync()
 
 
+def case_empty(script):
+    """Dumps of no samples and of the smallest magnitudes, with both loops closed.
+
+    An empty dump gives errors of 0, so the loops stay at the START's frequencies. Early and late
+    magnitudes below 8 exercise the rounding of the code error's pair.
+    """
+    script.set_config(gamma=0x60, kappa=0xA0, fallback_threshold=0x7FFF, loop_open=False, **gains())
+    numbers = [channel(p, local) for p in range(LANES) for local in (2, 3)]
+    for number in numbers:
+        script.start(number, GALILEO if number % 2 else GPS)
+        if number % 2:
+            script.command(SECONDARY, number, GALILEO, secondary=rng.randrange(25))
+    for number in numbers:
+        script.dump(number, [0] * 12)
+        count("empty dump")
+    for _ in range(12):
+        for number in numbers:
+            script.dump(number, [rng.randrange(-4, 5) & MASK24 for _ in range(12)])
+            count("small dump")
+    for number in numbers:
+        script.dump(number, [0] * 12)
+        count("empty dump")
+    script.sync()
+
+
+def case_register_writes(script):
+    """A register that the loop engine reads switches between two values every few cycles while a
+    dump from every channel goes through, so that writes meet every cycle of a dump's computation.
+    Each record must follow one value of the register for all of its fields."""
+    script.set_config(gamma=0x80, kappa=0x80, fallback_threshold=0x7FFF, loop_open=False,
+                      pll_gps=0x024D_0BD8, pll_gal=0x0040_0200, dll_gps=0x0010_0080, dll_gal=0x0004_0040)
+    numbers = [channel(p, local) for local in range(LANE_CHANNELS) for p in range(LANES)]
+    for register, value, period in (("pll_gps", 0x000D_005B, 3), ("dll_gps", 0x0001_0400, 7),
+                                    ("pll_gal", 0x0003_0C00, 7), ("dll_gal", 0x0021_0007, 3),
+                                    ("weights", 0x3BEF, 3), ("weights", 0x6F50, 7),
+                                    ("fallback_threshold", 0x0100, 3), ("loop_open", 1, 3)):
+        system = GPS if register.endswith("gps") else GALILEO
+        for number in numbers:
+            script.start(number, system)
+            if system == GALILEO:
+                script.command(SECONDARY, number, GALILEO, secondary=rng.randrange(25))
+        script.sync()
+        script.toggle(register, value, period)
+        for number in numbers:
+            script.dump_either(number, channel_dump(script, number))
+        script.sync(span=BURST_SPAN)
+        count(f"burst with {register} switching")
+    for number in numbers:
+        script.start(number, GPS)
+    script.sync()
+
+
 def main():
     script = Script()
     script.set_config()
@@ -466,6 +585,8 @@ def main():
     case_burst(script)
     case_random(script)
     case_reset(script)
+    case_empty(script)
+    case_register_writes(script)
 
     words = sum(len(line) for line in script.lines)
     with open(OUTPUT, "w") as out:
