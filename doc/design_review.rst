@@ -77,9 +77,9 @@ design at the commit that last changed this table.
    * - R10
      - A core reset also resets the AHB side of the bridge, so a waiting read completes OKAY with zero data.
      - medium
-     - Only ``hresetn`` resets the AHB bus state; core-ready bit; ERROR for core-side accesses during core reset, in flight included.
-     - bench run ``core_reset`` (a core reset, then three AHB resets, each with an access in flight)
-     - passes
+     - Only ``hresetn`` resets the AHB bus state, taken as AHB-Lite's reset without a synchronizer: the slave is in reset at every ``hclk`` edge at which it is low, with ``ahb_hreadyout`` high from the first such edge, and takes a transfer at the first edge after it rises. Core-ready bit; ERROR for core-side accesses while the core is not ready, in flight included.
+     - bench run ``core_reset`` (a core reset, then three AHB resets, each with an access in flight). The AHB unit testbench and the top testbench drive ``ahb_hready`` from a bus model in which it is high whenever this slave was not selected in the previous address phase, and test transfers at the first and second ``hclk`` edge after ``hresetn`` rises
+     - passes at 3 and 4 engines (bench runs ``core_reset`` and ``registers``, ``make test-units``): writes at the first and second edge after ``hresetn`` land, reads return the register, core-side accesses with the core in reset end with ERROR, a write whose address phase meets the fall of ``hresetn`` changes nothing, and ``ahb_hreadyout`` is high from the first edge in reset. The same cases fail on the RTL with the two-stage ``hresetn`` synchronizer (runs/release-1.3.rst). The earlier check fed the slave's ``ahb_hreadyout`` back as ``ahb_hready``, so it could not see these transfers
    * - R11
      - The loop-state memory between the code memories and the partitions needs a die 245 um tall (aspect 2.2).
      - high

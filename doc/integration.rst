@@ -167,7 +167,7 @@ with 10 fF of load.
      - ``lane_clk<k>``
      - input 5.5 ns max, 0 min, from the clock pin
    * - AHB-Lite
-     - ``ahb_*``
+     - ``ahb_*``, ``hresetn``
      - ``hclk``
      - input and output 2.0 ns max, 0 min
    * - processor link
@@ -204,19 +204,27 @@ reading. On the layout of 288205c the offset was 5.8 ps
 Resets
 ------
 
-Each clock domain has its own active-low reset, synchronized by two
-flip-flops inside the block. Every functional register resets
+Each clock domain has its own active-low reset. ``core_rst_n`` and
+``lane_rst_n<k>`` are synchronized by two flip-flops inside the block.
+``hresetn`` is AHB-Lite's reset and has no synchronizer: it may fall at any
+time, and it must rise in step with ``hclk``, within the AHB input budget, as
+the bus's reset controller releases it. Every functional register resets
 synchronously, so a reset takes effect only on clock edges:
 
 * Each reset must stay low for at least three edges of its clock, with the
   clock running. ``lane_rst_n<k>`` is synchronized to both ``lane_clk<k>``
   and ``core_clk``, so both must run.
+* From the first ``hclk`` edge at which ``hresetn`` is low the AHB slave
+  holds ``ahb_hreadyout`` high, and it takes no transfer while ``hresetn`` is
+  low. A master may start a transfer at the first ``hclk`` edge
+  after the rise.
 * The resets may be asserted and released in any order. Each one alone has
-  the outcome that doc/interface.rst gives, also in mid-traffic.
+  the outcome that the interface (Resets) gives, also in mid-traffic.
 * At power-up, release ``hresetn`` and ``core_rst_n``, wait until an AHB read
-  of a core-side register ends OKAY, then write the code memories and start
-  the channels. The lane resets can be released at any time, and each lane
-  joins at the next common epoch.
+  of a core-side register ends OKAY (it ends with ERROR until the core is
+  ready), then write the code memories and start the channels. The lane
+  resets can be released at any time, and each lane joins at the next common
+  epoch.
 
 ``nav_in_ready`` and ``nav_out_valid`` stay low while the core is in reset
 and in the first cycle after it.
@@ -224,8 +232,8 @@ and in the first cycle after it.
 Event counters in the driver
 ----------------------------
 
-Release 1.2 changes what a write does to ``LOST_RECORDS``, ``DISCARDED_DUMPS``
-and ``BLOCK_CYCLES`` (Grafton-TRK interface, Event counters). A driver reads
+A write to ``LOST_RECORDS``, ``DISCARDED_DUMPS`` or ``BLOCK_CYCLES`` follows
+one of two rules (Grafton-TRK interface, Event counters). A driver reads
 ``ID`` at 0x0000 once at start-up and takes the rule from it:
 
 .. list-table::
@@ -247,7 +255,7 @@ and ``BLOCK_CYCLES`` (Grafton-TRK interface, Event counters). A driver reads
 Under release 1.1 the driver reads a counter, adds the value to its own total
 (or, for ``BLOCK_CYCLES``, keeps the larger of the two) and then writes the
 counter to clear it. Events that arrive between the read and the write are
-lost, up to about ten records a poll with the link stalled, so the total is a
+lost, four or more records a poll with the link stalled, so the total is a
 lower bound.
 
 Under release 1.2 the driver writes back exactly the value it read:
@@ -277,8 +285,8 @@ Test
 
 In the ``shift`` mode ``scan_mode`` and ``scan_en`` are 1, ``core_clk`` runs
 at 10 ns and the test clock muxes feed every lane tree and the ``hclk`` tree
-from it. ``scan_mode`` also holds every reset synchronizer released, so the
-reset pins do nothing in shift.
+from it. ``scan_mode`` also holds every reset released, ``hresetn`` included,
+so the reset pins do nothing in shift.
 
 .. list-table::
    :header-rows: 1

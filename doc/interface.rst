@@ -56,8 +56,8 @@ Top-level ports
    * - ``hresetn``
      - in
      - 1
-     - async
-     - AHB reset, active low, synchronized inside
+     - ``hclk``
+     - AHB-Lite's reset, active low, taken without a synchronizer: it may fall at any time and must rise in step with ``hclk``. The slave is in reset at every ``hclk`` edge at which it is low, and takes no address phase sampled there. ``ahb_hreadyout`` is high from the first such edge until the reset ends. It takes an address phase sampled at the first edge after the rise
    * - ``ahb_hsel``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hready``
      - in
      - 
@@ -266,8 +266,9 @@ run flag. The top never asserts ``upd_valid`` and ``code_fill_valid`` to one
 partition in the same cycle, so the partition has one write per cycle to place.
 
 A start is eight context writes, words 0 to 7 in that order on consecutive
-cycles, followed by one control write with enable set and the new run flag. A
-stop is one control write with enable clear.
+cycles, followed by one control write with enable set and the new run flag. It
+clears the twelve accumulators and the context's invalid bit. A stop is one
+control write with enable clear.
 
 Processor link
 --------------
@@ -297,9 +298,33 @@ other   1         ignored, sets ``STATUS.command_error``
 ======  ========  ===========================================================================
 
 Unused bits are ignored. The two continuation words of a START are taken as they
-come, whatever their bits [63:60] hold. A START, STOP or SECONDARY for a channel
-that does not exist, and a SECONDARY for a GPS channel or with an index over 24,
-are ignored and set ``STATUS.command_error``.
+come, whatever their bits [63:60] hold. The PRN index must be below 32 for GPS
+and below 16 for Galileo. A START, STOP or SECONDARY for a channel that does
+not exist, and a SECONDARY for a GPS channel or with an index over 24, are
+ignored and set ``STATUS.command_error``. A SECONDARY for a stopped channel is
+ignored, and it sets ``STATUS.command_error`` by the same rule, the channel
+counting as GPS if its last START since the core reset was for GPS or there
+was none.
+
+The command unit takes a word in the cycle after it moves on ``nav_in``. With
+the unit free and the code memories and the partition's context port otherwise
+idle, counting from the cycle in which a command's last word moves on
+``nav_in``:
+
+* a START's context writes land in its partition 12 to 19 cycles later, word 0
+  first, and its enable and run flags with word 7;
+* a STOP's control write lands 7 cycles later;
+* the loop engine writes the channel's loop state 38 to 44 cycles later,
+  because it takes a command at the start of one of its 5-cycle frames and
+  writes the state six frames on.
+
+Refill requests in the code fetch go ahead of a START's two window reads, and
+updates and fills waiting for the partition go ahead of its writes, each by a
+cycle. A dump of the same channel in the loop engine delays the loop-state
+write until it has left, by at most six frames (30 cycles). The command unit
+takes the next command's first word 3 cycles after the loop-state write, and
+not before the context writes have left, so it takes at most one command every
+42 cycles.
 
 Measurement records
 ~~~~~~~~~~~~~~~~~~~
@@ -316,6 +341,7 @@ A     [54]      invalid: the integration held samples of a lane that was not joi
 A     [53]      fallback: the carrier error is the pilot discriminator alone
 A     [52]      run flag
 A     [51]      secondary index valid
+A     [50:48]   0
 A     [47:32]   dump count of the channel since its start, low 16 bits, first dump 1
 A     [31:16]   carrier error, signed, 2^16 per cycle of phase
 A     [15:0]    code error, signed, same unit
@@ -332,18 +358,23 @@ AHB-Lite registers
 
 Only 32-bit accesses (``ahb_hsize`` = 2) at word addresses are accepted; any
 other size ends with the ERROR response. Registers at 0x0100 and above live in
-the core domain and are reached through the register bridge, which adds wait
-states (about 12 ``hclk`` cycles for a read). Addresses that are not listed read
-as zero and ignore writes, with an OKAY response.
+the core domain and are reached through the register bridge. With the bus
+otherwise idle, a read or write there takes 5 or 6 ``hclk`` cycles from the
+edge that samples its address phase to the edge that ends its data phase
+(about 21 to 26 core cycles), as the request and the acknowledge each cross
+two synchronizer stages. A code command takes longer (below). Addresses that
+are not listed read as zero and ignore writes, with an OKAY response, except
+that those from 0x0100 up end with ERROR while the core is not ready (Meetings
+on one resource).
 
 =======  ======================  ====  =============  ========================================================
 address  name                    acc   reset          fields
 =======  ======================  ====  =============  ========================================================
-0x0000   ``ID``                  R     0x4754_5202    constant, the release 1.2 value
+0x0000   ``ID``                  R     0x4754_5202    constant (Event counters)
 0x0004   ``BRIDGE``              R     0              [0] core ready, as seen in ``hclk``
 0x0100   ``CTRL``                RW    0              [0] loop open: records are written but no frequency update is sent
 0x0104   ``STATUS``              R     0              [3:0] lanes joined, [7:4] lanes up, [8] alignment open, [9] command error (sticky, write 1 to 0x0104 bit 9 clears)
-0x0108   ``LANE_ERROR``          RW1C  0              [3:0] misplaced epoch, [7:4] overflow, [11:8] dropped for a missing word, [15:12] block overrun, per lane
+0x0108   ``LANE_ERROR``          RW1C  0              [3:0] misplaced epoch, [7:4] overflow (FIFO full, or gave up waiting for the common epoch), [11:8] dropped for a missing word, [15:12] block overrun, per lane
 0x010C   ``FALLBACK``            RW    0x0000_4000    [15:0] pilot fallback threshold, 2^16 per cycle
 0x0110   ``WEIGHTS``             RW    0x0000_8080    [7:0] gamma, [15:8] kappa, in 1/256
 0x0114   ``PLL_GPS``             RW    0              [15:0] proportional gain, [31:16] integral gain
@@ -358,8 +389,8 @@ address  name                    acc   reset          fields
 0x0140   ``EPOCH_TIME0``..3      R     0              ``CYCLE_COUNT`` at the last epoch sample write of lane k (0x0140 + 4k)
 0x0200   ``CODE_SELECT``         RW    0              [1:0] memory (0 GPS, 1 E1-B, 2 E1-C), [15:8] word address
 0x0204   ``CODE_COMMAND``        W     
-                                                      [0] write the staging word to the selected word, [1] read it into the staging word
-0x0220   ``CODE_DATA0``..7       RW    0              staging word, bits [32i+31:32i] at 0x0220 + 4i; GPS uses 0 to 3
+                                                      [0] write the staging word to the selected word, [1] read it into the staging word; bit 0 wins if both are set, a command with memory 3 selected does nothing, reads 0
+0x0220   ``CODE_DATA0``..7       RW    0              staging word, bits [32i+31:32i] at 0x0220 + 4i; GPS uses 0 to 3, and a GPS read clears words 4 to 7
 =======  ======================  ====  =============  ========================================================
 
 ``EPOCH_TIME<k>`` is taken in the cycle in which the sample buffer write of the
@@ -371,8 +402,8 @@ Event counters
 ~~~~~~~~~~~~~~
 
 Software reads an event counter and writes the value it read back to the same
-address. In release 1.2 that write removes only what was read, so events that
-arrive between the read and the write-back stay in the count:
+address. That write removes only what was read, so events that arrive between
+the read and the write-back stay in the count:
 
 * A write of V to ``LOST_RECORDS`` or ``DISCARDED_DUMPS`` subtracts V, down to
   zero. A write of 0xFFFF_FFFF clears the counter.
@@ -380,10 +411,10 @@ arrive between the read and the write-back stay in the count:
   V taken as the whole 32-bit write value. A longer run recorded after the
   read is kept.
 
-Releases 1.0 and 1.1 cleared all three counters on any write, and their ``ID``
-reads 0x4754_5201. Note that a write of 0 now leaves a counter as it is. The
-integration notes (Event counters in the driver) show how a driver tells the
-two rules apart.
+``ID`` reads 0x4754_5202 for this rule. The earlier rule cleared all three
+counters on any write, and its ``ID`` reads 0x4754_5201. Note that a write of 0
+leaves a counter as it is. The integration notes (Event counters in the
+driver) show how a driver tells the two rules apart.
 
 Code loading
 ~~~~~~~~~~~~
@@ -413,7 +444,7 @@ Meetings on one resource
    * - requests that meet
      - outcome
    * - a frequency update and the engine's write-back of the same channel
-     - the update is kept: the write-back never writes word 1; the engine uses the new frequency from the channel's next block
+     - the update is kept: the write-back never writes word 1; the engine uses the new frequency from the first block whose context read follows the update, the block after the dump's block or the one after it
    * - a fill and the engine's write-back
      - the fill is kept: the write-back never writes word 7
    * - a context write and the engine's read of the same word in one cycle
@@ -423,37 +454,40 @@ Meetings on one resource
    * - a START or STOP for a channel whose context has been prefetched but whose slot has not started
      - the command's writes land at once and the prefetch is read again, so the slot runs the new context. A read takes 11 cycles (one to see the write, one to begin, one for each of the 8 words and one for the last word's data) and runs to its end, and it is followed by one more if a context or control write for the channel landed during it. The 9 writes of a START fit within two reads, so its slot starts at most 22 cycles late
    * - a START or STOP for a channel whose slot is running or being written back
-     - the command's writes land at once; that slot's write-back and dump are dropped
+     - the command's writes land at once; that slot's write-back is dropped and it makes no dump after the command lands; such a dump is not counted in ``DISCARDED_DUMPS``
    * - a dump, update or fill that carries a run flag other than the channel's current one
      - dropped (the dump counts in ``DISCARDED_DUMPS``)
    * - a STOP or START for a channel whose dump has left its engine but has not yet been taken by the loop engine
      - the dump is discarded and counts in ``DISCARDED_DUMPS``
    * - dumps from every engine of every partition in one slot
-     - each engine holds one dump; the loop engine takes a dump every 5 cycles; an engine that reaches its next code epoch while its dump is still held stalls its partition's engines until the dump leaves. The slot of a disabled channel reaches no epoch, so it never stalls them. The loop engine takes dumps at the start of fixed 5-cycle frames, so the same dumps against an otherwise idle loop engine stall a partition for the same number of cycles, give or take the 4 cycles of the frame's phase. A burst of a dump from every channel in one block (96 at 3 engines, 128 at 4) ends within 831 cycles. At 4 engines such a block always stalls, because its 128 dumps need 640 cycles of the loop engine and a partition gets at most one dump taken every 20 cycles while all four have one
+     - each engine holds one dump; the loop engine takes a dump every 5 cycles; an engine that reaches its next code epoch while its dump is still held stalls its partition's engines until the dump leaves. The slot of a disabled channel reaches no epoch, so it never stalls them. The loop engine takes dumps at the start of fixed 5-cycle frames, so the same dumps against an otherwise idle loop engine stall a partition for the same number of cycles, give or take the 4 cycles of the frame's phase. A burst of a dump from every channel in one block (96 at 3 engines, 128 at 4) ends within 831 cycles. At 4 engines such a block always stalls, because its 128 dumps need 640 cycles of the loop engine and a partition gets at most one dump taken every 20 cycles while all four have one. At 5 engines the 160 dumps need 800 cycles of the loop engine. Each partition's 40 dumps leave one every 20 cycles and its engines stall on them, so the engine run grows to at most about 830 cycles (828 with every epoch of slot 0 on its slot's last sample and every epoch of slot 7 on its first, 757 in the testbench's burst case). Each command that the loop engine takes meanwhile holds the dumps back by a frame, so the run can then exceed a block. The ring of four blocks absorbs that: the next block waits in the ring, and the engines catch up by 287 cycles a block
    * - refill requests from all partitions in one cycle
      - the top holds four requests per partition and serves them in turn, one a cycle
    * - a code command from AHB and a refill on the code memories
      - the refill goes first; the command takes the next free cycle
    * - a measurement record with fewer than two free queue words (link stalled)
-     - the whole record is dropped and ``LOST_RECORDS`` counts it; the loop engine never waits for the queue
+     - the whole record is dropped and ``LOST_RECORDS`` counts it; the loop engine never waits for the queue. A stalled link holds 65 records: 64 in the queue and one in the output stage
    * - a write to ``LOST_RECORDS`` or ``DISCARDED_DUMPS`` and an event of that counter in the same cycle
      - the write subtracts first, down to zero, and the event is then counted. Writing back the value read therefore removes exactly the events that were read
    * - a write to ``BLOCK_CYCLES`` and the end of an engine run in the same cycle
      - the write is applied first, and the run is then taken against what is left
    * - a ``BLOCK_CYCLES`` run that ends between the read and its write-back
      - a run not longer than the value written is cleared with it and is not reported again, since that value already bounds it. A longer run is kept and read at the next poll
-   * - an AHB access to a core-side address while the core is in reset
-     - two-cycle ERROR response, also for an access already waiting on the bridge when the reset arrives
+   * - an AHB access to any address from 0x0100 up, listed or not, while the core is not ready (in reset, or ``BRIDGE[0]`` not yet set again after it)
+     - two-cycle ERROR response, also in the first cycle after ``hresetn`` rises and for an access already waiting on the bridge when the core reset arrives
    * - a START for a channel that is running
      - a restart: the old context is replaced as a unit and the channel gets a new run flag, so its old dumps, updates and fills are dropped
+   * - a write to ``PLL_GPS``, ``PLL_GAL``, ``DLL_GPS``, ``DLL_GAL``, ``WEIGHTS``, ``FALLBACK`` or ``CTRL`` while the loop engine works on a dump
+     - the loop engine takes each register that a dump uses once for that dump, in one cycle, and holds it for the dump's whole computation, so the dump gets the result of one order: the old value or the new one for every field of the register (both gains, gamma and kappa, the threshold, ``loop_open``)
 
 Resets
 ------
 
-Each clock domain has its own reset, synchronized to its clock by two flip-flops.
-All functional registers use synchronous reset. Memories keep their contents
-through every reset; the per-channel enable and run flags are registers and are
-cleared.
+Each clock domain has its own reset. ``core_rst_n`` and ``lane_rst_n<k>`` are
+synchronized to their clocks by two flip-flops, and ``hresetn`` is taken as
+AHB-Lite's reset, synchronous to ``hclk`` (Top-level ports). All functional
+registers use synchronous reset. Memories keep their contents through every
+reset; the per-channel enable and run flags are registers and are cleared.
 
 .. list-table::
    :header-rows: 1
@@ -461,8 +495,8 @@ cleared.
    * - reset
      - effect, also in mid-traffic
    * - ``core_rst_n``
-     - every channel stops (enable flags cleared), dumps, updates, fills and records in flight are lost, the measurement queue is emptied, the deskew controller forgets the alignment, and all lane FIFOs are emptied on their core side. ``nav_in_ready`` and ``nav_out_valid`` stay low. AHB accesses to core-side registers end with ERROR until the synchronized core-ready bit is set again; the AHB bus state is kept. Code memories keep their contents. After the reset the channels must be started again. The event counters restart from 0, so a write-back of a value read before the reset reduces the fresh count by up to the value written (for ``BLOCK_CYCLES``, clears a new run not longer than it). Software reads a counter again after the reset before it writes one back.
+     - ``core_rst_n`` passes two synchronizer stages and a distribution register, so the core is in reset from the fourth ``core_clk`` edge that follows the fall, where ``nav_in_ready`` and ``nav_out_valid`` fall, and runs again from the fourth edge that follows the rise, each counted from the first edge that samples the new level. Every channel stops (enable flags cleared), dumps, updates, fills and records in flight are lost, the measurement queue is emptied, the deskew controller forgets the alignment, and all lane FIFOs are emptied on their core side. ``nav_in_ready`` and ``nav_out_valid`` stay low. AHB accesses to core-side registers end with ERROR until the synchronized core-ready bit is set again; the AHB bus state is kept. Code memories keep their contents. After the reset the channels must be started again. The event counters restart from 0, so a write-back of a value read before the reset reduces the fresh count by up to the value written (for ``BLOCK_CYCLES``, clears a new run not longer than it). Software reads a counter again after the reset before it writes one back.
    * - ``lane_rst_n<k>``
-     - lane k's FIFO is emptied on both sides and ``dsk_up`` falls; the deskew controller takes the lane out of the joined set without an error flag. The other lanes run on. When the reset ends the lane drops words until its epoch word and joins at the next common epoch. Blocks written while the lane is not joined are marked invalid.
+     - lane k's FIFO is emptied on both sides and ``dsk_up`` falls; the deskew controller takes the lane out of the joined set without an error flag. The other lanes run on. When the reset ends the lane drops words until its epoch word and joins at the next common epoch. The lane side writes its first word at the fourth ``lane_clk`` edge after the release (the fifth if its synchronizer takes the release an edge late), so the words that the PHY launches at the first two or three edges after the release are dropped. An epoch word among them is missed, and the lane then joins a millisecond later. Blocks written while the lane is not joined are marked invalid. If the lane was the last joined one, the pops stop until the lanes join again, the block then open is marked invalid in every partition, and the channels must be started again (specification, Deskew and alignment).
    * - ``hresetn``
-     - the AHB slave and the hclk side of the bridge return to idle; a core-side access in flight completes on the core side but its response is discarded. Core registers keep their values. A write-back to an event counter that is in flight at the reset may or may not land, and software cannot tell which, so the count it reads next can be off by up to the value written. Software reads the counter again after the reset before it writes one back.
+     - the AHB slave and the hclk side of the bridge return to idle at the first ``hclk`` edge at which ``hresetn`` is low; an address phase sampled with ``hresetn`` low is no transfer and nothing of it is kept. A core-side access in flight completes on the core side but its response is discarded. Core registers keep their values. A write-back to an event counter that is in flight at the reset may or may not land, and software cannot tell which, so the count it reads next can be off by up to the value written. Software reads the counter again after the reset before it writes one back.

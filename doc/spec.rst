@@ -136,6 +136,8 @@ word  bits         field
 2     [14]         invalid: the running integration holds samples of an unjoined lane
 2     [20:15]      PRN index
 2     [28:21]      half early-late spacing h, 1/256 chip
+2     [29]         the code NCO has stepped since the START
+2     [30]         the last code step carried into the chip number
 2     [63:32]      accumulator bits [31:0]
 3..6  [63:0]       accumulator bits [287:32], word 3 holding [95:32]
 7     [31:0]       data chip window, chip n at bit n mod 32
@@ -144,8 +146,8 @@ word  bits         field
 
 The 288 accumulator bits hold the twelve 24-bit accumulators in the order EdI,
 EdQ, PdI, PdQ, LdI, LdQ, EpI, EpQ, PpI, PpQ, LpI, LpQ, accumulator i at bits
-[24i+23:24i]. Bits [31:29] of word 2 are written as 0. That uses 483 of the 512
-bits.
+[24i+23:24i]. A START writes bits [31:29] of word 2 as 0, and bit 31 stays 0.
+That uses 485 of the 512 bits.
 
 The enable flag, the run flag and a restart flag of each channel are registers
 in the partition, cleared by the core reset; they are not in the context. A
@@ -173,11 +175,15 @@ order:
    BOC(1,1) subcarrier sgn(sin), the reference document, Galileo L1 civil
    receiver tracking loops' architecture, section II). A replica bit of 0
    stands for +1.
-3. Epoch. The sample is the code epoch if k = 0 and f < code frequency, that is
-   when the last code step wrapped the chip number. At the epoch the twelve
-   accumulators are copied to the dump and then cleared, before this sample is
-   added, so the sample opens the new integration. A start with chip 0 and a
-   phase below the code frequency therefore dumps at its first sample.
+3. Epoch. The sample is the code epoch if k = 0 and the code step that led to
+   it carried, that is wrapped the chip number. For sample 0 of a block that
+   step is the last one of the channel's block before, with that block's code
+   frequency, so an update between the two blocks does not change the test. A
+   start has no step before its first sample, which counts as carried if
+   f < code frequency. At the epoch the twelve accumulators are copied to the
+   dump and then cleared, before this sample is added, so the sample opens the
+   new integration. A start with chip 0 and a phase below the code frequency
+   therefore dumps at its first sample, an integration of no samples.
 4. Accumulate. Each accumulator adds its mixed value (I for I accumulators, Q
    for Q), negated when its replica bit is 1, modulo 2^24.
 5. Step. Carrier phase += carrier frequency, code phase += code frequency (both
@@ -203,6 +209,18 @@ it requests fill block (b1 + 1) mod 64 or 256. The late replica leaves a half
 less than once per block (0.8 chips), and the request leaves 15 chips, about 18
 blocks, for the fill to arrive.
 
+The window follows code frequencies of up to 10 chips a block (a code
+frequency word of 0x2800_0000) at any spacing, and higher code frequencies are
+not allowed. The request goes out at the end of the channel's slot, so
+throughout the block in which the late replica enters fill block b1 the window
+holds blocks b1 - 1 and b1 alone. The early replica, up to 510/256 chips ahead
+of the late one, must not leave b1 before that block ends. With the late
+replica just short of b1 at the first sample and a code frequency of F chips a
+block, that needs 510/256 + 63F/64 to stay below the length of b1. The
+shortest fill block has 12 chips (the last of a Galileo code, 15 for GPS), so
+F < 10.2. The fill lands a few tens of cycles after the request, and the
+channel's context is read next at least six slots later.
+
 A START loads the window with fill blocks b and b + 1 around the prompt chip k
 (b = k / 16). If k is the first chip of its block and the late replica starts
 one chip behind, that replica reads a chip of block b + 1 until it enters block
@@ -218,10 +236,11 @@ context was read, the system bit and the invalid bit. Held dumps are sent one
 at a time, each as soon as the partition has the credit.
 
 A block is invalid when any of its samples was written while the lane was not
-joined. With the epoch at sample e of an invalid block, the dump is invalid if
-the context's invalid bit was set or e > 0, and the context's bit then becomes
-1 for the new integration. In a block without an epoch the context's bit
-becomes its old value OR the block's.
+joined, and in every partition when the joined set emptied while it was open
+(Deskew and alignment). With the epoch at sample e of an invalid block, the
+dump is invalid if the context's invalid bit was set or e > 0, and the
+context's bit then becomes 1 for the new integration. In a block without an
+epoch the context's bit becomes its old value OR the block's.
 
 Each engine holds one dump. If an engine reaches a code epoch while its held
 dump has not yet left, the partition stalls all its engines until it leaves. A
@@ -244,7 +263,7 @@ four-quadrant form, 0 for the two-quadrant form. With 26-bit signed x, y and
 i = 0 to 15: if y >= 0, x += y >>> i, y -= x >>> i, z += A[i]; else x -= y >>> i,
 y += x >>> i, z -= A[i], all from the values before the step. A =
 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0. The
-magnitude is the final x.
+magnitude is the final x. The pair (0, 0) gives angle 0 and magnitude 0.
 
 Discriminators
 ~~~~~~~~~~~~~~
@@ -254,18 +273,30 @@ Discriminators
   the magnitudes of (EdI, EdQ) and (LdI, LdQ).
 * Galileo. The pilot prompt is negated when chip j of CS25 is 1, j being the
   channel's secondary index; CS25 = 0011100000001010110110010, chip 0 first.
-  D_pilot = four-quadrant angle of the corrected (PpI, PpQ) (eq. 7); D_data as
-  for GPS. Until the secondary index is set, e_c = D_data. After that the
-  filtered pilot error is ``F' = F + ((D_pilot - F) >>> 2)``, and
-  ``e_c = (gamma * D_data + kappa * F') >>> 8``, wrapped to 16 bits, when
-  ``|F'| <= FALLBACK``, else e_c = D_pilot with the fallback flag set (eq. 9). F is only
-  updated while the index is valid. E and L come from the pilot correlators.
+  The negation wraps in 24 bits like the accumulators, so a component of
+  -2^23 keeps its value. D_pilot = four-quadrant angle of the corrected (PpI,
+  PpQ) (eq. 7); D_data as for GPS. Until the secondary index is set, e_c =
+  D_data. After that the filtered pilot error is
+  ``F' = F + ((D_pilot - F) >>> 2)``, computed exactly, so it always fits 16
+  bits, and ``e_c = (gamma * D_data + kappa * F') >>> 8``, wrapped to 16
+  bits, when ``|F'| <= FALLBACK``, else e_c = D_pilot with the fallback flag
+  set (eq. 9). F is only updated while the index is valid. E and L come from
+  the pilot correlators.
   The secondary index advances by one, modulo 25, after every Galileo dump,
   invalid ones and those before a SECONDARY command included; SECONDARY sets
   the index and its valid bit and leaves F alone.
-* Code error e_k = four-quadrant angle of ((E + L) >>> 3, (E - L) >>> 3), which
-  is atan((E - L)/(E + L)) and so the normalised early-minus-late envelope
-  without a divider; it lies within +-8192.
+* Code error e_k = four-quadrant angle of ((E + L) >>> 3, (E - L) / 8), the
+  division rounded toward zero, which is atan((E - L)/(E + L)) and so the
+  normalised early-minus-late envelope without a divider. The rounding keeps
+  ``|y| <= x``, so the exact angle lies within +-8192. The CORDIC's own
+  rounding can take e_k to at most +-8524, at x = y = 14, and to a few units
+  past +-8192 for large pairs.
+
+An integration of no samples, which only a START can give (Per sample, step
+3), has every accumulator at 0, so every discriminator gives 0 and its record
+is valid with both errors 0. A START sets the integrators to its frequencies,
+F to 0 and the secondary index to not valid, so such a dump leaves both loops
+where the START put them.
 
 Filters
 ~~~~~~~
@@ -315,7 +346,9 @@ joined. It counts common pops since the last common epoch, 0 to 81,839.
 * Opening. While no lane is joined, the first lane to become ready opens the
   alignment. It closes when every lane that is up is ready, or when the first
   ready lane's level reaches 24. All ready lanes then join, the count is 0, and
-  the first common pop writes every joined lane's epoch sample.
+  the first common pop writes every joined lane's epoch sample, unless the
+  joined set emptied before it (No lane joined, below). The first
+  alignment after a core reset writes its epoch sample at sample 0 of block 0.
 * Common pop. When every joined lane's ``dsk_ready`` is high, the controller
   pops them all together (``dsk_pop`` to every partition, ``dsk_take`` and
   ``dsk_join`` to the joined ones). Partitions of unjoined lanes write zeros, so
@@ -325,10 +358,23 @@ joined. It counts common pops since the last common epoch, 0 to 81,839.
 * Joining. A ready lane joins at the pop with count 0. When the count is about
   to reach 0 while some lane that is up is in seek, the joined lanes hold until
   it is ready or until a joined lane's level reaches 24, whichever is first.
+  Outside the opening, a ready lane that is not joining at the next pop gives
+  up waiting when its level reaches 24: it sets its overflow flag and goes
+  back to seek, which drops its epoch word.
 * Dropping. A joined lane whose ``dsk_ready`` is low while another joined lane's
   level is 24 or more is dropped to seek and flagged. A level of 32 (full) sets
   the overflow flag and sends the lane to seek. A lane whose ``dsk_up`` falls
   goes down without a flag.
+* No lane joined. While no lane is joined there are no pops, so the sample
+  positions and ``BLOCK_COUNT`` stand still. The block that is open when the
+  last lane leaves the joined set (or, if it leaves at a block boundary, the
+  next block written) is marked invalid in every partition, so every
+  integration that spans the gap is invalid. The first pop after the gap
+  takes the realigned lanes' epoch words but writes zeros in every
+  partition, so that marks the block, and ``EPOCH_TIME<k>`` next changes at
+  the epoch after it. The channels' NCOs have lost the
+  time of the gap, so software starts the channels again once the lanes have
+  joined.
 
 Event counters
 --------------
@@ -337,19 +383,21 @@ The top counts three kinds of event for software: records dropped on a full
 measurement queue (``LOST_RECORDS``), dumps discarded for their run flag or a
 disabled channel (``DISCARDED_DUMPS``), and the longest engine run of a block
 in any partition (``BLOCK_CYCLES``, 10 bits). Software reads a counter and
-writes the value back. A read through the register bridge takes about 51 core
-cycles, and the write-back lands 40 or more cycles after the read was taken.
-With the link stalled a record can be dropped every 5 cycles, so a counter
-that any write clears loses about ten records a poll.
+writes the value back. A transfer through the register bridge takes 5 or 6
+``hclk`` cycles, so even a write-back whose address phase comes in the read's
+last cycle lands 21 or more core cycles after the read was taken. With the link
+stalled a record can be dropped every 5 cycles, so a counter that any write
+cleared would lose four or more records a poll.
 
-In release 1.2 a write therefore removes only what was read. A write of V
-subtracts V from ``LOST_RECORDS`` or ``DISCARDED_DUMPS``, down to zero, and an
-event in the cycle of the write is counted after the subtraction. A write of V
-clears ``BLOCK_CYCLES`` unless it holds more than V, and a run that ends in the
-cycle of the write is taken after the clear. ``ID`` reads 0x4754_5202, so that
-a driver can tell this rule from the release 1.1 rule, which cleared on any
-write. The interface gives the outcomes of a run that ends before its
-write-back and of a reset between a read and its write-back.
+A write therefore removes only what was read. A write of V subtracts V from
+``LOST_RECORDS`` or ``DISCARDED_DUMPS``, down to zero, and an event in the
+cycle of the write is counted after the subtraction. A write of V clears
+``BLOCK_CYCLES`` unless it holds more than V, and a run that ends in the cycle
+of the write is taken after the clear. ``ID`` reads 0x4754_5202, so that
+a driver can tell this rule from the earlier one, which cleared a counter on
+any write and whose ``ID`` reads 0x4754_5201. The interface gives the outcomes
+of a run that ends before its write-back and of a reset between a read and its
+write-back.
 
 Latency budget
 --------------
@@ -421,9 +469,10 @@ The grids are sized for those shares:
 * The partition has M1 and M2 rails and a VDD and VSS pair of 0.12 um M5 straps
   every 1.8 um, which are its supply pins. Each memory is crossed by four or
   five straps of each net.
-* The top's M8 straps (1.6 um) repeat every 7.2 um for each net, so a
-  partition is fed every 7.2 um along each of its straps. The M9 straps repeat
-  every 14.4 um.
+* The top's M8 straps (2.0 um) repeat every 7.2 um for each net, so a
+  partition is fed every 7.2 um along each of its straps. The M9 straps
+  (4.0 um) of each net repeat every 14.4 um, and every 10.4 um in the
+  four-engine top ``grafton_trk_128``.
 * The top's own rows have rails and an M5 pair every 5.4 um. Each top memory
   has its own M5 pair every 1.08 um, joined to its M4 pins and to the M8
   straps.
@@ -440,8 +489,3 @@ The whole sign-off of both levels, the flat timing, the scan shift and the
 four-state reset check ran on it with no call for an RTL change. From here an
 RTL change needs a reason from a report, a review case or a failing test, and
 its commit message gives that reason.
-
-Release 1.2 changes the RTL after the freeze for the event counters and the
-``ID`` value, in the top's core-side register block alone. No register is
-added, renamed or removed and the partitions do not change, so the change is
-placed as a functional ECO on the routed databases of both released tops.
