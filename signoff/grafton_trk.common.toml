@@ -74,6 +74,13 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# hresetn is AHB-Lite's reset, released in step with hclk, and takes the
+# AHB inputs' budget.
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
