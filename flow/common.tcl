@@ -227,16 +227,17 @@ proc core_box {} {
 # FLOORPLAN
 # A die at the origin with a core of whole sites and rows, so that the
 # platform's tracks line up with the rows.
-proc make_die {core_width core_height margin} {
+proc make_die {core_width core_height margin {lift 0.0}} {
   set site_width 0.054
   set row_height 0.270
   set width [expr {ceil($core_width / $site_width) * $site_width}]
   set height [expr {ceil($core_height / $row_height) * $row_height}]
   set margin_x [expr {ceil($margin / $site_width) * $site_width}]
   set margin_y [expr {ceil($margin / $row_height) * $row_height}]
+  set bottom [expr {$margin_y + $lift}]
   initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 [expr {$width + 2 * $margin_x}] [expr {$height + 2 * $margin_y}]] \
-    -core_area [list $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
+    -die_area [list 0 0 [expr {$width + 2 * $margin_x}] [expr {$height + $margin_y + $bottom}]] \
+    -core_area [list $margin_x $bottom [expr {$margin_x + $width}] [expr {$bottom + $height}]]
   global platform_dir
   source $platform_dir/openRoad/make_tracks.tcl
 }

@@ -20,7 +20,16 @@ set margin 1.08
 
 set core_width [expr {4 * $lane_width + 3 * $channel + 2 * $side}]
 set core_height [expr {$lane_height + $strip}]
-make_die $core_width $core_height $margin
+
+# The partitions' north-edge pins are reached on the M4 tracks (0.012 um
+# offset, 0.048 um pitch). With that edge 42 nm above a track the router left
+# 24 shorts against the partition's obstruction, and at 6 and 24 nm none, so
+# the core starts whole rows higher until the edge is at most 30 nm above one.
+set lift 0.0
+while {(round(1000 * ($margin + $lift + $lane_height)) - 12) % 48 > 30} {
+  set lift [expr {$lift + 0.270}]
+}
+make_die $core_width $core_height $margin $lift
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 set middle_x [expr {($core_x0 + $core_x1) / 2}]
 set die [[block] getDieArea]
@@ -81,6 +90,24 @@ proc memory_x {x width} {
   return [clear_of_straps $x $width $strap_origin $strap_pitch $strap_pair $core_x0 $core_x1]
 }
 set queue_x [memory_x [expr {$middle_x - $queue_width - $pin_keepout}] $queue_width]
+
+# The queue's pins lie on its east edge in MY. Where the nearest M5 track
+# outside that edge was 40 nm from it, the router reached rdata_out[0] from a
+# track 8 nm inside the edge, and the via's M4 broke end-of-line spacing to
+# the memory's VSS pin. The queue moves east by whole sites until a track lies
+# at most 24 nm outside its pin edge.
+proc outside_track {edge} {
+  return [expr {(48 - (round(1000 * $edge) - 12) % 48) % 48}]
+}
+set start $queue_x
+for {set step 0} {$step < 40} {incr step} {
+  set candidate [expr {$start + 0.054 * $step}]
+  if {abs([memory_x $candidate $queue_width] - $candidate) < 1e-6 &&
+      [outside_track [expr {$candidate + $queue_width}]] <= 24} {
+    set queue_x $candidate
+    break
+  }
+}
 set loop_state_x [memory_x [expr {$middle_x - 90.0}] $narrow]
 set gps_x [memory_x [expr {$loop_state_x - $pin_keepout - $narrow - 2.0}] $narrow]
 set pilot_x [memory_x [expr {$gps_x - $pin_keepout - $wide - 2.0}] $wide]
