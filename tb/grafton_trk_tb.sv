@@ -1851,13 +1851,33 @@ module grafton_trk_tb;
     return epoch_sample(channel, m) / BLOCK_SAMPLES;
   endfunction
 
-  // No channel of the other slots has an epoch in the block.
-  function automatic bit quiet_block(longint block, int slot_a, int slot_b);
+  // No channel of the slots outside the range has an epoch in the block.
+  function automatic bit quiet_block(longint block, int first_slot, int last_slot);
     for (int slot = 0; slot < SLOTS; slot++)
-      if (slot != slot_a && slot != slot_b && next_epoch_block(channel_of(0, slot), block * BLOCK_SAMPLES) == block)
+      if ((slot < first_slot || slot > last_slot) && next_epoch_block(channel_of(0, slot), block * BLOCK_SAMPLES) == block)
         return 1'b0;
     return 1'b1;
   endfunction
+
+  // The engine whose dump leaves first in each partition and group of slots
+  function automatic int leading_engine(int lane, int group);
+    return (2 * ENGINES - 1 - lane % ENGINES - group) % ENGINES;
+  endfunction
+
+  // A new run of the channel from the next block, with its epoch on the given sample of the run
+  task automatic queue_restart_at(input int channel, input longint sample);
+    longint position;
+    position = (longint'(GPS_CHIPS) << 32) - sample * longint'(plan[channel].code_frequency);
+    plan[channel].chip = 12'(position >> 32);
+    plan[channel].code_phase = position[31:0];
+    queue_start(channel);
+    channel_switching[channel] = 1'b1;
+  endtask
+
+  task automatic queue_stop(input int channel);
+    command_queue.push_back({4'd2, 7'(channel), 53'd0} | channel_bit7(channel));
+    channel_stopped[channel] = 1'b1;
+  endtask
 
   // Waits until the write-back of a slot of a block has ended, with margin, when no block stalls.
   task automatic wait_slot_end(input longint block, input int slot);
@@ -1878,10 +1898,11 @@ module grafton_trk_tb;
     logic [31:0] discarded;
     logic [31:0] discarded_before;
     int held_records;
+    int first_slot;
+    int slot;
     int stopped_slot;
     longint block;
     longint dump_block;
-    longint position;
     int c;
 
     for (int k = 1; k < 4; k++)
@@ -1915,44 +1936,63 @@ module grafton_trk_tb;
       fail($sformatf("only %0d records compared across lanes", lane_comparisons));
 
     // One slot's dumps in flight. The channels of slot u in every partition are started again so that all
-    // of them dump on sample 62 of one later block, and those of slot u + 1 are stopped, each between two
+    // of them dump at the end of one later block, and those of slot u + 1 are stopped, each between two
     // runs of its slot. The loop engine takes one of these dumps every 5 cycles, so STOPs sent as slot u
     // ends meet some of them on their way and discard them. Slot u + 1 runs nothing, so the held dumps must
     // not stall the engines either.
-    stopped_slot = random_range(1, SLOTS - 1);
+    first_slot = random_range(2, SLOTS - 4);
     nav_in_gap_percent = 0;
-    dump_block = current_sample() / BLOCK_SAMPLES + (ENGINES > 4 ? 14 : 10);
-    while (!quiet_block(dump_block, stopped_slot - 1, stopped_slot))
-      dump_block++;
+    dump_block = current_sample() / BLOCK_SAMPLES + (ENGINES > 4 ? 16 : 12);
+    stopped_slot = 0;
+    while (stopped_slot == 0) begin
+      for (int k = 0; k < SLOTS - 5; k++) begin
+        slot = 2 + (first_slot - 2 + k) % (SLOTS - 5);
+        if (stopped_slot == 0 && quiet_block(dump_block, slot - 2, slot))
+          stopped_slot = slot;
+      end
+      if (stopped_slot == 0)
+        dump_block++;
+    end
     for (int lane = 0; lane < 4; lane++) begin
-      send_commands();
       block = current_sample() / BLOCK_SAMPLES + 1;
       if (block + 2 > dump_block)
         fail($sformatf("the STARTs for lane %0d came too late for block %0d", lane, dump_block));
-      wait_slot_end(block, stopped_slot);
-      for (int e = 0; e < ENGINES; e++) begin
-        c = channel_of(lane, e * SLOTS + stopped_slot - 1);
-        position = (longint'(GPS_CHIPS) << 32)
-                   - ((dump_block - block - 1) * BLOCK_SAMPLES + BLOCK_SAMPLES - 2) * longint'(plan[c].code_frequency);
-        plan[c].chip = 12'(position >> 32);
-        plan[c].code_phase = position[31:0];
-        queue_start(c);
-        channel_switching[c] = 1'b1;
-        c = channel_of(lane, e * SLOTS + stopped_slot);
-        command_queue.push_back({4'd2, 7'(c), 53'd0} | channel_bit7(c));
-        channel_stopped[c] = 1'b1;
-      end
+
+      // A command must reach its channel after the slot's run in this block and before its prefetch in the
+      // next, so the commands go out in slot order. The leading engine dumps on sample 62 and takes the
+      // partition's dump credit, so the dumps of the other engines, on sample 63, are still held when the
+      // stopped slot starts. Each engine keeps the context of slot u - 1 in its prefetch buffer for the
+      // stopped slot, and that context reaches its epoch on sample 0 of the next block. An engine that ran
+      // it in the stopped slot would reach the epoch on its first sample and stall behind its held dump.
+      wait_slot_end(block, stopped_slot - 2);
+      for (int e = 0; e < ENGINES; e++)
+        queue_restart_at(channel_of(lane, e * SLOTS + stopped_slot - 2), (dump_block - block) * BLOCK_SAMPLES);
+      for (int e = 0; e < ENGINES; e++)
+        queue_restart_at(channel_of(lane, e * SLOTS + stopped_slot - 1),
+                         (dump_block - block) * BLOCK_SAMPLES - (e == leading_engine(lane, 0) ? 2 : 1));
+      for (int e = 0; e < ENGINES; e++)
+        queue_stop(channel_of(lane, e * SLOTS + stopped_slot));
+      send_commands();
+
+      // The same three slots later for the leading engine, behind another engine's dump, from the next block
+      block++;
+      wait_slot_end(block, stopped_slot + 3);
+      c = channel_of(lane, leading_engine(lane, 0) * SLOTS + stopped_slot);
+      queue_restart_at(c + 1, (dump_block - block) * BLOCK_SAMPLES);
+      queue_restart_at(c + 2, (dump_block - block) * BLOCK_SAMPLES - 1);
+      queue_restart_at(channel_of(lane, leading_engine(lane, 1) * SLOTS + stopped_slot + 2), (dump_block - block) * BLOCK_SAMPLES - 2);
+      queue_stop(c + 3);
+      send_commands();
     end
-    send_valid_commands($sformatf("STARTs of slot %0d and STOPs of slot %0d", stopped_slot - 1, stopped_slot));
+    send_valid_commands($sformatf("STARTs of slots %0d to %0d and STOPs of slots %0d and %0d", stopped_slot - 2,
+                                  stopped_slot + 2, stopped_slot, stopped_slot + 3));
     ahb_read(REG_DISCARDED_DUMPS, discarded_before);
 
+    // The STOPs go out in the reverse order of the dumps in each partition, after the leading engine's.
     wait_slot_end(dump_block, stopped_slot - 1);
-    for (int e = ENGINES - 1; e >= 0; e--)
-      for (int lane = 3; lane >= 0; lane--) begin
-        c = channel_of(lane, e * SLOTS + stopped_slot - 1);
-        command_queue.push_back({4'd2, 7'(c), 53'd0} | channel_bit7(c));
-        channel_stopped[c] = 1'b1;
-      end
+    for (int k = 1; k <= ENGINES; k++)
+      for (int lane = 3; lane >= 0; lane--)
+        queue_stop(channel_of(lane, (leading_engine(lane, 0) + ENGINES - k) % ENGINES * SLOTS + stopped_slot - 1));
     send_valid_commands($sformatf("STOPs after the dumps of slot %0d in block %0d", stopped_slot - 1, dump_block));
 
     // The STOPs landed after the write-back, so each of these dumps either gave its record or was discarded,
@@ -1971,9 +2011,12 @@ module grafton_trk_tb;
                      4 * ENGINES, stopped_slot - 1, dump_block));
     if (discarded == 0)
       fail($sformatf("no dump of slot %0d discarded by the STOPs that followed them", stopped_slot - 1));
-    wait_slot_end(dump_block + 1, SLOTS - 1);
+    // The dump block has ended and the next one, with the first epochs of the new runs, has not.
+    for (int k = 0; k < 4; k++)
+      wait (phy_index[k] > phy_epoch_first[k] + (dump_block + 2) * BLOCK_SAMPLES - 4);
     ahb_expect(REG_BLOCK_CYCLES, BLOCK_CYCLES, 32'h0000_03FF,
-               $sformatf("BLOCK_CYCLES with slot %0d stopped after the dumps of slot %0d", stopped_slot, stopped_slot - 1));
+               $sformatf("BLOCK_CYCLES with slots %0d and %0d stopped behind held dumps and a context at its epoch",
+                         stopped_slot, stopped_slot + 3));
 
     // Stops and restarts, the same local channels in every lane
     for (int c = 0; c < CHANNEL_SPAN; c++) begin
