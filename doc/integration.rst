@@ -2,37 +2,32 @@ Integration notes
 =================
 
 Grafton-TRK is handed to the chip as one hard macro, ``grafton_trk``, of
-611.496 x 178.470 um. It holds the four partitions ``u_lane0`` to ``u_lane3``
-(``trk_lane``, 138.834 x 76.140 um, all in R0) in a row along its south edge,
+609.768 x 178.470 um. It holds the four partitions ``u_lane0`` to ``u_lane3``
+(``trk_lane``, 138.402 x 75.870 um, all in R0) in a row along its south edge,
 each beside the PHY of its lane. Ports and registers are in doc/interface.rst,
 and the budgets behind the constraints are derived in doc/spec.rst.
 
-Unless a line names another run, the figures below come from the release 1.0
-build, a clean checkout of commit adf999b that ran ``make signoff`` and then
-``make handoff`` (runs/signoff-4.rst, runs/handoff.rst). In that run both
-levels ended SIGNOFF PASS and every check of the project's own passed. The
-release 1.1 build (runs/signoff-6.rst) made the same layouts of both levels
-again, passed the same checks with the same figures and read every view back.
+Release 1.3 hands over the released tops, ``grafton_trk`` over ``trk_lane``
+and ``grafton_trk_128`` over ``trk_lane_32`` (The 128-channel configuration,
+below), in place of the ECO tops of release 1.2 (runs/eco1.rst) and under the
+same module name. Their sources hold the event counter rule of release 1.2
+(Event counters in the driver, below) and the mends of release 1.3
+(runs/release-1.3.rst), and every level is laid out again.
 
-Release 1.2 hands over the ECO tops ``grafton_trk_eco1`` and
-``grafton_trk_128_eco1`` in place of the released tops. Each is the released
-top with the event counters' new write rule (Event counters in the driver,
-below): the same module name, outline, ports, pins, pin order, partitions,
-clock tree and placement of every released cell, with the patch logic and 29
-spare clusters in its free sites (runs/eco1.rst). The partitions' views are the
-released ones. Its build is a clean checkout of commit 118c616
-(runs/signoff-8.rst).
+Unless a line names another run, the figures below come from the release 1.3
+build, a clean checkout of the release commit that ran ``make signoff`` and
+then ``make handoff`` (runs/signoff-10.rst). In that run all four levels
+ended SIGNOFF PASS, every check of the project's own passed and every view
+was read back.
 
 Hand-off views
 --------------
 
-``make handoff`` gathers every view of release 1.2 from the ECO's build
-folder into ``build/eco1/handoff/`` (``build/eco1/engines4/handoff/`` for the
-128-channel configuration) and then reads each one back (``make
-check-handoff``, runs/handoff.rst); ``make handoff-configuration-eco1``
-serves the configuration that ``ENGINES`` selects alone. ``make handoff
-HANDOFF_RELEASE=handoff-configuration`` gathers the released tops of release
-1.1 into ``build/handoff/`` and ``build/engines4/handoff/`` as before.
+``make handoff`` gathers every view of both configurations, ``grafton_trk``
+and ``trk_lane`` into ``build/handoff/`` and ``grafton_trk_128`` and
+``trk_lane_32`` into ``build/engines4/handoff/``, and then reads each one back
+(``make check-handoff``, runs/handoff.rst). ``make handoff-configuration``
+serves the configuration that ``ENGINES`` selects alone.
 ``MANIFEST.tsv`` lists every file with its sha256 and the commit of the
 checkout that built it. The netlists, parasitics, constraints and the top's
 models come from the last stage of both levels, which the make variable
@@ -70,9 +65,9 @@ corner. The model leaves out the exceptions that end inside the block (the
 AHB bridge crossings), which only concern paths between registers. Port
 timing that enters a partition rests on the partition's model, and every
 memory path on the memories' typical-only views, so those arcs are
-estimates. At the link and AHB ports the top's model reads within 6.2 ps
-(link) and 17.6 ps (AHB) of the netlist at SS, always on the pessimistic
-side (runs/handoff.rst).
+estimates. At the link and AHB ports the top's model reads within 5.3 ps
+(link) and 8.3 ps (AHB) of the netlist at SS, always on the pessimistic
+side.
 
 Constraints
 -----------
@@ -95,30 +90,29 @@ arrival. The clocks are propagated.
      - FF
    * - ``grafton_trk``
      - ``core_clk``
-     - 407.5 / 357.8
-     - 299.8 / 263.4
-     - 238.5 / 210.2
+     - 448.6 / 394.3
+     - 333.0 / 292.9
+     - 267.0 / 235.4
    * - ``grafton_trk``
      - ``hclk``
-     - 121.8 / 104.5
-     - 90.3 / 77.9
-     - 72.8 / 63.2
+     - 118.9 / 102.1
+     - 87.8 / 75.9
+     - 70.6 / 61.3
    * - ``trk_lane``
      - ``core_clk``
-     - 239.3 / 206.2
-     - 176.7 / 153.2
-     - 141.3 / 122.9
+     - 242.8 / 209.6
+     - 180.4 / 155.9
+     - 144.8 / 125.7
    * - ``trk_lane``
      - ``lane_clk``
-     - 196.6 / 168.4
-     - 146.2 / 126.4
-     - 118.1 / 102.6
+     - 194.7 / 168.3
+     - 144.9 / 125.5
+     - 116.7 / 101.6
 
 The table gives the functional mode. In shift the register nearest the mean
-is another one, and the arrivals differ by at most 1.2 ps. At the top the
+is another one, and the arrivals differ by at most 1.0 ps. At the top the
 lane clocks reach no register of its own (every lane register is inside a
-partition), so the lane port budgets count from the clock pin. The figures
-are those of the hand-off run in runs/handoff.rst.
+partition), so the lane port budgets count from the clock pin.
 
 Clocks
 ------
@@ -133,19 +127,19 @@ Clocks
    * - ``core_clk``
      - middle of the north edge
      - 941 ps
-     - 399 to 434 ps from the pin to every register of the top and the partitions, 35 ps of skew (limit 595 and 100)
+     - 436.1 to 475.4 ps from the pin to every register of the top and the partitions, 39.3 ps of skew (limit 595 and 100)
    * - ``lane_clk<k>``
      - south edge under ``u_lane<k>``
      - 12,218 ps
-     - 270 to 274 ps from the top's pin, 205 to 207 ps from the partition's pin, 7 ps of skew (limit 350 and 80)
+     - 269.7 to 273.8 ps from the top's pin, 203.2 to 205.1 ps from the partition's pin, 9.0 ps of skew (limit 350 and 80)
    * - ``hclk``
      - west edge
      - 4,000 ps
-     - 113 ps mean arrival at the AHB registers
+     - 111 ps mean arrival at the AHB registers
 
 The ``core_clk`` and lane figures are from the flat timing of both levels
 (``make clock-skew``), and the ``hclk`` figure from sign-off's timing of the
-top. At FF the ``core_clk`` insertion is 270 ps with 35 ps of skew. All six
+top. At FF the ``core_clk`` insertion is 295.7 ps with 35.1 ps of skew. All six
 clocks are asynchronous to each other. Every crossing between them lies
 inside the block and is bounded by its own constraints.
 
@@ -184,22 +178,22 @@ with 10 fF of load.
      - 2.0 ns max, 0 min
 
 The link leaves about 330 ps inside the block, so every ``nav_`` pin meets a
-register within about 20 um of it. The worst link path has +20.5 ps of setup
-slack at SS in the top's sign-off (``nav_in_data[17]`` into the input skid
+register within about 20 um of it. The worst link path has +15.3 ps of setup
+slack at SS in the top's sign-off (``nav_in_data[25]`` into the input skid
 buffer).
 
-Flat timing reads the same path at +10.9 ps, 9.6 ps worse than the top's own
+Flat timing reads the same path at +8.2 ps, 7.1 ps worse than the top's own
 sign-off. The link budget counts from the register whose clock arrival is
 nearest the mean over the block's registers. The top alone sees only its own
-registers and takes ``u_loop.u_engine.record_b[29]`` (late arrival 407.5 ps),
-while the whole block's mean includes the partitions' registers, whose clock
-arrives later, and flat timing takes ``u_lane2/u_dump.held_data_q[495]``
-(417.1 ps). The rest of the path reads the same in both. We take the flat
-figure as the link's margin, because the budget is defined against the whole
-block's insertion delay. Note that the top's handed-off constraints carry the
-top's own reference (407.5 ps in the table above), so they give the top's
-reading. On the layout of 288205c the offset was 5.8 ps
-(runs/flat-timing.rst, runs/eco-hold.rst).
+registers and takes ``u_code_fetch.gen_queue[3].u_queue.entry_q[4]`` (late
+arrival 448.6 ps), while the whole block's mean includes the partitions'
+registers, whose clock arrives later, and flat timing takes
+``u_lane2/u_dump.held_data_q[773]`` (455.7 ps). The rest of the path reads
+the same in both. We take the flat figure as the link's margin, because the
+budget is defined against the whole block's insertion delay. Note that the
+top's handed-off constraints carry the top's own reference (448.6 ps in the
+table above), so they give the top's reading. The offset changes with the
+layout (runs/flat-timing.rst).
 
 Resets
 ------
@@ -232,33 +226,9 @@ and in the first cycle after it.
 Event counters in the driver
 ----------------------------
 
-A write to ``LOST_RECORDS``, ``DISCARDED_DUMPS`` or ``BLOCK_CYCLES`` follows
-one of two rules (Grafton-TRK interface, Event counters). A driver reads
-``ID`` at 0x0000 once at start-up and takes the rule from it:
-
-.. list-table::
-   :header-rows: 1
-
-   * - ``ID``
-     - release
-     - write of V to ``LOST_RECORDS`` or ``DISCARDED_DUMPS``
-     - write of V to ``BLOCK_CYCLES``
-   * - 0x4754_5201
-     - 1.0 and 1.1
-     - clears it
-     - clears it
-   * - 0x4754_5202
-     - 1.2
-     - subtracts V, down to zero
-     - clears it unless it holds more than V
-
-Under release 1.1 the driver reads a counter, adds the value to its own total
-(or, for ``BLOCK_CYCLES``, keeps the larger of the two) and then writes the
-counter to clear it. Events that arrive between the read and the write are
-lost, four or more records a poll with the link stalled, so the total is a
-lower bound.
-
-Under release 1.2 the driver writes back exactly the value it read:
+A write to ``LOST_RECORDS``, ``DISCARDED_DUMPS`` or ``BLOCK_CYCLES`` removes
+only what the driver read (Grafton-TRK interface, Event counters). The driver
+writes back exactly the value it read:
 
 * ``LOST_RECORDS`` and ``DISCARDED_DUMPS``: read V, add V to the total, write
   V. The total is exact, because the write removes only the events read and an
@@ -268,9 +238,11 @@ Under release 1.2 the driver writes back exactly the value it read:
   the next poll. A run not longer than V that ended in between is cleared
   without being read, but V already bounds it, so the maximum is still right.
 
-A driver written for release 1.1 must not clear by writing 0 under release
-1.2. Such a write leaves the counter as it is, and the next read counts the
-same events again. A write of 0xFFFF_FFFF clears all three counters under
+Releases 1.0 and 1.1 cleared a counter on any write, so events between the
+read and the write were lost. A driver tells the two rules apart by ``ID`` at
+0x0000, which reads 0x4754_5202 for this rule and 0x4754_5201 for the earlier
+one. A write of 0 leaves a counter as it is under this rule, so a driver must
+not clear with it. A write of 0xFFFF_FFFF clears all three counters under
 either rule.
 
 Only one driver should write back a given counter, since two write-backs of
@@ -297,23 +269,28 @@ so the reset pins do nothing in shift.
      - output
    * - 4k, 4k+1, 4k+2 (in ``u_lane<k>``)
      - ``core_clk``
-     - 1,706 each
-     - as shifted in
+     - 1,707 each
+     - inverted
    * - 4k+3 (in ``u_lane<k>``)
      - ``lane_clk<k>``
      - 571
      - inverted
-   * - 16, 17
+   * - 16
      - ``core_clk``
-     - 3,654 each
+     - 3,684
      - as shifted in
+   * - 17
+     - ``core_clk``
+     - 3,683
+     - inverted
    * - 18
      - ``hclk``
-     - 91
+     - 89
      - inverted
 
-``scan_in[n]`` and ``scan_out[n]`` are on the east edge. The lengths are
-those of runs/scan-chains.rst. In the release build ``make scan-sim-LEVEL``
+``scan_in[n]`` and ``scan_out[n]`` are on the east edge. The lengths and
+senses are those of the chain report of each level's place stage
+(``build/LEVEL/place/reports/scan_chains.rpt``). In the release build ``make scan-sim-LEVEL``
 shifted through every chain of the final netlists of both levels with the
 same lengths and no wrong output.
 
@@ -361,19 +338,19 @@ the memories carry the specification's estimated powers:
      - VSS
      - share
    * - top (bump sites to the partition pins)
-     - 1.823%
-     - 1.577%
+     - 1.860%
+     - 1.532%
      - 2.25%
    * - partition (M8 crossings to its cells)
-     - 0.593%
-     - 0.580%
+     - 0.661%
+     - 0.577%
      - 0.75%
    * - sum
-     - 2.42%
-     - 2.16%
+     - 2.52%
+     - 2.11%
      - 3%
 
-Sign-off's power at SS is 170.6 mW for the whole block, 33.3 mW of it in each
+Sign-off's power at SS is 170.2 mW for the whole block, 33.3 mW of it in each
 partition, about three quarters of it the memories' estimated power.
 
 The 128-channel configuration
@@ -392,11 +369,11 @@ lane and 128 in all, numbered 0 to 127 without gaps. It is built with
      - instances
    * - ``trk_lane_32``
      - ``trk_lane``
-     - 142.344 x 93.420
+     - 142.506 x 93.690
      - ``u_lane0`` to ``u_lane3``, all in R0
    * - ``grafton_trk_128``
      - ``grafton_trk``
-     - 625.536 x 195.750
+     - 626.184 x 196.020
      - the hard macro
 
 The files are named after the level and the cells inside them after the
@@ -406,11 +383,11 @@ library. The ports, clocks, modes and port budgets are those of the released
 block above, and so are the supply grid, the bump pattern and the rules of
 the handed-off constraints.
 
-Unless a line names another run, the figures of this section come from the
-release 1.1 build, the clean clone of commit 7582fb5 in runs/signoff-6.rst.
-Both derivative levels ended SIGNOFF PASS there, every own check of the
-configuration passed, and every hand-off view was read back (the tops'
-models at commit 108f7d8).
+The figures of this section come from the same release 1.3 build
+(runs/signoff-10.rst), in which both derivative levels ended SIGNOFF PASS,
+every own check of the configuration passed and every hand-off view was read
+back. The top's model reads within 2.6 ps (link) and 18.2 ps (AHB) of the
+netlist at SS, on the pessimistic side.
 
 ``make ENGINES=4 handoff-configuration`` gathers the views under
 ``build/engines4/handoff`` and reads them back, and ``make handoff`` does the
@@ -447,24 +424,24 @@ so the handed-off port delays carry these arrivals (functional mode):
      - FF
    * - ``grafton_trk_128``
      - ``core_clk``
-     - 451.5 / 398.0
-     - 336.6 / 296.3
-     - 270.6 / 238.9
+     - 445.6 / 391.4
+     - 329.8 / 290.8
+     - 263.9 / 233.6
    * - ``grafton_trk_128``
      - ``hclk``
-     - 130.3 / 112.1
-     - 96.5 / 83.6
-     - 77.7 / 67.6
+     - 125.9 / 108.1
+     - 93.2 / 80.4
+     - 74.7 / 65.0
    * - ``trk_lane_32``
      - ``core_clk``
-     - 242.0 / 207.8
-     - 179.1 / 154.7
-     - 143.3 / 124.3
+     - 240.5 / 207.6
+     - 178.3 / 154.1
+     - 142.4 / 123.9
    * - ``trk_lane_32``
      - ``lane_clk``
-     - 175.8 / 150.3
-     - 129.1 / 111.6
-     - 103.2 / 89.7
+     - 165.5 / 141.6
+     - 122.3 / 105.1
+     - 97.9 / 84.9
 
 Clocks as built (flat timing at SS):
 
@@ -475,10 +452,10 @@ Clocks as built (flat timing at SS):
      - insertion and skew
      - limit
    * - ``core_clk``
-     - up to 458.2 ps from the pin to every register of the top and the partitions, 18.4 ps of skew
+     - 431.7 to 464.8 ps from the pin to every register of the top and the partitions, 33.1 ps of skew
      - 595 and 100 ps
    * - ``lane_clk<k>``
-     - 248.6 to 249.7 ps from the top's pin, 183.4 to 184.3 ps from the partition's pin, 5.3 ps of skew
+     - 240.7 to 241.9 ps from the top's pin, 174.5 to 175.4 ps from the partition's pin, 6.7 ps of skew
      - 350 and 80 ps
 
 The scan chains keep their numbers and domains. Their lengths and the sense
@@ -491,25 +468,25 @@ of their outputs change:
      - domain
      - length
      - output
-   * - 4k, 4k+1 (in ``u_lane<k>``)
+   * - 4k, 4k+1, 4k+2 (in ``u_lane<k>``)
      - ``core_clk``
-     - 2,217 each
-     - inverted
-   * - 4k+2 (in ``u_lane<k>``)
-     - ``core_clk``
-     - 2,216
+     - 2,218 each
      - as shifted in
    * - 4k+3 (in ``u_lane<k>``)
      - ``lane_clk<k>``
      - 571
      - inverted
-   * - 16, 17
+   * - 16
      - ``core_clk``
-     - 3,702 each
+     - 3,732
      - as shifted in
+   * - 17
+     - ``core_clk``
+     - 3,731
+     - inverted
    * - 18
      - ``hclk``
-     - 91
+     - 89
      - inverted
 
 The chain report of each level's place stage gives the lengths and senses of
@@ -541,14 +518,14 @@ workload's power:
      - VSS
      - share
    * - top (bump sites to the partition pins)
-     - 1.878%
-     - 2.116%
+     - 1.847%
+     - 2.127%
      - 2.25%
    * - partition (M8 crossings to its cells)
-     - 0.600%
-     - 0.570%
+     - 0.637%
+     - 0.584%
      - 0.75%
    * - sum
      - 2.48%
-     - 2.69%
+     - 2.71%
      - 3%

@@ -299,6 +299,70 @@ cell instead of the RTL's written mux (see ``clock-mux.rst``).
      - 
      - 0
      - 67990 (56.3%)
+   * - release-1.3, trk_lane
+     - route
+     - +36.4
+     - 0
+     - -2.0
+     - 
+     - 0
+     - 5408 (53.8%)
+   * - release-1.3, trk_lane
+     - eco
+     - +16.5
+     - 0
+     - 10.9
+     - 
+     - 0
+     - 5447 (54.2%)
+   * - release-1.3, grafton_trk
+     - route
+     - +13.0
+     - 0
+     - 15.2
+     - 
+     - 0
+     - 56739 (53.0%)
+   * - release-1.3, grafton_trk
+     - eco
+     - +16.1
+     - 0
+     - 15.4
+     - 
+     - 0
+     - 56761 (53.1%)
+   * - release-1.3, trk_lane_32
+     - route
+     - +45.0
+     - 0
+     - 8.6
+     - 
+     - 0
+     - 6907 (53.7%)
+   * - release-1.3, trk_lane_32
+     - eco
+     - +37.7
+     - 0
+     - 11.4
+     - 
+     - 0
+     - 6958 (54.1%)
+   * - release-1.3, grafton_trk_128
+     - route
+     - +18.8
+     - 0
+     - 15.5
+     - 
+     - 0
+     - 68174 (56.4%)
+   * - release-1.3, grafton_trk_128
+     - eco
+     - +19.1
+     - 0
+     - 14.8
+     - 
+     - 0
+     - 68224 (56.4%)
 
 Records
 -------
@@ -374,3 +438,13 @@ Records
   1.2 build (patch logic).
 * ``release-1.2.rst``: what release 1.2 changes and signs off, and what is
   weak or was not run.
+* ``signoff-9.rst``: ``make signoff`` of the four released levels from a
+  clean checkout of 41cb101: both partitions passed, the 96-channel top failed
+  on routing at the partitions' north edge and the queue memory, and the run
+  was stopped for the floorplan's mend.
+* ``signoff-10.rst``: ``make signoff`` and ``make handoff`` of release 1.3
+  in clean checkouts of 241801a and of the release commit 7c54528: SIGNOFF
+  PASS at all four levels, every own check passed and every view read back
+  at 7c54528; at 241801a the read-back failed on the two pin tables alone.
+* ``release-1.3.rst``: what release 1.3 changes, the eight faults with their
+  tests, what has passed sign-off so far, and what is weak or was not run.
