@@ -460,7 +460,7 @@ Meetings on one resource
    * - a STOP or START for a channel whose dump has left its engine but has not yet been taken by the loop engine
      - the dump is discarded and counts in ``DISCARDED_DUMPS``
    * - dumps from every engine of every partition in one slot
-     - each engine holds one dump; the loop engine takes a dump every 5 cycles; an engine that reaches its next code epoch while its dump is still held stalls its partition's engines until the dump leaves. The slot of a disabled channel reaches no epoch, so it never stalls them. The loop engine takes dumps at the start of fixed 5-cycle frames, so the same dumps against an otherwise idle loop engine stall a partition for the same number of cycles, give or take the 4 cycles of the frame's phase. A burst of a dump from every channel in one block (96 at 3 engines, 128 at 4) ends within 831 cycles. At 4 engines such a block always stalls, because its 128 dumps need 640 cycles of the loop engine and a partition gets at most one dump taken every 20 cycles while all four have one. At 5 engines the 160 dumps need 800 cycles of the loop engine. Each partition's 40 dumps leave one every 20 cycles and its engines stall on them, so the engine run grows to at most about 830 cycles (828 with every epoch of slot 0 on its slot's last sample and every epoch of slot 7 on its first, 757 in the testbench's burst case). Each command that the loop engine takes meanwhile holds the dumps back by a frame, so the run can then exceed a block. The ring of four blocks absorbs that: the next block waits in the ring, and the engines catch up by 287 cycles a block
+     - each engine holds one dump; the loop engine takes a dump every 5 cycles; an engine that reaches its next code epoch while its dump is still held stalls its partition's engines until the dump leaves. The slot of a disabled channel reaches no epoch, so it never stalls them. The loop engine takes dumps at the start of fixed 5-cycle frames, so the same dumps against an otherwise idle loop engine stall a partition for the same number of cycles, give or take the 4 cycles of the frame's phase. A burst of a dump from every channel in one block (96 at 3 engines, 128 at 4) ends within 831 cycles. At 4 engines such a block always stalls, because its 128 dumps need 640 cycles of the loop engine and a partition gets at most one dump taken every 20 cycles while all four have one. At 5 engines the 160 dumps need 800 cycles of the loop engine. Each partition's 40 dumps leave one every 20 cycles and its engines stall on them. The engine run is longest when a partition's epochs alternate between the last sample of slots 0, 2, 4 and 6 and the first sample of slots 1, 3, 5 and 7, and it is then at most 916 cycles. With that pattern in every partition it is 855 to 859 cycles, and with the odd slots of the other three partitions on sample 5 it reaches 889 cycles. The testbench's burst case runs 757. Such a run exceeds a block even without commands, and each command that the loop engine takes meanwhile holds the dumps back by another frame. The ring of four blocks absorbs that: the next block waits in the ring, and the engines catch up by 287 cycles a block
    * - refill requests from all partitions in one cycle
      - the top holds four requests per partition and serves them in turn, one a cycle
    * - a code command from AHB and a refill on the code memories

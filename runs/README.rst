@@ -448,3 +448,6 @@ Records
   at 7c54528; at 241801a the read-back failed on the two pin tables alone.
 * ``release-1.3.rst``: what release 1.3 changes, the eight faults with their
   tests, what has passed sign-off so far, and what is weak or was not run.
+* ``dump-burst-5.rst``: the engine run of a dump burst at five engines with
+  chosen epoch samples (855 to 859 cycles with one pattern in every
+  partition, 889 with two patterns), and its bound of 916 cycles.

@@ -249,7 +249,8 @@ $(ENGINE_TOP_RUNS): engines-top-%: $(ENGINE_DIR)/loop_vectors.hex
 # Review case D1: the burst case, in which every channel of every partition
 # dumps in one block, from the committed cases of the engine count. The run
 # prints the block's engine cycles, the cycle of its last record and the
-# record rate. BURST_CASES names another case folder, such as a damaged copy.
+# record rate. BURST_CASES names another case folder, such as a damaged copy
+# or one that make_cases.py --burst-epochs writes with chosen epoch samples.
 BURST_CASES ?= $(call case_folder,$(ENGINES))
 
 .PHONY: test-dump-burst

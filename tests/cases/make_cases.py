@@ -27,7 +27,18 @@ arguments.add_argument("--engines", type=int, default=PACKAGE_ENGINES, choices=m
                        help="engines per partition (default: the package's ENGINES)")
 arguments.add_argument("--output", type=pathlib.Path, default=CASES_DIRECTORY,
                        help="folder of the case folders (default: beside this script)")
+arguments.add_argument("--burst-epochs", type=lambda text: [[int(v) for v in group.split(",")]
+                                                               for group in text.split("/")],
+                       help="eight samples, one a slot, or four such groups split by '/', one a "
+                            "partition: the burst case puts the first epoch of every channel in a "
+                            "slot on that sample of its block instead of a random one")
 options = arguments.parse_args()
+if options.burst_epochs is not None:
+    if len(options.burst_epochs) == 1:
+        options.burst_epochs *= 4
+    if len(options.burst_epochs) != 4 or not all(len(group) == 8 and all(0 <= v < 64 for v in group)
+                                                 for group in options.burst_epochs):
+        arguments.error("--burst-epochs takes eight samples from 0 to 63, or four groups of them")
 
 ENGINES = options.engines
 LANE_CHANNELS = 8 * ENGINES
@@ -320,6 +331,8 @@ def burst_case():
             channel = Channel(model.channel_number(lane, local, ENGINES), system, prn, spacing,
                               choose_doppler(generator), generator)
             sample = BLOCK * epoch_block + generator.randrange(BLOCK)
+            if options.burst_epochs is not None:
+                sample = BLOCK * epoch_block + options.burst_epochs[lane][local % 8]
             channel.start_with_epoch_at(sample, generator)
             assert 8 <= channel.length - channel.chip <= 40
             if system == GALILEO and local % 4 == 1:
