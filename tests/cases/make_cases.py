@@ -27,18 +27,24 @@ arguments.add_argument("--engines", type=int, default=PACKAGE_ENGINES, choices=m
                        help="engines per partition (default: the package's ENGINES)")
 arguments.add_argument("--output", type=pathlib.Path, default=CASES_DIRECTORY,
                        help="folder of the case folders (default: beside this script)")
-arguments.add_argument("--burst-epochs", type=lambda text: [[int(v) for v in group.split(",")]
+arguments.add_argument("--burst-epochs", type=lambda text: [[[int(v) for v in entry.split(":")]
+                                                                for entry in group.split(",")]
                                                                for group in text.split("/")],
-                       help="eight samples, one a slot, or four such groups split by '/', one a "
-                            "partition: the burst case puts the first epoch of every channel in a "
-                            "slot on that sample of its block instead of a random one")
+                       help="eight entries, one a slot, or four such groups split by '/', one a "
+                            "partition; an entry is one sample for every engine of the slot, or "
+                            "one sample an engine split by ':', engine 0 first: the burst case "
+                            "puts the first epoch of each channel on that sample of its block "
+                            "instead of a random one")
 options = arguments.parse_args()
 if options.burst_epochs is not None:
     if len(options.burst_epochs) == 1:
         options.burst_epochs *= 4
-    if len(options.burst_epochs) != 4 or not all(len(group) == 8 and all(0 <= v < 64 for v in group)
-                                                 for group in options.burst_epochs):
-        arguments.error("--burst-epochs takes eight samples from 0 to 63, or four groups of them")
+    if len(options.burst_epochs) != 4 or not all(
+            len(group) == 8 and all(len(entry) in (1, options.engines) and all(0 <= v < 64 for v in entry)
+                                    for entry in group)
+            for group in options.burst_epochs):
+        arguments.error("--burst-epochs takes eight entries of one sample, or of one sample an "
+                        "engine, from 0 to 63, or four groups of them")
 
 ENGINES = options.engines
 LANE_CHANNELS = 8 * ENGINES
@@ -332,7 +338,8 @@ def burst_case():
                               choose_doppler(generator), generator)
             sample = BLOCK * epoch_block + generator.randrange(BLOCK)
             if options.burst_epochs is not None:
-                sample = BLOCK * epoch_block + options.burst_epochs[lane][local % 8]
+                entry = options.burst_epochs[lane][local % 8]
+                sample = BLOCK * epoch_block + entry[local // 8 % len(entry)]
             channel.start_with_epoch_at(sample, generator)
             assert 8 <= channel.length - channel.chip <= 40
             if system == GALILEO and local % 4 == 1:
