@@ -101,7 +101,7 @@ design at the commit that last changed this table.
    * - C1
      - Coinciding code epochs: four dumps at once and four more one slot later exceed an iterative CORDIC, with no dump storage.
      - high
-     - One pipelined CORDIC taking a vector a cycle, a dump every 5 cycles; one held dump per engine, one credit per partition; engines stall only when a held dump has not left by the next epoch. A burst of 128 dumps in one block ends within 831 cycles.
+     - One pipelined CORDIC taking a vector a cycle, a dump every 5 cycles; one held dump per engine, one credit per partition; engines stall only when a held dump has not left by the next epoch. Without commands, the engine run of a block in which all 128 channels dump is at most 1377 cycles (972 the longest found, runs/dump-burst.rst), so it can exceed the 831-cycle block; the ring of four blocks absorbs that.
      - bench case ``burst`` (every channel's epoch in one block, every record checked)
      - passes: 96 dumps of one block at 3 engines and 128 at 4, every record bit for bit, engine runs of 551 and 627 cycles (sign-off bench, commit 4e6d62b)
    * - C2
@@ -131,7 +131,7 @@ design at the commit that last changed this table.
    * - D1
      - At 4 engines, when every channel dumps in one block, a partition has 4 dumps a 68-cycle slot but gets one taken every 20 cycles, so its engines stall.
      - high
-     - None in the RTL. The stall is planned: the engine run grows to about 630 cycles and the last dump leaves by about cycle 710, inside the 831-cycle block.
+     - None in the RTL. The stall is planned. In the bench's burst case the engine run grows to about 630 cycles and the last dump leaves by about cycle 710, inside the 831-cycle block. With other epoch samples, engine by engine, the run is at most 1377 cycles without commands, and runs of up to 972 cycles were found (runs/dump-burst.rst), longer than the block; the ring of four blocks absorbs that, and the blocks after it catch up by 287 cycles each.
      - bench case ``burst`` at 4 engines (128 epochs in one block, every record against the model, ``make ENGINES=4 test-dump-burst``); bench run ``workload`` at 4 engines
      - passes: no overrun, lost or discarded dump, 128 of 128 records equal to the model, engine run 627 cycles, last record 723 cycles after the block's last sample left the PHYs; ``workload`` gives ``FIGURE block_cycles 544`` (sign-off bench of grafton_trk_128, commit 4e6d62b)
    * - D2

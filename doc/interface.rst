@@ -207,7 +207,7 @@ ports carry the local channel number of L bits, 5 at 3 and 4 engines and 6 at
    * - ``sts_block_done``, ``sts_block_cycles[9:0]``
      - out
      - 
-     - pulse at the end of each block's engine run, with the cycles it took
+     - pulse at the end of each block's engine run, with the cycles it took, or 1023 for a run of 1023 cycles or more
    * - ``sts_overrun``
      - out
      - 1
@@ -383,7 +383,7 @@ address  name                    acc   reset          fields
 0x0120   ``DLL_GAL``             RW    0              as ``PLL_GPS``
 0x0124   ``LOST_RECORDS``        R     0              records dropped on a full queue, less the values written (event counters, below)
 0x0128   ``DISCARDED_DUMPS``     R     0              dumps of a stopped or restarted channel, less the values written
-0x012C   ``BLOCK_CYCLES``        R     0              [9:0] longest engine run of a block, any partition, since the last write that cleared it
+0x012C   ``BLOCK_CYCLES``        R     0              [9:0] longest engine run of a block, any partition, since the last write that cleared it; a run of 1023 cycles or more reads 1023
 0x0130   ``BLOCK_COUNT``         R     0              blocks run by partition 0
 0x0134   ``CYCLE_COUNT``         R     0              free-running core cycle count, low 32 bits
 0x0140   ``EPOCH_TIME0``..3      R     0              ``CYCLE_COUNT`` at the last epoch sample write of lane k (0x0140 + 4k)
@@ -460,7 +460,7 @@ Meetings on one resource
    * - a STOP or START for a channel whose dump has left its engine but has not yet been taken by the loop engine
      - the dump is discarded and counts in ``DISCARDED_DUMPS``
    * - dumps from every engine of every partition in one slot
-     - each engine holds one dump; the loop engine takes a dump every 5 cycles; an engine that reaches its next code epoch while its dump is still held stalls its partition's engines until the dump leaves. The slot of a disabled channel reaches no epoch, so it never stalls them. The loop engine takes dumps at the start of fixed 5-cycle frames, so the same dumps against an otherwise idle loop engine stall a partition for the same number of cycles, give or take the 4 cycles of the frame's phase. A burst of a dump from every channel in one block (96 at 3 engines, 128 at 4) ends within 831 cycles. At 4 engines such a block always stalls, because its 128 dumps need 640 cycles of the loop engine and a partition gets at most one dump taken every 20 cycles while all four have one. At 5 engines the 160 dumps need 800 cycles of the loop engine. Each partition's 40 dumps leave one every 20 cycles and its engines stall on them. The engine run is longest when a partition's epochs alternate between the last sample of slots 0, 2, 4 and 6 and the first sample of slots 1, 3, 5 and 7, and it is then at most 916 cycles. With that pattern in every partition it is 855 to 859 cycles, and with the odd slots of the other three partitions on sample 5 it reaches 889 cycles. The testbench's burst case runs 757. Such a run exceeds a block even without commands, and each command that the loop engine takes meanwhile holds the dumps back by another frame. The ring of four blocks absorbs that: the next block waits in the ring, and the engines catch up by 287 cycles a block
+     - each engine holds one dump; the loop engine takes a dump every 5 cycles; an engine that reaches its next code epoch while its dump is still held stalls its partition's engines until the dump leaves. The slot of a disabled channel reaches no epoch, so it never stalls them. The partition sends its held dumps in turn over the engines, from the engine after the one that it sent last. The loop engine takes dumps at the start of fixed 5-cycle frames. Where every engine of a slot has its epoch on one sample, the same dumps against an otherwise idle loop engine therefore stall a partition for the same number of cycles, give or take the 4 cycles of the frame's phase; otherwise the stall also depends on the engine that the partition sent last. In a block in which every channel dumps, without commands, the engine run is at most 537 + 210 x ``ENGINES`` cycles: 1167 at 3 engines, 1377 at 4 and 1587 at 5, whatever the epoch samples, engine by engine, and whichever engine each partition sent last. Each of the 7 later slots adds at most 30 x ``ENGINES`` - 1 cycles of stall: a held dump leaves at most 30 x ``ENGINES`` + 4 cycles after its epoch, because it waits for at most one dump of each other engine and each of them is sent at most 30 cycles after the one before, and the engine's next epoch comes at least 5 cycles after its last. The longest runs found, with epoch samples chosen engine by engine, are 799 cycles at 3 engines, 972 at 4 and 1112 at 5, at the worst of the frame's phases (runs/dump-burst.rst, which also derives the bound). A regular case puts slot 0 on sample 63 and, in slot k, engine (1 - k) mod ``ENGINES`` on sample 0 and the other engines on sample 63, in every partition, so that in every slot the engine that meets its next epoch first is the one that its partition serves last; from a reset it runs 695 to 699 cycles at 3 engines, 835 to 839 at 4 and 975 to 979 at 5. At 4 engines such a block always stalls, because its 128 dumps need 640 cycles of the loop engine and a partition gets one dump taken every 20 cycles while all four have one. At 5 engines the 160 dumps need 800 cycles of the loop engine. The testbench's burst case runs 757 cycles at 5 engines (seed 4). At 4 and 5 engines such a run can exceed a block without commands; at 3 engines the longest run found fits the block, but the bound does not rule out a longer one. ``BLOCK_CYCLES`` reads 1023 for a run of 1023 cycles or more. Each command that the loop engine takes meanwhile holds the dumps back by another frame. The ring of four blocks absorbs that: the next block waits in the ring, the engines catch up by 287 cycles a block, and the lane overruns the burst block's place in the ring only if its run lasts about 2,500 cycles, three blocks and one sample
    * - refill requests from all partitions in one cycle
      - the top holds four requests per partition and serves them in turn, one a cycle
    * - a code command from AHB and a refill on the code memories

@@ -115,8 +115,8 @@ The engines of a partition run in lockstep through eight slots of 68 cycles per
 block, 544 cycles in all, whatever ``ENGINES`` is, and then stop with their clock gated until the next
 block is complete. In slot s each engine runs its channel s over the 64 samples
 of the block, one sample per cycle. The 4 cycles left in a slot cover the fill
-and drain of the 4-stage engine pipeline. The spare 287 cycles of a block absorb
-the stalls of a dump burst (below).
+and drain of the 4-stage engine pipeline. The spare 287 cycles of a block, and
+beyond them the ring of four blocks, absorb the stalls of a dump burst (below).
 
 Context of a channel
 --------------------
@@ -233,7 +233,10 @@ The dump of a slot leaves the engine at its epoch. The partition takes the
 accumulators into the engine's held dump on the sample that clears them,
 tagged with the local channel, the run flag that the channel had when its
 context was read, the system bit and the invalid bit. Held dumps are sent one
-at a time, each as soon as the partition has the credit.
+at a time, each as soon as the partition has the credit, in turn over the
+engines: the partition sends the held dump of the first engine after the one
+that it sent last, counting on from the last engine to engine 0. After a reset
+engine 0 counts as the one sent last.
 
 A block is invalid when any of its samples was written while the lane was not
 joined, and in every partition when the joined set emptied while it was open

@@ -448,6 +448,7 @@ Records
   at 7c54528; at 241801a the read-back failed on the two pin tables alone.
 * ``release-1.3.rst``: what release 1.3 changes, the eight faults with their
   tests, what has passed sign-off so far, and what is weak or was not run.
-* ``dump-burst-5.rst``: the engine run of a dump burst at five engines with
-  chosen epoch samples (855 to 859 cycles with one pattern in every
-  partition, 889 with two patterns), and its bound of 916 cycles.
+* ``dump-burst.rst``: the engine run of a block in which every channel dumps,
+  at 3, 4 and 5 engines, with chosen epoch samples (the longest found 799, 972
+  and 1112 cycles), how those cases were found, and the bound of
+  537 + 210 cycles an engine (1167, 1377 and 1587).
